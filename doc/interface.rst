@@ -1,0 +1,389 @@
+Garfish-PPC interface
+=====================
+
+This document gives what is seen at the chip's pads, at the partition's ports
+and in the ring registers. The function behind them is in the specification
+(*Garfish-PPC specification*).
+
+Chip pads
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - edge
+     - timing (func)
+     - function
+   * - ``adcN_clk`` (N = 0 .. 3)
+     - in
+     - west (0, 1), east (2, 3)
+     - 50 MHz
+     - lane clock, forwarded by the converter
+   * - ``adcN_data[9:0]``
+     - in
+     - as its clock
+     - valid 3.5 ns before to 3.5 ns after each edge
+     - I on the rising edge, Q on the falling edge, two's complement
+   * - ``ring_clk``
+     - in
+     - south
+     - 25 MHz
+     - ring clock
+   * - ``ring_in[3:0]``, ``ring_frame_in``
+     - in
+     - south
+     - valid 16 ns after the rising edge, held 2 ns
+     - ring nibble and frame strobe from the previous chip
+   * - ``ring_out[3:0]``, ``ring_frame_out``
+     - out
+     - south
+     - valid within 20 ns of the rising edge, not before 2 ns
+     - ring nibble and frame strobe to the next chip
+   * - ``trigger``
+     - in
+     - south
+     - asynchronous, high for at least 30 ns
+     - starts a pulse on its rising edge
+   * - ``core_clk``
+     - in
+     - south, first pad from the south-west corner
+     - 155 MHz
+     - core clock; the only clock in scan shift
+   * - ``rst_n``
+     - in
+     - north
+     - asynchronous, low for at least 160 ns
+     - chip reset, active low
+   * - ``test_mode``
+     - in
+     - north
+     - static
+     - 1 selects ``core_clk`` for every domain and bypasses the reset synchronisers
+   * - ``scan_en``
+     - in
+     - north
+     - 25 MHz in scan
+     - 1 shifts the chains
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - in, out
+     - north
+     - 25 MHz in scan
+     - chain n: partition n for n < 4, the top for 4 and 5
+
+Supply pads: ``VDD`` and ``VSS`` on every edge, ``IOVDD`` and ``IOVSS`` on the north
+and south edges. The pad order is in the floorplan notes (*Garfish-PPC floorplan*).
+
+Partition ports
+---------------
+
+Every core-clock port of ``garfish_chan`` is registered inside the partition, with
+at most a third of the period between the pin and its flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``adc_clk``, ``adc_data[9:0]``
+     - in
+     - adc
+     - the lane
+   * - ``trigger``
+     - in
+     - core
+     - start pulse from the sequencer, 8 cycles high, only for included lanes
+   * - ``core_clk``, ``ring_clk``, ``rst_n``
+     - in
+     -
+     - clocks and chip reset
+   * - ``rep_data[31:0]``
+     - in
+     - core
+     - replica word for the pop in the same cycle
+   * - ``smp_pop``
+     - in
+     - core
+     - pops one sample; at most one a cycle, never from an empty FIFO
+   * - ``smp_flush``
+     - in
+     - core
+     - abort: clears the pulse in progress (16 cycles)
+   * - ``smp_count[8:0]``
+     - out
+     - core
+     - samples written into the FIFO since the start pulse (0 to 256)
+   * - ``smp_in_reset``
+     - out
+     - core
+     - the lane, or either side of its FIFO, is in reset or being flushed
+   * - ``smp_idle``
+     - out
+     - core
+     - no capture, dechirp, transform, read-out or result in progress
+   * - ``bin_valid``, ``bin_addr[7:0]``, ``bin_data[31:0]``
+     - out
+     - core
+     - one bin a cycle, k = 0 to 255 in order, into the channel's transpose bank
+   * - ``bin_exp[3:0]``
+     - out
+     - core
+     - block exponent, held from the end of stage 7 until the next transform starts
+   * - ``ring_in[3:0]``, ``ring_frame_in``
+     - in
+     - ring
+     - ring from the previous node
+   * - ``ring_out[3:0]``, ``ring_frame_out``
+     - out
+     - ring
+     - ring to the next node, one cycle later
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - in
+     -
+     - test control and scan chain input
+   * - ``scan_out``
+     - out
+     -
+     - scan chain output
+
+Register ring
+-------------
+
+The ring runs from ``ring_in`` through the top's node (hop 0), then partitions 0 to
+3 (hops 1 to 4), to ``ring_out``, and on to the next chip. Each node delays the
+ring by one ``ring_clk`` cycle. The nodes sample on the rising edge and launch on
+the rising edge.
+
+Frame
+~~~~~
+
+A frame is eight nibbles, one per cycle, while ``ring_frame_in`` is high.
+Between frames the strobe is low for at least two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nibble
+     - content
+   * - 0
+     - hop count
+   * - 1
+     - command: 0x1 write, 0x2 read; 0x9 and 0xA mark a write or read that reached its node
+   * - 2
+     - register address
+   * - 3 to 6
+     - data, most significant nibble first
+   * - 7
+     - check: XOR of nibbles 0 to 6
+
+Each node forwards every nibble of a frame whose rising strobe it saw while out of
+reset, with the hop count decreased by one (modulo 16). A node whose incoming hop
+count is 0 and whose command is 0x1 or 0x2 is addressed. It forwards the command
+with bit 3 set, and for a read it replaces the data with the register's value.
+The outgoing check nibble is the incoming one XOR every change the node made, so
+a frame that arrived with a bad check leaves with a bad check.
+
+A write acts when the strobe falls, and only if the frame had exactly eight
+nibbles and a good check. A frame cut short, a longer frame, a bad check, an
+unknown command or a frame whose head the node did not see changes no register.
+A node forwards no nibble of a frame whose head it did not see. Reads have no
+side effects.
+
+Top node registers (hop 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Unused bits read 0. Writes to read-only registers are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - reset
+     - content
+   * - 0x0
+     - ``ID``
+     - R
+     - 0x6A51
+     - chip identity
+   * - 0x1
+     - ``CONTROL``
+     - RW
+     - 0x00F0
+     - [0] ``core_reset``; [7:4] ``lane_enable``
+   * - 0x2
+     - ``STATUS``
+     - R
+     - 0
+     - [0] ``busy``; [1] ``aborted`` (last pulse); [2] ``rep_dropped``; [3] ``mem_busy``;
+       [7:4] ``late_lanes`` (last abort); [11:8] ``included`` (last accepted pulse)
+   * - 0x3
+     - ``TIMEOUT``
+     - RW
+     - 850
+     - capture timeout in core cycles from acceptance to the 256th pop
+   * - 0x4
+     - ``PULSE_COUNT``
+     - R
+     - 0
+     - completed pulses, modulo 2^16
+   * - 0x5
+     - ``EVENT_COUNT``
+     - R
+     - 0
+     - [7:0] ``ignored`` triggers; [15:8] ``aborts``; each modulo 256
+   * - 0x6
+     - ``ANGLE``
+     - R
+     - 0
+     - [10:0] angle of the last pulse, in 1/256 of a beam
+   * - 0x7
+     - ``BEAM``
+     - R
+     - 0
+     - [2:0] strongest beam ``m*``; [15:8] its bin ``k*``
+   * - 0x8
+     - ``CAPTURE_CYCLES``
+     - R
+     - 0
+     - core cycles from acceptance to the 256th pop, last pulse
+   * - 0x9
+     - ``PULSE_CYCLES``
+     - R
+     - 0
+     - core cycles from acceptance to the results, last pulse
+   * - 0xA
+     - ``REP_ADDR``
+     - RW
+     - 0
+     - [7:0] replica address; increments after each ``REP_DATA_LO`` write
+   * - 0xB
+     - ``REP_DATA_HI``
+     - RW
+     - 0
+     - real part of the next replica word
+   * - 0xC
+     - ``REP_DATA_LO``
+     - RW
+     - 0
+     - imaginary part; a write stores ``{REP_DATA_HI, REP_DATA_LO}`` at ``REP_ADDR``
+   * - 0xD
+     - ``MEM_ADDR``
+     - RW
+     - 0
+     - [10:8] bank (0 to 3 transpose, 4 replica), [7:0] address; a write starts a read
+   * - 0xE
+     - ``MEM_DATA_HI``
+     - R
+     - 0
+     - bits [31:16] of the word read
+   * - 0xF
+     - ``MEM_DATA_LO``
+     - R
+     - 0
+     - bits [15:0] of the word read
+
+``STATUS.busy`` is 1 from acceptance until the results are written or the abort
+has ended. ``STATUS.rep_dropped`` and ``late_lanes`` hold until the next accepted
+trigger. Result registers change only at the end of a completed pulse, all in
+the same ring cycle.
+
+Partition node registers (hops 1 to 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - reset
+     - content
+   * - 0x0
+     - ``ID``
+     - R
+     - 0x6A5C
+     - partition identity
+   * - 0x1
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``lane_reset``
+   * - 0x2
+     - ``STATUS``
+     - R
+     - 0
+     - [0] ``in_reset``; [1] ``busy``; [2] ``overflow``; [3] ``first_error``; [15:8] result count modulo 256
+   * - 0x3
+     - ``PEAK_BIN``
+     - R
+     - 0
+     - [7:0] peak bin ``p``
+   * - 0x4
+     - ``DELAY``
+     - R
+     - 0
+     - ``256 p + frac``, modulo 2^16
+   * - 0x5
+     - ``PHASE``
+     - R
+     - 0
+     - phase of bin ``p``, ``pi / 32768`` a step
+   * - 0x6
+     - ``PEAK_MAG``
+     - R
+     - 0
+     - ``min(mag(X[p]), 65535)``
+   * - 0x7
+     - ``EXPONENT``
+     - R
+     - 0
+     - [3:0] block exponent ``E``
+   * - 0x8
+     - ``XFORM_CYCLES``
+     - R
+     - 0
+     - core cycles of the last transform, first read of stage 0 to last write of stage 7
+   * - 0x9
+     - ``FIRST_I``
+     - R
+     - 0
+     - [9:0] I of the first sample captured in the last pulse
+   * - 0xA
+     - ``FIRST_Q``
+     - R
+     - 0
+     - [9:0] Q of the first sample captured in the last pulse
+
+Addresses 0xB to 0xF read 0. ``STATUS.overflow`` (a sample arrived at a full FIFO)
+and ``first_error`` (the first pop of a pulse did not carry the first-sample flag)
+hold until the next start pulse.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - replica write over the ring during capture
+     - dropped; ``STATUS.rep_dropped`` is set. Outside capture it is written at once.
+   * - ``MEM_ADDR`` written while a pulse is in progress
+     - the read waits until ``STATUS.busy`` falls; ``STATUS.mem_busy`` is 1 meanwhile
+   * - transpose bank port A (bin writes) and port B (spatial reads) on one address
+     - cannot happen: spatial reads start after every included channel's last bin,
+       and the next pulse's bins come after the next acceptance, which waits for the
+       results
+   * - trigger during a pulse
+     - ignored and counted in ``EVENT_COUNT.ignored``; no lane starts
+   * - lane enable changed during a pulse
+     - takes effect at the next acceptance
+   * - lane soft reset or chip reset during a pulse
+     - the pulse is aborted; see the specification's pulse sequencing
+   * - two ring writes to one register
+     - applied in frame order, the last one holds

@@ -1,0 +1,463 @@
+Garfish-PPC specification
+=========================
+
+Garfish-PPC is a four-channel chirped-pulse phase comparator, a test chip for a
+phased-array transmitter, built in IHP SG13G2. Four array elements feed four
+10-bit I/Q converter lanes. For every pulse the chip measures, per channel, the
+delay and phase of the received chirp, and across the four channels the angle of
+arrival. Configuration and results travel on a 4-bit daisy-chained register ring.
+
+The chip has two levels. The channel partition ``garfish_chan`` is hardened once
+and placed four times (``u_chan0`` to ``u_chan3``). The top ``garfish_top`` holds
+the pad ring, the replica bank, the transpose buffer, the spatial transform, the
+pulse sequencer and its own ring node.
+
+Ports, registers and the ring frame are specified in the interface document
+(*Garfish-PPC interface*). This document gives the function, the arithmetic, the
+clocks, the resets and the physical plan.
+
+Data flow
+---------
+
+For one pulse:
+
+1. A trigger on the ``trigger`` pad is accepted by the pulse sequencer, which
+   sends a start pulse to each included partition.
+2. Each included lane captures 256 samples (I on the rising edge of its forwarded
+   clock, Q on the falling edge) and writes them into its asynchronous FIFO.
+3. The top pops all included FIFOs in lockstep and broadcasts the matching
+   replica word. Each partition multiplies the sample by the conjugate replica
+   (dechirp) and writes the product into its FFT bank set A.
+4. Each partition runs a 256-point radix-2 decimation-in-frequency FFT with a
+   block exponent, on ``BUTTERFLIES`` butterfly units.
+5. Each partition streams its 256 bins in natural order into its transpose bank
+   at the top, finds the peak bin, interpolates the delay and runs a CORDIC for
+   the phase. The results go into the partition's ring registers.
+6. The top reads one bin across all four transpose banks per cycle, aligns the
+   exponents, runs an 8-point zero-padded spatial FFT, finds the strongest beam
+   and interpolates the angle.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - clock
+     - function
+   * - ``fft_ctrl``
+     - chan
+     - core
+     - sequences load, eight stages and read-out; block exponent; bank addresses
+   * - ``fft_bfly``
+     - chan
+     - core
+     - one radix-2 DIF butterfly, 9 cycles from SRAM read to write-back
+   * - ``twiddle_rom``
+     - chan
+     - core
+     - 128 twiddle factors, Q2.14 (generated table)
+   * - ``fft_banks``
+     - chan
+     - core
+     - two sets (A, B) of two 64x64 banks, with the port multiplexing
+   * - ``lane_rx``
+     - chan
+     - adc
+     - I and Q capture, start synchroniser, first-sample flag, 256-sample count
+   * - ``cdc_fifo``
+     - chan
+     - adc to core
+     - Gray-pointer FIFO, 8 words of 21 bits, reset on both sides
+   * - ``dechirp``
+     - chan
+     - core
+     - sample times conjugate replica, rounded to 16+16
+   * - ``peak_interp``
+     - chan
+     - core
+     - magnitude, peak bin, three-point interpolation with a sequential divider
+   * - ``cordic_phase``
+     - chan
+     - core
+     - vectoring CORDIC, 14 iterations, one per cycle
+   * - ``bin_out``
+     - chan
+     - core
+     - reads the bins in natural order and drives the ``bin_*`` ports
+   * - ``ring_node``
+     - chan, top
+     - ring
+     - ring segment, node registers, crossings to and from the core
+   * - ``replica_bcast``
+     - top
+     - core
+     - 256x32 replica bank, lockstep pop and broadcast
+   * - ``transpose_buf``
+     - top
+     - core
+     - four two-port 256x32 banks
+   * - ``spatial_fft``
+     - top
+     - core
+     - exponent alignment, 8-point FFT, beam magnitudes, strongest beam
+   * - ``angle_interp``
+     - top
+     - core
+     - three-point interpolation of the beam magnitudes
+   * - ``pulse_seq``
+     - top
+     - core
+     - trigger acceptance, start pulses, timeout, abort and flush, status
+
+Wrappers: ``sram_64x64``, ``sram_256x32``, ``sram_2p_256x32``, ``clock_gate``
+(``sg13g2_slgcp_1``), ``clock_mux``, ``sync_2ff``, ``reset_sync``, and the pad
+cells at the top. One module is kept in each file.
+
+Arithmetic
+----------
+
+All values are two's complement. ``>>>`` is an arithmetic right shift (rounding
+towards minus infinity). ``sat16(v)`` clamps ``v`` to [-32768, 32767].
+``mag(a, b) = max(|a|, |b|) + (min(|a|, |b|) >> 1)``, with exact absolute
+values (``|-32768| = 32768``). A complex word is 32 bits, real part in bits
+[31:16] and imaginary part in bits [15:0].
+
+Dechirp
+~~~~~~~
+
+A sample is ``x = I + jQ`` with 10-bit I and Q. A replica word ``r`` is 16+16
+bits (Q1.15, windowed). The product with the conjugate replica is::
+
+   y_re = sat16((I * r_re + Q * r_im + 512) >>> 10)
+   y_im = sat16((Q * r_re - I * r_im + 512) >>> 10)
+
+Sample ``n`` (0 to 255) is multiplied by replica word ``n``.
+
+Block-floating-point FFT
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transform has 8 stages, ``s = 0 .. 7``. Stage ``s`` pairs point ``p`` with
+point ``p + span``, ``span = 2^(7-s)``, for every ``p`` whose bit ``7-s`` is 0.
+Before stage ``s`` a shift ``k_s`` is chosen from every value written by the step
+before it (the dechirp load for ``s = 0``, stage ``s-1`` otherwise):
+
+- ``k_s = 2`` if any real or imaginary part lies outside [-16384, 16383],
+- else ``k_s = 1`` if any lies outside [-8192, 8191],
+- else ``k_s = 0``.
+
+With ``rnd(v, k) = (v + (k > 0 ? 2^(k-1) : 0)) >>> k``, the butterfly on ``x =
+point[p]``, ``y = point[p + span]`` is::
+
+   a    = (sat16(rnd(x_re + y_re, k)), sat16(rnd(x_im + y_im, k)))
+   d    = x - y                                 (17 bits each part)
+   m    = (p mod span) * 2^s                    (0 .. 127)
+   b_re = sat16((d_re*w_re[m] - d_im*w_im[m] + 2^(13+k)) >>> (14+k))
+   b_im = sat16((d_re*w_im[m] + d_im*w_re[m] + 2^(13+k)) >>> (14+k))
+   point[p] = a ;  point[p + span] = b
+
+The twiddles are ``w_re[m] = round(16384 cos(2 pi m / 256))`` and ``w_im[m] =
+round(-16384 sin(2 pi m / 256))``, with ``round(v) = floor(v + 0.5)``. The thresholds
+keep every sum and product inside 16 bits, so ``sat16`` never clamps in
+practice. It remains in the definition, so that the model and the RTL agree on
+any input.
+
+After stage 7, bin ``k`` is ``X[k] = point[bitrev8(k)]`` and the block exponent is
+``E = k_0 + ... + k_7``. The true spectrum is ``X * 2^E``. ``E`` is at most 15,
+because a stage with ``k = 2`` leaves every part below 0.71 of the largest input,
+and so ``bin_exp`` has 4 bits.
+
+Peak and delay
+~~~~~~~~~~~~~~
+
+``m_k = mag(X[k])``. The peak bin ``p`` is the lowest ``k`` with the largest
+``m_k``. With ``mL = m_((p-1) mod 256)``, ``mP = m_p``, ``mR = m_((p+1) mod 256)``
+and ``D = 2 mP - mL - mR``::
+
+   frac  = D == 0 ? 0 : clamp(trunc(128 (mR - mL) / D), -128, 127)
+   DELAY = (256 p + frac) mod 65536
+
+``trunc`` rounds towards zero. ``DELAY`` is in 1/256 of a bin.
+
+Phase
+~~~~~
+
+A vectoring CORDIC on ``X[p]``, 20-bit working registers::
+
+   x = X_re[p] ; y = X_im[p] ; z = 0
+   if x < 0:  x = -x ; y = -y ; z = 32768
+   for i in 0 .. 13:
+       if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A_i
+       else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A_i
+   PHASE = z mod 65536
+
+with ``A_i = round(atan(2^-i) * 32768 / pi)``. ``PHASE`` is in units of ``pi /
+32768``, so 0x8000 is ``pi``.
+
+Spatial transform and angle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The channels included in the pulse (see Pulse sequencing) take part. With
+``e_c`` the block exponent of channel ``c`` and ``e_max`` the largest among the
+included channels, bin ``k`` of channel ``c`` enters as ``v_c = (X_c_re[k] >>>
+(e_max - e_c), X_c_im[k] >>> (e_max - e_c))``. An excluded channel enters as 0.
+
+With ``J(v) = (v_im, -v_re)`` (times -j) and ``H(v) = (((v_re + v_im) * 23170 +
+2^14) >>> 15, ((v_im - v_re) * 23170 + 2^14) >>> 15)`` (times ``e^(-j pi/4)``), let
+``R(v, q) = J^(q div 2)(q odd ? H(v) : v)`` for ``q = 0 .. 7``. The beams are::
+
+   B_m = R(v_0, 0) + R(v_1, m mod 8) + R(v_2, 2m mod 8) + R(v_3, 3m mod 8)
+
+for ``m = 0 .. 7`` (19 bits each part), and ``M_m = mag(B_m)``. Over bins
+``k = 0 .. 255`` and beams ``m = 0 .. 7``, in that order, the strongest beam
+``(k*, m*)`` is the first with the largest ``M``. The eight ``M`` of bin ``k*``
+are kept. With ``mL = M_((m*-1) mod 8)``, ``mP = M_m*``, ``mR = M_((m*+1) mod 8)``,
+``frac`` follows the delay's formula and::
+
+   ANGLE = (256 m* + frac) mod 2048
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - wrapper
+     - kit macro
+     - count
+   * - FFT sets A and B, banks 0 and 1 each
+     - ``sram_64x64``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 4 per partition, 16 in all
+   * - replica
+     - ``sram_256x32``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1
+   * - transpose, one per channel
+     - ``sram_2p_256x32``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4
+
+Every macro read takes one cycle and its output goes straight into a flop, with
+no logic between. ``A_DLY`` and ``B_DLY`` are tied to 1, and the BIST ports are
+tied off.
+
+FFT bank mapping
+~~~~~~~~~~~~~~~~
+
+A 64-bit word holds two points, bits [63:32] and [31:0]. A set holds 128 words
+in two banks of 64. In the layout of stage ``s`` a word holds the pair ``(p, p +
+span)`` of one butterfly. Its key is the 7-bit index ``p`` with bit ``7-s``
+removed, its bank is the parity of the key, and its address is key bits [5:0].
+The load (dechirp) writes point ``n`` into the stage-0 word of ``n mod 128``,
+upper half for ``n < 128``, using the bit mask.
+
+Stage ``s`` reads from one set and writes the other: A to B for even ``s``, B to A
+for odd. With two butterfly units it processes in each cycle the two words whose
+keys differ in bit ``6-s`` of the point index (bit 1 for ``s = 7``). Their parities
+differ, so the two reads hit different banks. Stage ``s`` writes its outputs in
+the layout of stage ``s+1``: the four outputs of the two butterflies form
+exactly two stage-``s+1`` words, which again differ in one key bit and so lie in
+different banks. Stage 7 writes in its own layout. The result lies in set A,
+where ``bin_out`` reads bin ``k`` from point ``bitrev8(k)``.
+
+With one butterfly unit the same order is kept, one word per cycle, and the two
+output words of each pair of butterflies are written in consecutive cycles.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (per pulse)
+     - core cycles, 2 units
+     - 1 unit
+   * - capture and dechirp, 256 samples at 50 MS/s
+     - 794
+     - 794
+   * - transform, 8 stages of (256 / (2 x units) + 9)
+     - 584 (limit 600)
+     - 1,096 (limit 1,100)
+   * - bins into the transpose banks
+     - 256
+     - 256
+   * - spatial FFT and angle
+     - about 290
+     - about 290
+   * - pulse interval
+     - at most 2,000
+     - at most 2,500
+
+A butterfly takes 9 cycles from SRAM read to write-back, and a stage starts after
+the previous stage's last write, because its shift depends on every output of
+that stage. The partition counts the transform's cycles in ``XFORM_CYCLES``.
+
+Pulse sequencing
+----------------
+
+The pulse sequencer alone accepts the ``trigger`` pad. The pad is synchronised
+into the core clock and a rising edge is a trigger. It must be high for at least
+30 ns.
+
+A lane is *included* in a pulse when it is enabled in ``CONTROL.lane_enable`` and
+its partition does not report reset on ``smp_in_reset``. A trigger is accepted
+when the sequencer is idle, at least one lane is included, and every included
+lane reports ``smp_idle``. Any other trigger is ignored and counted in
+``EVENT_COUNT.ignored``. An ignored trigger never reaches a lane.
+
+On acceptance the sequencer drives the ``trigger`` port of each included
+partition high for 8 core cycles (51.6 ns). Excluded partitions see no start
+pulse, do nothing, and enter the spatial transform as zero.
+
+During capture the sequencer pops all included FIFOs together. It keeps the
+number of pops issued and pops again when every included lane's ``smp_count`` is
+larger. The counts arrive two cycles late, which only delays a pop. The replica
+word for pop ``n`` is read one cycle ahead and sent with the pop.
+
+A pulse is aborted when an included lane reports reset, or when the 256th pop
+has not been issued ``TIMEOUT`` cycles after acceptance (850 after reset). An
+abort drives ``smp_flush`` to every partition for 16 core cycles, which clears
+capture, FIFO, dechirp, transform, read-out and results in progress, records the
+lanes that had fewer than 256 samples in ``STATUS.late_lanes``, and counts the
+abort. No result registers change. The next trigger is accepted once every
+enabled lane that is not in reset reports idle again.
+
+After the last bin of every included channel is written, the top runs the
+spatial transform (256 cycles and its pipeline) and the angle interpolation,
+waits for every included partition to report idle, updates its results and
+counts the pulse in ``PULSE_COUNT``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name = port)
+     - functional period
+     - domain
+     - shift mode
+   * - ``core_clk``
+     - 6.45 ns (155 MHz)
+     - DSP, FFT, top datapath
+     - 40 ns, the only clock
+   * - ``adc0_clk`` to ``adc3_clk`` (``adc_clk`` in a partition)
+     - 20 ns, both edges
+     - lane capture, FIFO write side
+     - muxed to ``core_clk``
+   * - ``ring_clk``
+     - 40 ns
+     - register ring
+     - muxed to ``core_clk``
+
+The functional clocks are mutually asynchronous. The modes are ``func``
+(``test_mode`` = 0, ``scan_en`` = 0) and ``shift`` (``test_mode`` = 1). A
+``clock_mux`` at the root of every lane and ring domain, inside the level that
+owns the domain, selects ``core_clk`` when ``test_mode`` is 1. The setup
+uncertainty is 3% of the period (0.194, 0.6 and 1.2 ns), and 50 ps for hold.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+     - scheme
+   * - core
+     - adc
+     - start pulse (``trigger`` port), flush, soft reset
+     - two-flop synchroniser
+   * - adc
+     - core
+     - FIFO write pointer (Gray), write side active, capture busy
+     - two-flop synchroniser
+   * - adc
+     - core
+     - FIFO words
+     - held data, read behind the synchronised pointer
+   * - ring
+     - core
+     - soft resets, lane enables
+     - two-flop synchroniser per bit
+   * - ring
+     - core
+     - ``TIMEOUT``, replica word, memory address
+     - held data, taken on a synchronised toggle
+   * - core
+     - ring
+     - results, status, memory data
+     - held data, taken on a synchronised toggle
+   * - pad
+     - core
+     - ``trigger``
+     - two-flop synchroniser
+
+Resets
+------
+
+``rst_n`` resets every domain through a ``reset_sync`` in each domain of each
+level: asserted asynchronously, released on the domain's own clock. In
+``test_mode`` every ``reset_sync`` passes ``rst_n`` straight through, and the soft
+resets and the flush are forced inactive, so that shifting a chain never resets a
+flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+     - seen across the crossings
+   * - ``rst_n`` (pad)
+     - every flop of the chip, ring registers included
+     - 4 ring cycles (160 ns), with every clock running
+     - every domain is in reset together
+   * - core soft reset, top ``CONTROL.core_reset``
+     - the top's core domain (sequencer, broadcast, spatial, angle, results) and,
+       through ``smp_flush``, each partition's pulse logic and FIFO
+     - 3 lane cycles (60 ns); one ring frame is longer
+     - partitions report ``smp_in_reset``; the ring keeps its registers
+   * - lane soft reset, partition ``CONTROL.lane_reset``
+     - the lane's capture and both sides of its FIFO
+     - 3 lane cycles (60 ns)
+     - ``smp_in_reset`` is 1; the FIFO reads empty until both sides are out of
+       reset
+   * - flush (``smp_flush``, from the sequencer)
+     - as the lane soft reset, plus dechirp, transform, read-out, peak and CORDIC
+     - 16 core cycles, fixed
+     - ``smp_idle`` is 0 until the flush has cleared the lane side
+
+Soft resets and the flush are synchronised into the core clock and act there
+synchronously. Only ``rst_n`` clears core flops asynchronously. The lane side
+takes them through a two-flop synchroniser, so it resets within two lane cycles.
+The minimum length of three lane cycles lets the lane side's reset state reach
+the core before the core side is released, so the FIFO cannot report a stale
+pointer. A lane with a stopped clock never clears its side. It then stays busy,
+and only disabling it in ``CONTROL.lane_enable`` lets the next pulse start.
+
+Scan
+----
+
+Six chains: chain ``n`` (0 to 3) threads partition ``n``, chains 4 and 5 thread the
+top. Falling-edge capture flops lead their chain, and a lockup latch separates
+clock domains in a chain. No chain ends on a synchroniser's first stage. The
+scan ports are declared in the RTL, with the outputs tied low until the flow
+stitches the chains.
+
+Floorplan
+---------
+
+The die is square with the pad ring on all four edges. Pads are 80 x 180 um.
+The partitions sit in the four quadrants of the core, mirrored so that one
+hardened view serves all four, with the top band between the north and south
+pairs. Lanes 0 and 1 enter on the west edge, 2 and 3 on the east; the ring,
+the trigger and ``core_clk`` (first pad from the south-west corner) on the south;
+reset, test and scan on the north. The derivation of the die and of each level's
+outline is in the floorplan notes (*Garfish-PPC floorplan*).

@@ -1,0 +1,91 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[decks]
+density = true
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 6.45
+uncertainty_ns = [0.05, 0.194]
+
+[[timing.clock]]
+name = "adc*_clk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.port]]
+name = "adc*_data*"
+modes = ["func"]
+input_ns = [3.0, 7.0]
+both_edges = true
+against = "pin"
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["func"]
+input_ns = [2.0, 16.0]
+against = "pin"
+
+[[timing.port]]
+name = "ring_frame_in"
+modes = ["func"]
+input_ns = [2.0, 16.0]
+against = "pin"
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["func"]
+output_ns = [-2.0, 20.0]
+against = "pin"
+
+[[timing.port]]
+name = "ring_frame_out"
+modes = ["func"]
+output_ns = [-2.0, 20.0]
+against = "pin"
+
+[[goal]]
+figure = "bench_pulse_interval_cycles"
+max = 2000
+
+[[goal]]
+figure = "bench_transform_cycles"
+max = 600
