@@ -1,0 +1,46 @@
+// Single-port 256x32 bank on the kit macro, with the read data registered at its pins.
+module sram_256x32 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        read,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data      // word of the read two cycles back, held until the next read
+);
+
+  logic [31:0] macro_data;
+
+  // MACRO
+  // The access takes about 80% of the core period, so the output goes into a
+  // flop with nothing between. BIST is tied off and the delay select set to 1.
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK      (clk),
+    .A_MEN      (read | write),
+    .A_WEN      (write),
+    .A_REN      (read),
+    .A_ADDR     (address),
+    .A_DIN      (write_data),
+    .A_DLY      (1'b1),
+    .A_DOUT     (macro_data),
+    .A_BM       ({32{1'b1}}),
+    .A_BIST_CLK (1'b0),
+    .A_BIST_EN  (1'b0),
+    .A_BIST_MEN (1'b0),
+    .A_BIST_WEN (1'b0),
+    .A_BIST_REN (1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN (32'd0),
+    .A_BIST_BM  (32'd0)
+  );
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= macro_data;
+    end
+  end
+
+endmodule
