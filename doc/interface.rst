@@ -290,7 +290,11 @@ Unused bits read 0. Writes to read-only registers are ignored.
 ``STATUS.busy`` is 1 from acceptance until the results are written or the abort
 has ended. ``STATUS.rep_dropped`` and ``late_lanes`` hold until the next accepted
 trigger. Result registers change only at the end of a completed pulse, all in
-the same ring cycle.
+the same ring cycle, about three ring cycles after the core has them.
+``REP_ADDR`` increments after every ``REP_DATA_LO`` write, also when the word is
+dropped. A ``MEM_ADDR`` write while ``STATUS.mem_busy`` is 1 is kept, so
+``MEM_DATA`` holds the word of the last address written once ``mem_busy`` falls.
+Banks 5 to 7 read 0.
 
 Partition node registers (hops 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,9 +363,12 @@ Partition node registers (hops 1 to 4)
      - 0
      - [9:0] Q of the first sample captured in the last pulse
 
-Addresses 0xB to 0xF read 0. ``STATUS.overflow`` (a sample arrived at a full FIFO)
-and ``first_error`` (the first pop of a pulse did not carry the first-sample flag)
-hold until the next start pulse.
+Addresses 0xB to 0xF read 0. ``STATUS.overflow`` (a sample arrived at a full
+FIFO) holds until the first sample of the next capture, and a flush does not
+clear it. ``first_error`` (the first pop of a pulse did not carry the
+first-sample flag) holds until the next start pulse. ``FIRST_I`` and ``FIRST_Q``
+come from the first pop of the pulse. ``bin_exp`` changes only when a transform
+ends, and a flush leaves it as it was.
 
 Where requests meet
 -------------------

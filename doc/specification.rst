@@ -318,13 +318,37 @@ number of pops issued and pops again when every included lane's ``smp_count`` is
 larger. The counts arrive two cycles late, which only delays a pop. The replica
 word for pop ``n`` is read one cycle ahead and sent with the pop.
 
-A pulse is aborted when an included lane reports reset, or when the 256th pop
-has not been issued ``TIMEOUT`` cycles after acceptance (850 after reset). An
-abort drives ``smp_flush`` to every partition for 16 core cycles, which clears
-capture, FIFO, dechirp, transform, read-out and results in progress, records the
-lanes that had fewer than 256 samples in ``STATUS.late_lanes``, and counts the
-abort. No result registers change. The next trigger is accepted once every
-enabled lane that is not in reset reports idle again.
+Cycle 0 of a pulse is the first cycle in which the start pulse is high at the
+partition pins. No pop is decided while the start pulse is high, because the
+counts seen then may still be those of the last pulse. The partition clears
+``smp_count`` at the start pulse, at a flush and when its results are taken, so
+the count reads 0 whenever ``smp_idle`` is 1. A pop beyond the 256th or from an
+empty FIFO is ignored. The lane takes its first I three to four lane edges after
+the start pulse rises.
+
+A pulse is aborted when an included lane reports reset at any point before the
+results, or when the 256th pop has not been issued ``TIMEOUT`` cycles after
+acceptance (850 after reset). ``TIMEOUT`` is taken at acceptance, so a write
+during a pulse acts on the next one. An abort drives ``smp_flush`` to all four
+partitions for 16 core cycles, which clears capture, FIFO, dechirp, transform,
+read-out and results in progress. It records the included lanes that had fewer
+than 256 samples in ``STATUS.late_lanes`` and counts the abort. No result
+register changes. The sequencer stays busy for 32 cycles after the flush,
+because a flushed FIFO takes up to 13 cycles to report both sides active again.
+A trigger right after an abort therefore never leaves a lane out.
+
+A lane whose clock has stopped cannot clear its side of the FIFO. After a flush
+it reports ``smp_in_reset`` until its clock runs again, so later pulses leave it
+out.
+
+The core soft reset drives ``smp_flush`` for as long as it is held and ends a
+pulse in progress without counting an abort. A trigger during it is neither
+accepted nor counted. Status fields, counters and results keep their values,
+and replica writes and memory reads still work. The trigger's edge detector
+resets to 1, so a trigger held high through a reset is not an edge.
+
+``CAPTURE_CYCLES`` is the cycle of the 256th pop and ``PULSE_CYCLES`` the cycle of
+the result update, both counted from cycle 0 and saturating at 65535.
 
 After the last bin of every included channel is written, the top runs the
 spatial transform (256 cycles and its pipeline) and the angle interpolation,
@@ -437,10 +461,12 @@ flop.
 Soft resets and the flush are synchronised into the core clock and act there
 synchronously. Only ``rst_n`` clears core flops asynchronously. The lane side
 takes them through a two-flop synchroniser, so it resets within two lane cycles.
-The minimum length of three lane cycles lets the lane side's reset state reach
-the core before the core side is released, so the FIFO cannot report a stale
-pointer. A lane with a stopped clock never clears its side. It then stays busy,
-and only disabling it in ``CONTROL.lane_enable`` lets the next pulse start.
+A reset or clear on either side of the FIFO empties both sides. Each side
+stays inactive while it sees the other inactive, its pointers return to zero
+only after its own active flag has dropped, and a flag rises only when both
+pointers read zero. The FIFO opens about 4 lane cycles plus 6 core cycles after
+the last reset ends, and reads empty until then. The minimum length of three
+lane cycles covers the lane side's synchroniser with a cycle to spare.
 
 Scan
 ----

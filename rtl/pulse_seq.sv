@@ -136,7 +136,7 @@ module pulse_seq
 
   // SEQUENCE
   logic [2:0] start_count;
-  logic [3:0] flush_count;
+  logic [5:0] flush_count;
   logic [3:0] bins_done;
   logic       abandon;
 
@@ -179,7 +179,7 @@ module pulse_seq
     end else begin
       prefetch <= 1'b0;
       smp_pop <= pop;
-      smp_flush <= state == ABORT && !test_mode;
+      smp_flush <= state == ABORT && flush_count < 6'(FLUSH_CYCLES - 1) && !test_mode;
       sweep_start <= 1'b0;
       result_valid <= 1'b0;
       abandon <= 1'b0;
@@ -248,12 +248,14 @@ module pulse_seq
               result_valid <= 1'b1;
             end
           end
+          // A flushed FIFO reports its sides active again up to 13 cycles
+          // after the flush, so the sequencer stays busy 32 cycles longer. A
+          // trigger right after an abort then cannot leave a lane out.
           ABORT: begin
-            flush_count <= flush_count + 4'd1;
-            if (flush_count == 4'(FLUSH_CYCLES - 1)) begin
+            flush_count <= flush_count + 6'd1;
+            if (flush_count == 6'(FLUSH_CYCLES + 31)) begin
               state <= IDLE;
               busy <= 1'b0;
-              smp_flush <= 1'b0;
             end
           end
           default: begin
