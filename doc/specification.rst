@@ -58,7 +58,8 @@ Units
    * - ``twiddle_rom``
      - chan
      - core
-     - 128 twiddle factors, Q2.14 (generated table)
+     - 64 twiddle factors, Q2.14, with the sums for a three-product multiply
+       (generated table)
    * - ``fft_banks``
      - chan
      - core
@@ -264,8 +265,15 @@ exactly two stage-``s+1`` words, which again differ in one key bit and so lie in
 different banks. Stage 7 writes in its own layout. The result lies in set A,
 where ``bin_out`` reads bin ``k`` from point ``bitrev8(k)``.
 
-With one butterfly unit the same order is kept, one word per cycle, and the two
-output words of each pair of butterflies are written in consecutive cycles.
+With one butterfly unit the same order is kept, one word read per cycle. In
+stages 0 to 6 each output word is written in two halves in consecutive cycles,
+selected by the bit mask, so both banks are written every cycle and every
+butterfly keeps its 9 cycles. Stage 7 writes one whole word per cycle.
+
+The table holds ``w[m]`` for ``m < 64`` only. ``w[m + 64] = -j w[m]`` holds exactly
+for the rounded values, and the generator checks it, so the butterfly applies
+``-j`` to its difference instead. The complex product uses three real products,
+which is exact in integers. Read-out returns a bin 4 cycles after its request.
 
 Throughput
 ----------
