@@ -1,0 +1,98 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../tools/flow.mk
+
+# CHANNEL PARTITION
+CHAN_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CHAN_BUILD    := build/garfish_chan
+CHAN_NETLIST  := $(CHAN_BUILD)/synth.v
+CHAN_RESULTS  := $(CHAN_BUILD)/results/ihp-sg13g2/garfish_chan/base
+CHAN_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CHAN_LIBS     := $(CHAN_BUILD)/lib
+CHAN_BANK     := RM_IHPSG13_1P_64x64_c2_bm_bist
+CHAN_BANK_LIBS := $(CHAN_LIBS)/$(CHAN_BANK)_slow_1p08V_125C.lib \
+	$(CHAN_LIBS)/$(CHAN_BANK)_fast_1p32V_m55C.lib $(CHAN_LIBS)/$(CHAN_BANK)_typ_1p20V_25C.lib
+
+CHAN_TOP_ONLY := garfish_top pad_in pad_out replica_bcast transpose_buf spatial_fft \
+	angle_interp pulse_seq top_regs sram_256x32 sram_2p_256x32
+CHAN_RTL := rtl/garfish_pkg.sv $(filter-out rtl/garfish_pkg.sv $(CHAN_TOP_ONLY:%=rtl/%.sv), \
+	$(sort $(wildcard rtl/*.sv)))
+CHAN_SDC := constraints/garfish_chan_func.sdc constraints/garfish_chan_shift.sdc \
+	constraints/garfish_chan.sdc
+
+CHAN_ORFS = $(ORFS) DESIGN_CONFIG=$(CHAN_ROOT)/flow/garfish_chan/config.mk \
+	WORK_HOME=$(abspath $(CHAN_BUILD)) FLOW_VARIANT=base CHAN_ROOT=$(CHAN_ROOT) \
+	CHAN_NETLIST=$(abspath $(CHAN_NETLIST)) CHAN_LIBS=$(abspath $(CHAN_LIBS))
+
+.PHONY: chan-synth chan-floorplan chan-place chan-abstract
+
+# BANK VIEWS
+# The kit's bank views limit the read data pins to 6.4e-14 pF, a unit slip
+# for the 0.064 pF that their own tables reach, which no load can meet. The
+# tools read copies with the limit in picofarads.
+$(CHAN_LIBS)/$(CHAN_BANK)_%.lib: $(CHAN_PLATFORM)/lib/$(CHAN_BANK)_%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+
+# SYNTHESIS
+chan-synth: $(CHAN_RESULTS)/1_synth.odb
+
+$(CHAN_NETLIST): $(CHAN_RTL) $(CHAN_SDC) $(SYNTH_SCRIPT) $(CHAN_BANK_LIBS)
+	mkdir -p $(CHAN_BUILD)/synth_reports
+	$(SYNTH) $(SYNTH_SCRIPT) top=garfish_chan sdc=constraints/garfish_chan_func.sdc \
+		lib=$(CHAN_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		lib=$(CHAN_LIBS)/$(CHAN_BANK)_slow_1p08V_125C.lib \
+		lef=$(CHAN_PLATFORM)/lef/sg13g2_tech.lef \
+		lef=$(CHAN_PLATFORM)/lef/sg13g2_stdcell.lef \
+		lef=$(CHAN_PLATFORM)/lef/$(CHAN_BANK).lef \
+		threads=$(FLOW_THREADS) reports=$(CHAN_BUILD)/synth_reports netlist=$@ $(CHAN_RTL) \
+		> $(CHAN_BUILD)/synth.log 2>&1 || { tail -20 $(CHAN_BUILD)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]|PROOF-001" $(CHAN_BUILD)/synth.log
+
+# The flow starts from this netlist and the functional constraints in place
+# of its own synthesis.
+$(CHAN_RESULTS)/1_synth.odb: $(CHAN_NETLIST)
+	mkdir -p $(@D)
+	cp $(CHAN_NETLIST) $(@D)/1_2_yosys.v
+	cp constraints/garfish_chan_func.sdc $(@D)/1_2_yosys.sdc
+	$(CHAN_ORFS) do-1_synth
+
+# FLOORPLAN
+chan-floorplan: $(CHAN_RESULTS)/2_floorplan.odb
+
+$(CHAN_RESULTS)/2_floorplan.odb: $(CHAN_RESULTS)/1_synth.odb flow/garfish_chan/config.mk \
+		flow/scripts/chan_outline.tcl flow/scripts/chan_scan_swap.tcl \
+		flow/scripts/chan_macros.tcl flow/scripts/chan_pins.tcl flow/scripts/chan_pdn.tcl \
+		flow/scripts/common_tracks.tcl flow/scripts/common_layers.tcl flow/scripts/common_rows.tcl
+	$(CHAN_ORFS) do-floorplan
+
+# PLACEMENT
+# The placed DEF and a picture of it are written beside the stage's
+# database.
+chan-place: $(CHAN_BUILD)/placed.def $(CHAN_BUILD)/placed.png
+
+$(CHAN_RESULTS)/3_place.odb: $(CHAN_RESULTS)/2_floorplan.odb flow/scripts/chan_scan_stitch.tcl
+	$(CHAN_ORFS) do-place
+
+$(CHAN_BUILD)/placed.def: $(CHAN_RESULTS)/3_place.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(PNR) -exit -no_splash flow/scripts/common_write_def.tcl \
+		> $(CHAN_BUILD)/logs/placed_def.log 2>&1
+
+$(CHAN_BUILD)/placed.png: $(CHAN_BUILD)/placed.def flow/scripts/common_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(CHAN_PLATFORM) LAYOUT_DEF=$< LAYOUT_PICTURE=$@ \
+		LAYOUT_LEFS=$(CHAN_PLATFORM)/lef/$(CHAN_BANK).lef \
+		openroad -exit -no_splash flow/scripts/common_picture.tcl \
+		> $(CHAN_BUILD)/logs/placed_picture.log 2>&1
+
+# ABSTRACT
+# Views of the placed partition for the top: the LEF and one timing view a
+# corner, each corner in a session of its own.
+chan-abstract: $(CHAN_BUILD)/garfish_chan.lef $(CHAN_BUILD)/garfish_chan_slow.lib \
+	$(CHAN_BUILD)/garfish_chan_fast.lib $(CHAN_BUILD)/garfish_chan_typ.lib
+
+$(CHAN_BUILD)/garfish_chan_%.lib: $(CHAN_RESULTS)/3_place.odb flow/scripts/common_abstract.tcl
+	$(CHAN_ORFS) run RUN_SCRIPT=$(CHAN_ROOT)/flow/scripts/common_abstract.tcl \
+		RUN_LOG_NAME_STEM=abstract_$* ABSTRACT_SOURCE=3_place ABSTRACT_CORNER=$* \
+		ABSTRACT_LIB=$(abspath $@) ABSTRACT_LEF=$(abspath $(CHAN_BUILD)/garfish_chan_$*.lef) \
+		> $(CHAN_BUILD)/logs/abstract_$*.log 2>&1
+
+$(CHAN_BUILD)/garfish_chan.lef: $(CHAN_BUILD)/garfish_chan_slow.lib
+	cp $(CHAN_BUILD)/garfish_chan_slow.lef $@

@@ -1,0 +1,51 @@
+# DESIGN
+export DESIGN_NAME = garfish_chan
+export DESIGN_NICKNAME = garfish_chan
+export PLATFORM = ihp-sg13g2
+export SDC_FILE = $(CHAN_ROOT)/constraints/garfish_chan_func.sdc
+export FUNC_SDC_FILE = $(CHAN_ROOT)/constraints/garfish_chan_func.sdc
+export SHIFT_SDC_FILE = $(CHAN_ROOT)/constraints/garfish_chan_shift.sdc
+export SYNTH_NETLIST_FILES = $(CHAN_NETLIST)
+
+# MACROS AND CORNERS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+export ADDITIONAL_SLOW_LIBS = $(CHAN_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(CHAN_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(CHAN_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# FLOORPLAN
+# The outline script turns this utilization into an outline from the cell
+# area with scan flops, so the flow's own sizing is not used.
+export CORE_UTILIZATION = 62
+export PRE_FLOORPLAN_TCL = $(CHAN_ROOT)/flow/scripts/chan_outline.tcl
+export MAKE_TRACKS = $(CHAN_ROOT)/flow/scripts/common_tracks.tcl
+export FASTROUTE_TCL = $(CHAN_ROOT)/flow/scripts/common_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal4
+export POST_FLOORPLAN_TCL = $(CHAN_ROOT)/flow/scripts/chan_scan_swap.tcl
+
+# MACROS, PINS AND GRID
+export MACRO_PLACE_HALO = 15 15
+export MACRO_PLACEMENT_TCL = $(CHAN_ROOT)/flow/scripts/chan_macros.tcl
+export POST_MACRO_PLACE_TCL = $(CHAN_ROOT)/flow/scripts/chan_pins.tcl
+export TAPCELL_TCL = $(CHAN_ROOT)/flow/scripts/common_rows.tcl
+export PDN_TCL = $(CHAN_ROOT)/flow/scripts/chan_pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(CHAN_ROOT)/flow/scripts/chan_scan_stitch.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the clock tree too. The skew bound keeps
+# the tree builder from trading balance for slack, so that the four copies
+# meet the top's flops alike.
+export PRE_CTS_TCL = $(CHAN_ROOT)/flow/scripts/chan_cts_roots.tcl
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.35
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CHAN_ROOT)/flow/scripts/chan_cts.tcl
+
+# FILL
+# Decap cells break the kit's Metal1 spacing rule.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

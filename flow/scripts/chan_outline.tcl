@@ -1,0 +1,60 @@
+# CELL AREA WITH SCAN
+# The outline is sized for the netlist as it will be placed, so each flop
+# counts with the area of the scan flop that replaces it after the floorplan.
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set db [ord::get_db]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set bank_span 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $scan_twins [$master getName]]} {
+    set master [$db findMaster [dict get $scan_twins [$master getName]]]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    set bank_span [expr {max($bank_span, double([$master getWidth] + [$master getHeight]) / $micron)}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# OUTLINE
+# Near a square at the target utilization, in whole sites and rows. Core and
+# die are one, because the partition has no ring and its banks lie flush
+# with its edges. The width leaves 6 to 31 um over a whole number of
+# 50.4 um supply strap pitches, so that the grid can centre a TopMetal1
+# VDD strap over the array supply of the turned banks at both side edges.
+foreach lib [$db getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $micron}]
+set row_height [expr {double([$site getHeight]) / $micron}]
+set strap_pitch 50.4
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set outline_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# The pinwheel of banks needs a bank's length and width along each edge,
+# with a halo and the lane's 80 um of pins between two banks.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set least_side [expr {$bank_span + 2 * $halo_y + 80.0}]
+set width [expr {ceil(max(sqrt($outline_area), $least_side) / $site_width) * $site_width}]
+while {fmod($width, $strap_pitch) < 6.0 || fmod($width, $strap_pitch) > 31.0} {
+  set width [expr {$width + $site_width}]
+}
+set height [expr {ceil(max($outline_area / $width, $least_side) / $row_height) * $row_height}]
+set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $width $height]
+set ::env(CORE_AREA) $::env(DIE_AREA)
+unset ::env(CORE_UTILIZATION)
+
+puts [format "Outline: cells %.0f um2 with scan, macros %.0f um2, %.2f x %.2f um, %.1f%% utilization" \
+  $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]

@@ -1,0 +1,34 @@
+# ABSTRACT
+# A block's LEF and one corner's timing view, written in a session with that
+# corner alone: with several loaded, the fast view would get the slow
+# corner's clock-to-output and hide hold misses at the top.
+set corner $::env(ABSTRACT_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
+
+# The constraints leave out the driving cells, which the model would count
+# into every arc from a clock pin.
+set source [open $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).sdc]
+set constraints [open $::env(OBJECTS_DIR)/abstract_$corner.sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match "set_driving_cell*" $line]} {
+    puts $constraints $line
+  }
+}
+close $source
+close $constraints
+read_sdc $::env(OBJECTS_DIR)/abstract_$corner.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+if {[string match "3_*" $::env(ABSTRACT_SOURCE)]} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(ABSTRACT_LIB)
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
