@@ -1,0 +1,162 @@
+Garfish-PPC design review
+=========================
+
+The plan was reviewed against the requirements before any design work, by
+readers who had no part in it. Each finding below is a case worked through the
+plan that failed. The specification and the implementation carry the fix named
+in the table. Rows DR-13 to DR-17 come from a second reading of the plan. The
+last column names the bench run (``+test=NAME``), script or flow run that covers
+the row. A row whose cover is not yet run says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - West and east rows need 22 lane pads and 4 supply pads, 26 in all, but a
+       7 mm2 die holds 25 pads of 80 um on an edge.
+     - high
+     - VDD and VSS only on west and east (24 pads); IOVDD and IOVSS on north and
+       south; fillers between abutting supply pads.
+     - pad placement script with its per-edge count and row check; floorplan
+       check in CI
+   * - DR-02
+     - At 62% the partitions and the band need a core of 4.1 to 4.9 mm2, and a
+       7 mm2 die gives 3.86 mm2.
+     - high
+     - Cells counted at both sizings at the first synthesis; ``BUTTERFLIES`` set
+       by cell count; outlines derived from 62%; the die is a separate target,
+       listed as a miss with its figure if over.
+     - first synthesis (runs table); floorplan notes; floorplan check
+   * - DR-03
+     - The lane pad's falling edge is about 0.6 ns slower than its rising edge
+       at the slow corner, so the Q flops see the clock late and the spread
+       reaches about 1.08 ns against 1.0.
+     - high
+     - Q flops on their own clock branch, shortened to cancel the pad's
+       difference; spread measured per flop over both data transitions at both
+       corners.
+     - per-lane skew report at both corners (not run yet)
+   * - DR-04
+     - A 40 um halo around each 64x64 bank leaves the partition's rows 86% to
+       over 100% full.
+     - medium
+     - Halos of 10 to 20 um, counted as blocked; banks flush with the edges.
+     - floorplan check; placement run of the partition
+   * - DR-05
+     - Utilization over the whole core counts the partitions as macros, so the
+       top reads 94% to 115%.
+     - medium
+     - The top's utilization is its own cells and macros over the core less the
+       partitions and channels.
+     - floorplan check on the top
+   * - DR-06
+     - The block exponent cannot share the transpose bank with 256 bins, so the
+       spatial stage cannot align channels.
+     - medium
+     - Separate ``bin_exp`` port; the top aligns to the largest exponent.
+     - ``+test=strong``: one channel 6 dB stronger, angle bit-exact, all bins of
+       every bank read back
+   * - DR-07
+     - A registered ready level makes the lockstep pop loop about 5 cycles, so
+       popping on stale status overruns a FIFO and waiting gives 31 MS/s.
+     - medium
+     - Running sample count from each partition; the top pops while every
+       included lane is ahead; the replica is read one ahead.
+     - ``+test=lanes``: phases and +-100 ppm, ``CAPTURE_CYCLES`` at most 800
+   * - DR-08
+     - Shifting a 1 into a soft-reset bit or a 0 into a reset synchroniser clears
+       most flops in mid-shift.
+     - high
+     - In ``test_mode`` every ``reset_sync`` passes ``rst_n`` and soft resets are
+       forced inactive.
+     - scan shift simulation through every chain (not run yet)
+   * - DR-09
+     - A lane soft reset clears the FIFO's write pointer but not its read
+       pointer, so the FIFO stays offset by 8.
+     - high
+     - Every FIFO reset clears both sides; empty until both are out of reset;
+       minimum length three lane cycles.
+     - ``+test=fifo_resets``: resets at every point of a pulse, then two pulses
+       against the model; pointer assertion in the FIFO
+   * - DR-10
+     - A stopped lane clock, a short trigger or a trigger during processing
+       stalls or misaligns all channels.
+     - medium
+     - ``pulse_seq`` owns each pulse: lane mask, timeout, abort and flush,
+       late-lane report, ignored-trigger count, minimum trigger width.
+     - ``+test=lost_lane``
+   * - DR-11
+     - A ring node released from reset in mid-frame takes a data nibble as the
+       hop count.
+     - medium
+     - Frames start only on a rising strobe seen out of reset; only frames whose
+       head was seen are forwarded; writes act only on a whole, checked frame.
+     - ``+test=ring``: reset released in each cycle of a write frame, cut frames,
+       a second chip on ``ring_out``
+   * - DR-12
+     - In shift mode the crossings become hold paths that the flow never repairs
+       from the functional constraints.
+     - medium
+     - Hold repaired with the shift constraints as well.
+     - sign-off timing in ``shift`` at the fast corner (not run yet)
+   * - DR-13
+     - Each lane synchronised the raw trigger, so a trigger ignored during a
+       transform still made every lane capture 256 samples into its FIFO, and
+       the next pulse started on stale samples.
+     - high
+     - Only the pulse sequencer takes the trigger pad. It drives each included
+       partition's ``trigger`` port with a start pulse of 8 core cycles, and
+       only for accepted pulses.
+     - ``+test=overrun``: a trigger during the transform, then pulses against the
+       model
+   * - DR-14
+     - An abort flushed the FIFOs only, so lanes kept capturing into the next
+       pulse, and a late abort left a transform running while the next pulse
+       loaded its banks.
+     - high
+     - The flush clears capture, FIFO, dechirp, transform, read-out and results
+       in progress; the next trigger waits for every enabled lane's
+       ``smp_idle``.
+     - ``+test=lost_lane`` and ``+test=fifo_resets``: aborts early and late, then
+       pulses against the model
+   * - DR-15
+     - Soft resets cleared core flops asynchronously while the logic they feed
+       kept running, so a count could be taken half cleared, and the replica
+       bank's inputs could change at its clock edge.
+     - medium
+     - Soft resets and the flush are synchronised into the core clock and act
+       synchronously there; only ``rst_n`` clears core flops asynchronously.
+     - ``+test=resets``; structure of the crossings in sign-off (not run yet)
+   * - DR-16
+     - With ``scan_en`` fixed at 1 in the shift constraints, capture paths
+       between domains were timed in neither mode.
+     - medium
+     - The shift constraints set ``test_mode`` only and leave ``scan_en`` free,
+       so shift and capture are timed at 25 MHz and repaired for hold.
+     - shift-mode timing at both corners (not run yet)
+   * - DR-17
+     - The plan both aborted a pulse for a disabled lane and continued it, and a
+       continued pulse read the old bins of the missing lane.
+     - medium
+     - A lane disabled or in reset at the trigger is left out and enters the
+       spatial transform as zero; a lane lost during a pulse aborts it.
+     - ``+test=disabled``: a lane disabled, angle against the model with that
+       lane zero
+   * - DR-18
+     - With one bank flush on each edge of the partition, the west bank leaves
+       only 85 um of the lane edge open, 360 um below its middle. The 11 pads
+       of lanes 0 and 1, centred on their mirrored partitions' lane pins, would
+       then overlap near the band. No wire can cross a bank towards the edge,
+       since Metal1 and Metal3 are blocked over it and Metal2 and Metal4 run
+       upright.
+     - medium
+     - All four banks lie horizontal, two stacked on the north edge and two on
+       the south edge, so the west edge is free and the lane pins sit at its
+       middle. The band pins cross the south banks on Metal2.
+     - partition placement and global route after the change (runs table)
