@@ -61,6 +61,7 @@
       "rtl/top_regs.sv",
       "rtl/garfish_top.sv",
       "model/garfish_model_pkg.sv",
+      "tb/next_chip_node.sv",
       "tb/garfish_tb.sv"
     ],
     "inc": [],
@@ -68,7 +69,15 @@
     "seconds": 40,
     "instance": "dut.u_chan0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=strong",
+      "+test=lanes",
+      "+test=fifo_resets",
+      "+test=lost_lane",
+      "+test=overrun",
+      "+test=disabled",
+      "+test=ring",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -76,19 +76,29 @@
     "top": "garfish_tb",
     "files": [
       "model/garfish_model_pkg.sv",
+      "tb/next_chip_node.sv",
       "tb/garfish_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=strong",
+      "+test=lanes",
+      "+test=fifo_resets",
+      "+test=lost_lane",
+      "+test=overrun",
+      "+test=disabled",
+      "+test=ring",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/garfish_model_pkg.sv",
   "macros": [
     "garfish_chan",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],

@@ -1,0 +1,1738 @@
+// Self-checking chip testbench of Garfish-PPC.
+module garfish_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import garfish_model_pkg::*;
+
+  // RING ADDRESSES
+  localparam int TOP = 0;
+  localparam int NEXT_CHIP = 5;
+  localparam int NODES = 6;
+
+  localparam logic [3:0] COMMAND_WRITE = 4'h1;
+  localparam logic [3:0] COMMAND_READ  = 4'h2;
+
+  localparam int ID             = 'h0;
+  localparam int CONTROL        = 'h1;
+  localparam int STATUS         = 'h2;
+  localparam int TIMEOUT        = 'h3;
+  localparam int PULSE_COUNT    = 'h4;
+  localparam int EVENT_COUNT    = 'h5;
+  localparam int ANGLE          = 'h6;
+  localparam int BEAM           = 'h7;
+  localparam int CAPTURE_CYCLES = 'h8;
+  localparam int PULSE_CYCLES   = 'h9;
+  localparam int REP_ADDR       = 'hA;
+  localparam int REP_DATA_HI    = 'hB;
+  localparam int REP_DATA_LO    = 'hC;
+  localparam int MEM_ADDR       = 'hD;
+  localparam int MEM_DATA_HI    = 'hE;
+  localparam int MEM_DATA_LO    = 'hF;
+
+  localparam int PEAK_BIN       = 'h3;
+  localparam int DELAY          = 'h4;
+  localparam int PHASE          = 'h5;
+  localparam int PEAK_MAG       = 'h6;
+  localparam int EXPONENT       = 'h7;
+  localparam int XFORM_CYCLES   = 'h8;
+  localparam int FIRST_I        = 'h9;
+  localparam int FIRST_Q        = 'hA;
+
+  localparam logic [15:0] TOP_ID = 16'h6A51;
+  localparam logic [15:0] PARTITION_ID = 16'h6A5C;
+  localparam logic [15:0] CONTROL_RESET = 16'h00F0;
+  localparam int TIMEOUT_RESET = 850;
+
+  // LIMITS
+  localparam int TRANSFORM_LIMIT = 600;
+  localparam int INTERVAL_LIMIT = 2000;
+  localparam int CAPTURE_LIMIT = 800;
+  localparam int HISTORY = 8192;
+
+  // PADS
+  logic       core_clk = 1'b0;
+  logic       ring_clk = 1'b0;
+  logic [3:0] adc_clk = 4'h0;
+  logic [9:0] adc_data [4] = '{default: '0};
+  logic [3:0] ring_in = 4'h0;
+  logic       ring_frame_in = 1'b0;
+  wire  [3:0] ring_out;
+  wire        ring_frame_out;
+  logic       trigger = 1'b0;
+  logic       rst_n = 1'b0;
+  logic       test_mode = 1'b0;
+  logic       scan_en = 1'b0;
+  logic [5:0] scan_in = 6'h00;
+  wire  [5:0] scan_out;
+
+  garfish_top dut (
+    .adc0_clk      (adc_clk[0]),
+    .adc0_data     (adc_data[0]),
+    .adc1_clk      (adc_clk[1]),
+    .adc1_data     (adc_data[1]),
+    .adc2_clk      (adc_clk[2]),
+    .adc2_data     (adc_data[2]),
+    .adc3_clk      (adc_clk[3]),
+    .adc3_data     (adc_data[3]),
+    .ring_clk      (ring_clk),
+    .ring_in       (ring_in),
+    .ring_frame_in (ring_frame_in),
+    .ring_out      (ring_out),
+    .ring_frame_out(ring_frame_out),
+    .trigger       (trigger),
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // NEXT CHIP ON THE RING
+  logic       next_rst_n = 1'b0;
+  wire  [3:0] host_in;
+  wire        host_frame_in;
+
+  next_chip_node next_chip (
+    .clk           (ring_clk),
+    .rst_n         (next_rst_n),
+    .ring_in       (ring_out),
+    .ring_frame_in (ring_frame_out),
+    .ring_out      (host_in),
+    .ring_frame_out(host_frame_in)
+  );
+
+  // SETTINGS
+  string      test_name = "workload";
+  real        period_ns = 6.45;
+  logic       settings_ready = 1'b0;
+  real        lane_half_ns [4] = '{10.0, 10.0, 10.0, 10.0};
+  real        lane_start_ns [4] = '{1.3, 6.1, 11.9, 15.7};
+  logic [3:0] lane_running = 4'hF;
+  real        lane_amplitude [4] = '{150.0, 150.0, 150.0, 150.0};
+  real        lane_phase [4] = '{0.0, 0.9, 1.8, 2.7};
+  real        lane_delay [4] = '{21.0, 21.35, 21.7, 22.05};
+  int         noise = 6;
+  int         errors = 0;
+  int         capture_limit = 0;
+
+  // LANE HISTORY
+  int         lane_index [4] = '{default: 0};
+  logic [9:0] history_i [4][HISTORY];
+  logic [9:0] history_q [4][HISTORY];
+  int         last_seen [int];
+  int         trigger_sample [4] = '{default: 0};
+
+  // MODEL STATE
+  logic [31:0]     replica [256];
+  spectra_t        expected_spectrum;
+  channel_result_t expected_channel [4];
+  spatial_result_t expected_spatial;
+
+  // RING TRAFFIC
+  typedef struct packed {
+    logic [7:0]  length;
+    logic [63:0] nibbles;
+  } frame_t;
+
+  typedef struct packed {
+    logic [3:0]  hop;
+    logic [3:0]  command;
+    logic [3:0]  address;
+    logic [15:0] data;
+    logic [7:0]  gap;
+  } request_t;
+
+  frame_t      received [$];
+  request_t    batch [$];
+  logic [15:0] batch_data [$];
+  logic        monitor_on = 1'b0;
+
+  // REGISTER IMAGES
+  logic [15:0] value [NODES][16];
+  logic [15:0] valid [NODES];
+  logic [15:0] previous [NODES][16];
+
+  // EXPECTED COUNTS
+  int expected_pulses = 0;
+  int expected_ignored = 0;
+  int expected_aborts = 0;
+  int result_count [4] = '{default: 0};
+  int transform_cycles_max = 0;
+  int capture_cycles_max = 0;
+
+  // REPORTING
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR at %0.1f ns: %s", $realtime, message);
+    if (errors >= 25)
+      finish_bench();
+  endtask
+
+  task automatic finish_bench();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+    $finish;
+  endtask
+
+  task automatic expect_equal(string name, longint actual, longint expected);
+    if (actual != expected)
+      fail($sformatf("%s is %0d (0x%0h), expected %0d (0x%0h)", name, actual, actual, expected, expected));
+  endtask
+
+  // CLOCKS
+  initial begin
+    wait (settings_ready);
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    wait (settings_ready);
+    #7.0;
+    forever begin
+      #20.0;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
+    initial begin
+      wait (settings_ready);
+      #(lane_start_ns[lane]);
+      forever begin
+        #(lane_half_ns[lane]);
+        adc_clk[lane] = lane_running[lane] ? ~adc_clk[lane] : 1'b0;
+      end
+    end
+
+    // I is driven half way between edges before the rising edge, Q before the falling one.
+    initial begin
+      wait (settings_ready);
+      forever begin
+        @(negedge adc_clk[lane]);
+        #5.0;
+        next_sample(lane);
+        adc_data[lane] = history_i[lane][lane_index[lane] % HISTORY];
+        @(posedge adc_clk[lane]);
+        #5.0;
+        adc_data[lane] = history_q[lane][lane_index[lane] % HISTORY];
+      end
+    end
+  end
+
+  // LANE SIGNAL
+  // A chirp of the lane's own delay and phase plus noise. A sample whose I and Q
+  // repeat a recent one is nudged, so FIRST_I and FIRST_Q name one sample.
+  function automatic int clamp10(int sample);
+    return (sample > 511) ? 511 : ((sample < -512) ? -512 : sample);
+  endfunction
+
+  function automatic void next_sample(int lane);
+    int index;
+    real position;
+    real angle;
+    int sample_i;
+    int sample_q;
+    int key;
+
+    index = lane_index[lane] + 1;
+    position = real'(index % 65536) - lane_delay[lane];
+    angle = lane_phase[lane] - PI * position * position / 256.0;
+    sample_i = clamp10(int'($floor(lane_amplitude[lane] * $cos(angle) + 0.5)) + $urandom_range(2 * noise) - noise);
+    sample_q = clamp10(int'($floor(lane_amplitude[lane] * $sin(angle) + 0.5)) + $urandom_range(2 * noise) - noise);
+    key = (lane << 20) | ((sample_i & 'h3FF) << 10) | (sample_q & 'h3FF);
+    while (last_seen.exists(key) && index - last_seen[key] < 2048) begin
+      sample_i = (sample_i == 511) ? -512 : sample_i + 1;
+      key = (lane << 20) | ((sample_i & 'h3FF) << 10) | (sample_q & 'h3FF);
+    end
+    last_seen[key] = index;
+    history_i[lane][index % HISTORY] = 10'(sample_i);
+    history_q[lane][index % HISTORY] = 10'(sample_q);
+    lane_index[lane] = index;
+  endfunction
+
+  // REPLICA
+  // A chirp under a Hamming window, conjugate to the lanes' chirp at zero delay.
+  task automatic make_replica();
+    real window;
+    real angle;
+    int replica_re;
+    int replica_im;
+    for (int n = 0; n < 256; n++) begin
+      window = 0.54 - 0.46 * $cos(2.0 * PI * n / 255.0);
+      angle = -PI * n * n / 256.0;
+      replica_re = int'($floor(29000.0 * window * $cos(angle) + 0.5));
+      replica_im = int'($floor(29000.0 * window * $sin(angle) + 0.5));
+      replica[n] = {16'(replica_re), 16'(replica_im)};
+    end
+  endtask
+
+  // RING HOST
+  function automatic logic [3:0] check_nibble(logic [63:0] nibbles);
+    logic [3:0] check;
+    check = '0;
+    for (int index = 0; index < 7; index++)
+      check ^= nibbles[4 * index +: 4];
+    return check;
+  endfunction
+
+  function automatic logic [63:0] frame_of(request_t request);
+    logic [63:0] nibbles;
+    nibbles = '0;
+    nibbles[3:0] = request.hop;
+    nibbles[7:4] = request.command;
+    nibbles[11:8] = request.address;
+    nibbles[15:12] = request.data[15:12];
+    nibbles[19:16] = request.data[11:8];
+    nibbles[23:20] = request.data[7:4];
+    nibbles[27:24] = request.data[3:0];
+    nibbles[31:28] = check_nibble(nibbles);
+    return nibbles;
+  endfunction
+
+  // Nibbles are driven 10 ns after the rising edge and sampled on the next one.
+  // An immediate frame drives its first nibble at once, for the next edge.
+  task automatic drive_frame(logic [63:0] nibbles, int length, int gap, logic immediate = 1'b0);
+    for (int index = 0; index < length; index++) begin
+      if (index > 0 || !immediate) begin
+        @(posedge ring_clk);
+        #10.0;
+      end
+      ring_frame_in = 1'b1;
+      ring_in = (index < 16) ? nibbles[4 * index +: 4] : 4'h5;
+    end
+    @(posedge ring_clk);
+    #10.0;
+    ring_frame_in = 1'b0;
+    ring_in = 4'h0;
+    repeat (gap - 1)
+      @(posedge ring_clk);
+  endtask
+
+  initial begin
+    frame_t frame;
+    int count;
+    logic active;
+    frame = '0;
+    count = 0;
+    active = 1'b0;
+    forever begin
+      @(posedge ring_clk);
+      #30.0;
+      if (!monitor_on)
+        active = 1'b0;
+      if (monitor_on && $isunknown({ring_out, ring_frame_out, scan_out}))
+        fail($sformatf("chip outputs unknown: ring_out %b ring_frame_out %b scan_out %b", ring_out, ring_frame_out, scan_out));
+      if (monitor_on) begin
+        if (host_frame_in === 1'b1) begin
+          if (!active) begin
+            frame = '0;
+            count = 0;
+          end
+          active = 1'b1;
+          if (count < 16)
+            frame.nibbles[4 * count +: 4] = host_in;
+          count++;
+        end else begin
+          if (host_frame_in !== 1'b0)
+            fail("frame strobe on the ring is unknown");
+          if (active) begin
+            frame.length = (count > 255) ? 8'd255 : 8'(count);
+            received.push_back(frame);
+          end
+          active = 1'b0;
+        end
+      end
+    end
+  end
+
+  function automatic void queue_read(int hop, int address);
+    batch.push_back('{hop: 4'(hop), command: COMMAND_READ, address: 4'(address), data: 16'h0000, gap: 8'd2});
+  endfunction
+
+  function automatic void queue_write(int hop, int address, logic [15:0] data, int gap = 2);
+    batch.push_back('{hop: 4'(hop), command: COMMAND_WRITE, address: 4'(address), data: data, gap: 8'(gap)});
+  endfunction
+
+  // Sends the queued frames back to back and checks every frame that comes back.
+  // The work is done by one process, so that its code is not repeated at every call.
+  logic batch_go = 1'b0;
+
+  task automatic run_batch();
+    batch_go = 1'b1;
+    wait (!batch_go);
+  endtask
+
+  initial begin
+    request_t request;
+    frame_t frame;
+    int count;
+    int waited;
+    logic [15:0] data;
+    logic [3:0] command_back;
+    forever begin
+    wait (batch_go);
+
+    if (received.size() != 0) begin
+      fail($sformatf("%0d frames arrived that no request caused", received.size()));
+      received.delete();
+    end
+    batch_data.delete();
+    count = batch.size();
+    foreach (batch[index])
+      drive_frame(frame_of(batch[index]), 8, batch[index].gap);
+    waited = 0;
+    while (received.size() < count && waited < 40) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    #31.0;
+    if (received.size() != count)
+      fail($sformatf("%0d frames came back for %0d requests", received.size(), count));
+
+    for (int index = 0; index < count && received.size() > 0; index++) begin
+      request = batch[index];
+      frame = received.pop_front();
+      data = {frame.nibbles[15:12], frame.nibbles[19:16], frame.nibbles[23:20], frame.nibbles[27:24]};
+      batch_data.push_back(data);
+      command_back = (request.hop < NODES) ? (request.command | 4'h8) : request.command;
+      if ($isunknown(frame.nibbles[31:0]))
+        fail($sformatf("frame for hop %0d address %0h came back with unknown nibbles", request.hop, request.address));
+      else if (frame.length != 8 || frame.nibbles[3:0] != 4'(request.hop - NODES) ||
+               frame.nibbles[7:4] != command_back || frame.nibbles[11:8] != request.address ||
+               frame.nibbles[31:28] != check_nibble(frame.nibbles) ||
+               (request.command == COMMAND_WRITE && data != request.data))
+        fail($sformatf("frame for hop %0d command %0h address %0h came back as %0d nibbles %h",
+                       request.hop, request.command, request.address, frame.length, frame.nibbles[31:0]));
+      else if (request.command == COMMAND_READ && request.hop < NODES) begin
+        value[request.hop][request.address] = data;
+        valid[request.hop][request.address] = 1'b1;
+      end
+    end
+    received.delete();
+    batch.delete();
+    batch_go = 1'b0;
+    end
+  end
+
+  task automatic read_register(int hop, int address, output logic [15:0] data);
+    valid[hop][address] = 1'b0;
+    queue_read(hop, address);
+    run_batch();
+    data = value[hop][address];
+  endtask
+
+  task automatic write_register(int hop, int address, logic [15:0] data);
+    queue_write(hop, address, data);
+    run_batch();
+  endtask
+
+  function automatic void forget_values();
+    for (int node = 0; node < NODES; node++)
+      valid[node] = '0;
+  endfunction
+
+  // CHIP RESET
+  task automatic pulse_reset(real length_ns);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic after_chip_reset();
+    expected_pulses = 0;
+    expected_ignored = 0;
+    expected_aborts = 0;
+    result_count = '{default: 0};
+    previous = '{default: '{default: '0}};
+    repeat (4)
+      @(posedge ring_clk);
+    received.delete();
+    monitor_on = 1'b1;
+  endtask
+
+  task automatic do_check_identity();
+    forget_values();
+    queue_read(TOP, ID);
+    for (int lane = 0; lane < 4; lane++)
+      queue_read(lane + 1, ID);
+    run_batch();
+    expect_equal("top ID", value[TOP][ID], TOP_ID);
+    for (int lane = 0; lane < 4; lane++)
+      expect_equal($sformatf("partition %0d ID", lane), value[lane + 1][ID], PARTITION_ID);
+  endtask
+
+  // Every register after a chip reset.
+  task automatic do_check_reset_values();
+    forget_values();
+    for (int address = 0; address < 16; address++)
+      queue_read(TOP, address);
+    for (int lane = 0; lane < 4; lane++)
+      for (int address = 0; address < 16; address++)
+        queue_read(lane + 1, address);
+    run_batch();
+    for (int address = 0; address < 16; address++)
+      expect_equal($sformatf("top register %0h after reset", address), value[TOP][address],
+                   (address == ID) ? TOP_ID : (address == CONTROL) ? CONTROL_RESET :
+                   (address == TIMEOUT) ? TIMEOUT_RESET : 0);
+    for (int lane = 0; lane < 4; lane++)
+      for (int address = 0; address < 16; address++)
+        expect_equal($sformatf("partition %0d register %0h after reset", lane, address), value[lane + 1][address],
+                     (address == ID) ? PARTITION_ID : 0);
+  endtask
+
+  task automatic do_load_replica();
+    make_replica();
+    queue_write(TOP, REP_ADDR, 16'h0000);
+    for (int n = 0; n < 256; n++) begin
+      queue_write(TOP, REP_DATA_HI, replica[n][31:16]);
+      queue_write(TOP, REP_DATA_LO, replica[n][15:0]);
+    end
+    run_batch();
+  endtask
+
+  task automatic start_chip();
+    pulse_reset(200.0);
+    after_chip_reset();
+    check_identity();
+    load_replica();
+  endtask
+
+  // MEMORY READ-BACK
+  // MEM_DATA holds the word once STATUS.mem_busy has fallen, so each word is read
+  // behind a STATUS read. A word whose STATUS still showed mem_busy is read again.
+  task automatic queue_memory_read(int bank, int address);
+    queue_write(TOP, MEM_ADDR, {5'd0, 3'(bank), 8'(address)});
+    queue_read(TOP, STATUS);
+    queue_read(TOP, MEM_DATA_HI);
+    queue_read(TOP, MEM_DATA_LO);
+  endtask
+
+  task automatic do_check_memory(int bank, int first, int count, string name);
+    logic [31:0] expected;
+    logic [31:0] word [256];
+    logic        busy [256];
+    logic [15:0] status;
+    int retries;
+
+    for (int address = first; address < first + count; address++)
+      queue_memory_read(bank, address);
+    run_batch();
+    if (batch_data.size() != 4 * count) begin
+      fail($sformatf("%s bank %0d: %0d words came back for %0d", name, bank, batch_data.size() / 4, count));
+      return;
+    end
+    retries = 0;
+    for (int address = first; address < first + count; address++) begin
+      word[address] = {batch_data[4 * (address - first) + 2], batch_data[4 * (address - first) + 3]};
+      busy[address] = batch_data[4 * (address - first) + 1][3];
+      if (busy[address])
+        retries++;
+    end
+    for (int address = first; address < first + count; address++) begin
+      if (!busy[address])
+        continue;
+      write_register(TOP, MEM_ADDR, {5'd0, 3'(bank), 8'(address)});
+      do
+        read_register(TOP, STATUS, status);
+      while (status[3]);
+      forget_values();
+      queue_read(TOP, MEM_DATA_HI);
+      queue_read(TOP, MEM_DATA_LO);
+      run_batch();
+      word[address] = {value[TOP][MEM_DATA_HI], value[TOP][MEM_DATA_LO]};
+    end
+    if (retries > 0)
+      $display("NOTE %s bank %0d: %0d of %0d words were still busy one frame after MEM_ADDR", name, bank, retries, count);
+
+    for (int address = first; address < first + count; address++) begin
+      expected = (bank == 4) ? replica[address] : to_word(expected_spectrum[bank][address]);
+      if (word[address] != expected)
+        fail($sformatf("%s bank %0d word %0d is %h, expected %h", name, bank, address, word[address], expected));
+    end
+  endtask
+
+  // TRIGGER
+  task automatic fire_trigger(real width_ns = 40.0);
+    for (int lane = 0; lane < 4; lane++)
+      trigger_sample[lane] = lane_index[lane];
+    trigger = 1'b1;
+    #(width_ns);
+    trigger = 1'b0;
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count)
+      @(posedge core_clk);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count)
+      @(posedge ring_clk);
+  endtask
+
+  // Polls STATUS until busy falls.
+  task automatic wait_idle(int limit_cycles = 6000);
+    realtime start;
+    logic [15:0] status;
+    start = $realtime;
+    forever begin
+      read_register(TOP, STATUS, status);
+      if (!status[0])
+        break;
+      if ($realtime - start > limit_cycles * period_ns) begin
+        fail("STATUS.busy never fell");
+        break;
+      end
+    end
+  endtask
+
+  task automatic expect_busy(string what);
+    logic [15:0] status;
+    core_cycles(150);
+    read_register(TOP, STATUS, status);
+    if (!status[0])
+      fail($sformatf("%s: STATUS.busy is 0 after the trigger", what));
+  endtask
+
+  // MODEL
+  function automatic int find_first(int lane, logic [9:0] first_i, logic [9:0] first_q, int around);
+    int found;
+    found = -1;
+    for (int index = around - 8; index <= around + 96; index++) begin
+      if (index > 0 && index <= lane_index[lane] &&
+          history_i[lane][index % HISTORY] == first_i && history_q[lane][index % HISTORY] == first_q)
+        found = index;
+    end
+    return found;
+  endfunction
+
+  task automatic predict(logic [3:0] included, int first [4]);
+    spectrum_t samples;
+    int exponents [4];
+    expected_spectrum = '{default: '{default: '0}};
+    for (int lane = 0; lane < 4; lane++) begin
+      exponents[lane] = 0;
+      expected_channel[lane] = '0;
+      if (included[lane]) begin
+        for (int n = 0; n < 256; n++)
+          samples[n] = dechirp(history_i[lane][(first[lane] + n) % HISTORY],
+                               history_q[lane][(first[lane] + n) % HISTORY], replica[n]);
+        channel(samples, expected_spectrum[lane], expected_channel[lane]);
+        exponents[lane] = expected_channel[lane].exponent;
+      end
+    end
+    spatial(expected_spectrum, exponents, included, expected_spatial);
+  endtask
+
+  // Reads every result and status register.
+  task automatic read_results();
+    forget_values();
+    for (int address = STATUS; address <= PULSE_CYCLES; address++)
+      if (address != TIMEOUT)
+        queue_read(TOP, address);
+    for (int lane = 0; lane < 4; lane++)
+      for (int address = STATUS; address <= FIRST_Q; address++)
+        queue_read(lane + 1, address);
+    run_batch();
+  endtask
+
+  function automatic void remember_values();
+    previous = value;
+  endfunction
+
+  // Compares the registers read so far with the model of the pulse whose trigger
+  // saw the lanes at the given samples.
+  logic       check_go = 1'b0;
+  logic [3:0] check_included;
+  int         check_around [4];
+  string      check_what;
+
+  task automatic check_pulse(logic [3:0] included, int around [4], string what);
+    check_included = included;
+    check_around = around;
+    check_what = what;
+    check_go = 1'b1;
+    wait (!check_go);
+  endtask
+
+  initial begin
+    int first [4];
+    logic [15:0] status;
+    string name;
+    logic [3:0] included;
+    logic identified;
+    string what;
+    forever begin
+    wait (check_go);
+    included = check_included;
+    what = check_what;
+    identified = 1'b1;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      first[lane] = 0;
+      if (included[lane]) begin
+        if (!valid[lane + 1][FIRST_I] || !valid[lane + 1][FIRST_Q]) begin
+          fail($sformatf("%s: FIRST_I and FIRST_Q of lane %0d were not read", what, lane));
+          identified = 1'b0;
+        end
+        first[lane] = find_first(lane, value[lane + 1][FIRST_I][9:0], value[lane + 1][FIRST_Q][9:0], check_around[lane]);
+        if (first[lane] < 0) begin
+          fail($sformatf("%s: lane %0d FIRST_I %0h FIRST_Q %0h match no sample driven near the trigger",
+                         what, lane, value[lane + 1][FIRST_I], value[lane + 1][FIRST_Q]));
+          identified = 1'b0;
+        end
+      end
+    end
+    if (identified)
+      predict(included, first);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      name = $sformatf("%s lane %0d", what, lane);
+      if (!included[lane] || !identified)
+        continue;
+      if (valid[lane + 1][PEAK_BIN])
+        expect_equal({name, " PEAK_BIN"}, value[lane + 1][PEAK_BIN], expected_channel[lane].peak_bin);
+      if (valid[lane + 1][DELAY])
+        expect_equal({name, " DELAY"}, value[lane + 1][DELAY], expected_channel[lane].delay);
+      if (valid[lane + 1][PHASE])
+        expect_equal({name, " PHASE"}, value[lane + 1][PHASE], expected_channel[lane].phase);
+      if (valid[lane + 1][PEAK_MAG])
+        expect_equal({name, " PEAK_MAG"}, value[lane + 1][PEAK_MAG], expected_channel[lane].peak_mag);
+      if (valid[lane + 1][EXPONENT])
+        expect_equal({name, " EXPONENT"}, value[lane + 1][EXPONENT], expected_channel[lane].exponent);
+      if (valid[lane + 1][XFORM_CYCLES]) begin
+        if (value[lane + 1][XFORM_CYCLES] == 0 || value[lane + 1][XFORM_CYCLES] > TRANSFORM_LIMIT)
+          fail($sformatf("%s XFORM_CYCLES is %0d, limit %0d", name, value[lane + 1][XFORM_CYCLES], TRANSFORM_LIMIT));
+        if (value[lane + 1][XFORM_CYCLES] > transform_cycles_max)
+          transform_cycles_max = value[lane + 1][XFORM_CYCLES];
+      end
+      if (valid[lane + 1][STATUS]) begin
+        status = value[lane + 1][STATUS];
+        if (status[0] || status[2] || status[3])
+          fail($sformatf("%s STATUS is %h: in_reset, overflow or first_error set", name, status));
+        expect_equal({name, " result count"}, status[15:8], 8'(result_count[lane]));
+      end
+    end
+
+    if (identified)
+      $display("NOTE %s: lanes %b, first samples %0d %0d %0d %0d, delays %0d %0d %0d %0d, exponents %0d %0d %0d %0d, beam %0d bin %0d angle %0d",
+               what, included, first[0], first[1], first[2], first[3],
+               expected_channel[0].delay, expected_channel[1].delay, expected_channel[2].delay, expected_channel[3].delay,
+               expected_channel[0].exponent, expected_channel[1].exponent, expected_channel[2].exponent,
+               expected_channel[3].exponent, expected_spatial.beam, expected_spatial.beam_bin, expected_spatial.angle);
+    if (valid[TOP][ANGLE] && identified)
+      expect_equal({what, " ANGLE"}, value[TOP][ANGLE], expected_spatial.angle);
+    if (valid[TOP][BEAM] && identified)
+      expect_equal({what, " BEAM"}, value[TOP][BEAM], {8'(expected_spatial.beam_bin), 5'd0, 3'(expected_spatial.beam)});
+    if (valid[TOP][PULSE_COUNT])
+      expect_equal({what, " PULSE_COUNT"}, value[TOP][PULSE_COUNT], 16'(expected_pulses));
+    if (valid[TOP][EVENT_COUNT])
+      expect_equal({what, " EVENT_COUNT"}, value[TOP][EVENT_COUNT], {8'(expected_aborts), 8'(expected_ignored)});
+    if (valid[TOP][CAPTURE_CYCLES]) begin
+      if (value[TOP][CAPTURE_CYCLES] > capture_cycles_max)
+        capture_cycles_max = value[TOP][CAPTURE_CYCLES];
+      if (capture_limit > 0 && value[TOP][CAPTURE_CYCLES] > capture_limit)
+        fail($sformatf("%s CAPTURE_CYCLES is %0d, limit %0d", what, value[TOP][CAPTURE_CYCLES], capture_limit));
+    end
+    if (valid[TOP][PULSE_CYCLES] && value[TOP][PULSE_CYCLES] == 0)
+      fail($sformatf("%s PULSE_CYCLES is 0", what));
+    check_go = 1'b0;
+    end
+  end
+
+  // A completed pulse with every register read.
+  task automatic do_check_completed(logic [3:0] included, string what, logic replica_dropped = 1'b0);
+    logic [15:0] status;
+    read_results();
+    expected_pulses++;
+    for (int lane = 0; lane < 4; lane++)
+      if (included[lane])
+        result_count[lane]++;
+    status = value[TOP][STATUS];
+    if (status[0] || status[1] || status[2] != replica_dropped || status[3] || status[7:4] != 0 || status[11:8] != included)
+      fail($sformatf("%s: top STATUS is %h, expected included %b and nothing else; partition STATUS %h %h %h %h",
+                     what, status, included, value[1][STATUS], value[2][STATUS], value[3][STATUS], value[4][STATUS]));
+    check_pulse(included, trigger_sample, what);
+
+    // Lanes left out keep their results.
+    for (int lane = 0; lane < 4; lane++)
+      if (!included[lane])
+        for (int address = STATUS; address <= FIRST_Q; address++)
+          if (address != STATUS)
+            expect_equal($sformatf("%s: left-out lane %0d register %0h", what, lane, address),
+                         value[lane + 1][address], previous[lane + 1][address]);
+    for (int lane = 0; lane < 4; lane++)
+      expect_equal($sformatf("%s: lane %0d result count", what, lane), value[lane + 1][STATUS][15:8], 8'(result_count[lane]));
+    remember_values();
+  endtask
+
+  task automatic do_run_pulse(logic [3:0] included, string what);
+    fire_trigger();
+    expect_busy(what);
+    wait_idle();
+    do_check_completed(included, what);
+  endtask
+
+  // After an abort or a core reset: no result moved. Partition results are read
+  // back in full only for an early abort.
+  task automatic do_check_no_results(string what, logic early);
+    forget_values();
+    for (int address = STATUS; address <= PULSE_CYCLES; address++)
+      if (address != TIMEOUT)
+        queue_read(TOP, address);
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_read(lane + 1, STATUS);
+      if (early) begin
+        queue_read(lane + 1, DELAY);
+        queue_read(lane + 1, PHASE);
+      end
+    end
+    run_batch();
+    for (int address = PULSE_COUNT; address <= PULSE_CYCLES; address++)
+      if (address != EVENT_COUNT)
+        expect_equal($sformatf("%s: top register %0h", what, address), value[TOP][address], previous[TOP][address]);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (early) begin
+        expect_equal($sformatf("%s: lane %0d DELAY", what, lane), value[lane + 1][DELAY], previous[lane + 1][DELAY]);
+        expect_equal($sformatf("%s: lane %0d PHASE", what, lane), value[lane + 1][PHASE], previous[lane + 1][PHASE]);
+        expect_equal($sformatf("%s: lane %0d result count", what, lane), value[lane + 1][STATUS][15:8], 8'(result_count[lane]));
+      end else begin
+        // A partition may have written its own results before a late abort.
+        if (value[lane + 1][STATUS][15:8] != 8'(result_count[lane]) &&
+            value[lane + 1][STATUS][15:8] != 8'(result_count[lane] + 1))
+          fail($sformatf("%s: lane %0d result count %0d after %0d", what, lane, value[lane + 1][STATUS][15:8], result_count[lane]));
+        result_count[lane] = value[lane + 1][STATUS][15:8];
+      end
+    end
+  endtask
+
+  task automatic do_check_abort(logic [3:0] included, logic [3:0] late, logic [3:0] late_known, logic early, string what);
+    logic [15:0] status;
+    do_check_no_results(what, early);
+    expected_aborts++;
+    status = value[TOP][STATUS];
+    if (status[0] || !status[1] || status[3] || status[11:8] != included || (status[7:4] & ~included) != 0 ||
+        (status[7:4] & late_known) != (late & late_known))
+      fail($sformatf("%s: top STATUS is %h, expected aborted, included %b, late lanes %b of %b",
+                     what, status, included, late, late_known));
+    expect_equal({what, " EVENT_COUNT"}, value[TOP][EVENT_COUNT], {8'(expected_aborts), 8'(expected_ignored)});
+    $display("NOTE %s: aborted with late lanes %b", what, status[7:4]);
+  endtask
+
+  // A trigger that the chip must ignore.
+  task automatic do_check_ignored(string what);
+    wait_idle();
+    forget_values();
+    queue_read(TOP, STATUS);
+    queue_read(TOP, EVENT_COUNT);
+    queue_read(TOP, PULSE_COUNT);
+    for (int lane = 0; lane < 4; lane++)
+      queue_read(lane + 1, STATUS);
+    run_batch();
+    expected_ignored++;
+    if (value[TOP][EVENT_COUNT] != {8'(expected_aborts), 8'(expected_ignored)} ||
+        value[TOP][PULSE_COUNT] != 16'(expected_pulses)) begin
+      fail($sformatf("%s: EVENT_COUNT %h and PULSE_COUNT %0d, expected %h and %0d; STATUS %h", what,
+                     value[TOP][EVENT_COUNT], value[TOP][PULSE_COUNT], {8'(expected_aborts), 8'(expected_ignored)},
+                     expected_pulses, value[TOP][STATUS]));
+      // Carry on from what the chip did, so that one fault is reported once.
+      expected_ignored = value[TOP][EVENT_COUNT][7:0];
+      expected_aborts = value[TOP][EVENT_COUNT][15:8];
+      expected_pulses = value[TOP][PULSE_COUNT];
+      for (int lane = 0; lane < 4; lane++)
+        result_count[lane] = value[lane + 1][STATUS][15:8];
+      read_results();
+      remember_values();
+    end
+  endtask
+
+  // A trigger whose outcome the specification leaves open: a whole pulse that
+  // matches the model, an ignored trigger, or nothing at all.
+  task automatic do_check_either(string what);
+    logic [15:0] status;
+    logic [15:0] events;
+    logic [15:0] pulses;
+    wait_idle();
+    read_results();
+    status = value[TOP][STATUS];
+    events = value[TOP][EVENT_COUNT];
+    pulses = value[TOP][PULSE_COUNT];
+    if (pulses == 16'(expected_pulses + 1)) begin
+      $display("NOTE %s: the trigger was accepted with lanes %b", what, status[11:8]);
+      expected_pulses++;
+      for (int lane = 0; lane < 4; lane++)
+        if (status[lane + 8])
+          result_count[lane]++;
+      if (status[11:8] == 0 || status[1])
+        fail($sformatf("%s: top STATUS is %h after an accepted trigger", what, status));
+      check_pulse(status[11:8], trigger_sample, what);
+      remember_values();
+    end else begin
+      if (events[7:0] != 8'(expected_ignored))
+        $display("NOTE %s: the trigger was not accepted and was counted as ignored", what);
+      else
+        $display("NOTE %s: the trigger was not accepted, nor counted", what);
+      expect_equal({what, " PULSE_COUNT"}, pulses, 16'(expected_pulses));
+      if (events[15:8] != 8'(expected_aborts))
+        fail($sformatf("%s: an abort was counted for a trigger that did not start", what));
+      if (events[7:0] != 8'(expected_ignored) && events[7:0] != 8'(expected_ignored + 1))
+        fail($sformatf("%s: ignored count moved from %0d to %0d", what, expected_ignored, events[7:0]));
+      expected_ignored = events[7:0];
+      do_check_no_results(what, 1'b1);
+    end
+  endtask
+
+  task automatic set_lane_enable(logic [3:0] lanes);
+    write_register(TOP, CONTROL, {8'h00, lanes, 4'h0});
+  endtask
+
+  task automatic lane_soft_reset(int lane);
+    write_register(lane + 1, CONTROL, 16'h0001);
+    write_register(lane + 1, CONTROL, 16'h0000);
+  endtask
+
+  task automatic core_soft_reset(logic [3:0] lanes = 4'hF);
+    write_register(TOP, CONTROL, {8'h00, lanes, 4'h1});
+    write_register(TOP, CONTROL, {8'h00, lanes, 4'h0});
+  endtask
+
+  // A core soft reset ends the pulse without counting an abort or an ignored trigger.
+  task automatic do_after_core_reset(string what);
+    wait_idle();
+    forget_values();
+    queue_read(TOP, EVENT_COUNT);
+    queue_read(TOP, STATUS);
+    run_batch();
+    if (value[TOP][STATUS][0])
+      fail($sformatf("%s: busy after a core soft reset", what));
+    expect_equal({what, " EVENT_COUNT"}, value[TOP][EVENT_COUNT], {8'(expected_aborts), 8'(expected_ignored)});
+  endtask
+
+  // ACTIONS
+  // The checks above run in one process, and the tests only hand it their
+  // arguments, so that each check is compiled once however often it is used.
+  typedef enum int {
+    NO_ACTION, PULSE, COMPLETED, ABORT, NO_RESULTS, IGNORED, EITHER, CORE_RESET_DONE, CORE_RESET_EITHER,
+    RESET_VALUES, IDENTITY, RING_REGISTERS, MEMORY, REPLICA
+  } action_t;
+
+  action_t    action = NO_ACTION;
+  logic [3:0] argument_lanes;
+  logic [3:0] argument_late;
+  logic [3:0] argument_known;
+  logic       argument_flag;
+  int         argument_number [3];
+  string      argument_what;
+
+  task automatic perform(action_t requested);
+    action = requested;
+    wait (action == NO_ACTION);
+  endtask
+
+  task automatic run_pulse(logic [3:0] included, string what);
+    argument_lanes = included;
+    argument_what = what;
+    perform(PULSE);
+  endtask
+
+  task automatic check_completed(logic [3:0] included, string what, logic replica_dropped = 1'b0);
+    argument_lanes = included;
+    argument_what = what;
+    argument_flag = replica_dropped;
+    perform(COMPLETED);
+  endtask
+
+  task automatic check_abort(logic [3:0] included, logic [3:0] late, logic [3:0] late_known, logic early, string what);
+    argument_lanes = included;
+    argument_late = late;
+    argument_known = late_known;
+    argument_flag = early;
+    argument_what = what;
+    perform(ABORT);
+  endtask
+
+  task automatic check_no_results(string what, logic early);
+    argument_what = what;
+    argument_flag = early;
+    perform(NO_RESULTS);
+  endtask
+
+  task automatic check_ignored(string what);
+    argument_what = what;
+    perform(IGNORED);
+  endtask
+
+  task automatic check_either(string what);
+    argument_what = what;
+    perform(EITHER);
+  endtask
+
+  task automatic after_core_reset(string what);
+    argument_what = what;
+    perform(CORE_RESET_DONE);
+  endtask
+
+  task automatic after_core_reset_either(string what);
+    argument_what = what;
+    perform(CORE_RESET_EITHER);
+  endtask
+
+  task automatic check_reset_values();
+    perform(RESET_VALUES);
+  endtask
+
+  task automatic check_identity();
+    perform(IDENTITY);
+  endtask
+
+  task automatic check_ring_registers(string what, int next_chip_writes);
+    argument_what = what;
+    argument_number[0] = next_chip_writes;
+    perform(RING_REGISTERS);
+  endtask
+
+  task automatic check_memory(int bank, int first, int count, string name);
+    argument_number = '{bank, first, count};
+    argument_what = name;
+    perform(MEMORY);
+  endtask
+
+  task automatic load_replica();
+    perform(REPLICA);
+  endtask
+
+  initial begin
+    forever begin
+      wait (action != NO_ACTION);
+      case (action)
+        PULSE:             do_run_pulse(argument_lanes, argument_what);
+        COMPLETED:         do_check_completed(argument_lanes, argument_what, argument_flag);
+        ABORT:             do_check_abort(argument_lanes, argument_late, argument_known, argument_flag, argument_what);
+        NO_RESULTS:        do_check_no_results(argument_what, argument_flag);
+        IGNORED:           do_check_ignored(argument_what);
+        EITHER:            do_check_either(argument_what);
+        CORE_RESET_DONE:   do_after_core_reset(argument_what);
+        CORE_RESET_EITHER: do_after_core_reset_either(argument_what);
+        RESET_VALUES:      do_check_reset_values();
+        IDENTITY:          do_check_identity();
+        RING_REGISTERS:    do_check_ring_registers(argument_what, argument_number[0]);
+        MEMORY:            do_check_memory(argument_number[0], argument_number[1], argument_number[2], argument_what);
+        REPLICA:           do_load_replica();
+        default:           ;
+      endcase
+      action = NO_ACTION;
+    end
+  end
+
+  // TEST SET-UP
+  task automatic configure_test();
+    case (test_name)
+      "lanes": begin
+        // Lane clocks at +-100 ppm and their own phases.
+        lane_half_ns = '{10.001, 9.999, 10.0006, 9.9993};
+        lane_start_ns = '{0.4, 7.9, 13.3, 17.2};
+        capture_limit = CAPTURE_LIMIT;
+      end
+      "strong": begin
+        lane_amplitude[2] = 300.0;
+      end
+      "resets": begin
+        rst_n = 1'b1;
+        lane_half_ns = '{9.999, 10.001, 10.0, 10.0005};
+      end
+      "fifo_resets": begin
+        lane_half_ns = '{10.0, 10.0004, 9.9997, 10.0};
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Each test runs in a process of its own, which keeps the compiled processes small.
+  int test_number = -1;
+
+  function automatic int number_of_test(string name);
+    case (name)
+      "workload":     return 0;
+      "strong":       return 1;
+      "lanes":        return 2;
+      "fifo_resets":  return 3;
+      "lost_lane":    return 4;
+      "overrun":      return 5;
+      "disabled":     return 6;
+      "ring":         return 7;
+      "resets":       return 8;
+      "outputs":      return 9;
+      default:            return -1;
+    endcase
+  endfunction
+
+  initial begin wait (test_number == 0); test_workload();     finish_bench(); end
+  initial begin wait (test_number == 1); test_strong();       finish_bench(); end
+  initial begin wait (test_number == 2); test_lanes();        finish_bench(); end
+  initial begin wait (test_number == 3); test_fifo_resets();  finish_bench(); end
+  initial begin wait (test_number == 4); test_lost_lane();    finish_bench(); end
+  initial begin wait (test_number == 5); test_overrun();      finish_bench(); end
+  initial begin wait (test_number == 6); test_disabled();     finish_bench(); end
+  initial begin wait (test_number == 7); test_ring();         finish_bench(); end
+  initial begin wait (test_number == 8); test_resets();       finish_bench(); end
+  initial begin wait (test_number == 9); test_outputs();      finish_bench(); end
+
+  // WORKLOAD
+  // One pulse read in full gives PULSE_CYCLES. Then triggers follow at that
+  // interval plus 10 cycles. The ring carries about 30 reads per pulse, so each
+  // pulse reads FIRST_I, FIRST_Q, DELAY and PHASE of every lane, ANGLE and BEAM,
+  // and a rotating share of the other registers, inside the window in which
+  // they still hold that pulse's values. The last pulse is read in full.
+  localparam int SUSTAINED = 8;
+  int sustained_around [SUSTAINED][4];
+
+  task automatic test_workload();
+    int interval;
+    int first_pulse_cycles;
+    int earliest_results;
+    int reads;
+    int partition_rotation;
+    int top_rotation;
+    int rotating_partition [5];
+    int rotating_top [5];
+    realtime start;
+    realtime pulse_start;
+    realtime partition_deadline;
+    realtime top_deadline;
+    logic [15:0] status;
+
+    rotating_partition = '{EXPONENT, PEAK_MAG, PEAK_BIN, XFORM_CYCLES, STATUS};
+    rotating_top = '{STATUS, PULSE_COUNT, EVENT_COUNT, CAPTURE_CYCLES, PULSE_CYCLES};
+    start_chip();
+    run_pulse(4'hF, "workload pulse 0");
+    first_pulse_cycles = value[TOP][PULSE_CYCLES];
+    earliest_results = value[TOP][CAPTURE_CYCLES] + value[1][XFORM_CYCLES];
+    for (int lane = 1; lane < 4; lane++)
+      if (value[TOP][CAPTURE_CYCLES] + value[lane + 1][XFORM_CYCLES] < earliest_results)
+        earliest_results = value[TOP][CAPTURE_CYCLES] + value[lane + 1][XFORM_CYCLES];
+    interval = first_pulse_cycles + 10;
+
+    @(posedge core_clk);
+    start = $realtime + 1.0 + 40 * period_ns;
+    fork
+      for (int pulse = 0; pulse < SUSTAINED; pulse++) begin
+        #(start + pulse * interval * period_ns - $realtime);
+        for (int lane = 0; lane < 4; lane++)
+          sustained_around[pulse][lane] = lane_index[lane];
+        trigger = 1'b1;
+        #40.0;
+        trigger = 1'b0;
+      end
+    join_none
+
+    partition_rotation = 0;
+    top_rotation = 0;
+    for (int pulse = 0; pulse < SUSTAINED - 1; pulse++) begin
+      pulse_start = start + pulse * interval * period_ns;
+      partition_deadline = pulse_start + (interval + earliest_results - 20) * period_ns;
+      top_deadline = pulse_start + (interval + first_pulse_cycles - 20) * period_ns;
+      if ($realtime > pulse_start + (first_pulse_cycles + 8) * period_ns)
+        fail($sformatf("workload pulse %0d: the bench fell behind the pulses", pulse + 1));
+      else
+        #(pulse_start + (first_pulse_cycles + 8) * period_ns - $realtime);
+
+      forget_values();
+      for (int lane = 0; lane < 4; lane++) begin
+        queue_read(lane + 1, FIRST_I);
+        queue_read(lane + 1, FIRST_Q);
+        queue_read(lane + 1, DELAY);
+        queue_read(lane + 1, PHASE);
+      end
+      reads = int'((partition_deadline - $realtime) / 400.0) - 1 - batch.size();
+      for (int extra = 0; extra < reads; extra++) begin
+        queue_read(partition_rotation % 4 + 1, rotating_partition[(partition_rotation / 4) % 5]);
+        partition_rotation++;
+      end
+      $display("NOTE workload pulse %0d: %0d partition registers read", pulse + 1, batch.size());
+      run_batch();
+      if ($realtime > partition_deadline + 600.0)
+        fail($sformatf("workload pulse %0d: partition reads ended after the next results could appear", pulse + 1));
+
+      queue_read(TOP, ANGLE);
+      queue_read(TOP, BEAM);
+      queue_read(TOP, rotating_top[top_rotation % 5]);
+      top_rotation++;
+      run_batch();
+      if ($realtime > top_deadline + 600.0)
+        fail($sformatf("workload pulse %0d: top reads ended after the next results could appear", pulse + 1));
+
+      expected_pulses = pulse + 2;
+      result_count = '{default: pulse + 2};
+      check_pulse(4'hF, sustained_around[pulse], $sformatf("workload pulse %0d", pulse + 1));
+      if (valid[TOP][STATUS]) begin
+        status = value[TOP][STATUS];
+        if (status[1] || status[2] || status[7:4] != 0 || status[11:8] != 4'hF)
+          fail($sformatf("workload pulse %0d: top STATUS is %h", pulse + 1, status));
+      end
+      if (valid[TOP][PULSE_CYCLES] && value[TOP][PULSE_CYCLES] + 4 > interval)
+        fail($sformatf("workload pulse %0d: PULSE_CYCLES %0d leaves no room in the interval %0d",
+                       pulse + 1, value[TOP][PULSE_CYCLES], interval));
+    end
+
+    wait_idle();
+    expected_pulses = SUSTAINED;
+    result_count = '{default: SUSTAINED};
+    trigger_sample = sustained_around[SUSTAINED - 1];
+    check_completed(4'hF, $sformatf("workload pulse %0d", SUSTAINED));
+
+    $display("FIGURE transform_cycles %0d", transform_cycles_max);
+    $display("FIGURE pulse_interval_cycles %0d", interval);
+    $display("FIGURE capture_cycles %0d", capture_cycles_max);
+    if (interval > INTERVAL_LIMIT)
+      fail($sformatf("pulse interval %0d cycles, limit %0d", interval, INTERVAL_LIMIT));
+  endtask
+
+  // ONE CHANNEL 6 DB STRONGER
+  task automatic test_strong();
+    int smallest;
+    start_chip();
+    run_pulse(4'hF, "strong pulse");
+    smallest = expected_channel[0].exponent;
+    for (int lane = 1; lane < 4; lane++)
+      if (lane != 2 && expected_channel[lane].exponent < smallest)
+        smallest = expected_channel[lane].exponent;
+    if (expected_channel[2].exponent <= smallest)
+      fail("the stronger lane did not raise its block exponent, so alignment went untested");
+    for (int bank = 0; bank < 4; bank++)
+      check_memory(bank, 0, 256, "transpose");
+    check_memory(4, 0, 8, "replica");
+    $display("FIGURE transform_cycles %0d", transform_cycles_max);
+  endtask
+
+  // LANE PHASES AND FREQUENCIES
+  task automatic test_lanes();
+    start_chip();
+    for (int pulse = 0; pulse < 4; pulse++)
+      run_pulse(4'hF, $sformatf("lanes pulse %0d", pulse));
+    $display("FIGURE capture_cycles %0d", capture_cycles_max);
+  endtask
+
+  // RESETS AT EVERY POINT OF A PULSE
+  // Lane soft resets land seven ring cycles apart through the capture, each at
+  // its own phase to the trigger, so each FIFO pointer is caught at every value.
+  task automatic test_fifo_resets();
+    int lane;
+    int wait_cycles;
+    start_chip();
+    run_pulse(4'hF, "before resets");
+
+    for (int point = 0; point < 16; point++) begin
+      lane = point % 4;
+      wait_cycles = 2 + point * 7;
+      @(posedge ring_clk);
+      #(1.0 + (point * 13.7) - 40.0 * $floor(point * 13.7 / 40.0));
+      fire_trigger();
+      ring_cycles(wait_cycles);
+      lane_soft_reset(lane);
+      wait_idle();
+      check_abort(4'hF, 4'hF, (wait_cycles < 100) ? 4'hF : 4'h0, 1'b1,
+                  $sformatf("lane %0d reset %0d ring cycles into the pulse", lane, wait_cycles));
+    end
+
+    for (int point = 0; point < 6; point++) begin
+      wait_cycles = 4 + point * 50;
+      fire_trigger();
+      ring_cycles(wait_cycles);
+      core_soft_reset();
+      after_core_reset($sformatf("core reset %0d ring cycles into the pulse", wait_cycles));
+      check_no_results($sformatf("core reset %0d ring cycles into the pulse", wait_cycles), wait_cycles < 150);
+    end
+
+    // Every soft reset at once.
+    fire_trigger();
+    ring_cycles(40);
+    for (int index = 0; index < 4; index++)
+      queue_write(index + 1, CONTROL, 16'h0001);
+    queue_write(TOP, CONTROL, 16'h00F1);
+    for (int index = 0; index < 4; index++)
+      queue_write(index + 1, CONTROL, 16'h0000);
+    queue_write(TOP, CONTROL, 16'h00F0);
+    run_batch();
+    expected_aborts++;
+    after_core_reset("every soft reset at once");
+    check_no_results("every soft reset at once", 1'b1);
+
+    run_pulse(4'hF, "first pulse after the resets");
+    run_pulse(4'hF, "second pulse after the resets");
+  endtask
+
+  // LOST LANES, SHORT TRIGGERS, OVERRUN AND CORE RESET
+  task automatic test_lost_lane();
+    start_chip();
+    run_pulse(4'hF, "before lost lanes");
+
+    // Triggers shorter than the minimum.
+    @(posedge core_clk);
+    #1.0;
+    fire_trigger(3.0);
+    check_either("3 ns trigger");
+    @(posedge core_clk);
+    #1.0;
+    fire_trigger(12.0);
+    check_either("12 ns trigger");
+    run_pulse(4'hF, "after short triggers");
+
+    // A trigger in mid-pulse is ignored and the pulse completes.
+    fire_trigger();
+    expect_busy("pulse with a second trigger");
+    trigger = 1'b1;
+    #40.0;
+    trigger = 1'b0;
+    expected_ignored++;
+    wait_idle();
+    check_completed(4'hF, "pulse with a second trigger");
+
+    // A timeout shorter than the capture: every lane is late.
+    write_register(TOP, TIMEOUT, 16'd700);
+    fire_trigger();
+    wait_idle();
+    check_abort(4'hF, 4'hF, 4'hF, 1'b1, "TIMEOUT of 700 cycles");
+    write_register(TOP, TIMEOUT, 16'(TIMEOUT_RESET));
+    run_pulse(4'hF, "after the short timeout");
+
+    // Core soft reset in mid-pulse.
+    fire_trigger();
+    ring_cycles(60);
+    core_soft_reset();
+    after_core_reset("core reset in mid-pulse");
+    check_no_results("core reset in mid-pulse", 1'b1);
+    run_pulse(4'hF, "after the core reset");
+
+    // Lane 1 stopped before the trigger: the pulse times out.
+    lane_running[1] = 1'b0;
+    ring_cycles(2);
+    fire_trigger();
+    expect_busy("lane 1 stopped");
+    wait_idle();
+    check_abort(4'hF, 4'b0010, 4'b0010, 1'b1, "lane 1 stopped before the trigger");
+
+    // After the flush the stopped lane reports reset, so the next pulse leaves it out.
+    run_pulse(4'b1101, "lane 1 still stopped");
+    lane_running[1] = 1'b1;
+    ring_cycles(4);
+    run_pulse(4'hF, "lane 1 running again");
+
+    // Lane 2 stopped in mid-capture.
+    fire_trigger();
+    #2000.0;
+    lane_running[2] = 1'b0;
+    wait_idle();
+    check_abort(4'hF, 4'b0100, 4'b0100, 1'b1, "lane 2 stopped in mid-capture");
+    run_pulse(4'b1011, "lane 2 still stopped");
+    set_lane_enable(4'b1011);
+    run_pulse(4'b1011, "lane 2 disabled");
+    lane_running[2] = 1'b1;
+    ring_cycles(4);
+    set_lane_enable(4'hF);
+    run_pulse(4'hF, "lane 2 running again");
+  endtask
+
+  // REQUESTS THAT MEET
+  task automatic test_overrun();
+    int pulse_cycles;
+    realtime start;
+    logic [15:0] status;
+    start_chip();
+    run_pulse(4'hF, "before overrun");
+    pulse_cycles = value[TOP][PULSE_CYCLES];
+
+    @(posedge core_clk);
+    start = $realtime;
+    fire_trigger();
+    ring_cycles(10);
+
+    // Trigger during capture.
+    trigger = 1'b1;
+    #40.0;
+    trigger = 1'b0;
+    expected_ignored++;
+
+    // Replica write during capture is dropped, memory read waits for the pulse.
+    queue_write(TOP, REP_ADDR, 16'h0011);
+    queue_write(TOP, REP_DATA_HI, 16'h1234);
+    queue_write(TOP, REP_DATA_LO, 16'h5678);
+    queue_write(TOP, MEM_ADDR, 16'h0411);
+    run_batch();
+    read_register(TOP, STATUS, status);
+    if (!status[0] || !status[2] || !status[3])
+      fail($sformatf("STATUS %h during the pulse: busy, rep_dropped and mem_busy expected", status));
+
+    // Lane enable changed during the pulse acts at the next acceptance.
+    set_lane_enable(4'b0111);
+
+    // Triggers during the transform and the spatial stage.
+    #(start + 0.5 * pulse_cycles * period_ns - $realtime);
+    trigger = 1'b1;
+    #40.0;
+    trigger = 1'b0;
+    expected_ignored++;
+    #(start + 0.93 * pulse_cycles * period_ns - $realtime);
+    trigger = 1'b1;
+    #40.0;
+    trigger = 1'b0;
+    expected_ignored++;
+
+    wait_idle();
+    check_completed(4'hF, "pulse with three ignored triggers", 1'b1);
+    forget_values();
+    queue_read(TOP, STATUS);
+    queue_read(TOP, MEM_DATA_HI);
+    queue_read(TOP, MEM_DATA_LO);
+    run_batch();
+    if (value[TOP][STATUS][3])
+      fail("STATUS.mem_busy still set after the pulse");
+    read_register(TOP, REP_ADDR, status);
+    expect_equal("REP_ADDR after the dropped replica write", status, 16'h0012);
+    expect_equal("MEM_DATA of replica word 17 read during the pulse",
+                 {value[TOP][MEM_DATA_HI], value[TOP][MEM_DATA_LO]}, replica[17]);
+
+    run_pulse(4'b0111, "pulse after the lane enable change");
+
+    // Two writes to one register hold the last.
+    queue_write(TOP, TIMEOUT, 16'd900);
+    queue_write(TOP, TIMEOUT, 16'd860);
+    run_batch();
+    read_register(TOP, TIMEOUT, status);
+    expect_equal("TIMEOUT after two writes", status, 860);
+    write_register(TOP, TIMEOUT, 16'(TIMEOUT_RESET));
+    set_lane_enable(4'hF);
+    run_pulse(4'hF, "pulse after the ignored triggers");
+  endtask
+
+  // LANES LEFT OUT
+  task automatic test_disabled();
+    start_chip();
+    run_pulse(4'hF, "all lanes");
+    set_lane_enable(4'b1101);
+    run_pulse(4'b1101, "lane 1 disabled");
+    write_register(4, CONTROL, 16'h0001);
+    set_lane_enable(4'hF);
+    run_pulse(4'b0111, "lane 3 in reset at the trigger");
+    write_register(4, CONTROL, 16'h0000);
+    set_lane_enable(4'b0100);
+    run_pulse(4'b0100, "lane 2 alone");
+    set_lane_enable(4'b0000);
+    fire_trigger();
+    core_cycles(100);
+    check_ignored("trigger with every lane disabled");
+    set_lane_enable(4'hF);
+    run_pulse(4'hF, "all lanes again");
+  endtask
+
+  // RING FRAMES THAT MUST CHANGE NOTHING
+  function automatic logic [63:0] write_frame(int hop, int address, logic [15:0] data);
+    return frame_of('{hop: 4'(hop), command: COMMAND_WRITE, address: 4'(address), data: data, gap: 8'd2});
+  endfunction
+
+  task automatic do_check_ring_registers(string what, int next_chip_writes);
+    forget_values();
+    for (int address = CONTROL; address <= MEM_ADDR; address++)
+      if (address == CONTROL || address == TIMEOUT || address >= REP_ADDR)
+        queue_read(TOP, address);
+    for (int lane = 0; lane < 4; lane++)
+      queue_read(lane + 1, CONTROL);
+    for (int address = 0; address < 16; address++)
+      queue_read(NEXT_CHIP, address);
+    run_batch();
+    expect_equal({what, ": top CONTROL"}, value[TOP][CONTROL], CONTROL_RESET);
+    expect_equal({what, ": TIMEOUT"}, value[TOP][TIMEOUT], TIMEOUT_RESET);
+    for (int address = REP_ADDR; address <= MEM_ADDR; address++)
+      expect_equal($sformatf("%s: top register %0h", what, address), value[TOP][address], 0);
+    for (int lane = 0; lane < 4; lane++)
+      expect_equal($sformatf("%s: partition %0d CONTROL", what, lane), value[lane + 1][CONTROL], 0);
+    for (int address = 0; address < 16; address++)
+      expect_equal($sformatf("%s: next chip register %0h", what, address), batch_data[address + 10],
+                   16'hC0DE ^ 16'(address));
+    expect_equal({what, ": next chip writes"}, next_chip.writes, next_chip_writes);
+  endtask
+
+  task automatic test_ring();
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [63:0] nibbles;
+    int hop;
+    int address;
+    frame_t frame;
+
+    pulse_reset(200.0);
+    after_chip_reset();
+    check_identity();
+
+    // Chip reset released in each cycle of a strobe that carries two frames.
+    // A node that took the second frame as new would write a register.
+    for (int release_cycle = 1; release_cycle < 16; release_cycle++) begin
+      hop = (release_cycle % 3 == 0) ? TOP : (release_cycle % 3 == 1) ? 3 : NEXT_CHIP;
+      address = (hop == TOP) ? TIMEOUT : (hop == NEXT_CHIP) ? 3 : CONTROL;
+      first = write_frame(TOP, TIMEOUT, 16'h0123);
+      second = write_frame(hop, address, 16'h0001);
+      ring_cycles(4);
+      rst_n = 1'b0;
+      ring_cycles(6);
+      monitor_on = 1'b0;
+      fork
+        drive_frame({second[31:0], first[31:0]}, 16, 4);
+        begin
+          @(posedge ring_clk);
+          repeat (release_cycle)
+            @(posedge ring_clk);
+          #20.0;
+          rst_n = 1'b1;
+        end
+      join
+      ring_cycles(4);
+      monitor_on = 1'b1;
+      ring_cycles(12);
+      if (received.size() != 0)
+        fail($sformatf("reset released %0d cycles into a strobe: %0d frames forwarded", release_cycle, received.size()));
+      after_chip_reset();
+      check_ring_registers($sformatf("reset released %0d cycles into a strobe", release_cycle), 0);
+    end
+
+    // Frames cut after each nibble.
+    for (int length = 1; length < 8; length++) begin
+      for (int target = 0; target < 3; target++) begin
+        hop = (target == 0) ? TOP : (target == 1) ? 2 : NEXT_CHIP;
+        address = (hop == TOP) ? TIMEOUT : (hop == NEXT_CHIP) ? 4 : CONTROL;
+        drive_frame(write_frame(hop, address, 16'h0001), length, 2);
+        ring_cycles(12);
+        if (received.size() != 1 || received[0].length != length)
+          fail($sformatf("frame cut after %0d nibbles: %0d frames came back", length, received.size()));
+        received.delete();
+      end
+    end
+    check_ring_registers("frames cut short", 0);
+
+    // Bad check, longer frames and unknown commands.
+    for (int target = 0; target < 3; target++) begin
+      hop = (target == 0) ? TOP : (target == 1) ? 4 : NEXT_CHIP;
+      address = (hop == TOP) ? TIMEOUT : (hop == NEXT_CHIP) ? 5 : CONTROL;
+      nibbles = write_frame(hop, address, 16'h0001);
+      nibbles[31:28] = nibbles[31:28] ^ 4'h6;
+      drive_frame(nibbles, 8, 2);
+      nibbles = write_frame(hop, address, 16'h0001);
+      drive_frame(nibbles, 9, 2);
+      drive_frame({nibbles[31:0], nibbles[31:0]}, 16, 2);
+      drive_frame(nibbles, 40, 2);
+      ring_cycles(12);
+      if (received.size() != 4)
+        fail($sformatf("bad or long frames to hop %0d: %0d frames came back for 4", hop, received.size()));
+      while (received.size() > 0) begin
+        frame = received.pop_front();
+        if (frame.length == 8 && frame.nibbles[31:28] == check_nibble(frame.nibbles))
+          fail($sformatf("a frame with a bad check to hop %0d came back with a good one", hop));
+      end
+    end
+    for (int command = 0; command < 16; command++) begin
+      if (command == COMMAND_WRITE || command == COMMAND_READ)
+        continue;
+      for (int target = 0; target < 2; target++) begin
+        hop = (target == 0) ? TOP : NEXT_CHIP;
+        nibbles = frame_of('{hop: 4'(hop), command: 4'(command), address: 4'(TIMEOUT), data: 16'h0001, gap: 8'd2});
+        drive_frame(nibbles, 8, 2);
+        ring_cycles(12);
+        nibbles[3:0] = 4'(hop - NODES);
+        nibbles[31:28] = check_nibble(nibbles);
+        if (received.size() != 1 || received[0].length != 8 || received[0].nibbles[31:0] != nibbles[31:0])
+          fail($sformatf("a frame of command %0h to hop %0d came back as %0d frames, the first %h", command, hop,
+                         received.size(), (received.size() > 0) ? received[0].nibbles[31:0] : 32'h0));
+        received.delete();
+      end
+    end
+    check_ring_registers("bad check, long frames and unknown commands", 0);
+
+    // Ordinary frames still work, here and in the next chip.
+    write_register(TOP, TIMEOUT, 16'h0400);
+    write_register(NEXT_CHIP, 7, 16'hA5A5);
+    read_register(TOP, TIMEOUT, first[15:0]);
+    expect_equal("TIMEOUT written after the disturbances", first[15:0], 16'h0400);
+    read_register(NEXT_CHIP, 7, first[15:0]);
+    expect_equal("next chip register written after the disturbances", first[15:0], 16'hA5A5);
+    expect_equal("next chip writes", next_chip.writes, 1);
+  endtask
+
+  // RESETS
+  task automatic release_and_access(string what);
+    // The frame's first nibble and the trigger rise in the first ring and core
+    // cycles after the release.
+    @(posedge ring_clk);
+    #5.0;
+    rst_n = 1'b1;
+    received.delete();
+    monitor_on = 1'b1;
+    fork
+      drive_frame(frame_of('{hop: 4'(TOP), command: COMMAND_READ, address: 4'(ID), data: 16'h0000, gap: 8'd2}), 8, 2, 1'b1);
+      begin
+        @(posedge core_clk);
+        #1.0;
+        fire_trigger();
+      end
+    join
+    ring_cycles(14);
+    if (received.size() > 1 || received.size() == 1 &&
+        (received[0].length != 8 || received[0].nibbles[31:0] != frame_of('{hop: 4'(TOP - NODES), command: 4'hA,
+                                                                             address: 4'(ID), data: TOP_ID, gap: 8'd2})))
+      fail($sformatf("%s: the frame in the first ring cycle came back as %0d frames, the first %h",
+                     what, received.size(), received.size() > 0 ? received[0].nibbles[31:0] : 32'h0));
+    else
+      $display("NOTE %s: the frame in the first ring cycle was %s", what, received.size() == 1 ? "served" : "dropped");
+    after_chip_reset();
+    check_either({what, ", trigger in the first core cycle"});
+  endtask
+
+  task automatic test_resets();
+    logic [15:0] data;
+
+    // Minimum chip reset from the simulator's random start.
+    pulse_reset(160.0);
+    after_chip_reset();
+    check_reset_values();
+    load_replica();
+    run_pulse(4'hF, "after the minimum chip reset");
+
+    // Chip reset alone in mid-capture and in mid-frame, then an access at once.
+    for (int point = 0; point < 2; point++) begin
+      fire_trigger();
+      ring_cycles(20 + point * 90);
+      fork
+        begin
+          queue_read(TOP, ID);
+          queue_read(1, ID);
+          foreach (batch[index])
+            drive_frame(frame_of(batch[index]), 8, 2);
+          batch.delete();
+        end
+        begin
+          ring_cycles(3 + point);
+          #13.0;
+          monitor_on = 1'b0;
+          rst_n = 1'b0;
+          #160.0;
+        end
+      join
+      release_and_access($sformatf("chip reset %0d", point));
+      run_pulse(4'hF, $sformatf("pulse after chip reset %0d", point));
+    end
+
+    // Chip reset at each point of a ring write that crosses into the core.
+    for (int point = 0; point < 4; point++) begin
+      drive_frame(write_frame(TOP, TIMEOUT, 16'd900), 8, 2);
+      #(point * 9.0);
+      monitor_on = 1'b0;
+      rst_n = 1'b0;
+      #160.0;
+      rst_n = 1'b1;
+      after_chip_reset();
+      read_register(TOP, TIMEOUT, data);
+      expect_equal($sformatf("TIMEOUT after a chip reset %0d ns behind its write", point * 9), data, TIMEOUT_RESET);
+    end
+    run_pulse(4'hF, "pulse after the resets behind writes");
+
+    // Core soft reset alone in mid-pulse, then a trigger in the cycles after it ends.
+    for (int point = 0; point < 4; point++) begin
+      fire_trigger();
+      ring_cycles(30);
+      write_register(TOP, CONTROL, 16'h00F1);
+      drive_frame(write_frame(TOP, CONTROL, 16'h00F0), 8, 2);
+      core_cycles(point * point * 6);
+      fire_trigger();
+      ring_cycles(14);
+      received.delete();
+      after_core_reset_either($sformatf("core reset %0d", point));
+    end
+
+    // Lane soft reset alone in mid-pulse, then a trigger at once.
+    fire_trigger();
+    ring_cycles(30);
+    write_register(3, CONTROL, 16'h0001);
+    drive_frame(write_frame(3, CONTROL, 16'h0000), 8, 2);
+    fire_trigger();
+    ring_cycles(14);
+    received.delete();
+    expected_aborts++;
+    check_either("lane 2 reset, trigger at once");
+    run_pulse(4'hF, "pulse after the lane reset");
+
+    // Soft resets together, then the chip reset over them.
+    for (int index = 0; index < 4; index++)
+      queue_write(index + 1, CONTROL, 16'h0001);
+    queue_write(TOP, CONTROL, 16'h00F1);
+    run_batch();
+    monitor_on = 1'b0;
+    pulse_reset(160.0);
+    after_chip_reset();
+    check_reset_values();
+    run_pulse(4'hF, "pulse after the chip reset over soft resets");
+  endtask
+
+  // The trigger after a core reset may be accepted, ignored or unseen.
+  task automatic do_after_core_reset_either(string what);
+    wait_idle();
+    forget_values();
+    queue_read(TOP, EVENT_COUNT);
+    run_batch();
+    if (value[TOP][EVENT_COUNT][15:8] != 8'(expected_aborts))
+      fail($sformatf("%s: abort count moved from %0d to %0d", what, expected_aborts, value[TOP][EVENT_COUNT][15:8]));
+    do_check_either({what, ", trigger at once"});
+  endtask
+
+  // CONTROL OUTPUTS AFTER RESET
+  // From the release of the reset on, ring_out, ring_frame_out and scan_out are
+  // checked at every edge of the core clock.
+  logic watch_outputs = 1'b0;
+
+  always @(negedge core_clk)
+    if (watch_outputs && $isunknown({ring_out, ring_frame_out, scan_out}))
+      fail($sformatf("chip outputs unknown after reset: ring_out %b ring_frame_out %b scan_out %b",
+                     ring_out, ring_frame_out, scan_out));
+
+  task automatic test_outputs();
+    pulse_reset(160.0);
+    watch_outputs = 1'b1;
+    after_chip_reset();
+    check_identity();
+    fire_trigger();
+    ring_cycles(40);
+    check_identity();
+  endtask
+
+  // MAIN
+  initial begin
+    int watchdog_us;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    watchdog_us = 4000;
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    configure_test();
+    valid = '{default: '0};
+    value = '{default: '{default: '0}};
+    previous = '{default: '{default: '0}};
+    settings_ready = 1'b1;
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: %s still running after %0d us", test_name, watchdog_us));
+        finish_bench();
+      end
+    join_none
+    #100.0;
+    next_rst_n = 1'b1;
+    test_number = number_of_test(test_name);
+    if (test_number < 0) begin
+      fail({"unknown test ", test_name});
+      finish_bench();
+    end
+  end
+
+endmodule
