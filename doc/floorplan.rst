@@ -1,0 +1,293 @@
+Garfish-PPC floorplan
+=====================
+
+The chip is a square die with a pad ring on all four edges. Inside the ring,
+the four channel partitions take the corners of the core, each mirrored so that
+one hardened view serves all four. The top's own logic and SRAMs sit in the
+band between the north and south pairs and in the gap between the two
+partitions of a pair. Lane pads face their partition's lane pins on the west
+and east edges. These notes derive the sizes and record the choices that the
+floorplan, pad, macro and grid scripts implement.
+
+Figures below rest on the partition's stand-in abstract (an outline of
+1000 x 950 um with the partition's ports) until the partition's own views
+exist. They are estimates until then, and the die follows the partition's
+outline when it changes.
+
+Die and core
+------------
+
+The die is derived from the area that the core needs at 62% utilization, with
+a square core:
+
+- The top's own area is its cells, with scan flops, and SRAMs over 62%.
+  Synthesis gives 0.262 mm2 of cells with 2,955 flops. Scan adds about
+  15 um2 a flop (0.044 mm2), so the cells count 0.306 mm2. The five SRAMs
+  are 0.435 mm2. The top needs (0.306 + 0.435) / 0.62 = 1.195 mm2.
+- The core side is the square root of four partitions plus the top's area.
+- The die adds the pad ring depth and a 35 um margin for the core ring on
+  each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 2 butterfly units
+     - 1 butterfly unit
+   * - partition outline
+     - 0.95 mm2 (stand-in)
+     - 0.73 mm2 (plan estimate)
+   * - top's own area at 62%
+     - 1.195 mm2
+     - 1.195 mm2
+   * - core side
+     - 2,235 um
+     - 2,029 um
+   * - die side (pad ring 310 um, margin 35 um)
+     - 2,925 um
+     - 2,719 um
+   * - die area
+     - 8.56 mm2
+     - 7.39 mm2
+
+The die misses the 7 mm2 target at both sizings. A 7 mm2 die (2,646 um) leaves
+a core of 1,956 um, which holds the top's 1.195 mm2 and four partitions of
+0.66 mm2 each at most. The partitions' SRAMs are half again as large as the
+requirements assumed, which is most of the difference. We tried the least
+pad ring depth that passes the kit's rules (below), halos of 10 um and no
+plain channels.
+
+The flow's settings are ``DIE_AREA = 0 0 2925 2925`` and ``CORE_AREA = 345 345
+2580 2580``. Rows snap the core to 2,234.9 x 2,230.2 um.
+
+Pad ring
+--------
+
+The kit's I/O cells are 80 x 180 um, with the bond pad (70 x 70 um) outside
+each cell and the seal ring outside the bond pads. The ring's depth is 60 um
+from the die edge to a bond pad, 70 um of bond pad and 180 um of I/O cell,
+310 um in all.
+
+We ran the kit's DRC decks on a corner of the ring (seal ring, corner cell and
+supply and signal pads with fillers) at several depths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - die edge to bond pad
+     - main rules
+     - extra rules
+   * - 30 um
+     - Pas.b, V3.a
+     - not run
+   * - 40 um
+     - TM2.bR (pad within 5 um of the seal ring's TopMetal2)
+     - not run
+   * - 42 um
+     - clean
+     - Pad.dR (pad opening 7.7 um from the seal ring, 25 um recommended)
+   * - 60 um
+     - clean
+     - clean for Pad.dR
+
+The main rules also flag Pad.fR (exit metal) at every depth, and the extra
+rules Pad.d1R and Pad.kR at both depths where we ran them. They come from the
+bond pad cell against the I/O cell and from its own TopVia2 under the opening,
+and do not change with depth. We take 60 um, because the kit asks for 25 um
+between the pad opening and the seal ring for wire bonding. The seal ring is
+the kit's cell, added with the GDS, and its metal ends 36.4 um inside the die
+edge.
+
+At a 2,925 um die each row between the corner cells is 2,305 um long, room for
+28 pads. We use at most 24.
+
+Pad order
+~~~~~~~~~
+
+North and south pads are spread evenly along their row (110 um and 100 um
+pitch), so every supply pad has a filler of 20 um or more on both sides.
+Each lane's eleven pads abut one another and are centred on the partition's
+``adc_clk`` pin, in the order of the partition's lane pins, so that no two
+lane wires cross. The west and east VDD and VSS pads share the gap between the
+two lanes of the edge, with fillers of 50 to 90 um around them. The pad script
+checks the count on each edge, the row length and the filler beside each
+supply pad, and finds every pad by its port or, for a supply pad, by the edge
+in its instance name.
+
+========  =====================  =====================
+slot      south, west to east    north, west to east
+========  =====================  =====================
+1         ``core_clk``           ``rst_n``
+2         VSS                    ``test_mode``
+3         ``ring_clk``           ``scan_en``
+4         VDD                    VDD
+5         ``ring_in[0]``         VSS
+6         ``ring_in[1]``         ``scan_in[0]``
+7         ``ring_in[2]``         ``scan_in[1]``
+8         ``ring_in[3]``         ``scan_in[2]``
+9         ``ring_frame_in``      ``scan_in[3]``
+10        IOVSS                  ``scan_in[4]``
+11        IOVDD                  ``scan_in[5]``
+12        ``ring_out[0]``        IOVSS
+13        ``ring_out[1]``        IOVDD
+14        ``ring_out[2]``        ``scan_out[0]``
+15        ``ring_out[3]``        ``scan_out[1]``
+16        ``ring_frame_out``     ``scan_out[2]``
+17        IOVDD                  ``scan_out[3]``
+18        IOVSS                  ``scan_out[4]``
+19        VDD                    ``scan_out[5]``
+20        VSS                    IOVDD
+21        ``trigger``            IOVSS
+22                               VSS
+23                               VDD
+========  =====================  =====================
+
+========  =====================  =====================
+slot      west, south to north   east, south to north
+========  =====================  =====================
+1         ``adc1_data[9]``       ``adc2_data[9]``
+2         ``adc1_data[8]``       ``adc2_data[8]``
+3         ``adc1_data[7]``       ``adc2_data[7]``
+4         ``adc1_data[6]``       ``adc2_data[6]``
+5         ``adc1_data[5]``       ``adc2_data[5]``
+6         ``adc1_clk``           ``adc2_clk``
+7         ``adc1_data[4]``       ``adc2_data[4]``
+8         ``adc1_data[3]``       ``adc2_data[3]``
+9         ``adc1_data[2]``       ``adc2_data[2]``
+10        ``adc1_data[1]``       ``adc2_data[1]``
+11        ``adc1_data[0]``       ``adc2_data[0]``
+12        VDD                    VDD
+13        VSS                    VSS
+14        ``adc0_data[0]``       ``adc3_data[0]``
+15        ``adc0_data[1]``       ``adc3_data[1]``
+16        ``adc0_data[2]``       ``adc3_data[2]``
+17        ``adc0_data[3]``       ``adc3_data[3]``
+18        ``adc0_data[4]``       ``adc3_data[4]``
+19        ``adc0_clk``           ``adc3_clk``
+20        ``adc0_data[5]``       ``adc3_data[5]``
+21        ``adc0_data[6]``       ``adc3_data[6]``
+22        ``adc0_data[7]``       ``adc3_data[7]``
+23        ``adc0_data[8]``       ``adc3_data[8]``
+24        ``adc0_data[9]``       ``adc3_data[9]``
+========  =====================  =====================
+
+The lane order follows from the partition's pins, which run ``adc_data[0]`` to
+``[4]``, ``adc_clk``, ``adc_data[5]`` to ``[9]`` from south to north in its own
+view. The south partitions are mirrored about the horizontal axis, so their
+lanes read the other way.
+
+Partitions
+----------
+
+Each partition lies flush with two edges of the core, its lane edge outward
+and its band edge towards the middle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - corner
+     - orientation
+     - lane pads
+   * - ``u_chan0``
+     - north-west
+     - R0
+     - west, north half
+   * - ``u_chan3``
+     - north-east
+     - MY
+     - east, north half
+   * - ``u_chan1``
+     - south-west
+     - MX
+     - west, south half
+   * - ``u_chan2``
+     - south-east
+     - R180
+     - east, south half
+
+In its own view a partition has its lane pins mid-way up the west edge, its
+band pins and ``core_clk`` at the east end of the south edge and its ring pins
+near the south end of the east edge. Mirrored, these face the middle of the
+die in all four placements, and the four ``core_clk`` pins stand at the same
+distance from the clock root in the middle of the band.
+
+The north partitions sit on whole rows below the core's top edge. A gap of
+40 um or less between the two partitions of a pair is a plain channel and gets
+a placement blockage. A wider gap is top area. With the stand-in outline the
+gap is 235 um and the band 328 um high, so the top's logic takes a cross of
+band and middle gap. An outline of about 1,100 x 850 um (0.94 mm2) would give
+a plain 40 um channel and a band of about 530 um, with room for the spatial
+logic between the transpose banks.
+
+Band
+----
+
+The four transpose banks (702.8 x 137.0 um) lie in two rows across the band,
+each on the side of the partition that writes it and 10 um from that
+partition, with the pins towards the middle of the band. The read flops and
+the spatial transform fill the strip between the rows, so that one bin of all
+four banks meets there every cycle. The columns stand apart by the replica
+bank's width and its halos, and the replica bank (416.6 x 118.8 um) sits in
+the middle between them, pins down, where it is nearest to all four
+partitions' band pins. The macro script stops if the strip between the rows is
+less than two rows of cells beside the halos.
+
+Halos are 10 um around every macro and partition, and rows stop at them. The
+top's rows are in the band, the middle gap and the ends of the band.
+
+Power grid
+----------
+
+The core supply comes from the VDD and VSS pads on all four edges, through the
+pad ring's own supply rails and a core ring:
+
+- Core ring on TopMetal1 (upright) and TopMetal2 (across), 10 um wide, the two
+  nets 5 um apart, 5 um outside the core. It joins every pad's supply pins.
+- TopMetal2 straps across the whole core, 10 um wide at a 100 um pitch, VDD and
+  VSS 50 um apart. Over the partitions they meet the partitions' TopMetal1
+  supply pins through TopVia2.
+- TopMetal1 straps, 4 um wide at a 100 um pitch, over the band and the middle
+  gap only, since the partitions block TopMetal1. They reach the cells' Metal1
+  rails.
+- Over each SRAM, Metal5 straps 2 um wide at a 20 um pitch cross the macro's
+  Metal4 supply pins and meet the TopMetal1 straps.
+
+The kit's rule TM2.bR asks for 5 um between TopMetal2 lines where one is wider
+than 5 um and they run side by side for over 50 um. The rings stand exactly
+5 um apart, straps of the two nets 40 um apart, and the outer ring more than
+20 um from the I/O cells' TopMetal2 rails. The flow measures the rule after the
+grid is built: every TopMetal2 shape of the grid and of every cell pin (pads,
+bond pads, macros) is compared with every other, and any pair closer than
+5 um beside each other over 50 um, with one of them wider than 5 um, stops the
+flow. The last run found none among 1,506 shapes. The rule must be measured
+again on the final GDS with the kit's deck, which adds the seal ring and fill.
+
+The static drop of the top's grid (1.5% of the supply, its share of the 3%)
+has not been computed yet.
+
+Area and utilization
+--------------------
+
+Utilization at the top is its own cells and SRAMs over the core less the
+partitions and plain channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core
+     - 4.984 mm2
+   * - partitions (stand-in)
+     - 3.800 mm2
+   * - top's own area
+     - 1.184 mm2
+   * - SRAMs
+     - 0.435 mm2
+   * - cells after placement, no scan
+     - 0.281 mm2
+   * - utilization after placement, no scan
+     - 60.5%
+   * - utilization with scan (estimate)
+     - 64%

@@ -1,0 +1,65 @@
+export DESIGN_NAME     = garfish_top
+export DESIGN_NICKNAME = garfish_top
+export PLATFORM        = ihp-sg13g2
+
+# SYNTHESIS
+# flow/top.mk puts our netlist and constraints in place of the flow's own.
+export SDC_FILE = constraints/garfish_top_func.sdc
+
+# MACROS
+# The SRAMs are the kit's. The partition's views (CHAN_LEF, CHAN_GDS and a
+# Liberty file for each corner) come from its own flow, by way of flow/top.mk.
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(m).lef) $(CHAN_LEF)
+export ADDITIONAL_GDS       = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(m).gds) $(CHAN_GDS)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(CHAN_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(CHAN_FAST_LIB)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) $(CHAN_TYP_LIB)
+export CORNERS              = slow fast
+
+# FLOORPLAN
+# The die and core follow from the partitions' outline, the band at 62% and
+# the pad ring; the floorplan notes give the derivation.
+export DIE_AREA  = 0 0 2925 2925
+export CORE_AREA = 345 345 2580 2580
+
+export MAKE_TRACKS         = flow/scripts/common_tracks.tcl
+export FASTROUTE_TCL       = flow/scripts/common_layers.tcl
+export FOOTPRINT_TCL       = flow/scripts/top_floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/scripts/top_macros.tcl
+export TAPCELL_TCL         = flow/scripts/common_rows.tcl
+export PDN_TCL             = flow/scripts/top_pdn.tcl
+export POST_PDN_TCL        = flow/scripts/top_tm2_spacing.tcl
+
+# PAD RING
+# The bond pad sits outside each I/O cell and the seal ring outside the bond
+# pads. 60 um from the die edge to a bond pad keeps the pad opening 25 um from
+# the seal ring, as the kit's extra rules ask for wire bonding.
+export IO_BONDPAD_NAME    = bondpad_70x70
+export IO_BONDPAD_SIZE    = 70
+export IO_SEALRING_OFFSET = 60
+export IO_LENGTH          = 180
+export IO_FILLER_CELLS    = sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
+                            sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+export PAD_SUPPLY_GAP     = 10
+export PAD_EDGE_LIMIT     = 25
+
+# BAND
+export MACRO_PLACE_HALO = 10 10
+export SRAM_HALO        = 10
+export CHANNEL_WIDTH    = 40
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+# The netlist's buffers are taken out before placement, so that repair
+# sizes and buffers by the placed wires.
+export REMOVE_ABC_BUFFERS = 1
+export DONT_BUFFER_PORTS  = 1
+export PLACE_DENSITY      = 0.85
+
+export POST_DETAIL_PLACE_TCL = flow/scripts/top_place_repair.tcl

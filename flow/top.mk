@@ -1,0 +1,90 @@
+include tools/flow.mk
+
+# TOP LEVEL
+TOP_BUILD   = build/garfish_top
+TOP_WORK    = $(CURDIR)/build/flowtop
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/garfish_top/base
+TOP_CONFIG  = $(CURDIR)/flow/garfish_top/config.mk
+TOP_NETLIST = $(TOP_BUILD)/synth.v
+TOP_SDC     = constraints/garfish_top_func.sdc constraints/garfish_top.sdc
+
+TOP_RTL ?= rtl/garfish_pkg.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/sync_2ff.sv \
+	rtl/reset_sync.sv rtl/ring_node.sv rtl/sram_256x32.sv rtl/sram_2p_256x32.sv \
+	rtl/pad_in.sv rtl/pad_out.sv rtl/replica_bcast.sv rtl/transpose_buf.sv \
+	rtl/spatial_fft.sv rtl/angle_interp.sv rtl/pulse_seq.sv rtl/top_regs.sv \
+	rtl/garfish_top.sv
+
+# PARTITION VIEWS
+# The partition is a macro here, with the views that its own flow writes.
+CHAN_VIEWS    ?= build/garfish_chan
+CHAN_LEF      ?= $(CHAN_VIEWS)/garfish_chan.lef
+CHAN_GDS      ?= $(CHAN_VIEWS)/final.gds
+CHAN_SLOW_LIB ?= $(CHAN_VIEWS)/garfish_chan_slow.lib
+CHAN_FAST_LIB ?= $(CHAN_VIEWS)/garfish_chan_fast.lib
+CHAN_TYP_LIB  ?= $(CHAN_VIEWS)/garfish_chan_typ.lib
+TOP_VIEWS = CHAN_LEF=$(abspath $(CHAN_LEF)) CHAN_GDS=$(abspath $(CHAN_GDS)) \
+	CHAN_SLOW_LIB=$(abspath $(CHAN_SLOW_LIB)) CHAN_FAST_LIB=$(abspath $(CHAN_FAST_LIB)) \
+	CHAN_TYP_LIB=$(abspath $(CHAN_TYP_LIB))
+
+# KIT FILES
+TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAMS    = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_LIBS = $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(TOP_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+	$(CHAN_SLOW_LIB)
+TOP_LEFS = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(TOP_PLATFORM)/lef/sg13g2_io.lef \
+	$(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lef/$(m).lef) \
+	$(CHAN_LEF)
+
+# SYNTHESIS
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(CHAN_SLOW_LIB) $(CHAN_LEF) $(SYNTH_SCRIPT)
+	mkdir -p $(TOP_BUILD)
+	$(SYNTH) $(SYNTH_SCRIPT) top=garfish_top sdc=constraints/garfish_top_func.sdc \
+		netlist=$@ reports=$(TOP_BUILD)/synth_reports threads=$(FLOW_THREADS) \
+		$(addprefix lib=,$(TOP_LIBS)) $(addprefix lef=,$(TOP_LEFS)) $(TOP_RTL) \
+		> $(TOP_BUILD)/synth.log 2>&1
+
+# LAYOUT
+# The flow starts from our netlist and constraints, which take the place of
+# its own synthesis results. A new netlist, SDC or setting clears the earlier
+# stages, because the flow is told not to rebuild from these two files.
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG)
+	rm -rf $(TOP_RESULTS)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $@
+	cp constraints/garfish_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_RESULTS)/1_2_yosys.v
+
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) $(TOP_VIEWS) \
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: top-synth top-floorplan top-place top-placed
+top-synth: $(TOP_NETLIST)
+
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) floorplan
+
+top-place: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) place
+
+# PLACED VIEWS
+# A DEF of the placed top, its picture, and its utilization and timing at
+# the slow corner.
+TOP_VIEW_LEFS = $(TOP_PLATFORM)/lef/sg13g2_io.lef $(TOP_PLATFORM)/lef/bondpad_70x70.lef \
+	$(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lef/$(m).lef) $(CHAN_LEF)
+
+top-placed: top-place
+	LAYOUT_DB=$(TOP_RESULTS)/3_place.odb LAYOUT_DEF=$(TOP_BUILD)/placed.def \
+		$(PNR) -threads $(FLOW_THREADS) -exit flow/scripts/common_write_def.tcl > $(TOP_BUILD)/def.log 2>&1
+	PLATFORM_DIR=$(TOP_PLATFORM) LAYOUT_LEFS="$(TOP_VIEW_LEFS)" LAYOUT_DEF=$(TOP_BUILD)/placed.def \
+	LAYOUT_PICTURE=$(TOP_BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -threads $(FLOW_THREADS) -exit flow/scripts/common_picture.tcl \
+		> $(TOP_BUILD)/picture.log 2>&1
+	TOP_REPORT_ODB=$(TOP_RESULTS)/3_place.odb TOP_REPORT_SDC=$(TOP_RESULTS)/3_place.sdc \
+	TOP_REPORT_LIBS="$(TOP_LIBS)" PLATFORM_DIR=$(TOP_PLATFORM) \
+		$(PNR) -threads $(FLOW_THREADS) -exit flow/scripts/top_report.tcl > $(TOP_BUILD)/placed.rpt 2>&1
+	grep -E "_um2|_pct|^wns|^tns" $(TOP_BUILD)/placed.rpt
