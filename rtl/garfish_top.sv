@@ -140,6 +140,7 @@ module garfish_top (
   wire [5:0] scan_in_core;
   // verilator lint_on UNUSEDSIGNAL
   wire [5:0] scan_out_core;
+  wire [5:0] chain_out;
 
   pad_in u_pad_rst_n (
     .pad    (rst_n),
@@ -479,7 +480,7 @@ module garfish_top (
     .test_mode     (test_mode_core),
     .scan_en       (scan_en_core),
     .scan_in       (scan_in_core[0]),
-    .scan_out      (scan_out_core[0])
+    .scan_out      (chain_out[0])
   );
 
   garfish_chan u_chan1 (
@@ -506,7 +507,7 @@ module garfish_top (
     .test_mode     (test_mode_core),
     .scan_en       (scan_en_core),
     .scan_in       (scan_in_core[1]),
-    .scan_out      (scan_out_core[1])
+    .scan_out      (chain_out[1])
   );
 
   garfish_chan u_chan2 (
@@ -533,7 +534,7 @@ module garfish_top (
     .test_mode     (test_mode_core),
     .scan_en       (scan_en_core),
     .scan_in       (scan_in_core[2]),
-    .scan_out      (scan_out_core[2])
+    .scan_out      (chain_out[2])
   );
 
   garfish_chan u_chan3 (
@@ -560,12 +561,17 @@ module garfish_top (
     .test_mode     (test_mode_core),
     .scan_en       (scan_en_core),
     .scan_in       (scan_in_core[3]),
-    .scan_out      (scan_out_core[3])
+    .scan_out      (chain_out[3])
   );
 
   // TOP SCAN CHAINS
   // Chains 4 and 5 are stitched through the top by the flow, so their inputs
   // end here and their outputs are tied low until then.
-  assign scan_out_core[5:4] = 2'b00;
+  assign chain_out[5:4] = 2'b00;
+
+  // SCAN OUTPUTS
+  // The chains reach their pads only while scan_en is high, so that no
+  // functional path ends on a scan output pad.
+  assign scan_out_core = chain_out & {6{scan_en_core}};
 
 endmodule

@@ -8,7 +8,10 @@ module pad_in #(
 
   // CELLS
   // The supply pins are left to the layout, as in the cells' timing views.
+  // A pad whose input nothing reads yet (the top's own scan inputs, before
+  // the chains are stitched) must stay, so every cell is kept.
   for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : gen_bit
+    (* keep *)
     sg13g2_IOPadIn u_cell (
       .pad(pad[bit_index]),
       .p2c(to_core[bit_index])

@@ -59,3 +59,9 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# SIMULATION
+# The partition is tested where it stands, in the chip bench, whose pads need
+# a two-state model.
+[sim]
+models = ["tests/fixtures/sg13g2_io_sim.v"]
