@@ -20,6 +20,13 @@ module reset_sync (
   end
 
   // Scan shift must never reset a flop, so the pad reset bypasses both stages.
-  assign rst_n_out = test_mode ? rst_n_in : second_stage;
+  // The bypass is one kit mux cell, because a select built of gates can pulse
+  // the reset when test_mode and an input change together.
+  sg13g2_mux2_2 u_bypass (
+    .A0(second_stage),
+    .A1(rst_n_in),
+    .S (test_mode),
+    .X (rst_n_out)
+  );
 
 endmodule

@@ -26,7 +26,11 @@ export MAX_ROUTING_LAYER = Metal4
 export POST_FLOORPLAN_TCL = $(CHAN_ROOT)/flow/scripts/chan_scan_swap.tcl
 
 # MACROS, PINS AND GRID
+# About 180 wires leave the channel in front of each outer bank, half at
+# either end. With 6 rows between its halos the channel is 53 um deep, which
+# leaves about 105 Metal3 tracks for each half after global routing's reserve.
 export MACRO_PLACE_HALO = 15 15
+export BANK_CHANNEL_ROWS = 6
 export MACRO_PLACEMENT_TCL = $(CHAN_ROOT)/flow/scripts/chan_macros.tcl
 export POST_MACRO_PLACE_TCL = $(CHAN_ROOT)/flow/scripts/chan_pins.tcl
 export TAPCELL_TCL = $(CHAN_ROOT)/flow/scripts/common_rows.tcl

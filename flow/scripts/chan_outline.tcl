@@ -12,7 +12,8 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
-set bank_span 0.0
+set bank_width 0.0
+set bank_height 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[dict exists $scan_twins [$master getName]]} {
@@ -21,7 +22,8 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    set bank_span [expr {max($bank_span, double([$master getWidth] + [$master getHeight]) / $micron)}]
+    set bank_width [expr {max($bank_width, double([$master getWidth]) / $micron)}]
+    set bank_height [expr {max($bank_height, double([$master getHeight]) / $micron)}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -29,29 +31,30 @@ foreach inst [$block getInsts] {
 
 # OUTLINE
 # Near a square at the target utilization, in whole sites and rows. Core and
-# die are one, because the partition has no ring and its banks lie flush
-# with its edges. The width leaves 6 to 31 um over a whole number of
-# 50.4 um supply strap pitches, so that the grid can centre a TopMetal1
-# VDD strap over the array supply of the turned banks at both side edges.
+# die are one, because the partition has no ring and its outer banks lie
+# flush with its edges.
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break
 }
 set site_width [expr {double([$site getWidth]) / $micron}]
 set row_height [expr {double([$site getHeight]) / $micron}]
-set strap_pitch 50.4
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set outline_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# The pinwheel of banks needs a bank's length and width along each edge,
-# with a halo and the lane's 80 um of pins between two banks.
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set least_side [expr {$bank_span + 2 * $halo_y + 80.0}]
-set width [expr {ceil(max(sqrt($outline_area), $least_side) / $site_width) * $site_width}]
-while {fmod($width, $strap_pitch) < 6.0 || fmod($width, $strap_pitch) > 31.0} {
-  set width [expr {$width + $site_width}]
+# The south edge needs a bank, its halo and the band pins on every Metal2
+# track, and the west edge two stacks of two banks with their channels and
+# the lane's 80 um between them.
+set side_ports {adc_clk adc_data* ring_in* ring_out* ring_frame_in ring_frame_out}
+set band_count [llength [get_ports -quiet *]]
+foreach pattern $side_ports {
+  incr band_count -[llength [get_ports -quiet $pattern]]
 }
-set height [expr {ceil(max($outline_area / $width, $least_side) / $row_height) * $row_height}]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set least_width [expr {$bank_width + $halo_x + $band_count * 0.48 + 10.0}]
+set least_height [expr {4 * ($bank_height + $halo_y) + 2 * ($halo_y + $::env(BANK_CHANNEL_ROWS) * $row_height) + 80.0}]
+set width [expr {ceil(max(sqrt($outline_area), $least_width) / $site_width) * $site_width}]
+set height [expr {ceil(max($outline_area / $width, $least_height) / $row_height) * $row_height}]
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $width $height]
 set ::env(CORE_AREA) $::env(DIE_AREA)
 unset ::env(CORE_UTILIZATION)

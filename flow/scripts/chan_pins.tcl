@@ -1,8 +1,6 @@
 # OPEN EDGES
-# Pins go to the stretches of edge that the banks leave open: the lane on the
-# west edge between the south and west banks, the band pins on the south
-# edge east of the south bank, and the ring on the east edge below the east
-# bank.
+# The banks leave the middle of the west edge open for the lane, the east end
+# of the south edge for the band pins and the east edge for the ring.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -20,34 +18,39 @@ foreach inst [$block getInsts] {
   set x_high [expr {double([$box xMax]) / $micron}]
   set y_low [expr {double([$box yMin]) / $micron}]
   set y_high [expr {double([$box yMax]) / $micron}]
-  if {$x_low == 0.0 && $y_low == 0.0} {
-    set west_low [expr {$y_high + $halo_y}]
-    set south_low [expr {$x_high + $halo_x}]
-  } elseif {$x_low == 0.0} {
-    set west_high [expr {$y_low - $halo_y}]
+  if {$y_low == 0.0} {
+    set south_low [expr {max($south_low, $x_high + $halo_x)}]
+  }
+  if {$x_low != 0.0} continue
+  if {$y_high < $die_height / 2.0} {
+    set west_low [expr {max($west_low, $y_high + $halo_y)}]
+  } else {
+    set west_high [expr {min($west_high, $y_low - $halo_y)}]
   }
 }
 
-# Places the ports in order, one step apart, along an edge at x (a column)
-# or at y (a row).
-proc place_row {ports layer axis fixed start step} {
-  set position $start
-  foreach port $ports {
+# Places the ports in order at the given positions along an edge, at x (a
+# column) or at y (a row).
+proc place_row {ports layer axis fixed positions} {
+  foreach port $ports position $positions {
     if {$axis eq "x"} {
       set location [list $fixed $position]
     } else {
       set location [list $position $fixed]
     }
     place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
-    set position [expr {$position + $step}]
   }
 }
 
 # LANE
 # The clock sits in the middle of its ten data pins, at the middle of the
-# open stretch, so the top's eleven wires can be matched.
+# edge, so that the lane's eleven pads can be centred on it and the top's
+# wires matched.
 set lane_step 6.3
-set lane_middle [expr {round(($west_low + $west_high) / 2.0 / 0.42) * 0.42}]
+set lane_middle [expr {round($die_height / 2.0 / 0.42) * 0.42}]
+if {$lane_middle - 5 * $lane_step < $west_low || $lane_middle + 5 * $lane_step > $west_high} {
+  error "lane pins: the middle of the west edge is not open"
+}
 set lane_ports {}
 for {set bit 0} {$bit < 5} {incr bit} {
   lappend lane_ports "adc_data\[$bit\]"
@@ -56,28 +59,51 @@ lappend lane_ports adc_clk
 for {set bit 5} {$bit < 10} {incr bit} {
   lappend lane_ports "adc_data\[$bit\]"
 }
-place_row $lane_ports Metal3 x 0 [expr {$lane_middle - 5 * $lane_step}] $lane_step
+place_row $lane_ports Metal3 x 0 [lmap slot {-5 -4 -3 -2 -1 0 1 2 3 4 5} {expr {$lane_middle + $slot * $lane_step}}]
 
 # TOP BAND
-# Test and reset first, then the sample handshake, the replica word and the
-# bin write, with the clocks last, nearest the corner that faces the middle
-# of the band.
+# No wire crosses a bank, so these pins keep to the stretch of the south edge
+# east of the south banks, spread evenly over its Metal2 tracks. Test and
+# reset come first, then the sample handshake, the replica word and the bin
+# write, with ring_clk last. core_clk takes the track nearest the south-east
+# corner, the corner that faces the middle of the band in every placement of
+# the partition, where the top's clock root stands.
 set band_ports {test_mode scan_en scan_in scan_out rst_n trigger smp_pop smp_flush smp_in_reset smp_idle}
 foreach bus {smp_count rep_data bin_valid bin_exp bin_addr bin_data} {
   foreach port [lsort -dictionary [lmap bit [get_ports -quiet "$bus*"] {get_name $bit}]] {
     lappend band_ports $port
   }
 }
-lappend band_ports ring_clk core_clk
-set band_end [expr {$die_width - 10.0}]
-set band_step [expr {floor(($band_end - $south_low) / [llength $band_ports] / 0.48) * 0.48}]
-place_row $band_ports Metal2 y 0 [expr {$band_end - ([llength $band_ports] - 1) * $band_step}] $band_step
+lappend band_ports ring_clk
+
+# The supply straps reach the rails at the edge with via stacks, so the pins
+# keep 2.5 um clear of every TopMetal1 strap. The grid lays the straps every
+# 25.2 um from 12.6 um.
+set tracks {}
+for {set track [expr {ceil(($south_low + 1.0) / 0.48) * 0.48}]} {$track <= $die_width - 1.0} {set track [expr {$track + 0.48}]} {
+  if {abs(fmod($track, 25.2) - 12.6) >= 2.5} {
+    lappend tracks $track
+  }
+}
+set count [llength $band_ports]
+if {[llength $tracks] < $count + 2} {
+  error "band pins: $count pins do not fit the south edge beside the banks"
+}
+
+# core_clk takes the last track, with a free track between it and the rest.
+place_row core_clk Metal2 y 0 [lindex $tracks end]
+set tracks [lrange $tracks 0 end-2]
+set positions {}
+for {set slot 0} {$slot < $count} {incr slot} {
+  lappend positions [lindex $tracks [expr {round($slot * ([llength $tracks] - 1) / double($count - 1))}]]
+}
+place_row $band_ports Metal2 y 0 $positions
 
 # RING
-# Near the band-side corner of the east edge, below the east bank.
+# Near the band end of the east edge.
 set ring_ports {ring_in[0] ring_in[1] ring_in[2] ring_in[3] ring_frame_in
   ring_out[0] ring_out[1] ring_out[2] ring_out[3] ring_frame_out}
-place_row $ring_ports Metal3 x $die_width 12.6 4.2
+place_row $ring_ports Metal3 x $die_width [lmap slot {0 1 2 3 4 5 6 7 8 9} {expr {12.6 + $slot * 4.2}}]
 
 # CAPTURE FLOPS
 # The twenty flops that take adc_data straight from the pins, and the lane
