@@ -56,3 +56,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# PORT LOADS AND SHIFT BUDGETS
+# Every output pad drives a board load of 15 pF. In scan shift the tester
+# times every data pad as the ring is timed.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+load_ff = 15000
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [2.0, 16.0]
+output_ns = [-2.0, 20.0]
+load_ff = 15000

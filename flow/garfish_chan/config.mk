@@ -18,6 +18,10 @@ export CORNERS = slow fast
 # The outline script turns this utilization into an outline from the cell
 # area with scan flops, so the flow's own sizing is not used.
 export CORE_UTILIZATION = 62
+# The band needs about 530 um at the top's own 62%; with a square core of
+# 2,235 um that leaves partitions of 1,095 x 850 um, so width over height
+# is 1.29.
+export OUTLINE_ASPECT = 1.29
 export PRE_FLOORPLAN_TCL = $(CHAN_ROOT)/flow/scripts/chan_outline.tcl
 export MAKE_TRACKS = $(CHAN_ROOT)/flow/scripts/common_tracks.tcl
 export FASTROUTE_TCL = $(CHAN_ROOT)/flow/scripts/common_layers.tcl

@@ -30,7 +30,9 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Near a square at the target utilization, in whole sites and rows. Core and
+# At the target utilization, in whole sites and rows, wider than high by
+# OUTLINE_ASPECT: four partitions and the band between the pairs then fill a
+# square core, with the band tall enough for two rows of transpose banks. Core and
 # die are one, because the partition has no ring and its outer banks lie
 # flush with its edges.
 foreach lib [$db getLibs] {
@@ -53,7 +55,7 @@ foreach pattern $side_ports {
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set least_width [expr {$bank_width + $halo_x + $band_count * 0.48 + 10.0}]
 set least_height [expr {4 * ($bank_height + $halo_y) + 2 * ($halo_y + $::env(BANK_CHANNEL_ROWS) * $row_height) + 80.0}]
-set width [expr {ceil(max(sqrt($outline_area), $least_width) / $site_width) * $site_width}]
+set width [expr {ceil(max(sqrt($outline_area * $::env(OUTLINE_ASPECT)), $least_width) / $site_width) * $site_width}]
 set height [expr {ceil(max($outline_area / $width, $least_height) / $row_height) * $row_height}]
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $width $height]
 set ::env(CORE_AREA) $::env(DIE_AREA)

@@ -1,0 +1,58 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := test
+
+include tools/flow.mk
+include tools/sim.mk
+include flow/chan.mk
+include flow/top.mk
+
+SIGNOFF ?= signoff
+LEVELS  := garfish_chan garfish_top
+
+.PHONY: test unit bench lock function early floorplan-check place signoff clean
+
+# UNIT BENCHES
+unit:
+	bash scripts/run_model_test.sh
+	bash scripts/run_unit_chaninfra.sh
+	bash scripts/run_unit_fft.sh
+	bash scripts/run_unit_chan.sh
+	bash scripts/run_unit_top.sh
+
+# CHIP BENCH
+bench:
+	bash scripts/run_bench.sh
+
+# SIGN-OFF GROUPS FOR EVERY LANDING
+lock:
+	$(SIGNOFF) lock
+
+function:
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench \
+		--out build/signoff/$(level).function &&) true
+
+# PLACEMENT AT FULL SIZE
+place: chan-place top-placed
+
+early:
+	$(SIGNOFF) run signoff/garfish_chan.toml --early build/garfish_chan/placed.def
+	$(SIGNOFF) run signoff/garfish_top.toml --early build/garfish_top/placed.def
+
+# FLOORPLAN AND SCAN RULES
+CHECK_FLOORPLAN = openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
+CHAN_CHECK_LEFS = $(CHAN_PLATFORM)/lef/sg13g2_tech.lef $(CHAN_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(CHAN_PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+
+floorplan-check:
+	LEVEL=garfish_chan DEF=build/garfish_chan/placed.def CONFIG=flow/garfish_chan/config.mk \
+		LEFS="$(CHAN_CHECK_LEFS)" $(CHECK_FLOORPLAN)
+	LEVEL=garfish_chan CONFIG=flow/garfish_chan/config.mk LEFS="$(CHAN_CHECK_LEFS)" \
+		scripts/check_floorplan_bad.sh build/garfish_chan/placed.def $(CHECK_FLOORPLAN)
+	LEVEL=garfish_top DEF=build/garfish_top/placed.def CONFIG=flow/garfish_top/config.mk \
+		LEFS="$(TOP_LEFS)" $(CHECK_FLOORPLAN)
+
+# WHAT CI RUNS
+test: lock unit function place early floorplan-check
+
+clean:
+	rm -rf build/*
