@@ -160,3 +160,15 @@ the row. A row whose cover is not yet run says so.
        the south edge, so the west edge is free and the lane pins sit at its
        middle. The band pins cross the south banks on Metal2.
      - partition placement and global route after the change (runs table)
+   * - DR-19
+     - A lane whose clock stopped during capture never saw the 16-cycle flush.
+       When its clock returned it wrote the rest of the aborted pulse into the
+       reopened FIFO, nothing popped it, and the partition never became idle, so
+       every later trigger was ignored. With one lane stopped, the other lanes'
+       full FIFOs also kept every count below 256, so ``late_lanes`` named all
+       four.
+     - high
+     - The partition holds the lane clear as a request until the lane side
+       acknowledges it; ``late_lanes`` names the lanes that held the pops back.
+     - ``+test=lost_lane``; a sweep of clock stops over every point of a pulse
+       (2,120 trials, 1,737 failed before the fix, none after)

@@ -220,7 +220,8 @@ Unused bits read 0. Writes to read-only registers are ignored.
      - R
      - 0
      - [0] ``busy``; [1] ``aborted`` (last pulse); [2] ``rep_dropped``; [3] ``mem_busy``;
-       [7:4] ``late_lanes`` (last abort); [11:8] ``included`` (last accepted pulse)
+       [7:4] ``late_lanes`` (the lanes that held the last aborted pulse back);
+       [11:8] ``included`` (last accepted pulse)
    * - 0x3
      - ``TIMEOUT``
      - RW
@@ -250,7 +251,7 @@ Unused bits read 0. Writes to read-only registers are ignored.
      - ``CAPTURE_CYCLES``
      - R
      - 0
-     - core cycles from acceptance to the 256th pop, last pulse
+     - core cycles from the first pop to the 256th pop, both included, last pulse
    * - 0x9
      - ``PULSE_CYCLES``
      - R

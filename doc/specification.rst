@@ -339,15 +339,20 @@ results, or when the 256th pop has not been issued ``TIMEOUT`` cycles after
 acceptance (850 after reset). ``TIMEOUT`` is taken at acceptance, so a write
 during a pulse acts on the next one. An abort drives ``smp_flush`` to all four
 partitions for 16 core cycles, which clears capture, FIFO, dechirp, transform,
-read-out and results in progress. It records the included lanes that had fewer
-than 256 samples in ``STATUS.late_lanes`` and counts the abort. No result
+read-out and results in progress. It records in ``STATUS.late_lanes`` the
+included lanes that held the pulse back and counts the abort. A lane is late if
+it reported reset, or if the abort came during capture and its count was not
+ahead of the pops issued (a pop issued in the abort cycle counts). After the
+256th pop only a lane in reset is named, since no lane can then be ahead. No result
 register changes. The sequencer stays busy for 32 cycles after the flush,
 because a flushed FIFO takes up to 13 cycles to report both sides active again.
 A trigger right after an abort therefore never leaves a lane out.
 
-A lane whose clock has stopped cannot clear its side of the FIFO. After a flush
-it reports ``smp_in_reset`` until its clock runs again, so later pulses leave it
-out.
+The partition clears its lane side with a request that it holds until the lane
+side acknowledges it. A lane whose clock has stopped cannot acknowledge. After a
+flush it reports ``smp_in_reset``, so later pulses leave it out, until its clock
+runs again, the clear completes and the lane rejoins by itself. The lane soft
+reset reaches the lane side through the same request.
 
 The core soft reset drives ``smp_flush`` for as long as it is held and ends a
 pulse in progress without counting an abort. A trigger during it is neither
@@ -355,8 +360,11 @@ accepted nor counted. Status fields, counters and results keep their values,
 and replica writes and memory reads still work. The trigger's edge detector
 resets to 1, so a trigger held high through a reset is not an edge.
 
-``CAPTURE_CYCLES`` is the cycle of the 256th pop and ``PULSE_CYCLES`` the cycle of
-the result update, both counted from cycle 0 and saturating at 65535.
+``CAPTURE_CYCLES`` counts from the cycle of the first pop, the first in which
+every included lane holds a sample, to the cycle of the 256th pop, both
+included. It measures the lockstep pop rate, so the lane skew and the start
+latency stay out of it. ``PULSE_CYCLES`` is the cycle of the result update,
+counted from cycle 0. Both saturate at 65535.
 
 After the last bin of every included channel is written, the top runs the
 spatial transform (256 cycles and its pipeline) and the angle interpolation,

@@ -15,6 +15,7 @@ module chan_ctrl
   // LANE SIDE, SYNCHRONISED
   input  logic                      lane_reset,   // soft reset from the ring registers
   input  logic                      lane_clear,   // lane side in clear
+  output logic                      lane_clear_request,  // held until acknowledged
   input  logic                      lane_busy,    // capture in progress
 
   // FIFO READ SIDE
@@ -55,6 +56,29 @@ module chan_ctrl
   assign soft_request = (flush | lane_reset) & ~test_mode;
   assign pulse_clear = flush & ~test_mode;
   assign fifo_clear = soft_request;
+
+  // LANE CLEAR HANDSHAKE
+  // The request to the lane side is held until the lane acknowledges it, so a
+  // lane whose clock has stopped acts on it once the clock runs again. A clear
+  // wanted while the last acknowledge is still falling waits for it, so that
+  // every request meets an acknowledge of its own.
+  logic clear_pending;
+  logic clear_wanted;
+
+  assign clear_wanted = soft_request | clear_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_clear_request <= 1'b0;
+      clear_pending <= 1'b0;
+    end else if (lane_clear_request) begin
+      lane_clear_request <= soft_request | ~lane_clear;
+      clear_pending <= 1'b0;
+    end else begin
+      lane_clear_request <= clear_wanted & ~lane_clear;
+      clear_pending <= clear_wanted & lane_clear;
+    end
+  end
 
   // START PULSE
   // The history flop resets to 1, so that a start already high when the core
@@ -165,12 +189,12 @@ module chan_ctrl
 
   // HANDSHAKE PORTS
   // After a flush or a soft reset the channel reports reset, and so not idle,
-  // until the lane side has left its clear and both sides of the FIFO are
-  // active again.
+  // until the lane side has taken and released its clear and both sides of
+  // the FIFO are active again.
   logic in_reset;
   logic idle;
 
-  assign in_reset = soft_request | lane_clear | ~fifo_write_active;
+  assign in_reset = soft_request | clear_pending | lane_clear_request | lane_clear | ~fifo_write_active;
   assign idle = ~(in_reset | pulse_active | lane_busy | ~fifo_empty | units_busy | peak_ready | phase_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin

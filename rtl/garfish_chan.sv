@@ -96,24 +96,22 @@ module garfish_chan
   end
 
   // LANE CLEAR
-  // The lane soft reset and the flush are synchronised bit by bit and joined
-  // after the synchroniser. The joined clear is sent back to the core from a
-  // flop of its own.
-  logic       lane_reset;
-  logic [1:0] lane_requests;
-  logic       lane_clear;
-  logic       lane_clear_state;
+  // The core holds its clear request until the lane side has acknowledged
+  // it, and the acknowledge goes back to the core from a flop of its own.
+  logic lane_reset;
+  logic lane_clear_request;
+  logic lane_request;
+  logic lane_clear;
+  logic lane_clear_state;
 
-  sync_2ff #(
-    .WIDTH(2)
-  ) u_lane_request_sync (
+  sync_2ff u_lane_request_sync (
     .clk  (adc_clock),
     .rst_n(adc_rst_n),
-    .d    ({lane_reset, flush_q}),
-    .q    (lane_requests)
+    .d    (lane_clear_request),
+    .q    (lane_request)
   );
 
-  assign lane_clear = (|lane_requests) & ~test_mode;
+  assign lane_clear = lane_request & ~test_mode;
 
   always_ff @(posedge adc_clock or negedge adc_rst_n) begin
     if (!adc_rst_n) begin
@@ -230,6 +228,7 @@ module garfish_chan
     .replica            (replica_q),
     .lane_reset         (lane_reset_core),
     .lane_clear         (lane_clear_core),
+    .lane_clear_request (lane_clear_request),
     .lane_busy          (lane_busy_core),
     .fifo_clear         (fifo_clear),
     .fifo_read          (fifo_read),

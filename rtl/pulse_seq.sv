@@ -118,6 +118,17 @@ module pulse_seq
   // so no pop is decided before the start pulse has ended.
   assign pop = capturing && !start_active && !pop_count[8] && &lane_ahead;
 
+  // A lane that is not ahead of the pops issued, this cycle's pop included,
+  // holds the next pop back.
+  logic [8:0] pops_issued;
+  logic [3:0] lane_behind;
+
+  assign pops_issued = pop_count + 9'(pop);
+
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_behind
+    assign lane_behind[lane] = count_seen[lane] <= pops_issued;
+  end
+
   // ABORT
   // TIMEOUT is taken at acceptance, so a write during a pulse acts on the next.
   logic [15:0] cycle_count;
@@ -270,8 +281,11 @@ module pulse_seq
 
   // STATUS AND COUNTS
   // These survive the core soft reset, which only ends the pulse in progress.
+  logic [15:0] first_pop_cycle;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      first_pop_cycle <= '0;
       included <= '0;
       aborted <= 1'b0;
       dropped <= 1'b0;
@@ -296,16 +310,21 @@ module pulse_seq
         dropped <= 1'b1;
       end
 
+      // Once the 256th pop is out no lane holds the pops back, so a later
+      // abort names only the lanes that reported reset.
       if (abort) begin
         aborted <= 1'b1;
         abort_count <= abort_count + 8'd1;
-        for (int lane = 0; lane < 4; lane++) begin
-          late_lanes[lane] <= included[lane] && !count_seen[lane][8];
-        end
+        late_lanes <= included & (({4{capturing}} & lane_behind) | in_reset_seen);
+      end
+
+      // capture window, from the first pop to the 256th, both included
+      if (state == CAPTURE && !abort && pop && pop_count == 9'd0) begin
+        first_pop_cycle <= cycle_count;
       end
 
       if (state == CAPTURE && !abort && pop && pop_count == 9'd255) begin
-        capture_cycles <= next_cycle_count;
+        capture_cycles <= cycle_count - first_pop_cycle + 16'd1;
       end
 
       if (state == FINISH && !abort && (included & ~idle_seen) == 4'd0) begin

@@ -721,11 +721,20 @@ module top_dsp_tb;
   end
 
   // PULSE MONITOR
-  // Cycle 0 of a pulse is the first cycle with a start pulse at the pins.
+  // Cycle 0 of a pulse is the first cycle with a start pulse at the pins. An
+  // abort is decided on the inputs of the cycle before, and its flush shows a
+  // cycle after, so the late lanes come from the inputs two cycles before the
+  // first flush cycle and the pops issued up to that cycle.
   int   pulse_index = -1;
   int   start_length [4];
   int   pop_total;
+  int   first_pop_index;
   int   last_pop_index;
+  logic [3:0][8:0] count_before;
+  logic [3:0][8:0] count_older;
+  logic [3:0]      in_reset_before;
+  logic [3:0]      in_reset_older;
+  logic [3:0]      flush_late;
   int   result_index;
   int   flush_first;
   int   flush_length;
@@ -739,6 +748,7 @@ module top_dsp_tb;
       result_index <= -1;
       flush_first <= -1;
       flush_length <= 0;
+      first_pop_index <= -1;
       last_pop_index <= -1;
       start_seen <= lane_trigger;
       sweep_seen <= 1'b0;
@@ -756,6 +766,9 @@ module top_dsp_tb;
       if (smp_pop) begin
         pop_total <= pop_total + 1;
         last_pop_index <= pulse_index;
+        if (pop_total == 0) begin
+          first_pop_index <= pulse_index;
+        end
       end
       if (result_valid) begin
         result_index <= pulse_index;
@@ -773,9 +786,19 @@ module top_dsp_tb;
         flush_length <= flush_length + 1;
         if (flush_first < 0) begin
           flush_first <= pulse_index;
+          for (int lane = 0; lane < 4; lane++) begin
+            flush_late[lane] <= included[lane] && (int'(count_older[lane]) <= pop_total + int'(smp_pop) || in_reset_older[lane]);
+          end
         end
       end
     end
+  end
+
+  always @(posedge clk) begin
+    count_before <= smp_count;
+    count_older <= count_before;
+    in_reset_before <= smp_in_reset;
+    in_reset_older <= in_reset_before;
   end
 
   task automatic pulse_trigger(input int high_cycles);
@@ -835,7 +858,7 @@ module top_dsp_tb;
       expect_equal($sformatf("%s start pulse length %0d", name, lane), start_length[lane], lanes[lane] ? START_CYCLES : 0);
     end
     expect_equal({name, " pops"}, pop_total, 256);
-    expect_equal({name, " capture cycles"}, capture_cycles, last_pop_index);
+    expect_equal({name, " capture cycles"}, capture_cycles, last_pop_index - first_pop_index + 1);
     expect_equal({name, " pulse cycles"}, pulse_cycles, result_index);
     expect_equal({name, " no flush"}, flush_length, 0);
     expect_equal({name, " not aborted"}, aborted, 0);
@@ -859,6 +882,7 @@ module top_dsp_tb;
       end
     end
     wait_idle(name, 100);
+    $display("abort %s: late lanes %b, by the rule %b", name, late_lanes, flush_late);
   endtask
 
   task automatic sequencer_tests();
@@ -939,6 +963,7 @@ module top_dsp_tb;
     expect_equal("timeout flush start", flush_first, 32'(timeout) + 1);
     expect_equal("timeout flush length", flush_length, FLUSH_CYCLES);
     expect_equal("timeout late lanes", late_lanes, 4'b0100);
+    expect_equal("timeout late lanes by the rule", late_lanes, flush_late);
     expect_equal("timeout aborted", aborted, 1);
     expect_equal("timeout counted", abort_count, aborts_before + 8'd1);
     lane_running[2] = 1'b1;
@@ -954,7 +979,8 @@ module top_dsp_tb;
     pulse_trigger(6);
     wait_abort("short timeout", 1000);
     expect_equal("short timeout flush start", flush_first, 301);
-    expect_equal("short timeout late lanes", late_lanes, 4'hF);
+    expect_equal("short timeout late lanes", late_lanes, flush_late);
+    expect_equal("short timeout names a late lane", late_lanes != 4'd0, 1);
     timeout = 16'(TIMEOUT_DEFAULT);
     repeat (20) @(negedge clk);
     check_depth = 1'b1;
@@ -977,6 +1003,7 @@ module top_dsp_tb;
     pulse_trigger(6);
     wait_abort("timeout of 20", 1000);
     expect_equal("timeout of 20 flush start", flush_first, 21);
+    expect_equal("timeout of 20 late lanes", late_lanes, flush_late);
     expect_equal("timeout of 20 counted", abort_count, aborts_before + 8'd1);
     timeout = 16'(TIMEOUT_DEFAULT);
     repeat (20) @(negedge clk);
@@ -999,8 +1026,27 @@ module top_dsp_tb;
     repeat (10) @(negedge clk);
     lane_reset[1] = 1'b0;
     wait_idle("lane reset", 100);
+    $display("abort lane reset: late lanes %b, by the rule %b", late_lanes, flush_late);
     expect_equal("lane reset counted", abort_count, aborts_before + 8'd1);
-    expect_equal("lane reset late lanes", late_lanes, 4'hF);
+    expect_equal("lane reset late lanes", late_lanes, flush_late);
+    expect_equal("lane reset names the lane", late_lanes[1], 1);
+    repeat (20) @(negedge clk);
+
+    // a lane reset after the 256th pop names that lane alone
+    aborts_before = abort_count;
+    @(negedge clk);
+    pulse_index = -1;
+    pulse_trigger(6);
+    repeat (900) @(negedge clk);
+    expect_equal("capture over before the late lane reset", capturing, 0);
+    expect_equal("pulse busy before the late lane reset", busy, 1);
+    lane_reset[2] = 1'b1;
+    repeat (10) @(negedge clk);
+    lane_reset[2] = 1'b0;
+    wait_idle("late lane reset", 100);
+    $display("abort late lane reset: late lanes %b", late_lanes);
+    expect_equal("late lane reset counted", abort_count, aborts_before + 8'd1);
+    expect_equal("late lane reset late lanes", late_lanes, 4'b0100);
     repeat (20) @(negedge clk);
 
     // a lane held in reset is left out, and the pulse goes on without it

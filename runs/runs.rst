@@ -1,0 +1,83 @@
+Runs
+====
+
+One row for each layout run that decided something. Slack is setup at the slow
+corner (1.08 V, 125 C) in the functional mode, with 5% derates and the stated
+uncertainty. Figures before the clock tree use ideal clocks and parasitics
+estimated from placement or global routing, so they are estimates. Hold before
+the tree means nothing and is not listed. The record of each run is named in the
+last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - 1
+     - partition
+     - synthesis, 2 and 1 butterflies
+     - -0.70 (synthesis estimate)
+     -
+     -
+     -
+     -
+     - 22,736 and 16,947 cells
+     - `first synthesis <01-first-synthesis.rst>`_
+   * - 2
+     - partition
+     - placement, banks as a pinwheel
+     - 0.00 (+0.32 worst)
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 0.930 mm2 outline, 64.0%
+     - `pinwheel <02-partition-pinwheel.rst>`_
+   * - 3
+     - partition
+     - global route, banks stacked bare
+     - -2.36
+     -
+     - not run
+     - 4,337 tracks
+     - not run
+     - 0.930 mm2
+     - `stacked banks <03-partition-stacked.rst>`_
+   * - 4
+     - partition
+     - global route, stacks with channels
+     - +0.27 (placement), +0.14 (global route)
+     - 0.00
+     - not run
+     - 0
+     - not run
+     - 0.930 mm2, 64%
+     - `stacked banks <03-partition-stacked.rst>`_
+   * - 5
+     - partition
+     - placement, 1,095 x 850 um
+     - 0.00
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 0.931 mm2, 64%
+     - `aspect and top <04-aspect-and-top.rst>`_
+   * - 6
+     - top
+     - placement, with the partition's views of run 5
+     - 0.00
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - die 8.56 mm2, top 56.6%
+     - `aspect and top <04-aspect-and-top.rst>`_
