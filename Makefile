@@ -49,7 +49,7 @@ floorplan-check:
 	LEVEL=garfish_chan CONFIG=flow/garfish_chan/config.mk LEFS="$(CHAN_CHECK_LEFS)" \
 		scripts/check_floorplan_bad.sh build/garfish_chan/placed.def $(CHECK_FLOORPLAN)
 	LEVEL=garfish_top DEF=build/garfish_top/placed.def CONFIG=flow/garfish_top/config.mk \
-		LEFS="$(TOP_LEFS)" $(CHECK_FLOORPLAN)
+		LEFS="$(TOP_LEFS) $(TOP_PLATFORM)/lef/bondpad_70x70.lef" $(CHECK_FLOORPLAN)
 
 # WHAT CI RUNS
 test: lock unit function place early floorplan-check

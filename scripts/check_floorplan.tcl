@@ -51,7 +51,7 @@ set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[string match sg13g2_IOPad* $name] || [string match sg13g2_Corner* $name] || [string match sg13g2_Filler* $name]} {
+  if {[string match sg13g2_IOPad* $name] || [string match sg13g2_Corner* $name] || [string match sg13g2_Filler* $name] || [string match bondpad* $name]} {
     lappend pads $inst
   } elseif {$name eq "garfish_chan"} {
     lappend partitions $inst
@@ -136,7 +136,7 @@ if {$level eq "garfish_chan"} {
   set used [expr {[area_of $cells] + [area_of $macros]}]
   set utilization [expr {100.0 * $used / ($free - $channel)}]
 }
-check utilization [expr {$utilization <= 66.0}] [format "%.1f%% (62%% planned, 66%% allowed after repair)" $utilization]
+check utilization [expr {$utilization <= 66.0}] [format "%.1f%% (62%% planned, 66%% allowed after repair), %.0f um2 of cells and macros" $utilization $used]
 
 # PINS
 proc pin_box {name} {
