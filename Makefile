@@ -32,7 +32,7 @@ function:
 		--out build/signoff/$(level).function &&) true
 
 # PLACEMENT AT FULL SIZE
-place: chan-place top-placed
+place: chan-place chan-abstract top-placed
 
 early:
 	$(SIGNOFF) run signoff/garfish_chan.toml --early build/garfish_chan/placed.def

@@ -97,7 +97,3 @@ set_max_delay 6.45 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 # Synchronised, so no hold relation exists between the clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
-# Ring to lane: the lane soft reset through a synchroniser.
-set_max_delay 20.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks adc_clk]
-# Synchronised, so no hold relation exists between the clocks.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks adc_clk]
