@@ -9,10 +9,8 @@ partitions of a pair. Lane pads face their partition's lane pins on the west
 and east edges. These notes derive the sizes and record the choices that the
 floorplan, pad, macro and grid scripts implement.
 
-Figures below rest on the partition's stand-in abstract (an outline of
-1000 x 950 um with the partition's ports) until the partition's own views
-exist. They are estimates until then, and the die follows the partition's
-outline when it changes.
+Figures below come from runs 5 and 6 of the runs table, with the partition's
+views from its own placed layout.
 
 Die and core
 ------------
@@ -35,7 +33,7 @@ a square core:
      - 2 butterfly units
      - 1 butterfly unit
    * - partition outline
-     - 0.95 mm2 (stand-in)
+     - 0.931 mm2 (1,094.9 x 850.5 um)
      - 0.73 mm2 (plan estimate)
    * - top's own area at 62%
      - 1.195 mm2
@@ -214,11 +212,32 @@ distance from the clock root in the middle of the band.
 
 The north partitions sit on whole rows below the core's top edge. A gap of
 40 um or less between the two partitions of a pair is a plain channel and gets
-a placement blockage. A wider gap is top area. With the stand-in outline the
-gap is 235 um and the band 328 um high, so the top's logic takes a cross of
-band and middle gap. An outline of about 1,100 x 850 um (0.94 mm2) would give
-a plain 40 um channel and a band of about 530 um, with room for the spatial
-logic between the transpose banks.
+a placement blockage; the pairs stand 40 um apart. The band between the pairs
+is about 530 um high.
+
+Inside the partition
+~~~~~~~~~~~~~~~~~~~~
+
+The partition's outline is set at 62% utilization of its netlist with scan
+flops, 1.29 times as wide as it is high, so that the two pairs fill the width
+of the square core and leave the band its height. Its four banks lie
+horizontal, two on the north edge and two on the south edge:
+
+- The outer bank of each stack is flush with the edge and holds set B; the
+  inner bank, centred, holds set A, which the load and the read-out also use.
+  Bank 0 of both sets is in the north stack and bank 1 in the south, because
+  banks of equal parity share a write-data and mask register.
+- No signal crosses a bank below Metal5: the bank's view blocks Metal2 over
+  it, Metal1 and Metal3 are blocked by the floorplan, and its Metal4 pins leave
+  no track. A channel of six rows in front of each outer bank takes its pins,
+  and its wires leave at both ends beside the inner bank.
+- Halos are 15 um and count as blocked. Each bank's read flops sit in a strip
+  of rows just past its halo, so that the read path keeps its 0.3 ns.
+- The lane pins sit at the middle of the west edge, 6.3 um apart, with
+  ``adc_clk`` in the middle and the 20 capture flops and the lane clock's mux
+  in a region beside it. The band pins, with ``core_clk`` nearest the
+  south-east corner, take the south edge east of the banks, and the ring pins
+  the south end of the east edge.
 
 Band
 ----
@@ -279,15 +298,17 @@ partitions and plain channels.
      - value
    * - core
      - 4.984 mm2
-   * - partitions (stand-in)
-     - 3.800 mm2
-   * - top's own area
-     - 1.184 mm2
+   * - partitions
+     - 3.725 mm2
+   * - top's own area, less channels
+     - 1.259 mm2
    * - SRAMs
      - 0.435 mm2
    * - cells after placement, no scan
-     - 0.281 mm2
+     - 0.278 mm2
    * - utilization after placement, no scan
-     - 60.5%
-   * - utilization with scan (estimate)
-     - 64%
+     - 56.6%
+
+The top's utilization is below 62% because the square core, which four
+partitions and the band must fill, sets the band's area, not the top's own
+cells.
