@@ -5,6 +5,7 @@ include tools/flow.mk
 include tools/sim.mk
 include flow/chan.mk
 include flow/top.mk
+include flow/lanes.mk
 
 SIGNOFF ?= signoff
 LEVELS  := garfish_chan garfish_top

@@ -172,3 +172,16 @@ the row. A row whose cover is not yet run says so.
        acknowledges it; ``late_lanes`` names the lanes that held the pops back.
      - ``+test=lost_lane``; a sweep of clock stops over every point of a pulse
        (2,120 trials, 1,737 failed before the fix, none after)
+   * - DR-20
+     - The spread is measured over both data transitions, and the lane's data
+       pads themselves rise and fall about 0.84 ns apart at the slow corner
+       (0.56 ns at the fast one). A separate clock branch for the Q flops
+       cancels the clock pad's difference but not the data pad's, which alone
+       takes most of the 1.0 ns.
+     - high
+     - None found yet: no cell of the kit evens the pad's two edges. The rest of
+       the lane (wires, clock branches, capture flops) must stay within about
+       0.15 ns, and the miss stays listed with its figure until a layout meets
+       it.
+     - per-lane report at both corners (placed: spread 2.67 ns slow, 1.43 ns
+       fast, before any clock tree)

@@ -1,0 +1,298 @@
+# SETTINGS
+set step $::env(LANE_STEP)
+set corner $::env(LANE_CORNER)
+set views $::env(LANE_VIEWS)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# CORNER
+# The platform gives one nominal wire RC. Max RC takes it 11% up and min RC
+# 11% down, about as far as the sign-off extraction's corners lie from it.
+switch $corner {
+  slow {
+    set corner_text "slow, 1.08 V, 125 C, max RC"
+    set cell_lib sg13g2_stdcell_slow_1p08V_125C
+    set io_lib sg13g2_io_slow_1p08V_3p0V_125C
+    set sram_corner slow_1p08V_125C
+    set rc_scale 1.11
+  }
+  fast {
+    set corner_text "fast, 1.32 V, -40 C, min RC"
+    set cell_lib sg13g2_stdcell_fast_1p32V_m40C
+    set io_lib sg13g2_io_fast_1p32V_3p6V_m40C
+    # The kit characterises its SRAMs at -55 C only.
+    set sram_corner fast_1p32V_m55C
+    set rc_scale 0.89
+  }
+  default {
+    error "unknown corner $corner"
+  }
+}
+
+# LIBRARIES
+set srams {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set libs [list $platform/lib/$cell_lib.lib $platform/lib/$io_lib.lib]
+foreach sram $srams {
+  lappend libs $sram_dir/lib/${sram}_$sram_corner.lib
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+
+# LEVEL VIEWS
+# One level's placed DEF gives its netlist and its wire parasitics, which
+# are estimated from the placement. Clocks are propagated first, because
+# ideal clock nets get no estimate.
+if {$step eq "views"} {
+  set level $::env(LANE_LEVEL)
+  foreach lef $::env(LANE_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(LANE_DEF)
+  read_sdc $::env(LANE_SDC)
+  set_propagated_clock [all_clocks]
+
+  set rc_file [open $platform/setRC.tcl]
+  set rc_lines [split [read $rc_file] "\n"]
+  close $rc_file
+  foreach line $rc_lines {
+    if {![regexp {^set_(wire|layer)_rc } $line]} continue
+    set command {}
+    set scaled 0
+    foreach word $line {
+      if {$scaled} {
+        set word [expr {$word * $rc_scale}]
+      }
+      set scaled [expr {$word in {-resistance -capacitance}}]
+      lappend command $word
+    }
+    {*}$command
+  }
+
+  estimate_parasitics -placement -spef_file $views/${level}_$corner.spef
+  # Bond pads, pad fillers and corners carry no signal and have no timing view.
+  write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler*} $views/$level.v
+  exit 0
+}
+
+# REPORT
+set report_path $::env(LANE_REPORT)
+set report [open $report_path w]
+fconfigure $report -buffering line
+set problems {}
+puts $report "Lane skew report, $corner_text, func mode"
+puts $report "Flat timing of both levels from their placed DEFs, clocks propagated with no tree, wire parasitics estimated from placement."
+puts $report "Not included: a clock tree, routed and extracted wires, crosstalk, bond wires and package."
+puts $report "Constraints: $::env(LANE_SDC), with the lane data delays set from the pad window."
+foreach def $::env(LANE_DEFS) {
+  puts $report "Placed DEF: $def, written [clock format [file mtime $def] -format {%Y-%m-%d %H:%M:%S}]"
+}
+puts $report ""
+
+# FLAT DESIGN
+# The partition's netlist stands in for its abstract, so that each copy is
+# timed through its own gates. Any warning here means a cell or net that
+# the timing would not see.
+sta::redirect_string_begin
+set failed [catch {
+  read_verilog $views/garfish_chan.v
+  read_verilog $views/garfish_top.v
+  link_design garfish_top
+} message]
+set read_log [sta::redirect_string_end]
+if {$failed} {
+  error $message
+}
+if {[regexp {Warning|Error} $read_log]} {
+  lappend problems "netlists: [string trim $read_log]"
+}
+
+read_sdc $::env(LANE_SDC)
+set_propagated_clock [all_clocks]
+
+# PAD BUDGET
+# The SDC widens the lane delays by the 0.5 ns least slack. Here the pad's
+# own window applies (data valid 3.5 ns either side of each edge), and the
+# slack is held to 0.5 ns instead. Each edge launches the word that the
+# other edge captures, which settles half a period less the window after its
+# launching edge, while the word before it holds for the window after it.
+set valid_ns 3.5
+set least_slack_ns 0.5
+set insertion_limit_ns 3.5
+set spread_limit_ns 1.0
+set lanes {0 1 2 3}
+foreach lane $lanes {
+  set clock [get_clocks adc${lane}_clk]
+  set data [get_ports "adc${lane}_data\[*\]"]
+  set late [expr {[get_property $clock period] / 2 - $valid_ns}]
+  unset_input_delay -clock $clock $data
+  unset_input_delay -clock $clock -clock_fall $data
+  set_input_delay -clock $clock -max $late $data
+  set_input_delay -clock $clock -min $valid_ns $data
+  set_input_delay -clock $clock -clock_fall -max $late -add_delay $data
+  set_input_delay -clock $clock -clock_fall -min $valid_ns -add_delay $data
+}
+puts $report [format "Budgets: insertion at most %.2f ns, data-to-clock spread at most %.2f ns, setup and hold slack at least %.2f ns with data valid %.2f ns either side of each edge." \
+  $insertion_limit_ns $spread_limit_ns $least_slack_ns $valid_ns]
+puts $report ""
+
+# PARASITICS
+set partitions [get_cells -filter "ref_name == garfish_chan" *]
+if {[llength $partitions] != 4} {
+  lappend problems "partitions: [llength $partitions] instances of garfish_chan, 4 expected"
+}
+sta::redirect_string_begin
+set failed [catch {
+  read_spef $views/garfish_top_$corner.spef
+  foreach partition $partitions {
+    read_spef -path [get_full_name $partition] $views/garfish_chan_$corner.spef
+  }
+} message]
+set spef_log [sta::redirect_string_end]
+if {$failed} {
+  error $message
+}
+if {[regexp {Warning|Error} $spef_log]} {
+  lappend problems "parasitics: [string trim $spef_log]"
+}
+
+# TABLE
+puts $report [format "%-4s %-13s %-4s %-4s %9s %9s %9s %9s %9s" \
+  lane flop edge data insertion d2c_late d2c_early setup hold]
+set scene [lindex [sta::scenes] 0]
+set summaries {}
+set failed_lanes 0
+foreach lane $lanes {
+  set clock_name adc${lane}_clk
+  set partition u_chan$lane
+
+  # CAPTURE FLOPS
+  # The lane's flops are the endpoints of its data pads, and each must sit in
+  # its own partition's lane receiver.
+  set flops {}
+  foreach pin [get_fanout -from [get_ports "adc${lane}_data\[*\]"] -endpoints_only -flat] {
+    set instance [$pin instance]
+    set name [get_full_name $instance]
+    if {![regexp {^(u_chan\d+)/u_lane_rx\.(capture_([iq])\[(\d+)\])} $name -> owner flop kind bit]} {
+      lappend problems "lane $lane: data pad reaches [get_full_name $pin], not a capture flop"
+      continue
+    }
+    if {$owner ne $partition} {
+      lappend problems "lane $lane: data pad reaches $name outside $partition"
+      continue
+    }
+    lappend flops [list $kind $bit $flop $pin]
+  }
+  set flops [lsort -index 1 -integer $flops]
+  set flops [lsort -index 0 $flops]
+  set found [llength $flops]
+  set rising [llength [lsearch -all -index 0 $flops i]]
+
+  set worst_insertion -1e9
+  set worst_setup 1e9
+  set worst_hold 1e9
+  set late_offsets {}
+  set early_offsets {}
+  set untimed 0
+  foreach entry $flops {
+    lassign $entry kind bit flop pin
+    set edge [expr {$kind eq "i" ? "rise" : "fall"}]
+    foreach transition {rise fall} {
+
+      # SETUP AND HOLD
+      # Setup pairs late data with the early clock, and hold the other way.
+      # Path objects are read at once, since a later query frees them.
+      set values {}
+      foreach delay {max min} {
+        set ends [find_timing_paths -path_delay $delay -${transition}_to $pin]
+        if {[llength $ends] != 1} {
+          lappend problems "lane $lane $flop data $transition: no $delay path"
+          incr untimed
+          break
+        }
+        set end [lindex $ends 0]
+        set data_path [$end path]
+        set clock_path [$end target_clk_path]
+        if {[get_name [$end target_clk]] ne $clock_name} {
+          lappend problems "lane $lane $flop: captured by [get_name [$end target_clk]]"
+        }
+        set pad_edge [expr {[[$clock_path start_path] edge] eq "^" ? "rise" : "fall"}]
+        if {$pad_edge ne $edge} {
+          lappend problems "lane $lane $flop: captured on the $pad_edge edge"
+        }
+
+        # Every wire on the path must carry estimated parasitics. The pad's
+        # own bond connection is left out.
+        foreach path_pin [concat [$data_path pins] [$clock_path pins]] {
+          if {[$path_pin is_driver] && [$path_pin is_leaf] && ![$path_pin is_top_level_port]} {
+            if {[[$path_pin net] wire_capacitance $scene max] <= 0} {
+              lappend problems "lane $lane $flop: net of [get_full_name $path_pin] has no parasitics"
+            }
+          }
+        }
+
+        set data_ns [expr {([$end data_arrival_time] - [[$data_path start_path] arrival]) * 1e9}]
+        dict set values $delay [list [expr {[$end slack] * 1e9}] $data_ns [expr {[$end target_clk_delay] * 1e9}]]
+      }
+      if {[dict size $values] != 2} continue
+
+      lassign [dict get $values max] setup data_late clock_early
+      lassign [dict get $values min] hold data_early clock_late
+      set insertion $clock_late
+      set offset_late [expr {$data_late - $clock_late}]
+      set offset_early [expr {$data_early - $clock_early}]
+      lappend late_offsets $offset_late
+      lappend early_offsets $offset_early
+      set worst_insertion [expr {max($worst_insertion, $insertion)}]
+      set worst_setup [expr {min($worst_setup, $setup)}]
+      set worst_hold [expr {min($worst_hold, $hold)}]
+      puts $report [format "%-4s %-13s %-4s %-4s %9.3f %9.3f %9.3f %9.3f %9.3f" \
+        $lane $flop $edge $transition $insertion $offset_late $offset_early $setup $hold]
+    }
+  }
+
+  # LANE SUMMARY
+  # The spread compares offsets taken on one side of the variation, late data
+  # against the late clock and early against early, because the crossed
+  # pairing is already held to the slack limits.
+  set flops_ok [expr {$found == 20 && $rising == 10 && $untimed == 0}]
+  if {[llength $late_offsets]} {
+    set spread [expr {max([tcl::mathfunc::max {*}$late_offsets] - [tcl::mathfunc::min {*}$late_offsets], \
+      [tcl::mathfunc::max {*}$early_offsets] - [tcl::mathfunc::min {*}$early_offsets])}]
+  } else {
+    set spread 1e9
+  }
+  set checks [list \
+    flops [format "%d of 20 (%d rising)" $found $rising] $flops_ok \
+    insertion [format "%.3f" $worst_insertion] [expr {$worst_insertion <= $insertion_limit_ns}] \
+    spread [format "%.3f" $spread] [expr {$spread <= $spread_limit_ns}] \
+    setup [format "%.3f" $worst_setup] [expr {$worst_setup >= $least_slack_ns}] \
+    hold [format "%.3f" $worst_hold] [expr {$worst_hold >= $least_slack_ns}]]
+  set line "lane $lane $corner:"
+  set lane_ok 1
+  foreach {name figure ok} $checks {
+    if {!$flops_ok && $name ne "flops"} {
+      set ok 0
+    }
+    append line " $name $figure [expr {$ok ? "pass" : "FAIL"}],"
+    set lane_ok [expr {$lane_ok && $ok}]
+  }
+  if {!$lane_ok} {
+    incr failed_lanes
+  }
+  lappend summaries [string trimright $line ,]
+}
+
+# RESULT
+set problems [lsort -unique $problems]
+puts $report ""
+foreach summary $summaries {
+  puts $report $summary
+}
+foreach problem $problems {
+  puts $report "could not time: $problem"
+}
+set result [expr {$failed_lanes == 0 && [llength $problems] == 0 ? "PASS" : "FAIL"}]
+puts $report "result $corner: $result ($failed_lanes of [llength $lanes] lanes miss a budget, [llength $problems] items could not be read or timed)"
+close $report
+exit [expr {$result eq "PASS" ? 0 : 1}]
