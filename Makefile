@@ -51,6 +51,8 @@ floorplan-check:
 		scripts/check_floorplan_bad.sh build/garfish_chan/placed.def $(CHECK_FLOORPLAN)
 	LEVEL=garfish_top DEF=build/garfish_top/placed.def CONFIG=flow/garfish_top/config.mk \
 		LEFS="$(TOP_LEFS) $(TOP_PLATFORM)/lef/bondpad_70x70.lef" $(CHECK_FLOORPLAN)
+	LEVEL=garfish_top CONFIG=flow/garfish_top/config.mk LEFS="$(TOP_LEFS) $(TOP_PLATFORM)/lef/bondpad_70x70.lef" \
+		scripts/check_floorplan_bad_top.sh build/garfish_top/placed.def $(CHECK_FLOORPLAN)
 
 # WHAT CI RUNS
 test: lock unit function place early floorplan-check

@@ -49,9 +49,14 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(CHAN_SLOW_LIB) $(CHAN_LEF) $(SYNTH_SCRIP
 
 # LAYOUT
 # The flow starts from our netlist and constraints, which take the place of
-# its own synthesis results. A new netlist, SDC or setting clears the earlier
-# stages, because the flow is told not to rebuild from these two files.
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG)
+# its own synthesis results. A new netlist, SDC, setting or hook script
+# clears the earlier stages, because the flow is told not to rebuild from
+# these two files.
+TOP_HOOKS = $(addprefix flow/scripts/,top_floorplan.tcl top_pads.tcl top_macros.tcl top_pdn.tcl \
+	top_tm2_spacing.tcl top_scan_swap.tcl top_scan_stitch.tcl top_place_repair.tcl \
+	common_tracks.tcl common_layers.tcl common_rows.tcl)
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_HOOKS)
 	rm -rf $(TOP_RESULTS)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $@

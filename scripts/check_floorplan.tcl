@@ -239,7 +239,8 @@ if {$level eq "garfish_top"} {
 # Follows scan_in through each scan flop's SI and Q (and lockup latches and
 # buffers) to scan_out, for the partition's single chain.
 # The buffers that a net drives, and the next chain element on a net or
-# behind up to three levels of buffers (repair may buffer a scan net).
+# behind up to three levels of buffers (repair may buffer a scan net), or
+# behind a pair of inverters, which repair also uses.
 proc chain_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -250,20 +251,32 @@ proc chain_buffers {net} {
   return $found
 }
 
-proc chain_sink {net {depth 0}} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [[$iterm getMTerm] getName]
-    set master [[[$iterm getInst] getMaster] getName]
-    if {$pin eq "SCD" || ([string match *dllrq* $master] && $pin eq "D")} {
-      return [$iterm getInst]
+proc chain_sink {net {depth 0} {limit 3} {inverted 0}} {
+  if {!$inverted} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$pin eq "SCD" || ([string match *dllrq* $master] && $pin eq "D") ||
+          ($master eq "garfish_chan" && $pin eq "scan_in")} {
+        return [$iterm getInst]
+      }
     }
   }
-  if {$depth >= 3} {
+  if {$depth >= $limit} {
     return ""
   }
-  foreach buffer [chain_buffers $net] {
-    set found [chain_sink [[$buffer findITerm X] getNet] [expr {$depth + 1}]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set cell [$iterm getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_buf* $master]} {
+      set found [chain_sink [[$cell findITerm X] getNet] [expr {$depth + 1}] $limit $inverted]
+    } elseif {[string match sg13g2_inv* $master]} {
+      set found [chain_sink [[$cell findITerm Y] getNet] [expr {$depth + 1}] $limit [expr {!$inverted}]]
+    } else {
+      continue
+    }
     if {$found ne ""} {
       return $found
     }
@@ -322,6 +335,191 @@ if {$level eq "garfish_chan"} {
   check chain/falling_first [expr {$falling == 10}] "$falling of the first 10 flops are falling-edge capture flops"
   check chain/last [expr {[llength $flops] > 0 && ![string match *first_stage* [lindex $flops end]]}] \
     "chain ends on [lindex $flops end]"
+}
+
+# TOP CHAINS
+# Chains 0 to 3 run from their pads through one partition each. Chains 4 and
+# 5 run from scan_in[4] and [5] through the top's own scan flops and lockup
+# latches to scan_out[4] and [5], each end through an AND with scan_en. At
+# the top repair buffers long scan nets, so a chain may pass up to 20
+# buffers between two elements.
+proc pad_of_port {name} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The cell that an input pin's net starts from, through buffers, inverters
+# and clock gates, and whether it arrives inverted.
+proc source_of {iterm} {
+  set inverted 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 50 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list [$net getName] $inverted]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return [list [$driver getName] $inverted]
+    }
+  }
+  return [list "" $inverted]
+}
+
+# Whether a net reaches a pad's c2p pin through buffers, pairs of inverters
+# and an AND whose other input comes from the scan_en pad.
+proc reaches_pad {net pad depth {inverted 0}} {
+  set target [$pad findITerm c2p]
+  foreach iterm [$net getITerms] {
+    if {!$inverted && [$iterm getId] == [$target getId]} {
+      return 1
+    }
+  }
+  if {$depth >= 20} {
+    return 0
+  }
+  set enable [[pad_of_port scan_en] getName]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set cell [$iterm getInst]
+    set master [[$cell getMaster] getName]
+    set output X
+    set flip 0
+    if {[string match sg13g2_and2_* $master]} {
+      set other [$cell findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+      if {$inverted || [source_of $other] ne [list $enable 0]} continue
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set output Y
+      set flip 1
+    } elseif {![string match sg13g2_buf_* $master]} {
+      continue
+    }
+    if {[reaches_pad [[$cell findITerm $output] getNet] $pad [expr {$depth + 1}] [expr {$inverted ^ $flip}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The elements of one chain in order, and whether it reached its scan_out pad.
+proc trace_chain {chain} {
+  set in_pad [pad_of_port "scan_in\[$chain\]"]
+  set out_pad [pad_of_port "scan_out\[$chain\]"]
+  if {$in_pad eq "" || $out_pad eq ""} {
+    return [list {} 0]
+  }
+  set net [[$in_pad findITerm p2c] getNet]
+  set elements {}
+  while {$net ne "NULL" && [llength $elements] < 100000} {
+    set next [chain_sink $net 0 20]
+    if {$next eq ""} {
+      return [list $elements [reaches_pad $net $out_pad 0]]
+    }
+    lappend elements $next
+    set pin [expr {[[$next getMaster] getName] eq "garfish_chan" ? "scan_out" : "Q"}]
+    set net [[$next findITerm $pin] getNet]
+  }
+  return [list $elements 0]
+}
+
+if {$level eq "garfish_top"} {
+  foreach chain {0 1 2 3} {
+    lassign [trace_chain $chain] elements ended
+    set names [lmap element $elements {$element getName}]
+    check chain$chain/partition [expr {$ended && $names eq "u_chan$chain"}] \
+      "scan_in\[$chain\] to scan_out\[$chain\] through [expr {[llength $names] ? $names : {nothing}}]"
+  }
+
+  set top_scan {}
+  foreach inst [$block getInsts] {
+    if {[string match *sdf* [[$inst getMaster] getName]]} {
+      dict set top_scan [$inst getName] 0
+    }
+  }
+  set lengths {}
+  foreach chain {4 5} {
+    lassign [trace_chain $chain] elements ended
+    set flops {}
+    set latches 0
+    set partitions_on 0
+    set changes 0
+    set unlatched 0
+    set falling_after_rising 0
+    set falling_count 0
+    set seen_rising 0
+    set previous_root ""
+    set latch_root ""
+    foreach element $elements {
+      set master [[$element getMaster] getName]
+      if {$master eq "garfish_chan"} {
+        incr partitions_on
+        continue
+      }
+      if {[string match *dllrq* $master]} {
+        incr latches
+        set latch_root [lindex [source_of [$element findITerm GATE_N]] 0]
+        continue
+      }
+      lassign [source_of [$element findITerm CLK]] root inverted
+      if {$previous_root ne "" && $root ne $previous_root} {
+        incr changes
+        if {$latch_root ne $previous_root} {
+          incr unlatched
+        }
+      }
+      if {$inverted} {
+        incr falling_count
+        if {$seen_rising} {
+          incr falling_after_rising
+        }
+      } else {
+        set seen_rising 1
+      }
+      set previous_root $root
+      set latch_root ""
+      lappend flops [$element getName]
+      if {[dict exists $top_scan [$element getName]]} {
+        dict incr top_scan [$element getName]
+      }
+    }
+    lappend lengths [llength $flops]
+    check chain$chain/complete [expr {$ended && [llength $flops] > 0 && $partitions_on == 0}] \
+      "[llength $flops] scan flops and $latches lockup latches from scan_in\[$chain\] to scan_out\[$chain\]"
+    check chain$chain/falling_first [expr {$falling_after_rising == 0}] \
+      "$falling_count falling-edge flops, $falling_after_rising of them behind a rising-edge flop"
+    check chain$chain/lockups [expr {$unlatched == 0}] \
+      "$changes changes of clock, $unlatched of them without a lockup latch on the clock before"
+    check chain$chain/last [expr {[llength $flops] > 0 && ![string match *first_stage* [lindex $flops end]]}] \
+      "chain ends on [lindex $flops end]"
+  }
+  set missing 0
+  set repeated 0
+  foreach times [dict values $top_scan] {
+    if {$times == 0} {
+      incr missing
+    } elseif {$times > 1} {
+      incr repeated
+    }
+  }
+  lassign $lengths length_4 length_5
+  check chains/top_flops [expr {$missing == 0 && $repeated == 0 && abs($length_4 - $length_5) <= 2}] \
+    "[dict size $top_scan] scan flops at the top, $length_4 on chain 4 and $length_5 on chain 5, $missing on neither, $repeated on more than one"
 }
 
 puts "$checks checks, $failures failed"

@@ -66,6 +66,11 @@ modes = ["func"]
 load_ff = 15000
 
 [[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [2.0, 2.0]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [2.0, 16.0]

@@ -33,6 +33,12 @@ export TAPCELL_TCL         = flow/scripts/common_rows.tcl
 export PDN_TCL             = flow/scripts/top_pdn.tcl
 export POST_PDN_TCL        = flow/scripts/top_tm2_spacing.tcl
 
+# SCAN
+# The top's flops take their scan twins after the floorplan, and chains
+# 4 and 5 are stitched by location after global placement.
+export POST_FLOORPLAN_TCL    = flow/scripts/top_scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/top_scan_stitch.tcl
+
 # PAD RING
 # The bond pad sits outside each I/O cell and the seal ring outside the bond
 # pads. 60 um from the die edge to a bond pad keeps the pad opening 25 um from
