@@ -72,3 +72,9 @@ load_ff = 20
 # a two-state model.
 [sim]
 models = ["tests/fixtures/sg13g2_io_sim.v"]
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between clock domains on the scan chains, open while their clock is low"

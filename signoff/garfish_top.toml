@@ -76,3 +76,9 @@ modes = ["shift"]
 input_ns = [2.0, 16.0]
 output_ns = [-2.0, 20.0]
 load_ff = 15000
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between clock domains on the scan chains, open while their clock is low"
