@@ -96,3 +96,36 @@ $(CHAN_BUILD)/garfish_chan_%.lib: $(CHAN_RESULTS)/3_place.odb flow/scripts/commo
 
 $(CHAN_BUILD)/garfish_chan.lef: $(CHAN_BUILD)/garfish_chan_slow.lib
 	cp $(CHAN_BUILD)/garfish_chan_slow.lef $@
+
+# CLOCK TREE
+# The tree, global routing, detailed routing and fill continue from the
+# placement in the same work area.
+.PHONY: chan-cts chan-grt chan-route chan-final
+
+CHAN_CTS_SCRIPTS := flow/scripts/chan_cts_roots.tcl flow/scripts/chan_cts.tcl \
+	flow/scripts/chan_lane_clock.tcl flow/scripts/common_modes.tcl
+
+chan-cts: $(CHAN_RESULTS)/4_cts.odb
+
+$(CHAN_RESULTS)/4_cts.odb: $(CHAN_RESULTS)/3_place.odb $(CHAN_CTS_SCRIPTS) $(CHAN_SDC)
+	$(CHAN_ORFS) do-cts
+
+# GLOBAL ROUTE
+chan-grt: $(CHAN_RESULTS)/5_1_grt.odb
+
+$(CHAN_RESULTS)/5_1_grt.odb: $(CHAN_RESULTS)/4_cts.odb flow/scripts/chan_route_global.tcl
+	$(CHAN_ORFS) do-5_1_grt
+
+# DETAILED ROUTE AND FILL
+chan-route: $(CHAN_RESULTS)/5_route.odb
+
+$(CHAN_RESULTS)/5_route.odb: $(CHAN_RESULTS)/5_1_grt.odb flow/scripts/chan_route_repair.tcl
+	$(CHAN_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL REPORT
+# The routed DEF that sign-off reads is copied beside the placed one.
+chan-final: $(CHAN_BUILD)/final.def
+
+$(CHAN_BUILD)/final.def: $(CHAN_RESULTS)/5_route.odb flow/scripts/chan_route_report.tcl
+	$(CHAN_ORFS) do-finish
+	cp $(CHAN_RESULTS)/6_final.def $@

@@ -53,6 +53,27 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.35
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHAN_ROOT)/flow/scripts/chan_cts.tcl
+# The input pad delays a falling clock 0.68 to 0.94 ns and a rising one
+# 0.13 to 0.37 ns at the slow corner, so the Q flops' own branch is made
+# 0.56 ns shorter than the I flops' way through the lane tree. Leads of
+# 0.85 ns (the rest of the lane tree delayed) and 0.2 ns both widened the
+# spread in the flat lane report.
+export LANE_Q_ADVANCE = 0.56
+# Bank clock pins lead the core flops' mean by this much, to give the read
+# access some of the period without taking the skew budget.
+export BANK_CLOCK_ADVANCE = 0.2
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(CHAN_ROOT)/flow/scripts/chan_route_global.tcl
+
+# DETAILED ROUTE
+# The flow drops HOLD_SLACK_MARGIN before detailed routing, so the repair
+# after it has a margin of its own.
+export POST_DETAIL_ROUTE_TCL = $(CHAN_ROOT)/flow/scripts/chan_route_repair.tcl
+export ROUTED_HOLD_MARGIN = 0.05
+
+# FINAL REPORT
+export POST_FINAL_REPORT_TCL = $(CHAN_ROOT)/flow/scripts/chan_route_report.tcl
 
 # FILL
 # Decap cells break the kit's Metal1 spacing rule.
