@@ -41,7 +41,8 @@ the row. A row whose cover is not yet run says so.
      - Q flops on their own clock branch, shortened to cancel the pad's
        difference; spread measured per flop over both data transitions at both
        corners.
-     - per-lane skew report at both corners (not run yet)
+     - per-lane skew report at both corners; with the routed partition (run 15)
+       the spread is 1.33 ns at slow and 0.96 ns at fast, still a miss (DR-20)
    * - DR-04
      - A 40 um halo around each 64x64 bank leaves the partition's rows 86% to
        over 100% full.
@@ -104,7 +105,8 @@ the row. A row whose cover is not yet run says so.
        from the functional constraints.
      - medium
      - Hold repaired with the shift constraints as well.
-     - sign-off timing in ``shift`` at the fast corner (not run yet)
+     - the partition's final report after routing (run 15): shift-mode hold
+       +0.09 ns at the fast corner; sign-off's own timing not run yet
    * - DR-13
      - Each lane synchronised the raw trigger, so a trigger ignored during a
        transform still made every lane capture 256 samples into its FIFO, and
@@ -139,7 +141,8 @@ the row. A row whose cover is not yet run says so.
      - medium
      - The shift constraints set ``test_mode`` only and leave ``scan_en`` free,
        so shift and capture are timed at 25 MHz and repaired for hold.
-     - shift-mode timing at both corners (not run yet)
+     - the partition's final report after routing (run 15): shift setup over
+       6 ns, hold +0.09 ns; the top is not routed yet
    * - DR-17
      - The plan both aborted a pulse for a disabled lane and continued it, and a
        continued pulse read the old bins of the missing lane.

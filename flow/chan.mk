@@ -129,3 +129,12 @@ chan-final: $(CHAN_BUILD)/final.def
 $(CHAN_BUILD)/final.def: $(CHAN_RESULTS)/5_route.odb flow/scripts/chan_route_report.tcl
 	$(CHAN_ORFS) do-finish
 	cp $(CHAN_RESULTS)/6_final.def $@
+
+# GDS
+# The routed layout streamed with the kit's cells and banks merged in.
+.PHONY: chan-gds
+chan-gds: $(CHAN_BUILD)/final.gds
+
+$(CHAN_BUILD)/final.gds: $(CHAN_BUILD)/final.def
+	$(CHAN_ORFS) do-gds
+	cp $(CHAN_RESULTS)/6_final.gds $@

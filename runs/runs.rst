@@ -81,3 +81,93 @@ last column.
      - not run
      - die 8.56 mm2, top 56.6%
      - `aspect and top <04-aspect-and-top.rst>`_
+   * - 7
+     - top
+     - placement, chains 4 and 5 stitched
+     - +0.16
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - top 60.6%
+     - `aspect and top <04-aspect-and-top.rst>`_
+   * - 8
+     - partition
+     - detailed route and fill, run A: first routed
+     - +0.34
+     - 0.00
+     - +0.05
+     - 0
+     - 0
+     - 0.614 mm2, 66%
+     - `partition routing <05-partition-routing.rst>`_
+   * - 9
+     - partition
+     - detailed route and fill, run B: gates moved, bank clock buffers
+     - +0.50
+     - 0.00
+     - +0.10
+     - 0
+     - 0
+     - 0.617 mm2, 66%
+     - `partition routing <05-partition-routing.rst>`_
+   * - 10
+     - partition
+     - detailed route and fill, run C: no skew bound, Q lead 0.85 ns
+     - -0.60
+     - -22.80
+     - +0.01
+     - 0
+     - 0
+     - 0.620 mm2, 67%
+     - `partition routing <05-partition-routing.rst>`_
+   * - 11
+     - partition
+     - detailed route and fill, run D: Q lead 0.85 ns
+     - +0.35
+     - 0.00
+     - +0.10
+     - 0
+     - 0
+     - 0.619 mm2, 66%
+     - `partition routing <05-partition-routing.rst>`_
+   * - 12
+     - partition
+     - detailed route and fill, run E: Q lead 0.2 ns
+     - +0.48
+     - 0.00
+     - +0.11
+     - 0
+     - 0
+     - 0.618 mm2, 66%
+     - `partition routing <05-partition-routing.rst>`_
+   * - 13
+     - partition
+     - detailed route and fill, run F: buffers moved beside the gates
+     - +0.49
+     - 0.00
+     - +0.09
+     - 0
+     - 0
+     - 0.619 mm2, 67%
+     - `partition routing <05-partition-routing.rst>`_
+   * - 14
+     - partition
+     - detailed route and fill, run G: F, buffers held in place
+     - +0.43
+     - 0.00
+     - +0.08
+     - 0
+     - 0
+     - 0.621 mm2, 67%
+     - `partition routing <05-partition-routing.rst>`_
+   * - 15
+     - partition
+     - detailed route and fill, run H: full-size first buffers, not moved
+     - +0.49
+     - 0.00
+     - +0.09
+     - 0
+     - 0
+     - 0.619 mm2, 66%
+     - `partition routing <05-partition-routing.rst>`_
