@@ -91,7 +91,9 @@
       "+test=overrun",
       "+test=disabled",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=extremes",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

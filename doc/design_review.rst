@@ -91,7 +91,9 @@ the row. A row whose cover is not yet run says so.
      - medium
      - ``pulse_seq`` owns each pulse: lane mask, timeout, abort and flush,
        late-lane report, ignored-trigger count, minimum trigger width.
-     - ``+test=lost_lane``
+     - ``+test=lost_lane``: a lane clock stopped before a trigger and in
+       mid-capture, a short trigger, a trigger in mid-pulse and a core soft
+       reset in mid-pulse, each followed by pulses against the model
    * - DR-11
      - A ring node released from reset in mid-frame takes a data nibble as the
        hop count.

@@ -119,6 +119,23 @@ package garfish_model_pkg;
     return product;
   endfunction
 
+  // Which parts of the product sat16 clamps, imaginary in bit 1 and real in bit 0.
+  function automatic logic [1:0] dechirp_clipped(logic [9:0] sample_i, logic [9:0] sample_q, logic [31:0] replica);
+    longint i_value;
+    longint q_value;
+    longint replica_re;
+    longint replica_im;
+    longint product_re;
+    longint product_im;
+    i_value = longint'(signed'(sample_i));
+    q_value = longint'(signed'(sample_q));
+    replica_re = longint'(signed'(replica[31:16]));
+    replica_im = longint'(signed'(replica[15:0]));
+    product_re = (i_value * replica_re + q_value * replica_im + 512) >>> 10;
+    product_im = (q_value * replica_re - i_value * replica_im + 512) >>> 10;
+    return {product_im != sat16(product_im), product_re != sat16(product_re)};
+  endfunction
+
   // TWIDDLES
   localparam real PI = 3.14159265358979323846;
 

@@ -78,3 +78,40 @@ models = ["tests/fixtures/sg13g2_io_sim.v"]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between clock domains on the scan chains, open while their clock is low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane_clear_state", "lane_overflow", "trigger_q", "u_ctrl.lane_clear_request", "u_ctrl.smp_in_reset", "u_ctrl.status_busy", "u_ctrl.status_first_error", "u_fifo.read_active", "u_fifo.read_gray", "u_fifo.write_active", "u_fifo.write_gray", "u_lane_rx.busy", "u_lane_state_sync.q[0]", "u_regs.lane_reset", "u_regs.result_toggle"]
+reason = "two-flop synchronisers: the FIFO's Gray pointers and active flags, the start pulse, the lane clear request and its acknowledge, status bits and the result toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_adc_reset_sync.first_stage", "u_adc_reset_sync.second_stage", "u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the chip reset enters each domain through its own reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronisers pass rst_n straight to every flop, and the tester holds it static through shift and capture"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_*"]
+reason = "results held in the core from the toggle that the ring side synchronises before it copies them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.memory"]
+to = ["u_fifo.rd_data"]
+reason = "FIFO words, read only behind the synchronised write pointer"
+
+[[crossing]]
+scheme = "static"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the chain's last flop reaches scan_out only for the tester; the top gates the pad with scan_en in functional mode"

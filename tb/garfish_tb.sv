@@ -48,7 +48,9 @@ module garfish_tb;
   localparam int TRANSFORM_LIMIT = 600;
   localparam int INTERVAL_LIMIT = 2000;
   localparam int CAPTURE_LIMIT = 800;
+  localparam int START_CYCLES = 8;
   localparam int HISTORY = 8192;
+  localparam int UNIQUE_SPAN = 128;
 
   // PADS
   logic       core_clk = 1'b0;
@@ -89,13 +91,17 @@ module garfish_tb;
     .scan_out      (scan_out)
   );
 
+  // In test mode every ring node runs on core_clk, so the ring host and the
+  // next chip follow that clock.
+  wire        host_clk = test_mode ? core_clk : ring_clk;
+
   // NEXT CHIP ON THE RING
   logic       next_rst_n = 1'b0;
   wire  [3:0] host_in;
   wire        host_frame_in;
 
   next_chip_node next_chip (
-    .clk           (ring_clk),
+    .clk           (host_clk),
     .rst_n         (next_rst_n),
     .ring_in       (ring_out),
     .ring_frame_in (ring_frame_out),
@@ -125,6 +131,8 @@ module garfish_tb;
   int         trigger_sample [4] = '{default: 0};
 
   // MODEL STATE
+  logic [1:0]      clipped_parts;     // dechirp parts clamped in the last pulse, imaginary in bit 1
+  int              first_shift [4];   // shift before stage 0, per lane, in the last pulse
   logic [31:0]     replica [256];
   spectra_t        expected_spectrum;
   channel_result_t expected_channel [4];
@@ -197,9 +205,11 @@ module garfish_tb;
     #7.0;
     forever begin
       #20.0;
-      ring_clk = ~ring_clk;
+      ring_clk = test_mode ? 1'b0 : ~ring_clk;
     end
   end
+
+  wire [3:0] sample_clk = test_mode ? {4{core_clk}} : adc_clk;
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
     initial begin
@@ -211,15 +221,16 @@ module garfish_tb;
       end
     end
 
-    // I is driven half way between edges before the rising edge, Q before the falling one.
+    // I is driven half way between edges before the rising edge, Q before the
+    // falling one. In test mode the lane captures on core_clk.
     initial begin
       wait (settings_ready);
       forever begin
-        @(negedge adc_clk[lane]);
+        @(negedge sample_clk[lane]);
         #5.0;
         next_sample(lane);
         adc_data[lane] = history_i[lane][lane_index[lane] % HISTORY];
-        @(posedge adc_clk[lane]);
+        @(posedge sample_clk[lane]);
         #5.0;
         adc_data[lane] = history_q[lane][lane_index[lane] % HISTORY];
       end
@@ -228,7 +239,8 @@ module garfish_tb;
 
   // LANE SIGNAL
   // A chirp of the lane's own delay and phase plus noise. A sample whose I and Q
-  // repeat a recent one is nudged, so FIRST_I and FIRST_Q name one sample.
+  // repeat one of the last UNIQUE_SPAN samples is nudged, so FIRST_I and FIRST_Q
+  // name one sample in the window that find_first searches.
   function automatic int clamp10(int sample);
     return (sample > 511) ? 511 : ((sample < -512) ? -512 : sample);
   endfunction
@@ -247,7 +259,7 @@ module garfish_tb;
     sample_i = clamp10(int'($floor(lane_amplitude[lane] * $cos(angle) + 0.5)) + $urandom_range(2 * noise) - noise);
     sample_q = clamp10(int'($floor(lane_amplitude[lane] * $sin(angle) + 0.5)) + $urandom_range(2 * noise) - noise);
     key = (lane << 20) | ((sample_i & 'h3FF) << 10) | (sample_q & 'h3FF);
-    while (last_seen.exists(key) && index - last_seen[key] < 2048) begin
+    while (last_seen.exists(key) && index - last_seen[key] < UNIQUE_SPAN) begin
       sample_i = (sample_i == 511) ? -512 : sample_i + 1;
       key = (lane << 20) | ((sample_i & 'h3FF) << 10) | (sample_q & 'h3FF);
     end
@@ -301,18 +313,18 @@ module garfish_tb;
   task automatic drive_frame(logic [63:0] nibbles, int length, int gap, logic immediate = 1'b0);
     for (int index = 0; index < length; index++) begin
       if (index > 0 || !immediate) begin
-        @(posedge ring_clk);
+        @(posedge host_clk);
         #10.0;
       end
       ring_frame_in = 1'b1;
       ring_in = (index < 16) ? nibbles[4 * index +: 4] : 4'h5;
     end
-    @(posedge ring_clk);
+    @(posedge host_clk);
     #10.0;
     ring_frame_in = 1'b0;
     ring_in = 4'h0;
     repeat (gap - 1)
-      @(posedge ring_clk);
+      @(posedge host_clk);
   endtask
 
   initial begin
@@ -323,7 +335,7 @@ module garfish_tb;
     count = 0;
     active = 1'b0;
     forever begin
-      @(posedge ring_clk);
+      @(posedge host_clk);
       #30.0;
       if (!monitor_on)
         active = 1'b0;
@@ -389,7 +401,7 @@ module garfish_tb;
       drive_frame(frame_of(batch[index]), 8, batch[index].gap);
     waited = 0;
     while (received.size() < count && waited < 40) begin
-      @(posedge ring_clk);
+      @(posedge host_clk);
       waited++;
     end
     #31.0;
@@ -452,7 +464,7 @@ module garfish_tb;
     result_count = '{default: 0};
     previous = '{default: '{default: '0}};
     repeat (4)
-      @(posedge ring_clk);
+      @(posedge host_clk);
     received.delete();
     monitor_on = 1'b1;
   endtask
@@ -487,6 +499,17 @@ module garfish_tb;
                      (address == ID) ? PARTITION_ID : 0);
   endtask
 
+  // The lane clocks stop while a replica is loaded. The chip is idle then, and
+  // the lane edges take most of the simulator's time.
+  task automatic run_batch_lanes_stopped();
+    logic [3:0] running;
+    running = lane_running;
+    lane_running = 4'h0;
+    run_batch();
+    lane_running = running;
+    ring_cycles(2);
+  endtask
+
   task automatic do_load_replica();
     make_replica();
     queue_write(TOP, REP_ADDR, 16'h0000);
@@ -494,7 +517,7 @@ module garfish_tb;
       queue_write(TOP, REP_DATA_HI, replica[n][31:16]);
       queue_write(TOP, REP_DATA_LO, replica[n][15:0]);
     end
-    run_batch();
+    run_batch_lanes_stopped();
   endtask
 
   task automatic start_chip();
@@ -507,36 +530,49 @@ module garfish_tb;
   // MEMORY READ-BACK
   // MEM_DATA holds the word once STATUS.mem_busy has fallen, so each word is read
   // behind a STATUS read. A word whose STATUS still showed mem_busy is read again.
-  task automatic queue_memory_read(int bank, int address);
-    queue_write(TOP, MEM_ADDR, {5'd0, 3'(bank), 8'(address)});
-    queue_read(TOP, STATUS);
+  // A long read of distinct words leaves the STATUS read out and gives MEM_ADDR
+  // a longer gap instead. A word that does not match is then read again behind
+  // a STATUS poll, so that a word still in flight is not taken for a fault.
+  task automatic queue_memory_read(int bank, int address, logic fast);
+    queue_write(TOP, MEM_ADDR, {5'd0, 3'(bank), 8'(address)}, fast ? 4 : 2);
+    if (!fast)
+      queue_read(TOP, STATUS);
     queue_read(TOP, MEM_DATA_HI);
     queue_read(TOP, MEM_DATA_LO);
   endtask
 
-  task automatic do_check_memory(int bank, int first, int count, string name);
-    logic [31:0] expected;
+  function automatic logic [31:0] expected_word(int bank, int address);
+    if (bank > 4)
+      return 32'h0;
+    if (bank == 4)
+      return replica[address];
+    return to_word(expected_spectrum[bank][address]);
+  endfunction
+
+  task automatic do_check_memory(int bank, int first, int count, string name, logic fast);
     logic [31:0] word [256];
-    logic        busy [256];
+    logic        again [256];
     logic [15:0] status;
+    int frames;
     int retries;
 
+    frames = fast ? 3 : 4;
     for (int address = first; address < first + count; address++)
-      queue_memory_read(bank, address);
+      queue_memory_read(bank, address, fast);
     run_batch();
-    if (batch_data.size() != 4 * count) begin
-      fail($sformatf("%s bank %0d: %0d words came back for %0d", name, bank, batch_data.size() / 4, count));
+    if (batch_data.size() != frames * count) begin
+      fail($sformatf("%s bank %0d: %0d words came back for %0d", name, bank, batch_data.size() / frames, count));
       return;
     end
     retries = 0;
     for (int address = first; address < first + count; address++) begin
-      word[address] = {batch_data[4 * (address - first) + 2], batch_data[4 * (address - first) + 3]};
-      busy[address] = batch_data[4 * (address - first) + 1][3];
-      if (busy[address])
+      word[address] = {batch_data[frames * (address - first) + frames - 2], batch_data[frames * (address - first) + frames - 1]};
+      again[address] = fast ? word[address] != expected_word(bank, address) : batch_data[frames * (address - first) + 1][3];
+      if (again[address])
         retries++;
     end
     for (int address = first; address < first + count; address++) begin
-      if (!busy[address])
+      if (!again[address])
         continue;
       write_register(TOP, MEM_ADDR, {5'd0, 3'(bank), 8'(address)});
       do
@@ -549,13 +585,12 @@ module garfish_tb;
       word[address] = {value[TOP][MEM_DATA_HI], value[TOP][MEM_DATA_LO]};
     end
     if (retries > 0)
-      $display("NOTE %s bank %0d: %0d of %0d words were still busy one frame after MEM_ADDR", name, bank, retries, count);
+      $display("NOTE %s bank %0d: %0d of %0d words were read again", name, bank, retries, count);
 
-    for (int address = first; address < first + count; address++) begin
-      expected = (bank == 4) ? replica[address] : to_word(expected_spectrum[bank][address]);
-      if (word[address] != expected)
-        fail($sformatf("%s bank %0d word %0d is %h, expected %h", name, bank, address, word[address], expected));
-    end
+    for (int address = first; address < first + count; address++)
+      if (word[address] != expected_word(bank, address))
+        fail($sformatf("%s bank %0d word %0d is %h, expected %h", name, bank, address, word[address],
+                       expected_word(bank, address)));
   endtask
 
   // TRIGGER
@@ -574,7 +609,7 @@ module garfish_tb;
 
   task automatic ring_cycles(int count);
     repeat (count)
-      @(posedge ring_clk);
+      @(posedge host_clk);
   endtask
 
   // Polls STATUS until busy falls.
@@ -617,13 +652,19 @@ module garfish_tb;
     spectrum_t samples;
     int exponents [4];
     expected_spectrum = '{default: '{default: '0}};
+    clipped_parts = 2'b00;
     for (int lane = 0; lane < 4; lane++) begin
       exponents[lane] = 0;
       expected_channel[lane] = '0;
+      first_shift[lane] = 0;
       if (included[lane]) begin
-        for (int n = 0; n < 256; n++)
+        for (int n = 0; n < 256; n++) begin
           samples[n] = dechirp(history_i[lane][(first[lane] + n) % HISTORY],
                                history_q[lane][(first[lane] + n) % HISTORY], replica[n]);
+          clipped_parts |= dechirp_clipped(history_i[lane][(first[lane] + n) % HISTORY],
+                                           history_q[lane][(first[lane] + n) % HISTORY], replica[n]);
+        end
+        first_shift[lane] = block_shift(samples);
         channel(samples, expected_spectrum[lane], expected_channel[lane]);
         exponents[lane] = expected_channel[lane].exponent;
       end
@@ -662,8 +703,30 @@ module garfish_tb;
     wait (!check_go);
   endtask
 
+  // The first and the 256th pop follow the first and the 256th sample of the
+  // slowest lane, so they lie 255 sample periods apart, give or take the part
+  // of a core cycle at each end. A nanosecond covers the rounding of the lane
+  // periods to the time precision.
+  function automatic void capture_window(logic [3:0] included, output int shortest, output int longest);
+    real fastest;
+    real slowest;
+    fastest = 1.0e9;
+    slowest = 0.0;
+    for (int lane = 0; lane < 4; lane++)
+      if (included[lane]) begin
+        if (2.0 * lane_half_ns[lane] < fastest)
+          fastest = 2.0 * lane_half_ns[lane];
+        if (2.0 * lane_half_ns[lane] > slowest)
+          slowest = 2.0 * lane_half_ns[lane];
+      end
+    shortest = int'($floor((255.0 * fastest - 1.0) / period_ns)) + 1;
+    longest = int'($ceil((255.0 * slowest + 1.0) / period_ns)) + 1;
+  endfunction
+
   initial begin
     int first [4];
+    int shortest;
+    int longest;
     logic [15:0] status;
     string name;
     logic [3:0] included;
@@ -740,6 +803,9 @@ module garfish_tb;
         capture_cycles_max = value[TOP][CAPTURE_CYCLES];
       if (capture_limit > 0 && value[TOP][CAPTURE_CYCLES] > capture_limit)
         fail($sformatf("%s CAPTURE_CYCLES is %0d, limit %0d", what, value[TOP][CAPTURE_CYCLES], capture_limit));
+      capture_window(included, shortest, longest);
+      if (value[TOP][CAPTURE_CYCLES] < shortest || value[TOP][CAPTURE_CYCLES] > longest)
+        fail($sformatf("%s CAPTURE_CYCLES is %0d, expected %0d to %0d", what, value[TOP][CAPTURE_CYCLES], shortest, longest));
     end
     if (valid[TOP][PULSE_CYCLES] && value[TOP][PULSE_CYCLES] == 0)
       fail($sformatf("%s PULSE_CYCLES is 0", what));
@@ -998,8 +1064,9 @@ module garfish_tb;
     perform(RING_REGISTERS);
   endtask
 
-  task automatic check_memory(int bank, int first, int count, string name);
+  task automatic check_memory(int bank, int first, int count, string name, logic fast = 1'b0);
     argument_number = '{bank, first, count};
+    argument_flag = fast;
     argument_what = name;
     perform(MEMORY);
   endtask
@@ -1023,7 +1090,8 @@ module garfish_tb;
         RESET_VALUES:      do_check_reset_values();
         IDENTITY:          do_check_identity();
         RING_REGISTERS:    do_check_ring_registers(argument_what, argument_number[0]);
-        MEMORY:            do_check_memory(argument_number[0], argument_number[1], argument_number[2], argument_what);
+        MEMORY:            do_check_memory(argument_number[0], argument_number[1], argument_number[2], argument_what,
+                                           argument_flag);
         REPLICA:           do_load_replica();
         default:           ;
       endcase
@@ -1040,8 +1108,14 @@ module garfish_tb;
         lane_start_ns = '{0.4, 7.9, 13.3, 17.2};
         capture_limit = CAPTURE_LIMIT;
       end
+      // Lanes apart in phase cost the simulator most of its time, so the runs
+      // that need no lane skew keep the lanes in phase.
       "strong": begin
         lane_amplitude[2] = 300.0;
+        lane_start_ns = '{4.0, 4.0, 4.0, 4.0};
+      end
+      "ring", "extremes": begin
+        lane_start_ns = '{4.0, 4.0, 4.0, 4.0};
       end
       "resets": begin
         rst_n = 1'b1;
@@ -1069,6 +1143,8 @@ module garfish_tb;
       "ring":         return 7;
       "resets":       return 8;
       "outputs":      return 9;
+      "extremes":     return 10;
+      "test_mode":    return 11;
       default:            return -1;
     endcase
   endfunction
@@ -1083,6 +1159,8 @@ module garfish_tb;
   initial begin wait (test_number == 7); test_ring();         finish_bench(); end
   initial begin wait (test_number == 8); test_resets();       finish_bench(); end
   initial begin wait (test_number == 9); test_outputs();      finish_bench(); end
+  initial begin wait (test_number == 10); test_extremes();    finish_bench(); end
+  initial begin wait (test_number == 11); test_scan_capture(); finish_bench(); end
 
   // WORKLOAD
   // One pulse read in full gives PULSE_CYCLES. Then triggers follow at that
@@ -1113,10 +1191,13 @@ module garfish_tb;
     start_chip();
     run_pulse(4'hF, "workload pulse 0");
     first_pulse_cycles = value[TOP][PULSE_CYCLES];
-    earliest_results = value[TOP][CAPTURE_CYCLES] + value[1][XFORM_CYCLES];
+
+    // CAPTURE_CYCLES starts at the first pop, and no pop comes while the start
+    // pulse is high, so the capture ends no earlier than this after cycle 0.
+    earliest_results = START_CYCLES + value[TOP][CAPTURE_CYCLES] + value[1][XFORM_CYCLES];
     for (int lane = 1; lane < 4; lane++)
-      if (value[TOP][CAPTURE_CYCLES] + value[lane + 1][XFORM_CYCLES] < earliest_results)
-        earliest_results = value[TOP][CAPTURE_CYCLES] + value[lane + 1][XFORM_CYCLES];
+      if (START_CYCLES + value[TOP][CAPTURE_CYCLES] + value[lane + 1][XFORM_CYCLES] < earliest_results)
+        earliest_results = START_CYCLES + value[TOP][CAPTURE_CYCLES] + value[lane + 1][XFORM_CYCLES];
     interval = first_pulse_cycles + 10;
 
     @(posedge core_clk);
@@ -1205,39 +1286,56 @@ module garfish_tb;
         smallest = expected_channel[lane].exponent;
     if (expected_channel[2].exponent <= smallest)
       fail("the stronger lane did not raise its block exponent, so alignment went untested");
+
+    // The chip is idle while its banks are read back, so the lane clocks stop.
+    lane_running = 4'h0;
     for (int bank = 0; bank < 4; bank++)
-      check_memory(bank, 0, 256, "transpose");
+      check_memory(bank, 0, 256, "transpose", 1'b1);
     check_memory(4, 0, 8, "replica");
     $display("FIGURE transform_cycles %0d", transform_cycles_max);
   endtask
 
   // LANE PHASES AND FREQUENCIES
+  // From the third pulse on, lanes carry weak chirps or noise alone. Their
+  // spectra have low, broad peaks, so the interpolation divides by small
+  // curvatures and its fractions take both signs.
   task automatic test_lanes();
+    real amplitudes [4][4];
+    amplitudes = '{'{150.0, 150.0, 150.0, 150.0}, '{150.0, 150.0, 150.0, 150.0},
+                   '{150.0, 0.0, 4.0, 150.0}, '{2.0, 150.0, 0.0, 8.0}};
     start_chip();
-    for (int pulse = 0; pulse < 4; pulse++)
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      lane_amplitude = amplitudes[pulse];
       run_pulse(4'hF, $sformatf("lanes pulse %0d", pulse));
+    end
     $display("FIGURE capture_cycles %0d", capture_cycles_max);
   endtask
 
   // RESETS AT EVERY POINT OF A PULSE
   // Lane soft resets land seven ring cycles apart through the capture, each at
   // its own phase to the trigger, so each FIFO pointer is caught at every value.
+  // The lane in reset is always late. During the capture a running lane may be
+  // late too, depending on where its count stood against the pops, so only the
+  // lane in reset is fixed. The last two resets land in the transform, after the
+  // 256th pop, where the lane in reset is the only one named.
   task automatic test_fifo_resets();
     int lane;
     int wait_cycles;
+    logic after_capture;
     start_chip();
     run_pulse(4'hF, "before resets");
 
-    for (int point = 0; point < 16; point++) begin
+    for (int point = 0; point < 18; point++) begin
       lane = point % 4;
-      wait_cycles = 2 + point * 7;
-      @(posedge ring_clk);
+      after_capture = point >= 16;
+      wait_cycles = after_capture ? 150 + (point - 16) * 25 : 2 + point * 7;
+      @(posedge host_clk);
       #(1.0 + (point * 13.7) - 40.0 * $floor(point * 13.7 / 40.0));
       fire_trigger();
       ring_cycles(wait_cycles);
       lane_soft_reset(lane);
       wait_idle();
-      check_abort(4'hF, 4'hF, (wait_cycles < 100) ? 4'hF : 4'h0, 1'b1,
+      check_abort(4'hF, 4'(1 << lane), after_capture ? 4'hF : 4'(1 << lane), 1'b1,
                   $sformatf("lane %0d reset %0d ring cycles into the pulse", lane, wait_cycles));
     end
 
@@ -1294,11 +1392,12 @@ module garfish_tb;
     wait_idle();
     check_completed(4'hF, "pulse with a second trigger");
 
-    // A timeout shorter than the capture: every lane is late.
+    // A timeout shorter than the capture. Every lane runs, so which of them
+    // stood level with the pops at the abort is a matter of internal timing.
     write_register(TOP, TIMEOUT, 16'd700);
     fire_trigger();
     wait_idle();
-    check_abort(4'hF, 4'hF, 4'hF, 1'b1, "TIMEOUT of 700 cycles");
+    check_abort(4'hF, 4'h0, 4'h0, 1'b1, "TIMEOUT of 700 cycles");
     write_register(TOP, TIMEOUT, 16'(TIMEOUT_RESET));
     run_pulse(4'hF, "after the short timeout");
 
@@ -1310,26 +1409,30 @@ module garfish_tb;
     check_no_results("core reset in mid-pulse", 1'b1);
     run_pulse(4'hF, "after the core reset");
 
-    // Lane 1 stopped before the trigger: the pulse times out.
-    lane_running[1] = 1'b0;
+    // Lane 0 stopped before the trigger: the pulse times out. The running lanes
+    // are ahead of the pops, so lane 0 alone is named.
+    lane_running[0] = 1'b0;
     ring_cycles(2);
     fire_trigger();
-    expect_busy("lane 1 stopped");
+    expect_busy("lane 0 stopped");
     wait_idle();
-    check_abort(4'hF, 4'b0010, 4'b0010, 1'b1, "lane 1 stopped before the trigger");
+    check_abort(4'hF, 4'b0001, 4'hF, 1'b1, "lane 0 stopped before the trigger");
 
-    // After the flush the stopped lane reports reset, so the next pulse leaves it out.
-    run_pulse(4'b1101, "lane 1 still stopped");
-    lane_running[1] = 1'b1;
+    // After the flush the stopped lane reports reset, so the next pulse leaves
+    // it out. Its partition still sees the pops of the others, and must neither
+    // take them nor change its results.
+    run_pulse(4'b1110, "lane 0 still stopped");
+    lane_running[0] = 1'b1;
     ring_cycles(4);
-    run_pulse(4'hF, "lane 1 running again");
+    run_pulse(4'hF, "lane 0 running again");
 
-    // Lane 2 stopped in mid-capture.
+    // Lane 2 stopped in mid-capture. The other lanes fill their FIFOs and stay
+    // ahead of the pops, so lane 2 alone is named.
     fire_trigger();
     #2000.0;
     lane_running[2] = 1'b0;
     wait_idle();
-    check_abort(4'hF, 4'b0100, 4'b0100, 1'b1, "lane 2 stopped in mid-capture");
+    check_abort(4'hF, 4'b0100, 4'hF, 1'b1, "lane 2 stopped in mid-capture");
     run_pulse(4'b1011, "lane 2 still stopped");
     set_lane_enable(4'b1011);
     run_pulse(4'b1011, "lane 2 disabled");
@@ -1360,9 +1463,12 @@ module garfish_tb;
     expected_ignored++;
 
     // Replica write during capture is dropped, memory read waits for the pulse.
+    // The second MEM_ADDR write comes while mem_busy is 1, and its word is the
+    // one that MEM_DATA holds at the end.
     queue_write(TOP, REP_ADDR, 16'h0011);
     queue_write(TOP, REP_DATA_HI, 16'h1234);
     queue_write(TOP, REP_DATA_LO, 16'h5678);
+    queue_write(TOP, MEM_ADDR, 16'h0428);
     queue_write(TOP, MEM_ADDR, 16'h0411);
     run_batch();
     read_register(TOP, STATUS, status);
@@ -1484,9 +1590,9 @@ module garfish_tb;
       fork
         drive_frame({second[31:0], first[31:0]}, 16, 4);
         begin
-          @(posedge ring_clk);
+          @(posedge host_clk);
           repeat (release_cycle)
-            @(posedge ring_clk);
+            @(posedge host_clk);
           #20.0;
           rst_n = 1'b1;
         end
@@ -1566,7 +1672,7 @@ module garfish_tb;
   task automatic release_and_access(string what);
     // The frame's first nibble and the trigger rise in the first ring and core
     // cycles after the release.
-    @(posedge ring_clk);
+    @(posedge host_clk);
     #5.0;
     rst_n = 1'b1;
     received.delete();
@@ -1685,6 +1791,126 @@ module garfish_tb;
     if (value[TOP][EVENT_COUNT][15:8] != 8'(expected_aborts))
       fail($sformatf("%s: abort count moved from %0d to %0d", what, expected_aborts, value[TOP][EVENT_COUNT][15:8]));
     do_check_either({what, ", trigger at once"});
+  endtask
+
+  // FULL SCALE AND SILENCE
+  // Lanes clipped at full scale against constant replica words drive the
+  // dechirp into sat16, the real part with (-32768, -32768) and the imaginary
+  // part with (-32768, 32767) against a sample of (-512, -512), and make stage 0
+  // shift by two. A zero replica gives spectra of zeros, so the peak and the
+  // beam are interpolated on a flat top. Banks 5 to 7 read 0.
+  task automatic load_constant_replica(logic [31:0] word);
+    replica = '{default: word};
+    queue_write(TOP, REP_ADDR, 16'h0000);
+    queue_write(TOP, REP_DATA_HI, word[31:16]);
+    for (int n = 0; n < 256; n++)
+      queue_write(TOP, REP_DATA_LO, word[15:0]);
+    run_batch_lanes_stopped();
+  endtask
+
+  task automatic test_extremes();
+    pulse_reset(200.0);
+    after_chip_reset();
+    check_identity();
+
+    lane_amplitude = '{2000.0, 2000.0, 2000.0, 2000.0};
+    load_constant_replica(32'h8000_8000);
+    run_pulse(4'hF, "full scale, replica 8000 8000");
+    if (clipped_parts != 2'b01 || first_shift[0] != 2)
+      fail($sformatf("full scale, replica 8000 8000: clipped parts %b and first shift %0d, so the case went untested",
+                     clipped_parts, first_shift[0]));
+    load_constant_replica(32'h8000_7FFF);
+    run_pulse(4'hF, "full scale, replica 8000 7fff");
+    if (clipped_parts != 2'b10)
+      fail($sformatf("full scale, replica 8000 7fff: clipped parts %b, so the case went untested", clipped_parts));
+
+    // A small constant replica leaves the chirps in place, so the spectra are
+    // low and broad, and the peaks are interpolated over small curvatures.
+    lane_amplitude = '{150.0, 150.0, 150.0, 150.0};
+    load_constant_replica(32'h0100_0100);
+    run_pulse(4'hF, "small replica 0100 0100");
+
+    load_constant_replica(32'h0000_0000);
+    run_pulse(4'hF, "zero replica");
+    check_memory(0, 0, 4, "transpose");
+    check_memory(4, 252, 4, "replica");
+    for (int bank = 5; bank < 8; bank++)
+      check_memory(bank, bank * 36, 2, "empty");
+  endtask
+
+  // SCAN CAPTURE
+  // With test_mode at 1 every domain runs on core_clk, and the soft resets and
+  // the flush are forced inactive. The lane and ring pads are held still, so a
+  // domain left on its pad clock stops: the ring does not answer, or a FIFO
+  // never opens and its partition reports reset. A lane at the core rate
+  // overruns its FIFO, so no pulse is followed to its results.
+  task automatic test_scan_capture();
+    logic [15:0] events;
+    pulse_reset(200.0);
+    after_chip_reset();
+    check_identity();
+
+    // Lane clears held pending by stopped lane clocks
+    lane_running = 4'h0;
+    ring_cycles(2);
+    for (int lane = 0; lane < 4; lane++)
+      queue_write(lane + 1, CONTROL, 16'h0001);
+    for (int lane = 0; lane < 4; lane++)
+      queue_write(lane + 1, CONTROL, 16'h0000);
+    for (int lane = 0; lane < 4; lane++)
+      queue_read(lane + 1, STATUS);
+    run_batch();
+    for (int lane = 0; lane < 4; lane++)
+      if (!batch_data[lane + 8][0])
+        fail($sformatf("lane %0d stopped with its soft reset written: partition STATUS is %h, in_reset expected",
+                       lane, batch_data[lane + 8]));
+
+    // Test mode entered, where no lane may take its clear
+    period_ns = 40.0;
+    lane_half_ns = '{20.0, 20.0, 20.0, 20.0};
+    test_mode = 1'b1;
+    core_cycles(20);
+    forget_values();
+    for (int lane = 0; lane < 4; lane++)
+      queue_read(lane + 1, STATUS);
+    run_batch();
+    for (int lane = 0; lane < 4; lane++)
+      if (!value[lane + 1][STATUS][0])
+        fail($sformatf("test mode entered with a lane clear pending: partition %0d STATUS is %h, in_reset expected",
+                       lane, value[lane + 1][STATUS]));
+
+    // Chip reset in test mode
+    monitor_on = 1'b0;
+    pulse_reset(200.0);
+    after_chip_reset();
+    check_identity();
+    forget_values();
+    for (int lane = 0; lane < 4; lane++)
+      queue_read(lane + 1, STATUS);
+    run_batch();
+    for (int lane = 0; lane < 4; lane++)
+      expect_equal($sformatf("test mode: partition %0d STATUS", lane), value[lane + 1][STATUS], 16'h0000);
+
+    // Soft resets written, then a trigger
+    for (int lane = 0; lane < 4; lane++)
+      queue_write(lane + 1, CONTROL, 16'h0001);
+    queue_write(TOP, CONTROL, 16'h00F1);
+    run_batch();
+    ring_cycles(4);
+    forget_values();
+    queue_read(TOP, CONTROL);
+    for (int lane = 0; lane < 4; lane++)
+      queue_read(lane + 1, STATUS);
+    run_batch();
+    expect_equal("test mode: top CONTROL", value[TOP][CONTROL], 16'h00F1);
+    for (int lane = 0; lane < 4; lane++)
+      expect_equal($sformatf("test mode: partition %0d STATUS with its lane reset written", lane),
+                   value[lane + 1][STATUS], 16'h0000);
+
+    fire_trigger(80.0);
+    expect_busy("test mode, core reset written");
+    read_register(TOP, EVENT_COUNT, events);
+    expect_equal("test mode: EVENT_COUNT after the trigger", events, 16'h0000);
   endtask
 
   // CONTROL OUTPUTS AFTER RESET

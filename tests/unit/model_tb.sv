@@ -45,6 +45,12 @@ module model_tb;
     value = dechirp(-10'sd512, -10'sd512, 32'h8000_8000);
     check("dechirp saturated re", value.re, 32767);
     check("dechirp saturated im", value.im, 0);
+    check("dechirp clipped re", dechirp_clipped(-10'sd512, -10'sd512, 32'h8000_8000), 2'b01);
+    value = dechirp(-10'sd512, -10'sd512, 32'h8000_7FFF);
+    check("dechirp second saturated re", value.re, 1);
+    check("dechirp second saturated im", value.im, 32767);
+    check("dechirp clipped im", dechirp_clipped(-10'sd512, -10'sd512, 32'h8000_7FFF), 2'b10);
+    check("dechirp not clipped", dechirp_clipped(10'sd511, 10'sd511, 32'h8000_8000), 2'b00);
 
     // TWIDDLES AND CORDIC ANGLES
     check("w_re 0", twiddle_re(0), 16384);
