@@ -10,7 +10,7 @@ include flow/lanes.mk
 SIGNOFF ?= signoff
 LEVELS  := garfish_chan garfish_top
 
-.PHONY: test unit bench lock function early floorplan-check place signoff clean
+.PHONY: test unit bench lock function early floorplan-check place route route-check signoff clean
 
 # UNIT BENCHES
 unit:
@@ -29,8 +29,8 @@ lock:
 	$(SIGNOFF) lock
 
 function:
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench \
-		--out build/signoff/$(level).function &&) true
+	status=0; $(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench,mutants \
+		--out build/signoff/$(level).function || status=1;) exit $$status
 
 # PLACEMENT AT FULL SIZE
 place: chan-place chan-abstract top-placed
@@ -53,6 +53,16 @@ floorplan-check:
 		LEFS="$(TOP_LEFS) $(TOP_PLATFORM)/lef/bondpad_70x70.lef" $(CHECK_FLOORPLAN)
 	LEVEL=garfish_top CONFIG=flow/garfish_top/config.mk LEFS="$(TOP_LEFS) $(TOP_PLATFORM)/lef/bondpad_70x70.lef" \
 		scripts/check_floorplan_bad_top.sh build/garfish_top/placed.def $(CHECK_FLOORPLAN)
+
+# ROUTED PARTITION
+CHAN_REPORTS = $(CHAN_BUILD)/reports/ihp-sg13g2/garfish_chan/base
+CHAN_LOGS    = $(CHAN_BUILD)/logs/ihp-sg13g2/garfish_chan/base
+
+route: chan-final
+
+route-check: route
+	scripts/check_route.sh $(CHAN_REPORTS) $(CHAN_LOGS)
+	scripts/check_route_bad.sh $(CHAN_REPORTS) $(CHAN_LOGS)
 
 # WHAT CI RUNS
 test: lock unit function place early floorplan-check
