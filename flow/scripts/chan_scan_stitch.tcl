@@ -176,4 +176,19 @@ set buffer [odb::dbInst_create $block $port_buffer scan_in_buffer]
 $buffer setLocation [[$port getBBox] xMin] [[$port getBBox] yMax]
 $buffer setPlacementStatus PLACED
 
+# Later repair steps take a buffer between two pins for a spare one, so both
+# port buffers are kept.
+foreach name {scan_in_buffer scan_out_buffer} {
+  [$block findInst $name] setDoNotTouch 1
+}
+
+# TEST MODE FANOUT
+# test_mode is held constant in both modes, so repair sees no slew on its net
+# and left it too weak for the clock gates' and muxes' limits. It is freed
+# for one repair here and held again by the next stage's constraints.
+estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
 puts "Scan chain: $chained flops, $lockups lockup latches"
