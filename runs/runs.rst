@@ -163,7 +163,7 @@ last column.
      - `partition routing <05-partition-routing.rst>`_
    * - 15
      - partition
-     - detailed route and fill, run H: full-size first buffers, not moved
+     - detailed route and fill, run H: full-size first buffers, not moved; whole sign-off run
      - +0.49
      - 0.00
      - +0.09
@@ -171,3 +171,13 @@ last column.
      - 0
      - 0.619 mm2, 66%
      - `partition routing <05-partition-routing.rst>`_
+   * - 16
+     - partition
+     - sign-off, rerouted after the test_mode repair
+     - +0.10
+     - 0.00
+     - +0.03
+     - 0
+     - 0
+     - 0.931 mm2 outline, 66%
+     - `partition sign-off <06-partition-signoff.rst>`_

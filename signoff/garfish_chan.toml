@@ -115,3 +115,8 @@ from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the chain's last flop reaches scan_out only for the tester; the top gates the pad with scan_en in functional mode"
+
+# PIN TIMING
+[[timing.offset]]
+name = ["u_lane_rx.capture_q*"]
+reason = "the falling-edge capture flops have their own clock branch, about 0.56 ns ahead at the slow corner, to cancel the lane clock pad's slower falling edge"

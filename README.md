@@ -11,26 +11,28 @@ results from chip to chip.
 
 <img src="doc/images/garfish_top_placed.png" width="320" alt="placed chip">
 
-The figures below come from commit `096faff` and the runs named beside them
-(records in `runs/`). **The design is not signed off.** Both levels are placed
-at full size; no clock tree, routing, GDS or whole sign-off run exists yet.
+The figures below come from commit `68693ca` and the runs named beside them
+(records in `runs/`). **The design is not signed off.** The partition is routed
+and has been through whole sign-off runs (27 of 30 checks passed on the first,
+and its three misses were then mended); the top is placed at full size, with
+no clock tree, routing or GDS yet.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV | 6.45 ns (155 MHz) | WNS 0.00 ns placed, partition and top (ideal clocks, estimate) | runs 5 and 6 |
+| core clock, slow corner with 5% OCV | 6.45 ns (155 MHz) | partition routed: setup +0.44 ns, hold +0.06 ns (sign-off); top placed: +0.16 ns (ideal clocks, estimate) | runs 15, 16 and 7 |
 | transform, two butterfly units | at most 600 cycles | 584 | bench, `+test=workload` |
-| pulse interval | at most 2,000 cycles | 1,959 | bench, `+test=workload` |
+| pulse interval | at most 2,000 cycles | 1,958 | bench, `+test=workload` |
 | capture, first to 256th pop | at most 800 cycles | 792 | bench, `+test=lanes` |
 | instances | about 120,000 | 106,550 synthesised (4 x 22,681 + 15,826) | run 1 |
 | die with pad ring | at most 7 mm2 | 8.56 mm2 (missed) | floorplan notes |
-| utilization | 62% | partition 61.9% at the outline, 64% placed; top 56.6% | runs 5 and 6 |
+| utilization | 62% | partition 61.9% at the outline, 66% routed; top 60.6% placed | runs 5, 7, 15 |
 | channels between partitions | at most 40 um | 40 um | run 6 |
-| lane clock insertion | at most 3.5 ns | not measured yet | |
-| lane data-to-clock spread | at most 1.0 ns | not measured yet | |
-| lane setup and hold slack | at least 0.5 ns | not measured yet | |
-| core clock insertion and skew | 5.9 ns and 0.6 ns | no tree yet | |
-| static IR drop | 3% per rail (1.5% a level) | not run | |
-| sign-off at both levels | SIGNOFF PASS | lock, design, bench and early checks only | CI |
+| lane clock insertion | at most 3.5 ns | 4.56 ns slow, placed, no tree (missed) | lane report |
+| lane data-to-clock spread | at most 1.0 ns | 1.33 ns slow, 0.96 ns fast, with the routed partition (missed) | run 15 |
+| lane setup and hold slack | at least 0.5 ns | hold -0.68 ns slow, placed, no tree (missed) | lane report |
+| core clock insertion and skew | 5.9 ns and 0.6 ns | partition alone: latency 1.78 ns, sign-off's skew figure 1.22 ns (missed); top not built | run 15 |
+| static IR drop | 1.5% a level | partition 0.06% | run 15 |
+| sign-off at both levels | SIGNOFF PASS | partition: FAIL on clock-pin slew (run 16); top: lock, design, bench, mutants and early checks only | runs 15, 16, CI |
 
 ## What is here
 
@@ -56,9 +58,12 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the lock comparison, the unit benches, the sign-off groups lock, design
-and bench at both levels, synthesis and placement of both levels at full size,
-the early sign-off run on each placed level, and the floorplan check. Other
+It runs the lock comparison, the unit benches, the four-state unknown-output
+run, the sign-off groups lock, design, bench and mutants at both levels,
+synthesis and placement of both levels at full size, the early sign-off run on
+each placed level, the floorplan and scan check, the partition through
+detailed routing with its route check, and the per-lane report. About 30
+minutes on this machine. Other
 targets: `make bench` (the chip bench in Verilator), `make bench-poppy` and
 `make outputs-poppy` (four-state runs), `make chan-place`, `make top-placed`.
 
@@ -66,8 +71,12 @@ targets: `make bench` (the chip bench in Verilator), `make bench-poppy` and
 
 ## Open items
 
-- Clock trees, routing, GDS and the whole sign-off run at both levels.
+The pending list (`signoff/pending`) holds each miss with its figure.
+
+- The top's clock tree, routing, GDS and sign-off run.
+- The partition's clock-pin slew at the typical corner after its last reroute.
+- The lane budgets: the data pads' own rise and fall differ by 0.84 ns at the
+  slow corner, most of the 1.0 ns spread (design review DR-20).
 - The die misses 7 mm2: the kit's SRAMs are half again as large as the
   requirements assumed (floorplan notes).
-- Scan chains are stitched in the partition, not yet at the top.
-- The per-lane skew report and the equivalence check are not run yet.
+- The equivalence check of the last netlist, and the scan shift simulation.
