@@ -83,6 +83,8 @@ Run 16 moved the clock tree with its placement. Its whole run, with
 
 The port-skew item is the Q capture flops' own branch, which is early on
 purpose (DR-03); they are now listed as registers clocked apart for pin timing.
+A clocks-only run on the same layout then read ``OPEN clocks 14 of 16 items
+passed``, the two slew items being the pending ones.
 The slew item stays in the pending list. The reroute also cost 0.35 ns of
 setup, so the next tree run has to bound the leaves' size and keep run 15's
 figures; ``runs/signoff.csv`` holds run 16's figures as recorded.
