@@ -18,7 +18,7 @@ KIT_MODELS    := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(KIT_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                  $(KIT_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 
-.PHONY: bench-poppy bench-poppy-random outputs-poppy
+.PHONY: bench-four-state bench-four-state-random outputs-four-state
 
 # FILE LIST
 $(POPPY_BUILD)/files.f: $(BENCH_DESIGN) $(BENCH_SOURCES) $(wildcard tests/fixtures/*.v)
@@ -41,11 +41,11 @@ comma := ,
 # Every run of the design file in four states, and again from the simulator's
 # random two-state start. The outputs run fails when ring_out, ring_frame_out or
 # scan_out is unknown at any core clock edge after the reset.
-bench-poppy: $(POPPY_BUILD)/files.f
+bench-four-state: $(POPPY_BUILD)/files.f
 	@status=0; $(foreach run,$(BENCH_RUNS),( $(call poppy_run,$(run),,) ) || status=1;) exit $$status
 
-bench-poppy-random: $(POPPY_BUILD)/files.f
+bench-four-state-random: $(POPPY_BUILD)/files.f
 	@status=0; $(foreach run,$(BENCH_RUNS),( $(call poppy_run,$(run),--two-state=random:$(POPPY_SEED) --two-state-module garfish_top,.random) ) || status=1;) exit $$status
 
-outputs-poppy: $(POPPY_BUILD)/files.f
+outputs-four-state: $(POPPY_BUILD)/files.f
 	@$(call poppy_run,+test=outputs,,)
