@@ -64,8 +64,8 @@ synthesis and placement of both levels at full size, the early sign-off run on
 each placed level, the floorplan and scan check, the partition through
 detailed routing with its route check, and the per-lane report. About 30
 minutes on this machine. Other
-targets: `make bench` (the chip bench in Verilator), `make bench-poppy` and
-`make outputs-poppy` (four-state runs), `make chan-place`, `make top-placed`.
+targets: `make bench` (the chip bench in Verilator), `make bench-four-state` and
+`make outputs-four-state` (four-state runs, `tools/`), `make chan-place`, `make top-placed`.
 
 `build/` is where every result goes; a checkout may make it a link to a cache.
 
