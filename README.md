@@ -62,7 +62,7 @@ It runs the lock comparison, the unit benches, the four-state unknown-output
 run, the sign-off groups lock, design, bench and mutants at both levels,
 synthesis and placement of both levels at full size, the early sign-off run on
 each placed level, the floorplan and scan check, the partition through
-detailed routing with its route check, and the per-lane report. About 30
+detailed routing with its route check, and the per-lane report. About 20
 minutes on this machine. Other
 targets: `make bench` (the chip bench in Verilator), `make bench-four-state` and
 `make outputs-four-state` (four-state runs, `tools/`), `make chan-place`, `make top-placed`.
