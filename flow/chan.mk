@@ -83,14 +83,14 @@ $(CHAN_BUILD)/placed.png: $(CHAN_BUILD)/placed.def flow/scripts/common_picture.t
 		> $(CHAN_BUILD)/logs/placed_picture.log 2>&1
 
 # ABSTRACT
-# Views of the placed partition for the top: the LEF and one timing view a
+# Views of the routed partition for the top: the LEF and one timing view a
 # corner, each corner in a session of its own.
 chan-abstract: $(CHAN_BUILD)/garfish_chan.lef $(CHAN_BUILD)/garfish_chan_slow.lib \
 	$(CHAN_BUILD)/garfish_chan_fast.lib $(CHAN_BUILD)/garfish_chan_typ.lib
 
-$(CHAN_BUILD)/garfish_chan_%.lib: $(CHAN_RESULTS)/3_place.odb flow/scripts/common_abstract.tcl
+$(CHAN_BUILD)/garfish_chan_%.lib: $(CHAN_BUILD)/final.def flow/scripts/common_abstract.tcl
 	$(CHAN_ORFS) run RUN_SCRIPT=$(CHAN_ROOT)/flow/scripts/common_abstract.tcl \
-		RUN_LOG_NAME_STEM=abstract_$* ABSTRACT_SOURCE=3_place ABSTRACT_CORNER=$* \
+		RUN_LOG_NAME_STEM=abstract_$* ABSTRACT_SOURCE=6_final ABSTRACT_CORNER=$* \
 		ABSTRACT_LIB=$(abspath $@) ABSTRACT_LEF=$(abspath $(CHAN_BUILD)/garfish_chan_$*.lef) \
 		> $(CHAN_BUILD)/logs/abstract_$*.log 2>&1
 
@@ -102,7 +102,7 @@ $(CHAN_BUILD)/garfish_chan.lef: $(CHAN_BUILD)/garfish_chan_slow.lib
 # placement in the same work area.
 .PHONY: chan-cts chan-grt chan-route chan-final
 
-CHAN_CTS_SCRIPTS := flow/scripts/chan_cts_roots.tcl flow/scripts/chan_cts.tcl \
+CHAN_CTS_SCRIPTS := flow/scripts/chan_cts_roots.tcl flow/scripts/chan_cts.tcl flow/scripts/common_clock.tcl \
 	flow/scripts/chan_lane_clock.tcl flow/scripts/common_modes.tcl
 
 chan-cts: $(CHAN_RESULTS)/4_cts.odb
@@ -119,16 +119,21 @@ $(CHAN_RESULTS)/5_1_grt.odb: $(CHAN_RESULTS)/4_cts.odb flow/scripts/chan_route_g
 # DETAILED ROUTE AND FILL
 chan-route: $(CHAN_RESULTS)/5_route.odb
 
-$(CHAN_RESULTS)/5_route.odb: $(CHAN_RESULTS)/5_1_grt.odb flow/scripts/chan_route_repair.tcl
+$(CHAN_RESULTS)/5_route.odb: $(CHAN_RESULTS)/5_1_grt.odb flow/scripts/common_route_repair.tcl
 	$(CHAN_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL REPORT
 # The routed DEF that sign-off reads is copied beside the placed one.
 chan-final: $(CHAN_BUILD)/final.def
 
-$(CHAN_BUILD)/final.def: $(CHAN_RESULTS)/5_route.odb flow/scripts/chan_route_report.tcl
+$(CHAN_BUILD)/final.def: $(CHAN_RESULTS)/5_route.odb flow/scripts/common_route_report.tcl
 	$(CHAN_ORFS) do-finish
 	cp $(CHAN_RESULTS)/6_final.def $@
+
+# The routed netlist, with the flow's tree, repair and scan cells.
+$(CHAN_BUILD)/final.v: $(CHAN_BUILD)/final.def flow/scripts/common_write_netlist.tcl
+	LAYOUT_DB=$(CHAN_RESULTS)/6_final.odb LAYOUT_NETLIST=$@ $(PNR) -exit -no_splash \
+		flow/scripts/common_write_netlist.tcl > $(CHAN_BUILD)/logs/final_netlist.log 2>&1
 
 # GDS
 # The routed layout streamed with the kit's cells and banks merged in.

@@ -48,9 +48,10 @@ export POST_GLOBAL_PLACE_TCL = $(CHAN_ROOT)/flow/scripts/chan_scan_stitch.tcl
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the clock tree too. The skew bound keeps
 # the tree builder from trading balance for slack, so that the four copies
-# meet the top's flops alike.
+# meet the top's flops alike. A sink slew of 0.2 ns at the slow corner
+# keeps the typical corner under its 150 ps.
 export PRE_CTS_TCL = $(CHAN_ROOT)/flow/scripts/chan_cts_roots.tcl
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.35
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.35 -max_sink_slew 0.2
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHAN_ROOT)/flow/scripts/chan_cts.tcl
@@ -70,11 +71,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(CHAN_ROOT)/flow/scripts/chan_route_global.tcl
 # DETAILED ROUTE
 # The flow drops HOLD_SLACK_MARGIN before detailed routing, so the repair
 # after it has a margin of its own.
-export POST_DETAIL_ROUTE_TCL = $(CHAN_ROOT)/flow/scripts/chan_route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(CHAN_ROOT)/flow/scripts/common_route_repair.tcl
 export ROUTED_HOLD_MARGIN = 0.05
 
 # FINAL REPORT
-export POST_FINAL_REPORT_TCL = $(CHAN_ROOT)/flow/scripts/chan_route_report.tcl
+export POST_FINAL_REPORT_TCL = $(CHAN_ROOT)/flow/scripts/common_route_report.tcl
 
 # FILL
 # Decap cells break the kit's Metal1 spacing rule.

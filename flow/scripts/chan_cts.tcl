@@ -2,23 +2,6 @@
 # The kit's fanout limit of 8 holds for clock nets too.
 set ::clock_fanout_limit 8
 
-# Mean latency of the pins' rising edge from the given clock at one scene.
-proc clock_latency {pins clock scene} {
-  set waveform [[lindex [get_clocks $clock] 0] waveform]
-  set sum 0.0
-  foreach pin $pins {
-    sta::redirect_string_begin
-    report_arrival -scene $scene -digits 4 $pin
-    set text [sta::redirect_string_end]
-    if {![regexp "\\($clock (\[\\^v\])\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> edge early late]} {
-      error "clock taps: no arrival of $clock at [get_full_name $pin]"
-    }
-    set edge_time [sta::time_sta_ui [lindex $waveform [expr {$edge eq "^" ? 0 : 1}]]]
-    set sum [expr {$sum + ($early + $late) / 2.0 - $edge_time}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
 # The clock nets from a pin up through the tree's buffers to the root.
 proc clock_path_nets {iterm} {
   set nets {}
@@ -102,22 +85,65 @@ proc remove_idle_clock_cells {} {
   }
 }
 
+# Clock buffers that drive only cells of one read flop strip join that
+# strip's group and move to their loads' centre, level by level up the
+# tree. The strips are fences, and a buffer outside their group is
+# legalized out of the strip, as far as 120 um from its loads.
+proc join_read_flop_strips {} {
+  set block [ord::get_db_block]
+  set joined 1
+  set total 0
+  while {$joined} {
+    set joined 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![string match "sg13g2_buf*" [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm X] getNet]
+      if {$net eq "NULL" || ([$net getSigType] ne "CLOCK" && ![string match "clknet*" [$net getName]])} continue
+      set groups {}
+      set x 0
+      set y 0
+      set loads 0
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set group [[$load getInst] getGroup]
+        lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}]
+        lassign [[$load getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+        incr loads
+      }
+      set groups [lsort -unique $groups]
+      if {$loads == 0 || [llength $groups] != 1 || ![string match "*pins" [lindex $groups 0]]} continue
+      [$block findGroup [lindex $groups 0]] addInst $inst
+      $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+      $inst setPlacementStatus PLACED
+      set joined 1
+      incr total
+    }
+  }
+  detailed_placement
+  return $total
+}
+
 estimate_parasitics -placement
 set scene [lindex $::env(CORNERS) 0]
 
 # LANE CLOCK
 source [file join [file dirname [info script]] chan_lane_clock.tcl]
 
+# READ FLOP STRIPS
+puts "Read flop strips: [join_read_flop_strips] clock buffers joined"
+estimate_parasitics -placement
+
 # GATED BRANCHES
-# The tree builder leaves each clock gate where placement put it, up to
-# 110 um from the first buffer of its own branch, and the gate's weak output
-# then takes up to 1 ns on that wire. Neither stays beside the other, since
-# the rows in front of the banks are full and repair places buffers again
-# towards their loads, so the first buffer takes the strongest size to ease
-# the gate's load. The gate's clock input then goes to the tap that brings
-# its flops nearest the ungated core flops' mean.
+# A clock gate's single-size output drove a long wire and a large buffer,
+# which took the read flops' clock slew to 230 ps at the typical corner.
+# Each gate therefore gets a small buffer beside its output, and another
+# beside its clock input, which the tap that brings the gated flops nearest
+# the ungated core flops' mean drives over the long wire instead of the
+# gate. Both join the gate's read flop strip, and repair leaves them as
+# they are.
 set block [ord::get_db_block]
-set first_master [[ord::get_db] findMaster sg13g2_buf_16]
 set ungated_pins {}
 set gated_pins {}
 foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
@@ -131,36 +157,41 @@ foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -cl
   }
 }
 set core_latency [clock_latency $ungated_pins core_clk $scene]
+set output_master [[ord::get_db] findMaster sg13g2_buf_4]
+set input_master [[ord::get_db] findMaster sg13g2_buf_8]
+set gates 0
 dict for {gate_name pins} $gated_pins {
   set gate [$block findInst $gate_name]
-  set loads [[[$gate findITerm GCLK] getNet] getITerms]
-  foreach load $loads {
-    if {![$load isOutputSignal] && [string match "sg13g2_buf*" [[[$load getInst] getMaster] getName]]} {
-      [$load getInst] swapMaster $first_master
-    }
-  }
+  set location [$gate getLocation]
+  insert_clock_buffer [$gate findITerm GCLK] $output_master gate_output_buffer_$gates $location
+  set input_buffer [insert_clock_buffer [$gate findITerm CLK] $input_master gate_input_buffer_$gates $location]
+  incr gates
   estimate_parasitics -placement
+
   set step [expr {max(1, [llength $pins] / 40)}]
   set sample {}
   for {set index 0} {$index < [llength $pins]} {incr index $step} {
     lappend sample [lindex $pins $index]
   }
-  set clock_input [$gate findITerm CLK]
+  set clock_input [$input_buffer findITerm A]
   set was [clock_latency $sample core_clk $scene]
   set delay [expr {$was - [clock_latency [list [sta::db_to_sta_pin $clock_input]] core_clk $scene]}]
   set taps [concat [list [$clock_input getNet]] [clock_tap_candidates core_clk $scene $delay $core_latency 4]]
   set tap [tap_clock [list $clock_input] $taps $sample core_clk $scene $core_latency]
+  set_dont_touch [get_cells "gate_output_buffer_[expr {$gates - 1}] gate_input_buffer_[expr {$gates - 1}]"]
   puts [format "Gated branch: %s %.3f ns, was %.3f, ungated flops %.3f, on %s" $gate_name \
     [clock_latency $sample core_clk $scene] $was $core_latency [$tap getName]]
 }
 remove_idle_clock_cells
+puts "Read flop strips: [join_read_flop_strips] gate buffers joined"
 
 # BANK CLOCKS
 # A bank's read data goes straight into a flop, with the access taking 80%
 # of the period, so each bank's clock pin leads the core flops' mean by
 # BANK_CLOCK_ADVANCE. The pin gets a buffer of its own in front of the bank,
-# which also keeps the long tree wire off the pin's antenna, and the buffer
-# goes to the tap that comes nearest that lead.
+# which also keeps the long tree wire off the pin's antenna. The buffer
+# joins the bank's read flop strip, and goes to the tap that comes nearest
+# that lead.
 set bank_advance $::env(BANK_CLOCK_ADVANCE)
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set banks 0
@@ -175,6 +206,10 @@ foreach inst [$block getInsts] {
   $clock_pin connect $net
   [$buffer findITerm X] connect $net
   [$buffer findITerm A] connect $tree_net
+  set strip [$block findGroup "[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]pins"]
+  if {$strip ne "NULL"} {
+    $strip addInst $buffer
+  }
   set box [$clock_pin getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
@@ -193,35 +228,7 @@ foreach inst [$block getInsts] {
 remove_idle_clock_cells
 
 # TEST CLOCK INPUTS
-# Each clock mux takes the core clock from the leaf of the core tree that
-# clocks the nearest ungated core flop and has a free load, so that shift
-# mode sees the core latency at the mux without a long wire from the pin.
-set leaves {}
-foreach flop [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -cells] {
-  set inst [sta::sta_to_db_inst $flop]
-  set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-  set driver [[$clock getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match "sg13g2_buf*" [[[$driver getInst] getMaster] getName]]} continue
-  if {[llength [[$clock getNet] getITerms]] > $::clock_fanout_limit} continue
-  lappend leaves [list {*}[$inst getLocation] [$clock getNet]]
-}
-foreach input $::test_clock_inputs {
-  lassign $input mux_name pin_name
-  set mux [$block findInst $mux_name]
-  lassign [$mux getLocation] mux_x mux_y
-  set nearest ""
-  foreach leaf $leaves {
-    lassign $leaf x y net
-    if {[llength [$net getITerms]] > $::clock_fanout_limit} continue
-    set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $net
-      set best $distance
-    }
-  }
-  [$mux findITerm $pin_name] connect $nearest
-}
+join_test_clock_inputs $::clock_fanout_limit
 
 # AFTER THE TREE
 # Port delays now count from the registers' mean clock arrival, and the

@@ -22,10 +22,12 @@ close $constraints
 read_sdc $::env(OBJECTS_DIR)/abstract_$corner.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-if {[string match "3_*" $::env(ABSTRACT_SOURCE)]} {
-  estimate_parasitics -placement
-} else {
+# A routed block is timed from its extracted wires and its built tree, a
+# placed one from wires estimated by placement with ideal clocks.
+if {[string match "6_*" $::env(ABSTRACT_SOURCE)]} {
   set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+} else {
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]

@@ -8,3 +8,13 @@ source [file join [file dirname [info script]] common_modes.tcl]
 # worse.
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# ANTENNAS
+# The repair's new routes can break the antenna rule again, so diodes are
+# added and their nets routed until the check passes, three rounds at most.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$::all_args
+  incr rounds
+}
