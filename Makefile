@@ -7,6 +7,7 @@ include tools/scan.mk
 include flow/chan.mk
 include flow/top.mk
 include flow/lanes.mk
+include flow/checks.mk
 
 SIGNOFF ?= signoff
 LEVELS  := garfish_chan garfish_top

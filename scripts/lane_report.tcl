@@ -1,114 +1,17 @@
-# SETTINGS
-set step $::env(LANE_STEP)
-set corner $::env(LANE_CORNER)
-set views $::env(LANE_VIEWS)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-
-# CORNER
-# The platform gives one nominal wire RC. Max RC takes it 11% up and min RC
-# 11% down, about as far as the sign-off extraction's corners lie from it.
-switch $corner {
-  slow {
-    set corner_text "slow, 1.08 V, 125 C, max RC"
-    set cell_lib sg13g2_stdcell_slow_1p08V_125C
-    set io_lib sg13g2_io_slow_1p08V_3p0V_125C
-    set sram_corner slow_1p08V_125C
-    set rc_scale 1.11
-  }
-  fast {
-    set corner_text "fast, 1.32 V, -40 C, min RC"
-    set cell_lib sg13g2_stdcell_fast_1p32V_m40C
-    set io_lib sg13g2_io_fast_1p32V_3p6V_m40C
-    # The kit characterises its SRAMs at -55 C only.
-    set sram_corner fast_1p32V_m55C
-    set rc_scale 0.89
-  }
-  default {
-    error "unknown corner $corner"
-  }
-}
-
-# LIBRARIES
-set srams {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
-set libs [list $platform/lib/$cell_lib.lib $platform/lib/$io_lib.lib]
-foreach sram $srams {
-  lappend libs $sram_dir/lib/${sram}_$sram_corner.lib
-}
-foreach lib $libs {
-  read_liberty $lib
-}
-
-# LEVEL VIEWS
-# One level's placed DEF gives its netlist and its wire parasitics, which
-# are estimated from the placement. Clocks are propagated first, because
-# ideal clock nets get no estimate.
-if {$step eq "views"} {
-  set level $::env(LANE_LEVEL)
-  foreach lef $::env(LANE_LEFS) {
-    read_lef $lef
-  }
-  read_def $::env(LANE_DEF)
-  read_sdc $::env(LANE_SDC)
-  set_propagated_clock [all_clocks]
-
-  set rc_file [open $platform/setRC.tcl]
-  set rc_lines [split [read $rc_file] "\n"]
-  close $rc_file
-  foreach line $rc_lines {
-    if {![regexp {^set_(wire|layer)_rc } $line]} continue
-    set command {}
-    set scaled 0
-    foreach word $line {
-      if {$scaled} {
-        set word [expr {$word * $rc_scale}]
-      }
-      set scaled [expr {$word in {-resistance -capacitance}}]
-      lappend command $word
-    }
-    {*}$command
-  }
-
-  estimate_parasitics -placement -spef_file $views/${level}_$corner.spef
-  # Bond pads, pad fillers and corners carry no signal and have no timing view.
-  write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler*} $views/$level.v
-  exit 0
-}
+source [file join [file dirname [info script]] flat_load.tcl]
 
 # REPORT
-set report_path $::env(LANE_REPORT)
+set report_path $::env(FLAT_REPORT)
 set report [open $report_path w]
 fconfigure $report -buffering line
-set problems {}
-puts $report "Lane skew report, $corner_text, func mode"
-puts $report "Flat timing of both levels from their placed DEFs, clocks propagated with no tree, wire parasitics estimated from placement."
-puts $report "Not included: a clock tree, routed and extracted wires, crosstalk, bond wires and package."
-puts $report "Constraints: $::env(LANE_SDC), with the lane data delays set from the pad window."
-foreach def $::env(LANE_DEFS) {
-  puts $report "Placed DEF: $def, written [clock format [file mtime $def] -format {%Y-%m-%d %H:%M:%S}]"
+puts $report "Lane skew report, $corner_text, $mode mode"
+puts $report "Flat timing of both levels, clocks propagated."
+foreach source $sources {
+  puts $report "View of $source"
 }
+puts $report "Not included: crosstalk, bond wires and package."
+puts $report "Constraints: $sdc, with the lane data delays set from the pad window."
 puts $report ""
-
-# FLAT DESIGN
-# The partition's netlist stands in for its abstract, so that each copy is
-# timed through its own gates. Any warning here means a cell or net that
-# the timing would not see.
-sta::redirect_string_begin
-set failed [catch {
-  read_verilog $views/garfish_chan.v
-  read_verilog $views/garfish_top.v
-  link_design garfish_top
-} message]
-set read_log [sta::redirect_string_end]
-if {$failed} {
-  error $message
-}
-if {[regexp {Warning|Error} $read_log]} {
-  lappend problems "netlists: [string trim $read_log]"
-}
-
-read_sdc $::env(LANE_SDC)
-set_propagated_clock [all_clocks]
 
 # PAD BUDGET
 # The SDC widens the lane delays by the 0.5 ns least slack. Here the pad's
@@ -135,26 +38,6 @@ foreach lane $lanes {
 puts $report [format "Budgets: insertion at most %.2f ns, data-to-clock spread at most %.2f ns, setup and hold slack at least %.2f ns with data valid %.2f ns either side of each edge." \
   $insertion_limit_ns $spread_limit_ns $least_slack_ns $valid_ns]
 puts $report ""
-
-# PARASITICS
-set partitions [get_cells -filter "ref_name == garfish_chan" *]
-if {[llength $partitions] != 4} {
-  lappend problems "partitions: [llength $partitions] instances of garfish_chan, 4 expected"
-}
-sta::redirect_string_begin
-set failed [catch {
-  read_spef $views/garfish_top_$corner.spef
-  foreach partition $partitions {
-    read_spef -path [get_full_name $partition] $views/garfish_chan_$corner.spef
-  }
-} message]
-set spef_log [sta::redirect_string_end]
-if {$failed} {
-  error $message
-}
-if {[regexp {Warning|Error} $spef_log]} {
-  lappend problems "parasitics: [string trim $spef_log]"
-}
 
 # TABLE
 puts $report [format "%-4s %-13s %-4s %-4s %9s %9s %9s %9s %9s" \

@@ -1,17 +1,26 @@
 #!/usr/bin/env bash
 set -uo pipefail
 
+make=${MAKE:-make}
 top_def=${TOP_DEF:-build/garfish_top/placed.def}
 out=build/lanes/bad
 mkdir -p "$out"
 failures=0
 
+# Each case reads its level from the DEF alone, in a views folder of its own.
+lanes() {
+  local case=$1
+  shift
+  $make --no-print-directory lanes FLAT_CORNERS=slow FLAT_VIEWS=$out/$case/views LANES_BUILD=$out/$case "$@" \
+    > "$out/$case.log" 2>&1
+}
+
 # MISSING DEF
-if CHAN_DEF=$out/missing.def LANE_OUT=$out/missing scripts/lane_report.sh slow > "$out/missing.log" 2>&1; then
+if lanes missing FLAT_CHAN_DEF=$out/missing.def FLAT_CHAN_NETLIST= FLAT_CHAN_SPEF=; then
   echo "lane report passed without a partition DEF"
   failures=$((failures + 1))
-elif ! grep -q "^result slow: FAIL" "$out/missing/lane_report_slow.txt"; then
-  echo "lane report failed without a partition DEF but wrote no failing result"
+elif ! grep -q "no DEF at '$out/missing.def'" "$out/missing.log"; then
+  echo "lane report failed without a partition DEF but did not name it"
   failures=$((failures + 1))
 else
   echo "lane report fails without a partition DEF, as it should"
@@ -27,7 +36,7 @@ if cmp -s "$top_def" "$cut_def"; then
   echo "could not make the cut copy of the top"
   exit 1
 fi
-TOP_DEF=$cut_def LANE_OUT=$out/cut scripts/lane_report.sh slow > "$out/cut.log" 2>&1
+lanes cut FLAT_TOP_DEF=$cut_def FLAT_TOP_NETLIST= FLAT_TOP_SPEF=
 code=$?
 report=$out/cut/lane_report_slow.txt
 if [ $code -eq 0 ]; then
