@@ -2,19 +2,6 @@
 # The kit's fanout limit of 8 holds for clock nets too.
 set ::clock_fanout_limit 8
 
-# The clock nets from a pin up through the tree's buffers to the root.
-proc clock_path_nets {iterm} {
-  set nets {}
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    lappend nets $net
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match "sg13g2_buf*" [[[$driver getInst] getMaster] getName]]} break
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $nets
-}
-
 # Core tree nets with a free load, ranked by how near their driver's
 # arrival plus the given delay comes to the target, the nearest first.
 proc clock_tap_candidates {clock scene delay target count} {

@@ -33,4 +33,7 @@ if {[string match "6_*" $::env(ABSTRACT_SOURCE)]} {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(ABSTRACT_LIB)
-write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+# Blocking each layer in use over the whole outline shut the pins in, so
+# that the top's router found no access to them. The shapes within 10 um of
+# the edge stay as they are and the rest is closed.
+write_abstract_lef -edge_detail 10 $::env(ABSTRACT_LEF)

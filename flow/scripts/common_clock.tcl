@@ -16,6 +16,19 @@ proc clock_latency {pins clock scene} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# The clock nets from a pin up through the tree's buffers to the root.
+proc clock_path_nets {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match "sg13g2_buf*" [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $nets
+}
+
 # Puts a buffer of the given master at the location between a pin and its
 # net: in front of an input pin, or behind an output pin, with the output's
 # loads moved to the buffer.
@@ -66,7 +79,7 @@ proc cut_test_clock_inputs {functional_nets core_net} {
 }
 
 # Each mux takes the core clock from the leaf of the core tree that clocks
-# the nearest core flop and has a free load, so that shift mode sees the
+# the nearest ungated core flop and has a free load, so that shift mode sees the
 # core latency at the mux without a long wire from the root.
 proc join_test_clock_inputs {fanout_limit} {
   set block [ord::get_db_block]
@@ -78,6 +91,8 @@ proc join_test_clock_inputs {fanout_limit} {
     set driver [[$clock getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match "sg13g2_buf*" [[[$driver getInst] getMaster] getName]]} continue
     if {[llength [[$clock getNet] getITerms]] > $fanout_limit} continue
+    set root [[lindex [clock_path_nets $clock] end] getFirstOutput]
+    if {$root ne "NULL" && [[$root getMTerm] getName] eq "GCLK"} continue
     lappend leaves [list {*}[$inst getLocation] [$clock getNet]]
   }
   foreach input $::test_clock_inputs {
