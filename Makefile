@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/flow.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/equiv.mk
 include flow/chan.mk
 include flow/top.mk
 include flow/lanes.mk
