@@ -93,3 +93,50 @@ top-placed: top-place
 	TOP_REPORT_LIBS="$(TOP_LIBS)" PLATFORM_DIR=$(TOP_PLATFORM) \
 		$(PNR) -threads $(FLOW_THREADS) -exit flow/scripts/top_report.tcl > $(TOP_BUILD)/placed.rpt 2>&1
 	grep -E "_um2|_pct|^wns|^tns" $(TOP_BUILD)/placed.rpt
+	LAYOUT_DB=$(TOP_RESULTS)/3_place.odb LAYOUT_NETLIST=$(TOP_BUILD)/placed.v \
+		$(PNR) -exit flow/scripts/common_write_netlist.tcl > $(TOP_BUILD)/netlist.log 2>&1
+
+# CLOCK TREE
+# The tree, global routing, detailed routing and fill continue from the
+# placement in the same work area.
+.PHONY: top-cts top-grt top-route top-final top-gds
+
+TOP_CTS_SCRIPTS = $(addprefix flow/scripts/,top_cts_trunk.tcl top_cts.tcl common_clock.tcl common_modes.tcl)
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS) constraints/garfish_top_shift.sdc
+	$(TOP_FLOW) do-cts
+
+# GLOBAL ROUTE
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_route_global.tcl
+	$(TOP_FLOW) do-5_1_grt
+
+# DETAILED ROUTE AND FILL
+top-route: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/common_route_repair.tcl
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL REPORT
+# The routed DEF and netlist are copied beside the placed ones.
+top-final: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v
+
+$(TOP_BUILD)/final.def: $(TOP_RESULTS)/5_route.odb flow/scripts/common_route_report.tcl
+	$(TOP_FLOW) do-finish
+	cp $(TOP_RESULTS)/6_final.def $@
+
+$(TOP_BUILD)/final.v: $(TOP_BUILD)/final.def flow/scripts/common_write_netlist.tcl
+	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb LAYOUT_NETLIST=$@ $(PNR) -exit \
+		flow/scripts/common_write_netlist.tcl > $(TOP_BUILD)/final_netlist.log 2>&1
+
+# GDS
+# The routed top streamed with the kit's cells, pads and SRAMs and the
+# partition's own layout merged in. flow/finish.mk adds the seal ring and
+# fill to it.
+top-gds: $(TOP_BUILD)/final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_BUILD)/final.def $(CHAN_GDS)
+	$(TOP_FLOW) do-gds

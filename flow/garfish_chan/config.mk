@@ -73,6 +73,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(CHAN_ROOT)/flow/scripts/chan_route_global.tcl
 # after it has a margin of its own.
 export POST_DETAIL_ROUTE_TCL = $(CHAN_ROOT)/flow/scripts/common_route_repair.tcl
 export ROUTED_HOLD_MARGIN = 0.05
+export ROUTED_REPAIR_ARGS =
 
 # FINAL REPORT
 export POST_FINAL_REPORT_TCL = $(CHAN_ROOT)/flow/scripts/common_route_report.tcl

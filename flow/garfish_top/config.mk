@@ -4,7 +4,9 @@ export PLATFORM        = ihp-sg13g2
 
 # SYNTHESIS
 # flow/top.mk puts our netlist and constraints in place of the flow's own.
-export SDC_FILE = constraints/garfish_top_func.sdc
+export SDC_FILE       = constraints/garfish_top_func.sdc
+export FUNC_SDC_FILE  = constraints/garfish_top_func.sdc
+export SHIFT_SDC_FILE = constraints/garfish_top_shift.sdc
 
 # MACROS
 # The SRAMs are the kit's. The partition's views (CHAN_LEF, CHAN_GDS and a
@@ -56,6 +58,11 @@ export PAD_EDGE_LIMIT     = 25
 export MACRO_PLACE_HALO = 10 10
 export SRAM_HALO        = 10
 export CHANNEL_WIDTH    = 40
+# The partitions' band pins meet at the middle of the die, and their wires
+# to the transpose banks pass the replica bank's ends. With the banks 11 um
+# from the replica, global routing overflowed by 1,725 tracks there, and by
+# 194 with 120 um channels; 180 um puts the banks at the core's edges.
+export REPLICA_CHANNEL  = 180
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
@@ -69,3 +76,37 @@ export DONT_BUFFER_PORTS  = 1
 export PLACE_DENSITY      = 0.85
 
 export POST_DETAIL_PLACE_TCL = flow/scripts/top_place_repair.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree too, and clusters of seven
+# leave each leaf a load free for the ring clock mux's test input. The core
+# clock's trunk runs from the pad to a root in the band, and the tree
+# builder balances the partitions' pins against the top's own sinks below
+# it.
+export PRE_CTS_TCL            = flow/scripts/top_cts_trunk.tcl
+export CTS_ARGS               = -sink_clustering_size 7 -max_skew 0.3 -max_sink_slew 0.2
+export HOLD_SLACK_MARGIN      = 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/scripts/top_cts.tcl
+# Mean arrival of the partition's core flops behind its core_clk pin at the
+# slow corner, from the partition's routed layout.
+export PARTITION_CORE_LATENCY = 1.8
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_route_global.tcl
+
+# DETAILED ROUTE
+# The flow drops HOLD_SLACK_MARGIN before detailed routing, so the repair
+# after it has a margin of its own.
+export POST_DETAIL_ROUTE_TCL = flow/scripts/common_route_repair.tcl
+export ROUTED_HOLD_MARGIN    = 0.05
+# The only limits left at the top are the output pads', which no repair can
+# meet, and design repair stopped on an internal error in its third round.
+export ROUTED_REPAIR_ARGS    = -skip_design
+
+# FINAL REPORT
+export POST_FINAL_REPORT_TCL = flow/scripts/common_route_report.tcl
+
+# FILL
+# Decap cells break the kit's Metal1 spacing rule.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] common_modes.tcl]
 # Each round routes its changes again and is undone if it makes things
 # worse.
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] {*}$::env(ROUTED_REPAIR_ARGS)
 
 # ANTENNAS
 # The repair's new routes can break the antenna rule again, so diodes are

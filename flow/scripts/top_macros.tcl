@@ -30,7 +30,8 @@ proc bank_of_channel {block channel} {
 # writes it, against that partition and with its pins towards the middle of
 # the band. The read flops and the spatial logic fill the strip between the
 # rows, so that each bin crosses from all four banks in one cycle. The
-# columns leave the middle free for the replica bank.
+# columns leave the middle free for the replica bank, with a routing channel
+# on either side of it.
 set replica {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x32_c2_bm_bist"} {
@@ -41,7 +42,8 @@ if {[llength $replica] != 1} {
   utl::error FLW 932 "Expected one replica bank, found [llength $replica]"
 }
 set replica_master [[lindex $replica 0] getMaster]
-set column_gap [expr {[$replica_master getWidth] + 2 * $sram_halo + 2 * $dbu}]
+set replica_channel [expr {round($::env(REPLICA_CHANNEL) * $dbu)}]
+set column_gap [expr {[$replica_master getWidth] + 2 * ($sram_halo + $replica_channel)}]
 set partition_gap [expr {round([lindex $::env(MACRO_PLACE_HALO) 1] * $dbu)}]
 
 set bank_master [[bank_of_channel $block 0] getMaster]
