@@ -46,8 +46,10 @@ set_output_delay -clock ring_clk -min -2.0 $ring_outputs
 # TRIGGER
 # The trigger pad is asynchronous and enters a two-flop synchroniser in the
 # pulse sequencer, so only its wire to the first stage is bounded.
+# The delay is counted from the pad, so that the bound is a timed path.
+set_input_delay 0.0 -clock core_clk [get_ports trigger]
 set_max_delay 6.45 -ignore_clock_latency -from [get_ports trigger]
-# No clock launches it, so there is no hold relation to keep.
+# The pad is asynchronous to every clock, so no hold relation exists.
 set_false_path -hold -from [get_ports trigger]
 
 # RESET
@@ -63,6 +65,18 @@ set_false_path -hold -from [get_ports rst_n]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # CROSSINGS
+# Lane to core and core to lane, inside each partition: Gray FIFO pointers,
+# status bits and the start, flush and read-side state through two-flop
+# synchronisers, as the partition's own constraints give them. One core
+# period keeps each Gray pointer within one read clock of itself.
+foreach lane {0 1 2 3} {
+  set_max_delay 6.45 -ignore_clock_latency -from [get_clocks adc${lane}_clk] -to [get_clocks core_clk]
+  set_max_delay 6.45 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc${lane}_clk]
+  # Synchronised, so no hold relation exists between the clocks.
+  set_false_path -hold -from [get_clocks adc${lane}_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc${lane}_clk]
+}
+
 # Ring to core: soft reset and lane enables through two-flop synchronisers,
 # the timeout, replica and memory address words held and taken on a
 # synchronised toggle. One core period keeps each word settled before the

@@ -72,6 +72,14 @@ Chip pads
      - 25 MHz in scan
      - chain n: partition n for n < 4, the top for 4 and 5
 
+In test mode the tester times every data pad against the rising edge of
+``core_clk`` at its pad: ring and scan inputs valid 16 ns after the edge and
+held 2 ns, outputs valid within 20 ns and not before 2 ns, and ``scan_en`` valid
+2 ns after the edge. The converter data pads reach the lane capture flops,
+whose clock arrives through the lane clock mux about 4.2 ns after the pad's
+edge at the slow corner, so the tester changes them no earlier than 8 ns after
+the edge.
+
 Supply pads: ``VDD`` and ``VSS`` on every edge, ``IOVDD`` and ``IOVSS`` on the north
 and south edges. The pad order is in the floorplan notes (*Garfish-PPC floorplan*).
 

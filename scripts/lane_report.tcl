@@ -56,6 +56,8 @@ foreach lane $lanes {
   foreach pin [get_fanout -from [get_ports "adc${lane}_data\[*\]"] -endpoints_only -flat] {
     set instance [$pin instance]
     set name [get_full_name $instance]
+    # Bond pads and antenna diodes carry no logic.
+    if {[get_property [get_cells $name] ref_name] in {bondpad_70x70 sg13g2_antennanp}} continue
     if {![regexp {^(u_chan\d+)/u_lane_rx\.(capture_([iq])\[(\d+)\])} $name -> owner flop kind bit]} {
       lappend problems "lane $lane: data pad reaches [get_full_name $pin], not a capture flop"
       continue

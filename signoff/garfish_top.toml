@@ -20,6 +20,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# PLATFORM
+# The pad ring's cells join the kit's cells, from the views the flow placed.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+
 # MACROS
 [[macro]]
 name = "garfish_chan"
@@ -29,6 +34,12 @@ lib = { slow = "build/garfish_chan/garfish_chan_slow.lib", typical = "build/garf
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# The flow puts a bond pad outside each I/O cell, from the platform's views.
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -59,7 +70,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # PORT LOADS AND SHIFT BUDGETS
 # Every output pad drives a board load of 15 pF. In scan shift the tester
-# times every data pad as the ring is timed.
+# times every data pad as the ring is timed, but changes the converter data
+# pads only 8 ns after the clock edge, as they reach the lane capture flops.
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -71,11 +83,58 @@ modes = ["shift"]
 input_ns = [2.0, 2.0]
 
 [[timing.port]]
+name = "adc*_data*"
+modes = ["shift"]
+input_ns = [8.0, 16.0]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [2.0, 16.0]
 output_ns = [-2.0, 20.0]
 load_ff = 15000
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["trigger"]
+to = ["u_pulse_seq.u_trigger_sync.first_stage"]
+reason = "the asynchronous trigger pad enters the pulse sequencer through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pulse_seq.busy", "u_top_regs.control_core_reset", "u_top_regs.control_lane_enable", "u_top_regs.event_acknowledge", "u_top_regs.event_request", "u_top_regs.memory_done_toggle", "u_top_regs.memory_toggle", "u_top_regs.replica_toggle", "u_top_regs.result_toggle", "u_top_regs.timeout_toggle"]
+reason = "two-flop synchronisers between the ring and core domains: the soft reset, lane enables, busy, the event handshake and the toggles of the held words"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the chip reset enters each of the top's domains through its own reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_chan*.rst_n"]
+modes = ["func"]
+reason = "each partition takes the chip reset at its pin and releases it through a reset synchroniser in each of its domains, which its own crossings check covers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronisers pass rst_n straight to every flop, and the tester holds it static through shift and capture"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_regs.timeout_value", "u_top_regs.replica_data_hi", "u_top_regs.replica_data_lo", "u_top_regs.replica_held_address", "u_top_regs.memory_address"]
+reason = "ring-side words held from a toggle that the core side synchronises before it copies them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_regs.held_*", "u_top_regs.memory_data_core", "u_top_regs.event_snapshot"]
+reason = "core-side results, memory data and the event snapshot, held from a toggle that the ring side synchronises before it copies them"
 
 # STRUCTURE
 [[allow]]
