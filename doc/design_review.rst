@@ -190,3 +190,32 @@ the row. A row whose cover is not yet run says so.
        it.
      - per-lane report at both corners (placed: spread 2.67 ns slow, 1.43 ns
        fast, before any clock tree)
+   * - DR-21
+     - In test mode the lane capture flops are clocked from ``core_clk``
+       through the lane clock mux and tree, 4.2 ns after the core clock pad's
+       edge at the slow corner. A tester that changed the converter data pads
+       2 ns after that edge, as it does the ring pads, broke hold at every
+       capture flop by up to 1.55 ns in flat timing.
+     - medium
+     - The tester changes the converter data pads no earlier than 8 ns after
+       the core clock edge in test mode (interface notes, test timing).
+     - flat timing, shift mode, slow and fast (hold +0.16 ns after)
+   * - DR-22
+     - All four partitions' band pins meet at the middle of the die, where the
+       replica bank stands, and their wires to the transpose banks had to
+       pass its ends in 11 um gaps. Global routing overflowed by 1,725 tracks
+       there.
+     - high
+     - A 180 um channel on either side of the replica bank, which takes the
+       transpose banks to the core's edges (floorplan notes, band).
+     - top global route (runs 21 to 23: overflow 1,725, 194, 39 tracks)
+   * - DR-23
+     - The top's own sinks and the partitions' flops are both fed from one
+       root, but the partitions' flops lie 1.8 ns behind their pins. Left to
+       the tree builder, which did not count that latency, the top's sinks
+       came 2 ns before the partitions' flops, far over the 0.6 ns skew.
+     - high
+     - Each partition pin has its own branch buffer from the root, and the
+       top's tree hangs behind a chain of buffers sized after the tree until
+       its sinks meet the partitions' flops.
+     - core clock budget over every sink of both levels (own script)

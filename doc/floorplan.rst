@@ -207,8 +207,8 @@ and its band edge towards the middle:
 In its own view a partition has its lane pins mid-way up the west edge, its
 band pins and ``core_clk`` at the east end of the south edge and its ring pins
 near the south end of the east edge. Mirrored, these face the middle of the
-die in all four placements, and the four ``core_clk`` pins stand at the same
-distance from the clock root in the middle of the band.
+die in all four placements, and the four ``core_clk`` pins stand near the
+clock root in the middle of the band.
 
 The north partitions sit on whole rows below the core's top edge. A gap of
 40 um or less between the two partitions of a pair is a plain channel and gets
@@ -246,11 +246,16 @@ The four transpose banks (702.8 x 137.0 um) lie in two rows across the band,
 each on the side of the partition that writes it and 10 um from that
 partition, with the pins towards the middle of the band. The read flops and
 the spatial transform fill the strip between the rows, so that one bin of all
-four banks meets there every cycle. The columns stand apart by the replica
-bank's width and its halos, and the replica bank (416.6 x 118.8 um) sits in
-the middle between them, pins down, where it is nearest to all four
-partitions' band pins. The macro script stops if the strip between the rows is
-less than two rows of cells beside the halos.
+four banks meets there every cycle. The replica bank (416.6 x 118.8 um) sits
+in the middle between the columns, pins down, where it is nearest to all four
+partitions' band pins. A channel of 180 um stands on either side of it
+(``REPLICA_CHANNEL``), so that the partitions' band wires, which meet at the
+middle of the die, pass the replica bank's ends on their way to the transpose
+banks. With the banks 11 um from the replica bank, global routing overflowed
+by 1,725 tracks at those ends; with 120 um channels by 194, and with 180 um,
+which takes the banks to the core's edges, by 39 (runs 21 to 23). The macro
+script stops if the strip between the rows is less than two rows of cells
+beside the halos.
 
 Halos are 10 um around every macro and partition, and rows stop at them. The
 top's rows are in the band, the middle gap and the ends of the band.
