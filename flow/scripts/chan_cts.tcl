@@ -74,7 +74,7 @@ proc remove_idle_clock_cells {} {
 
 # Clock buffers that drive only cells of one read flop strip join that
 # strip's group and move to their loads' centre, level by level up the
-# tree. The strips are fences, and a buffer outside their group is
+# tree. A clock gate's own buffers join it but stay beside the gate. The strips are fences, and a buffer outside their group is
 # legalized out of the strip, as far as 120 um from its loads.
 proc join_read_flop_strips {} {
   set block [ord::get_db_block]
@@ -102,8 +102,10 @@ proc join_read_flop_strips {} {
       set groups [lsort -unique $groups]
       if {$loads == 0 || [llength $groups] != 1 || ![string match "*pins" [lindex $groups 0]]} continue
       [$block findGroup [lindex $groups 0]] addInst $inst
-      $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
-      $inst setPlacementStatus PLACED
+      if {![string match "gate_*" [$inst getName]]} {
+        $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+        $inst setPlacementStatus PLACED
+      }
       set joined 1
       incr total
     }
@@ -118,8 +120,29 @@ set scene [lindex $::env(CORNERS) 0]
 # LANE CLOCK
 source [file join [file dirname [info script]] chan_lane_clock.tcl]
 
+# BANK TIE CELLS
+# The flow gives each tied bank pin a tie cell of its own after the strips
+# are made, so these belong to no group and were legalized out of the strip,
+# up to 150 um from the pin, where the long wire broke the antenna rule.
+# Each joins its bank's strip and moves in front of its pin.
+set block [ord::get_db_block]
+set ties 0
+foreach inst [$block getInsts] {
+  if {![string match "sg13g2_tie*" [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set loads [lmap iterm [[$output getNet] getITerms] {expr {$iterm eq $output ? [continue] : $iterm}}]
+  if {[llength $loads] != 1 || ![[[lindex $loads 0] getInst] isBlock]} continue
+  set bank [[lindex $loads 0] getInst]
+  set strip [$block findGroup "[regsub -all {[^A-Za-z0-9]+} [$bank getName] _]pins"]
+  if {$strip eq "NULL"} continue
+  $strip addInst $inst
+  set box [[lindex $loads 0] getBBox]
+  $inst setLocation [$box xMin] [lindex [$inst getLocation] 1]
+  incr ties
+}
+
 # READ FLOP STRIPS
-puts "Read flop strips: [join_read_flop_strips] clock buffers joined"
+puts "Read flop strips: $ties bank tie cells, [join_read_flop_strips] clock buffers joined"
 estimate_parasitics -placement
 
 # GATED BRANCHES
@@ -216,6 +239,30 @@ remove_idle_clock_cells
 
 # TEST CLOCK INPUTS
 join_test_clock_inputs $::clock_fanout_limit
+
+# TEST MODE FANOUT
+# The stitch's repair of the test_mode net (see there) did not hold to the
+# end: seven gate and mux select pins read 2.9 ns of slew against 2.5 after
+# routing. It is repaired again here.
+detailed_placement
+estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
+# Sizing for area before detailed routing sees no timing on the held net
+# and took its driver down to an inv_1 again, so the net's buffers and
+# inverters are kept as repaired.
+set nets [list [[$block findBTerm test_mode] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} continue
+    $cell setDoNotTouch 1
+    lappend nets [[$cell findITerm [expr {[string match "*inv*" [[$cell getMaster] getName]] ? "Y" : "X"}]] getNet]
+  }
+}
 
 # AFTER THE TREE
 # Port delays now count from the registers' mean clock arrival, and the
