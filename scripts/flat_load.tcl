@@ -90,7 +90,17 @@ if {[llength $partitions] != 4} {
   lappend problems "partitions: [llength $partitions] instances of garfish_chan, 4 expected"
 }
 
+# A constraint that matches nothing, or any other message, is a problem.
+sta::redirect_string_begin
 read_sdc $sdc
+set sdc_log [sta::redirect_string_end]
+set messages {}
+foreach line [split $sdc_log "\n"] {
+  if {[regexp {Warning|Error|WARNING|ERROR} $line]} {
+    lappend messages [string trim $line]
+  }
+}
+add_problems constraints $messages
 set_propagated_clock [all_clocks]
 
 # PARASITICS

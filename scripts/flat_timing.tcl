@@ -137,7 +137,7 @@ set problems [lsort -unique $problems]
 foreach problem $problems {
   puts $report "could not time: $problem"
 }
-set passed [expr {$setup_ns >= 0 && $hold_ns >= 0 && [llength $problems] == 0}]
+set passed [expr {$setup_ns >= 0 && $hold_ns >= 0 && $unconstrained == 0 && [llength $problems] == 0}]
 set result [expr {$passed ? "PASS" : "FAIL"}]
 puts $report [format "result %s %s: %s (setup WNS %.3f ns, hold WNS %.3f ns, %d unconstrained endpoints, %d items could not be read)" \
   $mode $corner $result $setup_ns $hold_ns $unconstrained [llength $problems]]
