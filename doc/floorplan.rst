@@ -260,6 +260,43 @@ beside the halos.
 Halos are 10 um around every macro and partition, and rows stop at them. The
 top's rows are in the band, the middle gap and the ends of the band.
 
+Clock trees
+-----------
+
+The core clock enters at the south-west corner. Its pad's wire climbs the west
+edge over the south-west partition to the band, where the trunk's first
+buffer stands, and the trunk runs east along the band to the root, with a
+16x buffer every 300 um at most. The replica bank takes the middle of the
+band, so the root stands 20 um below it, between the four partitions'
+``core_clk`` pins. From the root:
+
+- Each partition's ``core_clk`` pin has a buffer of its own beside it, so the
+  four pins see matched branches of about 0.45 ns at the slow corner.
+- The top's own sinks, its SRAMs among them, hang on a tree that the tree
+  builder makes behind a chain of buffers. The chain is sized after the tree,
+  one buffer at a time, until the top's sinks meet the partitions' flops,
+  which lie 1.8 ns behind their pins (``PARTITION_CORE_LATENCY``, the
+  partition's own mean at the slow corner).
+
+Inside the partition, the tree builder makes the core tree with clusters of
+eight (the kit's fanout limit) and a skew bound of 0.35 ns. Each bank's clock
+pin has its own buffer, tapped where it leads the core flops by 0.1 ns, since
+the read access takes 80% of the period. Each clock gate has a buffer beside
+its clock input and another beside its output, and its flops' tree is tapped
+to meet the ungated flops. The banks' read flops are fenced into strips at
+the banks' pins; the tree's buffers that drive only one strip, and the
+bank's tie cells, join that strip, since legalization put them up to 150 um
+away otherwise. The lane clock gives the Q capture flops their own branch,
+0.56 ns shorter than the I flops' way (DR-03).
+
+The ring clock gets a tree from its pad to the five ring nodes and behind the
+top's ring clock mux. In test mode each mux takes the core clock from the
+nearest ungated leaf of the core tree.
+
+Each level's tree is checked over every core sink of both levels by the
+core clock budget check (insertion 5.9 ns, skew 0.6 ns), which reads both
+levels flat.
+
 Power grid
 ----------
 

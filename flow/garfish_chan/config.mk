@@ -62,8 +62,10 @@ export POST_CTS_TCL = $(CHAN_ROOT)/flow/scripts/chan_cts.tcl
 # spread in the flat lane report.
 export LANE_Q_ADVANCE = 0.56
 # Bank clock pins lead the core flops' mean by this much, to give the read
-# access some of the period without taking the skew budget.
-export BANK_CLOCK_ADVANCE = 0.2
+# access some of the period without taking the skew budget. At 0.2 ns the
+# banks' pins were the earliest core sinks of the chip, and the skew over
+# both levels read 0.634 ns against 0.6; the read paths keep 0.27 ns.
+export BANK_CLOCK_ADVANCE = 0.1
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(CHAN_ROOT)/flow/scripts/chan_route_global.tcl

@@ -102,10 +102,8 @@ proc join_read_flop_strips {} {
       set groups [lsort -unique $groups]
       if {$loads == 0 || [llength $groups] != 1 || ![string match "*pins" [lindex $groups 0]]} continue
       [$block findGroup [lindex $groups 0]] addInst $inst
-      if {![string match "gate_*" [$inst getName]]} {
-        $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
-        $inst setPlacementStatus PLACED
-      }
+      $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+      $inst setPlacementStatus PLACED
       set joined 1
       incr total
     }
@@ -151,8 +149,8 @@ estimate_parasitics -placement
 # Each gate therefore gets a small buffer beside its output, and another
 # beside its clock input, which the tap that brings the gated flops nearest
 # the ungated core flops' mean drives over the long wire instead of the
-# gate. Both join the gate's read flop strip, and repair leaves them as
-# they are.
+# gate. Both join the gate's read flop strip, if it has one, so that
+# legalization keeps them beside it, and repair leaves them as they are.
 set block [ord::get_db_block]
 set ungated_pins {}
 set gated_pins {}
@@ -173,8 +171,12 @@ set gates 0
 dict for {gate_name pins} $gated_pins {
   set gate [$block findInst $gate_name]
   set location [$gate getLocation]
-  insert_clock_buffer [$gate findITerm GCLK] $output_master gate_output_buffer_$gates $location
+  set output_buffer [insert_clock_buffer [$gate findITerm GCLK] $output_master gate_output_buffer_$gates $location]
   set input_buffer [insert_clock_buffer [$gate findITerm CLK] $input_master gate_input_buffer_$gates $location]
+  if {[$gate getGroup] ne "NULL"} {
+    [$gate getGroup] addInst $output_buffer
+    [$gate getGroup] addInst $input_buffer
+  }
   incr gates
   estimate_parasitics -placement
 
@@ -186,14 +188,16 @@ dict for {gate_name pins} $gated_pins {
   set clock_input [$input_buffer findITerm A]
   set was [clock_latency $sample core_clk $scene]
   set delay [expr {$was - [clock_latency [list [sta::db_to_sta_pin $clock_input]] core_clk $scene]}]
-  set taps [concat [list [$clock_input getNet]] [clock_tap_candidates core_clk $scene $delay $core_latency 4]]
+  # The port's own net is the earliest tap, which the far outer banks need.
+  set taps [concat [list [$clock_input getNet]] [clock_tap_candidates core_clk $scene $delay $core_latency 8] \
+    [list [[$block findBTerm core_clk] getNet]]]
   set tap [tap_clock [list $clock_input] $taps $sample core_clk $scene $core_latency]
   set_dont_touch [get_cells "gate_output_buffer_[expr {$gates - 1}] gate_input_buffer_[expr {$gates - 1}]"]
   puts [format "Gated branch: %s %.3f ns, was %.3f, ungated flops %.3f, on %s" $gate_name \
     [clock_latency $sample core_clk $scene] $was $core_latency [$tap getName]]
 }
 remove_idle_clock_cells
-puts "Read flop strips: [join_read_flop_strips] gate buffers joined"
+puts "Read flop strips: [join_read_flop_strips] more clock buffers joined"
 
 # BANK CLOCKS
 # A bank's read data goes straight into a flop, with the access taking 80%
@@ -230,7 +234,7 @@ foreach inst [$block getInsts] {
   set was [clock_latency $clock_latency_pin core_clk $scene]
   set delay [expr {$was - [clock_latency [list [sta::db_to_sta_pin [$buffer findITerm A]]] core_clk $scene]}]
   set target [expr {$core_latency - $bank_advance}]
-  set taps [concat [list $tree_net] [clock_tap_candidates core_clk $scene $delay $target 4]]
+  set taps [concat [list $tree_net] [clock_tap_candidates core_clk $scene $delay $target 8]]
   set tap [tap_clock [list [$buffer findITerm A]] $taps $clock_latency_pin core_clk $scene $target]
   puts [format "Bank clock: %s %.3f ns, was %.3f, core flops %.3f, on %s" [$inst getName] \
     [clock_latency $clock_latency_pin core_clk $scene] $was $core_latency [$tap getName]]
