@@ -124,11 +124,17 @@ $(CHAN_RESULTS)/5_route.odb: $(CHAN_RESULTS)/5_1_grt.odb flow/scripts/common_rou
 
 # FINAL REPORT
 # The routed DEF that sign-off reads is copied beside the placed one.
-chan-final: $(CHAN_BUILD)/final.def
+chan-final: $(CHAN_BUILD)/final.def $(CHAN_BUILD)/final.png
 
 $(CHAN_BUILD)/final.def: $(CHAN_RESULTS)/5_route.odb flow/scripts/common_route_report.tcl
 	$(CHAN_ORFS) do-finish
 	cp $(CHAN_RESULTS)/6_final.def $@
+
+$(CHAN_BUILD)/final.png: $(CHAN_BUILD)/final.def flow/scripts/common_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(CHAN_PLATFORM) LAYOUT_DEF=$< LAYOUT_PICTURE=$@ \
+		LAYOUT_LEFS=$(CHAN_PLATFORM)/lef/$(CHAN_BANK).lef \
+		openroad -exit -no_splash flow/scripts/common_picture.tcl \
+		> $(CHAN_BUILD)/logs/final_picture.log 2>&1
 
 # The routed netlist, with the flow's tree, repair and scan cells.
 $(CHAN_BUILD)/final.v: $(CHAN_BUILD)/final.def flow/scripts/common_write_netlist.tcl

@@ -122,11 +122,17 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/common_route
 
 # FINAL REPORT
 # The routed DEF and netlist are copied beside the placed ones.
-top-final: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v
+top-final: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.png
 
 $(TOP_BUILD)/final.def: $(TOP_RESULTS)/5_route.odb flow/scripts/common_route_report.tcl
 	$(TOP_FLOW) do-finish
 	cp $(TOP_RESULTS)/6_final.def $@
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/scripts/common_picture.tcl
+	PLATFORM_DIR=$(TOP_PLATFORM) LAYOUT_LEFS="$(TOP_VIEW_LEFS)" LAYOUT_DEF=$< \
+	LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -threads $(FLOW_THREADS) -exit flow/scripts/common_picture.tcl \
+		> $(TOP_BUILD)/final_picture.log 2>&1
 
 $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.def flow/scripts/common_write_netlist.tcl
 	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb LAYOUT_NETLIST=$@ $(PNR) -exit \

@@ -181,3 +181,93 @@ last column.
      - 0
      - 0.931 mm2 outline, 66%
      - `partition sign-off <06-partition-signoff.rst>`_
+   * - 17
+     - partition
+     - detailed route and fill: buffers at each clock gate
+     - +0.41 (sign-off)
+     - 0.00
+     - +0.036 (sign-off)
+     - 0
+     - 0
+     - 0.931 mm2 outline
+     - `partition clock tree <07-partition-clock-tree.rst>`_
+   * - 19
+     - partition
+     - detailed route and fill: clock buffers join the read flop strips
+     - +0.11
+     - 0.00
+     - +0.05
+     - 0
+     - 0
+     - 0.931 mm2 outline
+     - `partition clock tree <07-partition-clock-tree.rst>`_
+   * - 21
+     - top
+     - global route, routed partition's views, banks 11 um from the replica bank
+     - +0.14
+     - 0.00
+     - not read
+     - 1,725 tracks
+     - not run
+     - die 8.56 mm2
+     - `top routing <08-top-routing.rst>`_
+   * - 22
+     - top
+     - global route, 120 um replica channels
+     - +0.24
+     - 0.00
+     - not read
+     - 194 tracks
+     - not run
+     - die 8.56 mm2
+     - `top routing <08-top-routing.rst>`_
+   * - 23
+     - top
+     - global route, 180 um replica channels
+     - +0.24
+     - 0.00
+     - not read
+     - 39 tracks
+     - not run
+     - die 8.56 mm2
+     - `top routing <08-top-routing.rst>`_
+   * - 26
+     - top
+     - detailed route and fill, GDS merged; core skew 0.603 ns
+     - +0.09 (all scenes)
+     - 0.00
+     - +0.09
+     - 39 tracks (global)
+     - 0
+     - die 8.56 mm2
+     - `top routing <08-top-routing.rst>`_
+   * - 28
+     - partition
+     - detailed route and fill: bank tie cells in the strips
+     - +0.05 (all scenes)
+     - 0.00
+     - +0.05
+     - 0
+     - 0
+     - 0.931 mm2 outline
+     - `top routing <08-top-routing.rst>`_
+   * - 32
+     - both
+     - banks lead by 0.1 ns; core skew 0.668 ns
+     - +0.05 (all scenes)
+     - 0.00
+     - +0.05
+     - 41 tracks (top, global)
+     - 0
+     - die 8.56 mm2
+     - `top routing <08-top-routing.rst>`_
+   * - 36
+     - both
+     - gate buffers kept in their strips; core skew 0.543 ns slow, 0.238 ns fast
+     - +0.09 (all scenes, each level); flat +0.26
+     - 0.00
+     - flat +0.09
+     - top 47 tracks (global), partition 0
+     - 0
+     - die 8.56 mm2
+     - `top routing <08-top-routing.rst>`_
