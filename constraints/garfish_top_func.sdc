@@ -65,18 +65,6 @@ set_false_path -hold -from [get_ports rst_n]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # CROSSINGS
-# Lane to core and core to lane, inside each partition: Gray FIFO pointers,
-# status bits and the start, flush and read-side state through two-flop
-# synchronisers, as the partition's own constraints give them. One core
-# period keeps each Gray pointer within one read clock of itself.
-foreach lane {0 1 2 3} {
-  set_max_delay 6.45 -ignore_clock_latency -from [get_clocks adc${lane}_clk] -to [get_clocks core_clk]
-  set_max_delay 6.45 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc${lane}_clk]
-  # Synchronised, so no hold relation exists between the clocks.
-  set_false_path -hold -from [get_clocks adc${lane}_clk] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc${lane}_clk]
-}
-
 # Ring to core: soft reset and lane enables through two-flop synchronisers,
 # the timeout, replica and memory address words held and taken on a
 # synchronised toggle. One core period keeps each word settled before the

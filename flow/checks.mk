@@ -70,7 +70,7 @@ flat-timing: flat-views
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 		report=$(CHECKS_BUILD)/flat_timing_$${mode}_$$corner.txt; log=$(CHECKS_BUILD)/logs/flat_timing_$${mode}_$$corner.log; \
 		rm -f $$report; \
-		$(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/garfish_top_$$mode.sdc \
+		$(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/garfish_top_flat_$$mode.sdc \
 			FLAT_REPORT=$$report $(FLAT_RUN) scripts/flat_timing.tcl > $$log 2>&1; code=$$?; \
 		grep -q "^result $$mode $$corner: " $$report 2>/dev/null \
 			|| echo "result $$mode $$corner: FAIL (the run stopped with code $$code, see $$log)" >> $$report; \
@@ -85,7 +85,7 @@ clock-budget: flat-views
 	@status=0; for corner in $(FLAT_CORNERS); do \
 		report=$(CHECKS_BUILD)/clock_budget_$$corner.txt; log=$(CHECKS_BUILD)/logs/clock_budget_$$corner.log; \
 		rm -f $$report; \
-		$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=$$corner FLAT_SDC=constraints/garfish_top_func.sdc \
+		$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=$$corner FLAT_SDC=constraints/garfish_top_flat_func.sdc \
 			FLAT_REPORT=$$report $(FLAT_RUN) scripts/clock_budget.tcl > $$log 2>&1; code=$$?; \
 		grep -q "^result $$corner: " $$report 2>/dev/null \
 			|| echo "result $$corner: FAIL (the run stopped with code $$code, see $$log)" >> $$report; \

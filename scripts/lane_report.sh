@@ -13,7 +13,7 @@ for corner in $corners; do
   rm -f "$report"
 
   # FLAT TIMING
-  FLAT_MODE=func FLAT_CORNER=$corner FLAT_SDC=constraints/garfish_top_func.sdc FLAT_REPORT=$report \
+  FLAT_MODE=func FLAT_CORNER=$corner FLAT_SDC=constraints/garfish_top_flat_func.sdc FLAT_REPORT=$report \
     $run scripts/lane_report.tcl > "$log" 2>&1
   code=$?
   if [ $code -ne 0 ] && ! grep -q "^result $corner: FAIL" "$report" 2>/dev/null; then

@@ -36,10 +36,13 @@ lib = { slow = "build/garfish_chan/garfish_chan_slow.lib", typical = "build/garf
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # The flow puts a bond pad outside each I/O cell, from the platform's views.
+# Its timing view and model are our own, as it has no logic.
 [[macro]]
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["views/bondpad_70x70.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -135,6 +138,11 @@ reason = "ring-side words held from a toggle that the core side synchronises bef
 scheme = "qualified"
 from = ["u_top_regs.held_*", "u_top_regs.memory_data_core", "u_top_regs.event_snapshot"]
 reason = "core-side results, memory data and the event snapshot, held from a toggle that the ring side synchronises before it copies them"
+
+# OUTPUT PADS
+[[timing.macro_pin]]
+name = ["u_pad_ring_out.gen_bit*.u_cell/pad", "u_pad_ring_frame_out.gen_bit*.u_cell/pad", "u_pad_scan_out.gen_bit*.u_cell/pad"]
+reason = "each output pad drives the 15 pF board load, inside its own tables (to 30 pF) but far over its Liberty limits of 2.1 pF and 1.2 ns, which no pad of the kit meets"
 
 # STRUCTURE
 [[allow]]

@@ -49,6 +49,23 @@ foreach port [$block getBTerms] {
   }
 }
 
+# CHIP PORTS
+# The flow puts each signal port on the bond pad's TopMetal2 opening, above
+# the top's last signal layer. The bond pad's stack holds every metal, so the
+# ports go on its Metal5 instead, at the same place.
+set metal5 [[$block getTech] findLayer Metal5]
+foreach port [$block getBTerms] {
+  if {[$port getSigType] ne "SIGNAL"} continue
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "TopMetal2"} continue
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $pin $metal5 {*}$rect
+    }
+  }
+}
+
 # MODES
 # The repairs at global routing see the shift constraints as well, with
 # port delays from the built tree's mean arrival.
