@@ -13,7 +13,7 @@ include flow/checks.mk
 SIGNOFF ?= signoff
 LEVELS  := garfish_chan garfish_top
 
-.PHONY: test unit bench lock function early floorplan-check place route route-check signoff clean
+.PHONY: test unit bench lock function early floorplan-check place route route-check gds handoff doc-pictures signoff clean
 
 # UNIT BENCHES
 unit:
@@ -32,7 +32,7 @@ lock:
 	$(SIGNOFF) lock
 
 function:
-	status=0; $(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench,mutants \
+	status=0; $(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench,coverage,mutants \
 		--out build/signoff/$(level).function || status=1;) exit $$status
 
 # PLACEMENT AT FULL SIZE
@@ -57,18 +57,58 @@ floorplan-check:
 	LEVEL=garfish_top CONFIG=flow/garfish_top/config.mk LEFS="$(TOP_LEFS) $(TOP_PLATFORM)/lef/bondpad_70x70.lef" \
 		scripts/check_floorplan_bad_top.sh build/garfish_top/placed.def $(CHECK_FLOORPLAN)
 
-# ROUTED PARTITION
+# ROUTED LEVELS
 CHAN_REPORTS = $(CHAN_BUILD)/reports/ihp-sg13g2/garfish_chan/base
 CHAN_LOGS    = $(CHAN_BUILD)/logs/ihp-sg13g2/garfish_chan/base
+TOP_REPORTS  = $(TOP_WORK)/reports/ihp-sg13g2/garfish_top/base
+TOP_LOGS     = $(TOP_WORK)/logs/ihp-sg13g2/garfish_top/base
 
-route: chan-final
+route: chan-final top-final
 
 route-check: route
 	scripts/check_route.sh $(CHAN_REPORTS) $(CHAN_LOGS)
+	scripts/check_route.sh $(TOP_REPORTS) $(TOP_LOGS)
 	scripts/check_route_bad.sh $(CHAN_REPORTS) $(CHAN_LOGS)
 
+# LAYOUTS
+gds: chan-gds top-gds
+
+# HAND-OFF VIEWS
+# The chip's GDS, netlist, parasitics and constraints, and the partition's
+# views as the top reads them.
+HANDOFF = build/handoff
+
+handoff: gds $(CHAN_BUILD)/final.v chan-abstract
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/garfish_top $(HANDOFF)/garfish_chan
+	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_RESULTS)/6_final.spef \
+		constraints/garfish_top_func.sdc constraints/garfish_top_shift.sdc constraints/garfish_top.sdc \
+		$(HANDOFF)/garfish_top/
+	cp $(CHAN_BUILD)/final.gds $(CHAN_BUILD)/final.v $(CHAN_RESULTS)/6_final.spef $(CHAN_BUILD)/garfish_chan.lef \
+		$(CHAN_BUILD)/garfish_chan_slow.lib $(CHAN_BUILD)/garfish_chan_typ.lib $(CHAN_BUILD)/garfish_chan_fast.lib \
+		$(CHAN_SDC) $(HANDOFF)/garfish_chan/
+	ls -l $(HANDOFF)/*
+
+# PICTURES
+# The routed layouts, reduced for the documents.
+doc-pictures: $(CHAN_BUILD)/final.png $(TOP_BUILD)/final.png
+	convert $(TOP_BUILD)/final.png -resize 900x900 -colors 128 doc/images/garfish_top_routed.png
+	convert $(CHAN_BUILD)/final.png -resize 900x900 -colors 128 doc/images/garfish_chan_routed.png
+
+# SIGN-OFF
+# Every level rebuilt to GDS, the sign-off command on each, then the
+# project's own checks. All of them run before the target fails.
+OWN_CHECKS = route-check floorplan-check scan-shift equivalence flat-timing clock-budget lanes density-check
+
+signoff: handoff
+	status=0; \
+	$(SIGNOFF) run signoff/garfish_chan.toml || status=1; \
+	$(SIGNOFF) run signoff/garfish_top.toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
 # WHAT CI RUNS
-test: lock unit function place early floorplan-check
+test:
+	scripts/landing_checks.sh
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Runs every landing check in turn and fails at the end if any failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local started=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - started)) s"
+  fi
+}
+
+# An own check that fails passes here only while signoff/pending lists it
+# under its key, as a known miss with its figure.
+listed() {
+  local key=$1
+  shift
+  if "$@"; then
+    return 0
+  fi
+  if grep -q "^$key " signoff/pending 2>/dev/null; then
+    echo "listed miss: $(grep "^$key " signoff/pending)"
+    return 0
+  fi
+  return 1
+}
+
+# SOURCES AND BENCHES
+step lock make lock
+step unit make unit
+step outputs make outputs-four-state
+step function make function
+
+# BOTH LEVELS TO GDS
+step place make place
+step early make early
+step floorplan make floorplan-check
+step route make route-check
+step gds make gds
+step density make density-check
+step density_bad make density-check-bad
+
+# NETLISTS
+step equivalence make equivalence
+step equivalence_bad make equivalence-bad
+step scan_shift make scan-shift
+step scan_shift_bad make scan-shift-bad
+
+# FLAT TIMING, CORE CLOCK AND LANES
+step flat_timing_bad make flat-timing-bad
+step flat_timing listed flat_timing make flat-timing
+step clock_budget_bad make clock-budget-bad
+step clock_budget listed clock_budget make clock-budget
+step lane_report_bad make lanes-bad
+step lane_report listed lane_report make lanes
+
+[ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
