@@ -141,3 +141,42 @@ Other findings
   detailed routing (2.9 ns of slew on seven select pins); they are now kept.
 - A bank tie cell stood 150 um from its pin, outside the read flop strip, and
   its wire broke the antenna rule.
+
+Partition sign-off
+------------------
+
+The partition of run 36 passed a whole run of the sign-off command, recorded
+in ``runs/signoff.csv`` (about 25 minutes at six cores):
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, placement, antenna, equiv, grid,
+         crossings, parasitics, electrical, corners, slack, lvs, macros,
+         constrained, clocks, exceptions, sdc, routing, bench, rtl, coverage,
+         power, drc, ir, gatesim, mutants, goals
+   SIGNOFF PASS garfish_chan: 29 passed; not applicable: frozen, rebuilt,
+         levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 36
+   * - setup and hold slack, worst scene (ns)
+     - +0.249 and +0.082
+   * - clock-pin slew, typical (ps)
+     - 75
+   * - power on the workload (mW)
+     - 17.1
+   * - static IR drop
+     - 0.066%
+   * - coverage, lines and branches
+     - 98.9% and 98.2%
+   * - mutants, all and control
+     - 97% and 70%
+
+An earlier whole run, on run 23, failed only ``electrical``: seven select
+pins on ``test_mode`` at 2.9 ns of slew, which led to the repair kept after
+the tree (run 30). Sign-off's clock skew figure (1.54 ns) counts path pairs
+with their derates and is not the budget's measure; the budget is held by
+the core clock check over both levels.
