@@ -9,11 +9,12 @@ include flow/chan.mk
 include flow/top.mk
 include flow/lanes.mk
 include flow/checks.mk
+include flow/finish.mk
 
 SIGNOFF ?= signoff
 LEVELS  := garfish_chan garfish_top
 
-.PHONY: test unit bench lock function early floorplan-check place route route-check gds handoff doc-pictures signoff clean
+.PHONY: test unit bench lock function early floorplan-check place route route-check gds handoff doc-pictures tm2-check tm2-check-bad signoff clean
 
 # UNIT BENCHES
 unit:
@@ -88,6 +89,18 @@ handoff: gds $(CHAN_BUILD)/final.v chan-abstract
 		$(CHAN_SDC) $(HANDOFF)/garfish_chan/
 	ls -l $(HANDOFF)/*
 
+# TOPMETAL2 SPACING
+# The kit's TM2.bR on the routed top, with the grid hook's own measure, and
+# a copy with one line drawn too close, which must fail.
+tm2-check:
+	TM2_DB=$(TOP_RESULTS)/6_final.odb $(PNR) -exit scripts/tm2_check.tcl > build/tm2.log 2>&1
+	grep "FLW-0943" build/tm2.log
+
+tm2-check-bad:
+	! TM2_DB=$(TOP_RESULTS)/6_final.odb TM2_BREAK=1 $(PNR) -exit scripts/tm2_check.tcl > build/tm2_bad.log 2>&1
+	grep -E "Broken copy|FLW-0942" build/tm2_bad.log
+	grep -q "FLW-0942" build/tm2_bad.log
+
 # PICTURES
 # The routed layouts, reduced for the documents.
 doc-pictures: $(CHAN_BUILD)/final.png $(TOP_BUILD)/final.png
@@ -97,7 +110,7 @@ doc-pictures: $(CHAN_BUILD)/final.png $(TOP_BUILD)/final.png
 # SIGN-OFF
 # Every level rebuilt to GDS, the sign-off command on each, then the
 # project's own checks. All of them run before the target fails.
-OWN_CHECKS = route-check floorplan-check scan-shift equivalence flat-timing clock-budget lanes density-check
+OWN_CHECKS = route-check floorplan-check scan-shift equivalence flat-timing clock-budget lanes density-check tm2-check
 
 signoff: handoff
 	status=0; \

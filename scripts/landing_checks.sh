@@ -47,6 +47,8 @@ step place make place
 step early make early
 step floorplan make floorplan-check
 step route make route-check
+step tm2 make tm2-check
+step tm2_bad make tm2-check-bad
 step gds make gds
 step density make density-check
 step density_bad make density-check-bad
