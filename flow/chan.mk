@@ -124,7 +124,7 @@ $(CHAN_RESULTS)/5_route.odb: $(CHAN_RESULTS)/5_1_grt.odb flow/scripts/common_rou
 
 # FINAL REPORT
 # The routed DEF that sign-off reads is copied beside the placed one.
-chan-final: $(CHAN_BUILD)/final.def $(CHAN_BUILD)/final.png
+chan-final: $(CHAN_BUILD)/final.def $(CHAN_BUILD)/final.v $(CHAN_BUILD)/final.png
 
 $(CHAN_BUILD)/final.def: $(CHAN_RESULTS)/5_route.odb flow/scripts/common_route_report.tcl
 	$(CHAN_ORFS) do-finish
