@@ -10,29 +10,41 @@ notes (*Garfish-PPC floorplan*).
 Hand-off
 --------
 
+``make handoff`` rebuilds both levels and gathers the views under
+``build/handoff/``, one folder a level.
+
 .. list-table::
    :header-rows: 1
 
    * - item
-     - made by
+     - file
      - state
-   * - partition abstract (LEF) and timing views (Liberty, slow, typical, fast)
-     - ``make chan-abstract``, from the placed partition
-     - placement views only; each corner's view is written in a session of its
-       own, so that the fast view keeps the fast clock-to-output
-   * - top netlist and constraints by mode
-     - ``make top-synth``; ``constraints/garfish_top_func.sdc`` and
-       ``constraints/garfish_top_shift.sdc``
-     - synthesised; scan not yet stitched at the top
-   * - GDS, SPEF and the final netlists
-     - the routing stages of the flow
-     - not built yet
+   * - chip GDS, with seal ring and fill
+     - ``garfish_top/final.gds``
+     - routed (run 37); the partitions' GDS merged in
+   * - chip DEF, netlist and SPEF
+     - ``garfish_top/final.def``, ``final.v``, ``6_final.spef``
+     - routed and extracted by the flow at its one RC corner
+   * - chip constraints by mode
+     - ``garfish_top_func.sdc``, ``garfish_top_shift.sdc`` (with
+       ``garfish_top.sdc``, which both source)
+     - the lane crossings for flat timing stand in
+       ``constraints/garfish_top_flat_func.sdc``
+   * - partition GDS, netlist and SPEF
+     - ``garfish_chan/final.gds``, ``final.v``, ``6_final.spef``
+     - routed (run 36), signed off
+   * - partition abstract (LEF) and timing views (Liberty, slow, typical,
+       fast)
+     - ``garfish_chan/garfish_chan.lef``, ``garfish_chan_*.lib``
+     - from the routed partition with its extracted wires, each corner in a
+       session of its own, so that the fast view keeps the fast
+       clock-to-output
    * - pad order
      - the pad script, from the floorplan notes
      - placed and checked per edge
    * - per-lane skew report at both corners
-     - the project's own lane report script
-     - written; figures before the clock tree only
+     - ``make lanes``, into ``build/lanes/``
+     - flat over both routed levels; the spread misses 1.0 ns (DR-20)
 
 Board
 -----
