@@ -110,7 +110,10 @@ doc-pictures: $(CHAN_BUILD)/final.png $(TOP_BUILD)/final.png
 # SIGN-OFF
 # Every level rebuilt to GDS, the sign-off command on each, then the
 # project's own checks. All of them run before the target fails.
-OWN_CHECKS = route-check floorplan-check scan-shift equivalence flat-timing clock-budget lanes density-check tm2-check
+# The density checks take about half an hour each, so they run here and not
+# in the landing checks.
+OWN_CHECKS = route-check floorplan-check scan-shift equivalence flat-timing clock-budget lanes tm2-check \
+	density-check density-check-bad
 
 signoff: handoff
 	status=0; \

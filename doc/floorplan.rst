@@ -297,6 +297,66 @@ Each level's tree is checked over every core sink of both levels by the
 core clock budget check (insertion 5.9 ns, skew 0.6 ns), which reads both
 levels flat.
 
+Seal ring and fill
+------------------
+
+The kit's generator draws the seal ring in the 60 um between the die edge and
+the bond pads. Our own fill script then adds, after the GDS merge:
+
+- Metal1 to Metal5 squares in up to three passes of falling size, on
+  shifted rasters, 0.6 um from drawn metal, a track more than the rule asks,
+  to limit the coupling that the extracted timing does not see. Metal2 keeps
+  the rule's 0.42 um, since the partitions' routing leaves it too little room
+  otherwise.
+- Activ squares crossed by two GatPoly strips, on a 5.4 um pitch, away from
+  cells, wells and implants.
+- Nothing over the SRAMs, the I/O cells or the bond pads' openings. Inside
+  the partitions' outlines only what the rules allow beside their own shapes.
+
+The fill is written after extraction and is in neither level's SPEF, so its
+coupling is not in the timing figures. On the routed top of run 37 the kit's
+density rules read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - before fill
+     - after fill
+     - rule
+   * - Activ
+     - 32.1%
+     - 41.3%
+     - 35 to 55%
+   * - GatPoly
+     - 10.1%
+     - 17.2%
+     - 15% or more
+   * - Metal1
+     - 30.4%
+     - 38.9%
+     - 35 to 60%
+   * - Metal2
+     - 17.2%
+     - 37.5%
+     - 35 to 60%
+   * - Metal3
+     - 35.9%
+     - 46.7%
+     - 35 to 60%
+   * - Metal4
+     - 32.7%
+     - 48.2%
+     - 35 to 60%
+   * - Metal5
+     - 27.4%
+     - 53.7%
+     - 35 to 60%
+
+The unfilled layout breaks ten density rules, the filled one none
+(``make density-check`` and its failing copy). GatPoly stands 2.2 points
+above its limit, so a rerouted top must be checked again.
+
 Power grid
 ----------
 

@@ -50,8 +50,6 @@ step route make route-check
 step tm2 make tm2-check
 step tm2_bad make tm2-check-bad
 step gds make gds
-step density make density-check
-step density_bad make density-check-bad
 
 # NETLISTS
 step equivalence make equivalence

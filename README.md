@@ -9,17 +9,16 @@ transform it with a 256-point block-floating-point FFT. The padded top
 and the angle of arrival. A 4-bit register ring carries configuration and
 results from chip to chip.
 
-<img src="doc/images/garfish_top_placed.png" width="320" alt="placed chip">
+<img src="doc/images/garfish_top_routed.png" width="320" alt="routed chip">
 
-The figures below come from commit `68693ca` and the runs named beside them
-(records in `runs/`). **The design is not signed off.** The partition is routed
-and has been through whole sign-off runs (27 of 30 checks passed on the first,
-and its three misses were then mended); the top is placed at full size, with
-no clock tree, routing or GDS yet.
+The figures below come from the runs named beside them (records in `runs/`),
+on commit `COMMIT`. **The design is not signed off.** Both levels are routed to
+GDS; the partition passed a whole sign-off run (run 36), and the top
+TOP_VERDICT.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV | 6.45 ns (155 MHz) | partition routed: setup +0.44 ns, hold +0.06 ns (sign-off); top placed: +0.16 ns (ideal clocks, estimate) | runs 15, 16 and 7 |
+| core clock, slow corner with 5% OCV | 6.45 ns (155 MHz) | flat over both levels: setup +0.26 ns, hold +0.17 ns slow, +0.09 ns fast; partition sign-off: all scenes met | run 36, own flat timing; partition sign-off |
 | transform, two butterfly units | at most 600 cycles | 584 | bench, `+test=workload` |
 | pulse interval | at most 2,000 cycles | 1,958 | bench, `+test=workload` |
 | capture, first to 256th pop | at most 800 cycles | 792 | bench, `+test=lanes` |
@@ -27,12 +26,17 @@ no clock tree, routing or GDS yet.
 | die with pad ring | at most 7 mm2 | 8.56 mm2 (missed) | floorplan notes |
 | utilization | 62% | partition 61.9% at the outline, 66% routed; top 60.6% placed | runs 5, 7, 15 |
 | channels between partitions | at most 40 um | 40 um | run 6 |
-| lane clock insertion | at most 3.5 ns | 4.56 ns slow, placed, no tree (missed) | lane report |
-| lane data-to-clock spread | at most 1.0 ns | 1.33 ns slow, 0.96 ns fast, with the routed partition (missed) | run 15 |
-| lane setup and hold slack | at least 0.5 ns | hold -0.68 ns slow, placed, no tree (missed) | lane report |
-| core clock insertion and skew | 5.9 ns and 0.6 ns | partition alone: latency 1.78 ns, sign-off's skew figure 1.22 ns (missed); top not built | run 15 |
-| static IR drop | 1.5% a level | partition 0.06% | run 15 |
-| sign-off at both levels | SIGNOFF PASS | partition: FAIL on clock-pin slew (run 16); top: lock, design, bench, mutants and early checks only | runs 15, 16, CI |
+| lane clock insertion | at most 3.5 ns | 1.55 ns slow, 0.86 ns fast | run 36, lane report |
+| lane data-to-clock spread | at most 1.0 ns | 1.73 ns slow, 1.16 ns fast (missed, DR-20) | run 36, lane report |
+| lane setup and hold slack | at least 0.5 ns | setup 1.84 ns, hold 2.47 ns | run 36, lane report |
+| core clock insertion | at most 5.9 ns | 3.18 ns slow, 1.38 ns fast | run 36, core clock budget |
+| core clock skew, every sink of both levels | at most 0.6 ns | 0.543 ns slow, 0.238 ns fast | run 36, core clock budget |
+| static IR drop | 1.5% a level | partition 0.066%; top not yet read | partition sign-off |
+| sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS, 29 checks (run 36); top: TOP_VERDICT | `runs/signoff.csv` |
+
+RTL freeze is declared at commit `096faff`, the last change to `rtl/`. From
+then on an RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
 
 ## What is here
 
@@ -58,14 +62,21 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the lock comparison, the unit benches, the four-state unknown-output
-run, the sign-off groups lock, design, bench and mutants at both levels,
-synthesis and placement of both levels at full size, the early sign-off run on
-each placed level, the floorplan and scan check, the partition through
-detailed routing with its route check, and the per-lane report. About 20
-minutes on this machine. Other
-targets: `make bench` (the chip bench in Verilator), `make bench-four-state` and
-`make outputs-four-state` (four-state runs, `tools/`), `make chan-place`, `make top-placed`.
+It runs `scripts/landing_checks.sh`: the lock comparison, the unit benches,
+the four-state unknown-output run, the sign-off groups lock, design, bench,
+coverage and mutants at both levels, both levels built at full size through
+detailed routing to GDS with the early sign-off run on each placed level, the
+floorplan and scan check, the route check of both levels, the TopMetal2
+spacing check, equivalence of each routed netlist with its RTL, the scan
+shift run through all six chains, flat timing across both levels, the core
+clock budget and the per-lane report, each own check with its failing copy.
+A failing own check passes only while `signoff/pending` lists it. Other
+targets: `make bench` (the chip bench in Verilator), `make bench-four-state`
+and `make outputs-four-state` (four-state runs, `tools/`), `make route`,
+`make gds`, `make handoff` (the hand-off views under `build/handoff/`) and
+`make signoff`, which rebuilds both levels, runs the sign-off command on each
+and then every own check, the density check of the chip's GDS and its failing
+copy among them (about half an hour each).
 
 `build/` is where every result goes; a checkout may make it a link to a cache.
 
@@ -73,10 +84,10 @@ targets: `make bench` (the chip bench in Verilator), `make bench-four-state` and
 
 The pending list (`signoff/pending`) holds each miss with its figure.
 
-- The top's clock tree, routing, GDS and sign-off run.
-- The partition's clock-pin slew at the typical corner after its last reroute.
-- The lane budgets: the data pads' own rise and fall differ by 0.84 ns at the
-  slow corner, most of the 1.0 ns spread (design review DR-20).
+- The lane spread: the data pads' own rise and fall differ by 0.84 ns at the
+  slow corner, most of the 1.0 ns budget (design review DR-20), and the ten
+  bits' wires and the two clock edges add the rest.
 - The die misses 7 mm2: the kit's SRAMs are half again as large as the
   requirements assumed (floorplan notes).
-- The equivalence check of the last netlist, and the scan shift simulation.
+- The locked cell limits (50,000 and 34,000) are twice the requirements'
+  estimates; nothing fails on them.
