@@ -180,3 +180,47 @@ pins on ``test_mode`` at 2.9 ns of slew, which led to the repair kept after
 the tree (run 30). Sign-off's clock skew figure (1.54 ns) counts path pairs
 with their derates and is not the budget's measure; the budget is held by
 the core clock check over both levels.
+
+Top sign-off
+------------
+
+The chip of run 37, with its seal ring and fill, went through two whole runs
+of the sign-off command. The first failed only ``record`` (no row yet in
+``runs/signoff.csv``); the second, with ``--record``, passed (about an hour
+at six cores, most of it in the kit's DRC with the density rules):
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, placement, antenna, crossings, grid,
+         parasitics, electrical, equiv, slack, corners, constrained, clocks,
+         bench, exceptions, sdc, coverage, gatesim, power, ir, routing,
+         macros, rtl, lvs, mutants, drc, levels, goals
+   SIGNOFF PASS garfish_top: 30 passed; not applicable: frozen, rebuilt,
+         faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup and hold slack, worst scene (ns)
+     - +0.298 and +0.078
+   * - clock-pin slew (ps)
+     - 53
+   * - power on the workload, four partitions included (mW)
+     - 97.5
+   * - static IR drop, fed at the pads
+     - 0.63% (limit 1.5%)
+   * - DRC and router violations
+     - 0 and 0
+   * - coverage, lines and branches
+     - 99.2% and 98.4%
+   * - mutants, all and control
+     - 87% and 80%
+   * - cells over both levels
+     - 102,728
+
+The DRC run notes 1,019 markers where a bond pad meets its I/O cell, which
+the command does not count. Its own clock skew figure (0.73 ns) counts only
+the top's registers with their derates; the budget over every sink of both
+levels is the core clock check's (0.543 ns at slow).

@@ -271,3 +271,13 @@ last column.
      - 0
      - die 8.56 mm2
      - `top routing <08-top-routing.rst>`_
+   * - 37
+     - top
+     - ports on the bond pads' Metal5, own views of the bond pad; seal ring and fill; SIGNOFF PASS
+     - +0.30 (sign-off)
+     - 0.00
+     - +0.08 (sign-off)
+     - 47 tracks (global)
+     - 0
+     - die 8.56 mm2
+     - `top routing <08-top-routing.rst>`_

@@ -11,14 +11,15 @@ results from chip to chip.
 
 <img src="doc/images/garfish_top_routed.png" width="320" alt="routed chip">
 
-The figures below come from the runs named beside them (records in `runs/`),
-on commit `COMMIT`. **The design is not signed off.** Both levels are routed to
-GDS; the partition passed a whole sign-off run (run 36), and the top
-TOP_VERDICT.
+The figures below come from the runs named beside them (records in `runs/`).
+Both levels are routed to GDS and each passed a whole sign-off run (SIGNOFF
+PASS: the partition of run 36, the chip of run 37 with its seal ring and
+fill). **The design is not done:** the lanes' data-to-clock spread misses its
+1.0 ns budget (1.73 ns at the slow corner, DR-20), and the die misses 7 mm2.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV | 6.45 ns (155 MHz) | flat over both levels: setup +0.26 ns, hold +0.17 ns slow, +0.09 ns fast; partition sign-off: all scenes met | run 36, own flat timing; partition sign-off |
+| core clock, slow corner with 5% OCV | 6.45 ns (155 MHz) | flat over both levels: setup +0.26 ns, hold +0.17 ns slow, +0.09 ns fast; sign-off: partition +0.25 / +0.08 ns, top +0.30 / +0.08 ns | runs 36 and 37, own flat timing and sign-off |
 | transform, two butterfly units | at most 600 cycles | 584 | bench, `+test=workload` |
 | pulse interval | at most 2,000 cycles | 1,958 | bench, `+test=workload` |
 | capture, first to 256th pop | at most 800 cycles | 792 | bench, `+test=lanes` |
@@ -31,8 +32,8 @@ TOP_VERDICT.
 | lane setup and hold slack | at least 0.5 ns | setup 1.84 ns, hold 2.47 ns | run 36, lane report |
 | core clock insertion | at most 5.9 ns | 3.18 ns slow, 1.38 ns fast | run 36, core clock budget |
 | core clock skew, every sink of both levels | at most 0.6 ns | 0.543 ns slow, 0.238 ns fast | run 36, core clock budget |
-| static IR drop | 1.5% a level | partition 0.066%; top not yet read | partition sign-off |
-| sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS, 29 checks (run 36); top: TOP_VERDICT | `runs/signoff.csv` |
+| static IR drop | 1.5% a level | partition 0.066%, top 0.63% | sign-off, runs 36 and 37 |
+| sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS, 29 checks (run 36); top: SIGNOFF PASS, 30 checks (run 37) | `runs/signoff.csv` |
 
 RTL freeze is declared at commit `096faff`, the last change to `rtl/`. From
 then on an RTL change needs a reason from a report, a review or a failing test,
@@ -70,7 +71,8 @@ floorplan and scan check, the route check of both levels, the TopMetal2
 spacing check, equivalence of each routed netlist with its RTL, the scan
 shift run through all six chains, flat timing across both levels, the core
 clock budget and the per-lane report, each own check with its failing copy.
-A failing own check passes only while `signoff/pending` lists it. Other
+A failing own check passes only while `signoff/pending` lists it. The whole
+run took 31 minutes on a clean clone of this machine at eight threads. Other
 targets: `make bench` (the chip bench in Verilator), `make bench-four-state`
 and `make outputs-four-state` (four-state runs, `tools/`), `make route`,
 `make gds`, `make handoff` (the hand-off views under `build/handoff/`) and
