@@ -1,6 +1,13 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
 
+# SOURCE DATES
+# Stages are redone when an input's content changes, not its date.
+CONTENT_TIMES := $(shell mkdir -p build && python3 scripts/content_times.py build/content_times.json || echo failed)
+ifneq ($(CONTENT_TIMES),)
+$(error source dates: $(CONTENT_TIMES))
+endif
+
 include tools/flow.mk
 include tools/sim.mk
 include tools/scan.mk
