@@ -14,6 +14,7 @@ include tools/scan.mk
 include tools/equiv.mk
 include flow/chan.mk
 include flow/top.mk
+include flow/extract.mk
 include flow/lanes.mk
 include flow/checks.mk
 include flow/finish.mk

@@ -7,6 +7,7 @@ CHAN_NETLIST  := $(CHAN_BUILD)/synth.v
 CHAN_RESULTS  := $(CHAN_BUILD)/results/ihp-sg13g2/garfish_chan/base
 CHAN_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CHAN_LIBS     := $(CHAN_BUILD)/lib
+CHAN_SPEF_DIR := $(CHAN_BUILD)/spef
 CHAN_BANK     := RM_IHPSG13_1P_64x64_c2_bm_bist
 CHAN_BANK_LIBS := $(CHAN_LIBS)/$(CHAN_BANK)_slow_1p08V_125C.lib \
 	$(CHAN_LIBS)/$(CHAN_BANK)_fast_1p32V_m55C.lib $(CHAN_LIBS)/$(CHAN_BANK)_typ_1p20V_25C.lib
@@ -88,9 +89,16 @@ $(CHAN_BUILD)/placed.png: $(CHAN_BUILD)/placed.def flow/scripts/common_picture.t
 chan-abstract: $(CHAN_BUILD)/garfish_chan.lef $(CHAN_BUILD)/garfish_chan_slow.lib \
 	$(CHAN_BUILD)/garfish_chan_fast.lib $(CHAN_BUILD)/garfish_chan_typ.lib
 
-$(CHAN_BUILD)/garfish_chan_%.lib: $(CHAN_BUILD)/final.def flow/scripts/common_abstract.tcl
+# Each corner reads the extraction at its own RC corner.
+CHAN_RC_slow := max
+CHAN_RC_typ  := nom
+CHAN_RC_fast := min
+
+$(CHAN_BUILD)/garfish_chan_%.lib: $(CHAN_BUILD)/final.def flow/scripts/common_abstract.tcl \
+		$(CHAN_SPEF_DIR)/garfish_chan_min.spef $(CHAN_SPEF_DIR)/garfish_chan_nom.spef $(CHAN_SPEF_DIR)/garfish_chan_max.spef
 	$(CHAN_ORFS) run RUN_SCRIPT=$(CHAN_ROOT)/flow/scripts/common_abstract.tcl \
 		RUN_LOG_NAME_STEM=abstract_$* ABSTRACT_SOURCE=6_final ABSTRACT_CORNER=$* \
+		ABSTRACT_SPEF=$(abspath $(CHAN_SPEF_DIR)/garfish_chan_$(CHAN_RC_$*).spef) \
 		ABSTRACT_LIB=$(abspath $@) ABSTRACT_LEF=$(abspath $(CHAN_BUILD)/garfish_chan_$*.lef) \
 		> $(CHAN_BUILD)/logs/abstract_$*.log 2>&1
 

@@ -8,14 +8,14 @@ FLAT_MODES   ?= func shift
 FLAT_CORNERS ?= slow fast
 
 # LEVEL VIEWS
-# A level is read as its routed netlist with the flow's SPEF once its flow
-# has extracted it, and as its placed DEF before. Where a netlist or a SPEF
-# is left empty, it is written from the DEF, with the wires estimated from
-# the placement.
-FLAT_CHAN_SPEF    ?= $(wildcard $(CHAN_RESULTS)/6_final.spef)
+# A level is read as its routed netlist with its extraction at the matching
+# RC corner once it is routed, and as its placed DEF before. The % in a SPEF
+# name stands for min or max. Where a netlist or a SPEF is left empty, it is
+# written from the DEF, with the wires estimated from the placement.
+FLAT_CHAN_SPEF    ?= $(if $(wildcard $(CHAN_RESULTS)/6_final.spef),$(CHAN_SPEF_DIR)/garfish_chan_%.spef)
 FLAT_CHAN_DEF     ?= $(if $(FLAT_CHAN_SPEF),$(CHAN_BUILD)/final.def,$(CHAN_BUILD)/placed.def)
 FLAT_CHAN_NETLIST ?= $(if $(FLAT_CHAN_SPEF),$(wildcard $(CHAN_BUILD)/final.v))
-FLAT_TOP_SPEF     ?= $(wildcard $(TOP_RESULTS)/6_final.spef)
+FLAT_TOP_SPEF     ?= $(if $(wildcard $(TOP_RESULTS)/6_final.spef),$(TOP_SPEF_DIR)/garfish_top_%.spef)
 FLAT_TOP_DEF      ?= $(if $(FLAT_TOP_SPEF),$(TOP_BUILD)/final.def,$(TOP_BUILD)/placed.def)
 FLAT_TOP_NETLIST  ?= $(if $(FLAT_TOP_SPEF),$(wildcard $(TOP_BUILD)/final.v))
 FLAT_VIEWS        ?= $(CHECKS_BUILD)/views
@@ -50,7 +50,10 @@ FLAT_ENV = FLAT_CHAN_DEF=$(FLAT_CHAN_DEF) FLAT_CHAN_NETLIST=$(FLAT_CHAN_NETLIST)
 # VIEWS
 # One session for each level, mode and corner. A level that brings its
 # netlist and SPEF skips at once.
-flat-views:
+FLAT_SPEF_FILES = $(filter $(CHAN_SPEF_DIR)/% $(TOP_SPEF_DIR)/%,\
+	$(foreach rc,min max,$(subst %,$(rc),$(FLAT_CHAN_SPEF) $(FLAT_TOP_SPEF))))
+
+flat-views: $(FLAT_SPEF_FILES)
 	@mkdir -p $(FLAT_VIEWS)/logs
 	@echo "garfish_chan from $(or $(FLAT_CHAN_NETLIST),$(FLAT_CHAN_DEF)) and $(or $(FLAT_CHAN_SPEF),estimated wires)"
 	@echo "garfish_top from $(or $(FLAT_TOP_NETLIST),$(FLAT_TOP_DEF)) and $(or $(FLAT_TOP_SPEF),estimated wires)"
@@ -107,7 +110,7 @@ FLAT_BAD_CHECK = $(MAKE) --no-print-directory FLAT_MODES=func FLAT_CORNERS=slow 
 $(FLAT_BAD)/garfish_chan.spef: flat-views
 	@mkdir -p $(FLAT_BAD)
 	@$(FLAT_ENV) FLAT_BREAK_NETLIST=$(FLAT_BAD_NETLIST) \
-		FLAT_BREAK_SPEF=$(or $(FLAT_CHAN_SPEF),$(FLAT_VIEWS)/garfish_chan_func_slow.spef) \
+		FLAT_BREAK_SPEF=$(or $(subst %,max,$(FLAT_CHAN_SPEF)),$(FLAT_VIEWS)/garfish_chan_func_slow.spef) \
 		FLAT_BREAK_OUT=$@ FLAT_BREAK_SINKS=$(FLAT_BAD)/sinks.txt FLAT_BREAK_FACTOR=$(FLAT_BREAK_FACTOR) \
 		$(FLAT_RUN) scripts/flat_break.tcl > $(FLAT_BAD)/break.log 2>&1 || { tail -3 $(FLAT_BAD)/break.log; exit 1; }
 	@tail -1 $(FLAT_BAD)/break.log

@@ -2,6 +2,7 @@ include tools/flow.mk
 
 # TOP LEVEL
 TOP_BUILD   = build/garfish_top
+TOP_SPEF_DIR = $(TOP_BUILD)/spef
 TOP_WORK    = $(CURDIR)/build/flowtop
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/garfish_top/base
 TOP_CONFIG  = $(CURDIR)/flow/garfish_top/config.mk

@@ -34,7 +34,7 @@ foreach level {garfish_chan garfish_top} {
   set prefix FLAT_[string toupper [string map {garfish_ {}} $level]]
   set def $::env(${prefix}_DEF)
   set netlist $::env(${prefix}_NETLIST)
-  set spef $::env(${prefix}_SPEF)
+  set spef [string map [list % $rc_corner] $::env(${prefix}_SPEF)]
   if {$netlist eq ""} {
     set netlist $views/$level.v
     set netlist_text "netlist written from $def of [file_time $def]"
@@ -45,7 +45,7 @@ foreach level {garfish_chan garfish_top} {
     set spef $views/${level}_${mode}_$corner.spef
     set spef_text [format "wires estimated from the placement in %s of %s, nominal RC times %.2f" $def [file_time $def] $rc_scale]
   } else {
-    set spef_text "SPEF $spef of [file_time $spef] as extracted, at every corner"
+    set spef_text "SPEF $spef of [file_time $spef], extracted at $rc_corner RC"
   }
   foreach file [list $netlist $spef] {
     if {![file exists $file]} {

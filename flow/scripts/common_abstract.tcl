@@ -22,11 +22,12 @@ close $constraints
 read_sdc $::env(OBJECTS_DIR)/abstract_$corner.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# A routed block is timed from its extracted wires and its built tree, a
-# placed one from wires estimated by placement with ideal clocks.
+# A routed block is timed from its wires extracted at the corner's own RC
+# and its built tree, a placed one from wires estimated by placement with
+# ideal clocks.
 if {[string match "6_*" $::env(ABSTRACT_SOURCE)]} {
   set_propagated_clock [all_clocks]
-  read_spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+  read_spef $::env(ABSTRACT_SPEF)
 } else {
   estimate_parasitics -placement
 }
