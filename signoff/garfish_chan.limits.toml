@@ -51,3 +51,7 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "bench_transform_cycles"
 max = 600
+
+[[goal]]
+figure = "die_area_um2"
+max = 931200

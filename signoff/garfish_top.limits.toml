@@ -89,3 +89,7 @@ max = 2000
 [[goal]]
 figure = "bench_transform_cycles"
 max = 600
+
+[[goal]]
+figure = "die_area_um2"
+max = 8556000
