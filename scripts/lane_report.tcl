@@ -39,11 +39,61 @@ puts $report [format "Budgets: insertion at most %.2f ns, data-to-clock spread a
   $insertion_limit_ns $spread_limit_ns $least_slack_ns $valid_ns]
 puts $report ""
 
+# BREAKDOWN
+# The late data path splits at the pad's output and at the first pin inside
+# the partition into the pad, the top's wiring and the partition's own part.
+# Path points and pin properties give nanoseconds, path objects seconds.
+proc path_parts {end partition} {
+  set pad_in ""
+  set pad_out ""
+  set inside ""
+  foreach point [get_property $end points] {
+    set name [get_full_name [get_property $point pin]]
+    set arrival [get_property $point arrival]
+    if {[string match "*/p2c" $name]} {
+      set pad_out $arrival
+    } elseif {[string match "u_pad_*/pad" $name]} {
+      set pad_in $arrival
+    } elseif {$inside eq "" && [string match "$partition/*" $name]} {
+      set inside $arrival
+    }
+    set last $arrival
+  }
+  if {$pad_in eq "" || $pad_out eq "" || $inside eq ""} {
+    return ""
+  }
+  return [list [expr {$pad_out - $pad_in}] [expr {$inside - $pad_out}] [expr {$last - $inside}]]
+}
+
+# The clock's late arrival at a pin on one edge of the pad's clock, counted
+# from that edge.
+proc clock_arrival {pin edge half_period} {
+  if {$edge eq "rise"} {
+    return [get_property $pin arrival_max_rise]
+  }
+  return [expr {[get_property $pin arrival_max_fall] - $half_period}]
+}
+
+proc span {values} {
+  if {![llength $values]} {
+    return "none"
+  }
+  return [format "%.3f to %.3f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc mean {values} {
+  if {![llength $values]} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
 # TABLE
 puts $report [format "%-4s %-13s %-4s %-4s %9s %9s %9s %9s %9s" \
   lane flop edge data insertion d2c_late d2c_early setup hold]
 set scene [lindex [sta::scenes] 0]
 set summaries {}
+set breakdowns {}
 set failed_lanes 0
 foreach lane $lanes {
   set clock_name adc${lane}_clk
@@ -73,6 +123,11 @@ foreach lane $lanes {
   set found [llength $flops]
   set rising [llength [lsearch -all -index 0 $flops i]]
 
+  array unset parts
+  foreach key {data_pad_rise data_pad_fall data_top data_chan_rise data_chan_fall clock_pad_i clock_pad_q clock_top clock_chan_i clock_chan_q} {
+    set parts($key) {}
+  }
+  set half_period [expr {[get_property [get_clocks $clock_name] period] / 2.0}]
   set worst_insertion -1e9
   set worst_setup 1e9
   set worst_hold 1e9
@@ -117,6 +172,36 @@ foreach lane $lanes {
         }
 
         set data_ns [expr {([$end data_arrival_time] - [[$data_path start_path] arrival]) * 1e9}]
+        if {$delay eq "max"} {
+          set data_parts [path_parts $end $partition]
+          if {$data_parts eq ""} {
+            lappend problems "lane $lane $flop data $transition: no pad or partition pin on the path"
+          } else {
+            lappend parts(data_pad_$transition) [lindex $data_parts 0]
+            lappend parts(data_top) [lindex $data_parts 1]
+            lappend parts(data_chan_$transition) [lindex $data_parts 2]
+          }
+        } elseif {$transition eq "rise"} {
+          set pad_out ""
+          set inside ""
+          foreach clock_pin [lreverse [$clock_path pins]] {
+            set name [get_full_name $clock_pin]
+            if {[string match "*/p2c" $name]} {
+              set pad_out $clock_pin
+            } elseif {$inside eq "" && [string match "$partition/*" $name]} {
+              set inside $clock_pin
+            }
+          }
+          if {$pad_out eq "" || $inside eq ""} {
+            lappend problems "lane $lane $flop: no pad or partition pin on the clock path"
+          } else {
+            set pad_ns [clock_arrival $pad_out $edge $half_period]
+            set inside_ns [clock_arrival $inside $edge $half_period]
+            lappend parts(clock_pad_$kind) $pad_ns
+            lappend parts(clock_top) [expr {$inside_ns - $pad_ns}]
+            lappend parts(clock_chan_$kind) [expr {[$end target_clk_delay] * 1e9 - $inside_ns}]
+          }
+        }
         dict set values $delay [list [expr {[$end slack] * 1e9}] $data_ns [expr {[$end target_clk_delay] * 1e9}]]
       }
       if {[dict size $values] != 2} continue
@@ -166,6 +251,22 @@ foreach lane $lanes {
     incr failed_lanes
   }
   lappend summaries [string trimright $line ,]
+
+  # LANE BREAKDOWN
+  set pad_difference [expr {[mean $parts(data_pad_fall)] - [mean $parts(data_pad_rise)]}]
+  set edge_difference [expr {[mean [concat $parts(clock_pad_q)]] + [mean $parts(clock_chan_q)] \
+    - [mean $parts(clock_pad_i)] - [mean $parts(clock_chan_i)]}]
+  lappend breakdowns "lane $lane $corner parts (late, ns):"
+  lappend breakdowns [format "  data pads: rise %s, fall %s, fall later by %.3f" \
+    [span $parts(data_pad_rise)] [span $parts(data_pad_fall)] $pad_difference]
+  lappend breakdowns [format "  clock pad: rise %s, fall %s" [span $parts(clock_pad_i)] [span $parts(clock_pad_q)]]
+  lappend breakdowns [format "  top wiring, pad to partition: data %s, clock %s" \
+    [span $parts(data_top)] [span $parts(clock_top)]]
+  lappend breakdowns [format "  partition data: rise %s, fall %s" \
+    [span $parts(data_chan_rise)] [span $parts(data_chan_fall)]]
+  lappend breakdowns [format "  partition clock: I flops %s, Q flops %s" \
+    [span $parts(clock_chan_i)] [span $parts(clock_chan_q)]]
+  lappend breakdowns [format "  clock edges: Q flops clocked later than I flops by %.3f" $edge_difference]
 }
 
 # RESULT
@@ -174,6 +275,11 @@ puts $report ""
 foreach summary $summaries {
   puts $report $summary
 }
+puts $report ""
+foreach line $breakdowns {
+  puts $report $line
+}
+puts $report ""
 foreach problem $problems {
   puts $report "could not time: $problem"
 }
