@@ -19,10 +19,11 @@ export CORNERS = slow fast
 # The outline script turns this utilization into an outline from the cell
 # area with scan flops, so the flow's own sizing is not used.
 export CORE_UTILIZATION = 62
-# The band needs about 530 um at the top's own 62%; with a square core of
-# 2,235 um that leaves partitions of 1,095 x 850 um, so width over height
-# is 1.29.
-export OUTLINE_ASPECT = 1.29
+# The top's own area at 62% and four outlines set a core of about 2,225 um.
+# At 1.275 the partitions are 1,088.6 x 854.3 um and a pair stands 47.5 um
+# apart, so the gap keeps its rows as top area. Above 1.28 the gap is a plain
+# channel of 40 um or less, and 1.28 itself rounds to more than 931,200 um2.
+export OUTLINE_ASPECT = 1.275
 export PRE_FLOORPLAN_TCL = $(CHAN_ROOT)/flow/scripts/chan_outline.tcl
 export MAKE_TRACKS = $(CHAN_ROOT)/flow/scripts/common_tracks.tcl
 export FASTROUTE_TCL = $(CHAN_ROOT)/flow/scripts/common_layers.tcl

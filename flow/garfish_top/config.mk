@@ -24,8 +24,8 @@ export CORNERS              = slow fast
 # FLOORPLAN
 # The die and core follow from the partitions' outline, the band at 62% and
 # the pad ring; the floorplan notes give the derivation.
-export DIE_AREA  = 0 0 2925 2925
-export CORE_AREA = 345 345 2580 2580
+export DIE_AREA  = 0 0 2915 2915
+export CORE_AREA = 345 345 2570 2570
 
 export MAKE_TRACKS         = flow/scripts/common_tracks.tcl
 export FASTROUTE_TCL       = flow/scripts/common_layers.tcl
