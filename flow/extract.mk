@@ -1,22 +1,21 @@
 # EXTRACTION CORNERS
-# Each level's routed layout is extracted with the kit's minimum, nominal and
-# maximum rules. Slow timing reads max RC, fast reads min RC and typical
-# reads nominal.
-EXTRACT_RULES_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-EXTRACT_CORNERS   := min nom max
+# The flow's final stage extracts each routed level with the kit's one
+# OpenRCX rule set, at nominal RC. Max RC takes every resistance and
+# capacitance 11% up and min RC 11% down, about as far as the sign-off's
+# extraction corners lie from nominal. The kit's three rule sets derived for
+# another extractor gave 2.7 times the nominal capacitance on the same
+# partition (run 38), and are not used.
+EXTRACT_SCALE_min := 0.89
+EXTRACT_SCALE_nom := 1.0
+EXTRACT_SCALE_max := 1.11
 
 .PHONY: extract
-extract: $(EXTRACT_CORNERS:%=$(CHAN_SPEF_DIR)/garfish_chan_%.spef) \
-	$(EXTRACT_CORNERS:%=$(TOP_SPEF_DIR)/garfish_top_%.spef)
+extract: $(foreach rc,min nom max,$(CHAN_SPEF_DIR)/garfish_chan_$(rc).spef $(TOP_SPEF_DIR)/garfish_top_$(rc).spef)
 
-$(CHAN_SPEF_DIR)/garfish_chan_%.spef: $(CHAN_BUILD)/final.def flow/scripts/common_extract.tcl
+$(CHAN_SPEF_DIR)/garfish_chan_%.spef: $(CHAN_BUILD)/final.def scripts/spef_scale.py
 	mkdir -p $(@D)
-	LAYOUT_DB=$(CHAN_RESULTS)/6_final.odb EXTRACT_RULES=$(EXTRACT_RULES_DIR)/ihp-sg13g2.$*.magic.rules \
-		EXTRACT_SPEF=$@ $(PNR) -exit -no_splash -threads $(FLOW_THREADS) flow/scripts/common_extract.tcl \
-		> $(@D)/extract_$*.log 2>&1 || { tail -5 $(@D)/extract_$*.log; exit 1; }
+	python3 scripts/spef_scale.py $(CHAN_RESULTS)/6_final.spef $@ $(EXTRACT_SCALE_$*)
 
-$(TOP_SPEF_DIR)/garfish_top_%.spef: $(TOP_BUILD)/final.def flow/scripts/common_extract.tcl
+$(TOP_SPEF_DIR)/garfish_top_%.spef: $(TOP_BUILD)/final.def scripts/spef_scale.py
 	mkdir -p $(@D)
-	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb EXTRACT_RULES=$(EXTRACT_RULES_DIR)/ihp-sg13g2.$*.magic.rules \
-		EXTRACT_SPEF=$@ $(PNR) -exit -no_splash -threads $(FLOW_THREADS) flow/scripts/common_extract.tcl \
-		> $(@D)/extract_$*.log 2>&1 || { tail -5 $(@D)/extract_$*.log; exit 1; }
+	python3 scripts/spef_scale.py $(TOP_RESULTS)/6_final.spef $@ $(EXTRACT_SCALE_$*)
