@@ -18,15 +18,19 @@ source constraints/garfish_chan.sdc
 
 # PORTS
 # Every data pin gets 10 ns outside, a quarter of the shift period, so that
-# the lane pins keep room for the capture flops on the falling edge. The lane
-# data comes from pads that the tester holds for at least 2 ns after each
-# clock edge, which covers the lane tree behind its test mux.
+# the lane pins keep room for the capture flops on the falling edge. The
+# tester changes the lane data 8 ns after the core clock pad's edge (DR-21).
+# The partition's core flops see that edge about 3.2 ns after the pad at the
+# slow corner and earlier at the others, so the lane data changes at least
+# 4.5 ns after their mean arrival. A smaller bound made the flow put hold
+# delay cells on half the lane bits, which then skewed them in functional
+# mode.
 set core_outside [at_mean_arrival core_clk]
 set lane_data [get_ports {adc_data[*]}]
 set data_inputs [get_ports {trigger rep_data[*] smp_pop smp_flush ring_in[*] ring_frame_in scan_en scan_in}]
 set data_outputs [get_ports {smp_count[*] smp_in_reset smp_idle bin_valid bin_addr[*] bin_data[*] bin_exp[*] ring_out[*] ring_frame_out scan_out}]
 set_input_delay {*}$core_outside -max 10.0 $lane_data
-set_input_delay {*}$core_outside -min 2.0 $lane_data
+set_input_delay {*}$core_outside -min 4.5 $lane_data
 set_input_delay {*}$core_outside -max 10.0 $data_inputs
 set_input_delay {*}$core_outside -min 0.0 $data_inputs
 set_output_delay {*}$core_outside -max 10.0 $data_outputs

@@ -45,6 +45,7 @@ export PDN_TCL = $(CHAN_ROOT)/flow/scripts/chan_pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(CHAN_ROOT)/flow/scripts/chan_scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(CHAN_ROOT)/flow/scripts/chan_lane_place.tcl
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the clock tree too. The skew bound keeps
@@ -52,7 +53,12 @@ export POST_GLOBAL_PLACE_TCL = $(CHAN_ROOT)/flow/scripts/chan_scan_stitch.tcl
 # meet the top's flops alike. A sink slew of 0.2 ns at the slow corner
 # keeps the typical corner under its 150 ps.
 export PRE_CTS_TCL = $(CHAN_ROOT)/flow/scripts/chan_cts_roots.tcl
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.35 -max_sink_slew 0.2
+# The tree is built of buffers alone, since the clock scripts below tap
+# its nets without regard to polarity. Left free, the tree builder took
+# inverters in some runs, and a tap then put the bank read flops on the
+# inverted clock (run 40: setup -2.41 ns).
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.35 -max_sink_slew 0.2 \
+	-buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHAN_ROOT)/flow/scripts/chan_cts.tcl

@@ -84,7 +84,12 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/top_place_repair.tcl
 # builder balances the partitions' pins against the top's own sinks below
 # it.
 export PRE_CTS_TCL            = flow/scripts/top_cts_trunk.tcl
-export CTS_ARGS               = -sink_clustering_size 7 -max_skew 0.3 -max_sink_slew 0.2
+# The tree is built of buffers alone, since the clock scripts below tap
+# its nets without regard to polarity. Left free, the tree builder took
+# inverters in some runs, and a tap then put the bank read flops on the
+# inverted clock (run 40: setup -2.41 ns).
+export CTS_ARGS               = -sink_clustering_size 7 -max_skew 0.3 -max_sink_slew 0.2 \
+	-buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export HOLD_SLACK_MARGIN      = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/scripts/top_cts.tcl

@@ -41,7 +41,9 @@ proc tap_clock {loads taps pins clock scene target} {
     }
   }
   if {$best eq ""} {
-    error "clock taps: no tap with room for [llength $loads] loads"
+    set counts [lmap tap $taps {format "%s %d (driven by %s)" [$tap getName] [llength [$tap getITerms]] \
+      [[[[$tap getFirstOutput] getInst] getMaster] getName]]}]
+    error "clock taps: no tap with room for [llength $loads] loads among [join $counts {, }]"
   }
   foreach load $loads {
     $load disconnect

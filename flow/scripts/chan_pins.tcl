@@ -44,13 +44,17 @@ proc place_row {ports layer axis fixed positions} {
 
 # LANE
 # The clock sits in the middle of its ten data pins, at the middle of the
-# edge, so that the lane's eleven pads can be centred on it and the top's
-# wires matched.
-set lane_step 6.3
+# edge, so that the lane's eleven pads can be centred on it. The pins step
+# as near to the 80 um pad pitch as the open stretch between the outer
+# banks' halos allows, so that every pad faces its pin across the core ring
+# and the top's wires stay short and alike.
 set lane_middle [expr {round($die_height / 2.0 / 0.42) * 0.42}]
-if {$lane_middle - 5 * $lane_step < $west_low || $lane_middle + 5 * $lane_step > $west_high} {
+set lane_reach [expr {min($lane_middle - $west_low, $west_high - $lane_middle) / 5.0}]
+set lane_step [expr {floor(min(80.0, $lane_reach) / 0.42) * 0.42}]
+if {$lane_step < 6.3} {
   error "lane pins: the middle of the west edge is not open"
 }
+puts [format "Lane pins: %.2f um apart" $lane_step]
 set lane_ports {}
 for {set bit 0} {$bit < 5} {incr bit} {
   lappend lane_ports "adc_data\[$bit\]"

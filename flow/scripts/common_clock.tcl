@@ -16,14 +16,25 @@ proc clock_latency {pins clock scene} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# The clock nets from a pin up through the tree's buffers to the root.
+# The clock nets from a pin up through the tree's buffers and inverters to
+# the root. The tree builder may use pairs of inverters, so only the nets of
+# the pin's own polarity are returned.
 proc clock_path_nets {iterm} {
   set nets {}
+  set inverted 0
   set net [$iterm getNet]
   while {$net ne "NULL"} {
-    lappend nets $net
+    if {!$inverted} {
+      lappend nets $net
+    }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match "sg13g2_buf*" [[[$driver getInst] getMaster] getName]]} break
+    if {$driver eq "NULL"} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match "sg13g2_inv*" $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match "sg13g2_buf*" $master]} {
+      break
+    }
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return $nets
