@@ -82,21 +82,6 @@ route-check: route
 # LAYOUTS
 gds: chan-gds top-gds
 
-# HAND-OFF VIEWS
-# The chip's GDS, netlist, parasitics and constraints, and the partition's
-# views as the top reads them.
-HANDOFF = build/handoff
-
-handoff: gds $(CHAN_BUILD)/final.v chan-abstract
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/garfish_top $(HANDOFF)/garfish_chan
-	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_RESULTS)/6_final.spef \
-		constraints/garfish_top_func.sdc constraints/garfish_top_shift.sdc constraints/garfish_top.sdc \
-		$(HANDOFF)/garfish_top/
-	cp $(CHAN_BUILD)/final.gds $(CHAN_BUILD)/final.v $(CHAN_RESULTS)/6_final.spef $(CHAN_BUILD)/garfish_chan.lef \
-		$(CHAN_BUILD)/garfish_chan_slow.lib $(CHAN_BUILD)/garfish_chan_typ.lib $(CHAN_BUILD)/garfish_chan_fast.lib \
-		$(CHAN_SDC) $(HANDOFF)/garfish_chan/
-	ls -l $(HANDOFF)/*
-
 # TOPMETAL2 SPACING
 # The kit's TM2.bR on the routed top, with the grid hook's own measure, and
 # a copy with one line drawn too close, which must fail.

@@ -1,78 +1,453 @@
 Garfish-PPC integration notes
 =============================
 
-These notes are for whoever places Garfish-PPC on a board or next to other
-chips, and for whoever takes the partition or the top's views into another
-flow. The pads and registers are specified in the interface document
-(*Garfish-PPC interface*), the pad order and the outlines in the floorplan
-notes (*Garfish-PPC floorplan*).
+Garfish-PPC is a four-channel chirped-pulse phase comparator in IHP SG13G2.
+Four converter lanes enter on the west and east edges, the register ring and
+the trigger on the south edge, and reset, test and scan on the north edge. The
+die is 2,925 um square with 92 pads. These notes are for whoever puts the chip
+on a board, writes its test program or takes its views into another flow. The
+function is specified in *Garfish-PPC specification*, the pads and registers
+in *Garfish-PPC interface* and the layout in *Garfish-PPC floorplan*.
 
-Hand-off
---------
-
-``make handoff`` rebuilds both levels and gathers the views under
-``build/handoff/``, one folder a level.
+Pins
+----
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - file
-     - state
-   * - chip GDS, with seal ring and fill
+   * - port
+     - dir
+     - edge
+     - pad cell
+     - function
+   * - ``adcN_clk`` (N = 0 .. 3)
+     - in
+     - west (0, 1), east (2, 3)
+     - sg13g2_IOPadIn
+     - lane clock, forwarded by converter N
+   * - ``adcN_data[9:0]``
+     - in
+     - as its clock
+     - sg13g2_IOPadIn
+     - I on the rising edge, Q on the falling edge, two's complement
+   * - ``core_clk``
+     - in
+     - south, first pad from the south-west corner
+     - sg13g2_IOPadIn
+     - core clock, and the only clock in test mode
+   * - ``ring_clk``
+     - in
+     - south
+     - sg13g2_IOPadIn
+     - register ring clock
+   * - ``ring_in[3:0]``, ``ring_frame_in``
+     - in
+     - south
+     - sg13g2_IOPadIn
+     - ring nibble and frame strobe from the host or the previous chip
+   * - ``ring_out[3:0]``, ``ring_frame_out``
+     - out
+     - south
+     - sg13g2_IOPadOut16mA
+     - ring nibble and frame strobe to the next chip or back to the host
+   * - ``trigger``
+     - in
+     - south
+     - sg13g2_IOPadIn
+     - starts a pulse on its rising edge
+   * - ``rst_n``
+     - in
+     - north
+     - sg13g2_IOPadIn
+     - chip reset, active low
+   * - ``test_mode``
+     - in
+     - north
+     - sg13g2_IOPadIn
+     - 0 in operation, 1 for scan test
+   * - ``scan_en``
+     - in
+     - north
+     - sg13g2_IOPadIn
+     - 1 shifts the scan chains
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - in, out
+     - north
+     - sg13g2_IOPadIn, sg13g2_IOPadOut16mA
+     - scan chains 0 to 5, whose outputs read 0 while ``scan_en`` is low
+
+Inputs are timed with 0.5 ns edges and every output into 15 pF. A heavier
+board load is outside the budgets below.
+
+Pad order
+~~~~~~~~~
+
+The order below is the one in the floorplan notes (*Garfish-PPC floorplan*,
+Pad order). ``make handoff`` reads the placed pads of the routed chip and
+stops if either table differs from them. It writes the order with each bond
+pad's centre into the hand-off (``garfish_top/pad_order.rst``). Bond pads are
+70 um square, with their centres 95 um inside the die edge, and the seal ring
+lies between them and the edge.
+
+========  =====================  =====================
+slot      south, west to east    north, west to east
+========  =====================  =====================
+1         ``core_clk``           ``rst_n``
+2         VSS                    ``test_mode``
+3         ``ring_clk``           ``scan_en``
+4         VDD                    VDD
+5         ``ring_in[0]``         VSS
+6         ``ring_in[1]``         ``scan_in[0]``
+7         ``ring_in[2]``         ``scan_in[1]``
+8         ``ring_in[3]``         ``scan_in[2]``
+9         ``ring_frame_in``      ``scan_in[3]``
+10        IOVSS                  ``scan_in[4]``
+11        IOVDD                  ``scan_in[5]``
+12        ``ring_out[0]``        IOVSS
+13        ``ring_out[1]``        IOVDD
+14        ``ring_out[2]``        ``scan_out[0]``
+15        ``ring_out[3]``        ``scan_out[1]``
+16        ``ring_frame_out``     ``scan_out[2]``
+17        IOVDD                  ``scan_out[3]``
+18        IOVSS                  ``scan_out[4]``
+19        VDD                    ``scan_out[5]``
+20        VSS                    IOVDD
+21        ``trigger``            IOVSS
+22                               VSS
+23                               VDD
+========  =====================  =====================
+
+========  =====================  =====================
+slot      west, south to north   east, south to north
+========  =====================  =====================
+1         ``adc1_data[9]``       ``adc2_data[9]``
+2         ``adc1_data[8]``       ``adc2_data[8]``
+3         ``adc1_data[7]``       ``adc2_data[7]``
+4         ``adc1_data[6]``       ``adc2_data[6]``
+5         ``adc1_data[5]``       ``adc2_data[5]``
+6         ``adc1_clk``           ``adc2_clk``
+7         ``adc1_data[4]``       ``adc2_data[4]``
+8         ``adc1_data[3]``       ``adc2_data[3]``
+9         ``adc1_data[2]``       ``adc2_data[2]``
+10        ``adc1_data[1]``       ``adc2_data[1]``
+11        ``adc1_data[0]``       ``adc2_data[0]``
+12        VDD                    VDD
+13        VSS                    VSS
+14        ``adc0_data[0]``       ``adc3_data[0]``
+15        ``adc0_data[1]``       ``adc3_data[1]``
+16        ``adc0_data[2]``       ``adc3_data[2]``
+17        ``adc0_data[3]``       ``adc3_data[3]``
+18        ``adc0_data[4]``       ``adc3_data[4]``
+19        ``adc0_clk``           ``adc3_clk``
+20        ``adc0_data[5]``       ``adc3_data[5]``
+21        ``adc0_data[6]``       ``adc3_data[6]``
+22        ``adc0_data[7]``       ``adc3_data[7]``
+23        ``adc0_data[8]``       ``adc3_data[8]``
+24        ``adc0_data[9]``       ``adc3_data[9]``
+========  =====================  =====================
+
+Each lane's eleven pads abut, with the clock pad in the middle. The lane
+budgets below hold at the pads, so the board's traces from the converter count
+against them.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - pads
+     - use
+     - timed at
+   * - ``VDD``, ``VSS``
+     - 6 each: one on the west and east edges, two on the north and south
+     - core
+     - 1.08 V (slow), 1.20 V (typical), 1.32 V (fast)
+   * - ``IOVDD``, ``IOVSS``
+     - 4 each: two on the north and south edges
+     - pad ring
+     - 3.0 V (slow), 3.3 V (typical), 3.6 V (fast)
+
+The core grid joins the core supply pads of all four edges. Each level may drop
+1.5% of the supply statically. Sign-off measured 0.066% in the partition and
+0.63% at the top.
+
+Clocks
+------
+
+The functional clocks are mutually asynchronous, so no phase relation between
+them is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - operation (``test_mode`` = 0)
+     - test (``test_mode`` = 1)
+   * - ``core_clk``
+     - 155 MHz (6.45 ns) from the board
+     - 25 MHz (40 ns) from the tester, clocking every domain
+   * - ``adcN_clk``
+     - 50 MHz from converter N, both edges used
+     - held low, replaced by ``core_clk`` at the lane's clock mux
+   * - ``ring_clk``
+     - 25 MHz (40 ns) from the board
+     - held low, replaced by ``core_clk`` at the ring's clock muxes
+
+A clock mux sits at the root of every lane and ring domain, inside the level
+that owns the domain, and selects ``core_clk`` while ``test_mode`` is 1.
+
+Operation
+---------
+
+Pad budgets in operation, at the chip's own pads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pads
+     - reference
+     - budget
+   * - ``adcN_data[9:0]``
+     - both edges of ``adcN_clk``
+     - valid from 3.5 ns before to 3.5 ns after each edge
+   * - ``ring_in[3:0]``, ``ring_frame_in``
+     - rising edge of ``ring_clk``
+     - valid 16 ns after the edge, held 2 ns
+   * - ``ring_out[3:0]``, ``ring_frame_out``
+     - rising edge of ``ring_clk``
+     - valid within 20 ns, not before 2 ns
+   * - ``trigger``
+     - asynchronous
+     - high for at least 30 ns
+   * - ``rst_n``
+     - asynchronous
+     - low for at least 160 ns with every clock running
+
+``rst_n`` resets every domain together. It is asserted asynchronously and
+released in each domain on that domain's clock, so every clock must run while
+it is low. The 160 ns are four ring cycles. The soft resets in the ring
+registers need no pin (*Garfish-PPC specification*, Resets).
+
+A converter lane can be left out of pulses with ``CONTROL.lane_enable`` in the
+top node. A lane whose clock stops is left out after the pulse that it
+aborted, and rejoins by itself when its clock runs again.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring enters at ``ring_in`` and passes the top's node (hop 0) and the
+partitions 0 to 3 (hops 1 to 4) to ``ring_out``. Each node delays it by one
+``ring_clk`` cycle, so a chip adds five cycles. Chips are chained
+``ring_out`` to ``ring_in``. A frame is addressed by its hop count, which each
+node decreases by one, so the host reaches node ``h`` of the chain with hop
+count ``h``, counting the first chip's top node as 0. Chip ``k`` of a chain,
+counted from 0, holds nodes ``5k`` to ``5k + 4``. The hop count is one nibble, so a host
+reaches nodes 0 to 15 (three chips and the top node of a fourth). Read data
+travels on with its frame, so the host takes the last chip's ``ring_out``
+back. The frame and the registers are in *Garfish-PPC interface*, Register
+ring.
+
+Every chip of a chain takes ``ring_clk`` at its own pad, and the ring budgets
+count from that pad. The board's clock skew between two chips adds to the
+budgets. Note that a chip may drive its outputs as late as 20 ns, while the
+next chip's inputs are timed for data valid at 16 ns. Chaining two
+Garfish-PPC chips therefore relies on the outputs' actual delay and the
+board's skew, which we have not timed.
+
+A node starts a frame only on a rising strobe that it saw out of reset. A
+strobe that is high when reset ends starts no frame. Between frames the
+strobe must be low for at least two cycles.
+
+Test mode
+---------
+
+The tester holds ``test_mode`` and ``rst_n`` at 1 and ``adcN_clk`` and
+``ring_clk`` at 0, and clocks ``core_clk`` at 25 MHz. In test mode every reset
+synchroniser passes ``rst_n`` straight through and the soft resets are forced
+off, so shifting a pattern can never reset a flop. ``scan_en`` at 1 shifts the
+chains. The tester changes it at the start of the cycle before a capture, and
+shift and capture are both timed at 25 MHz.
+
+Test timing
+~~~~~~~~~~~
+
+Every data pad is timed against the rising edge of ``core_clk`` at its pad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pads
+     - valid after the edge
+     - changes no earlier than
+   * - ``scan_in[5:0]``, ``ring_in[3:0]``, ``ring_frame_in``
+     - 16 ns
+     - 2 ns
+   * - ``adcN_data[9:0]``
+     - 16 ns
+     - 8 ns
+   * - ``scan_en``
+     - 2 ns
+     - 2 ns
+   * - ``scan_out[5:0]``, ``ring_out[3:0]``, ``ring_frame_out``
+     - within 20 ns
+     - 2 ns
+
+The converter data pads reach the lane capture flops, whose clock arrives
+through the lane clock mux and tree about 4.2 ns after the ``core_clk`` pad's
+edge at the slow corner. A tester that changed them 2 ns after the edge, as it
+does the ring pads, would break hold at those flops. The converter data must
+therefore change no earlier than 8 ns after the edge (*Garfish-PPC design
+review*, DR-21, and *Garfish-PPC interface*, Chip pads). ``trigger`` stays
+asynchronous in test mode.
+
+Scan chains
+~~~~~~~~~~~
+
+Six chains thread the chip, 14,827 scan flops in all. The lengths below are
+traced through the routed netlists by the scan shift check (``make
+scan-shift``), which then shifts a random sequence through every chain in
+simulation. A bit driven on ``scan_in[n]`` after a rising edge of ``core_clk``
+appears on ``scan_out[n]``, not inverted, before the rising edge that many
+cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - threads
+     - scan flops
+     - lockup latches
+     - shift cycles
+   * - 0 to 3
+     - partition ``u_chan0`` to ``u_chan3``, one each
+     - 2,964 each
+     - 2 each
+     - 2,963
+   * - 4
+     - top
+     - 1,486
+     - 0
+     - 1,486
+   * - 5
+     - top
+     - 1,485
+     - 1
+     - 1,485
+
+Each partition's falling-edge capture flops lead its chain and shift on the
+falling edge, so those chains take one cycle less than they have flops. A lockup latch
+separates clock domains within a chain. No chain ends on a synchroniser's
+first stage.
+
+Constraints
+-----------
+
+Each level has one SDC file per mode, and both modes source the level's
+common file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - functional
+     - scan shift
+     - sourced by both
+   * - chip
+     - ``garfish_top_func.sdc``
+     - ``garfish_top_shift.sdc``
+     - ``garfish_top.sdc`` (board edges and loads, 5% OCV)
+   * - partition
+     - ``garfish_chan_func.sdc``
+     - ``garfish_chan_shift.sdc``
+     - ``garfish_chan.sdc`` (drivers, loads, 5% OCV)
+
+The functional files set ``test_mode`` and ``scan_en`` to 0. The shift files
+set ``test_mode`` to 1, leave ``scan_en`` free so that shift and capture are
+both timed, and hold the lane and ring clock pins at 0. The chip's shift file
+holds the tester budgets above. Every exception carries its reason in the file.
+
+- Time each mode at each corner in a session of its own, since corners loaded
+  together mix their clock latencies. The slow corner takes the max RC SPEF,
+  the typical corner the nom one and the fast corner the min one.
+- Read the files from the level's folder of the hand-off, because they source
+  one another by the path ``constraints/``.
+- At the chip level the partition is a macro with its Liberty view. To time
+  both levels flat, read each partition's netlist and SPEF under its instance
+  and use ``garfish_top_flat_func.sdc`` and ``garfish_top_flat_shift.sdc``.
+  The functional one adds the partitions' own lane crossings, which the
+  Liberty view hides.
+- ``garfish_chan.sdc`` sources the sign-off command's SDC helper
+  (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which places the
+  partition's port delays at its mean clock arrival. Another flow must bring
+  that procedure.
+
+Hand-off
+--------
+
+``make handoff`` builds whatever is missing or out of date, gathers the views
+under ``build/handoff/`` and writes ``MANIFEST.rst`` there, which lists every
+file with what it is and the make target that made it. It stops when a view is
+missing, when the pad order differs from the tables above, or when a lane
+report has no result line or no line for a lane. A lane that misses its budget
+does not stop it. The reports go in as they stand, and the manifest repeats
+their result lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+   * - chip layout with the partitions merged in, seal ring and fill
      - ``garfish_top/final.gds``
-     - routed (run 37); the partitions' GDS merged in
-   * - chip DEF, netlist and SPEF
-     - ``garfish_top/final.def``, ``final.v``, ``6_final.spef``
-     - routed and extracted by the flow at its one RC corner
-   * - chip constraints by mode
-     - ``garfish_top_func.sdc``, ``garfish_top_shift.sdc`` (with
-       ``garfish_top.sdc``, which both source)
-     - the lane crossings for flat timing stand in
-       ``constraints/garfish_top_flat_func.sdc``
-   * - partition GDS, netlist and SPEF
-     - ``garfish_chan/final.gds``, ``final.v``, ``6_final.spef``
-     - routed (run 36), signed off
-   * - partition abstract (LEF) and timing views (Liberty, slow, typical,
-       fast)
-     - ``garfish_chan/garfish_chan.lef``, ``garfish_chan_*.lib``
-     - from the routed partition with its extracted wires, each corner in a
-       session of its own, so that the fast view keeps the fast
-       clock-to-output
-   * - pad order
-     - the pad script, from the floorplan notes
-     - placed and checked per edge
-   * - per-lane skew report at both corners
-     - ``make lanes``, into ``build/lanes/``
-     - flat over both routed levels; the spread misses 1.0 ns (DR-20)
+   * - routed chip, partitions as macros
+     - ``garfish_top/final.def``, ``final.v``
+   * - chip parasitics per extraction corner
+     - ``garfish_top/garfish_top_min.spef``, ``_nom.spef``, ``_max.spef``
+   * - chip constraints, both modes and flat
+     - ``garfish_top/constraints/*.sdc``
+   * - pad order with bond pad positions
+     - ``garfish_top/pad_order.rst``
+   * - per-lane skew report at the slow and fast corners
+     - ``lanes/lane_report_slow.txt``, ``lane_report_fast.txt``
+   * - partition layout and abstract
+     - ``garfish_chan/final.gds``, ``garfish_chan.lef``
+   * - partition timing, slow, typical and fast
+     - ``garfish_chan/garfish_chan_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - routed partition netlist and its parasitics per extraction corner
+     - ``garfish_chan/final.v``, ``garfish_chan_min.spef``, ``_nom.spef``,
+       ``_max.spef``
+   * - partition constraints, both modes
+     - ``garfish_chan/constraints/*.sdc``
 
-Board
------
-
-- Every output pad is the kit's 16 mA cell and is timed into 15 pF. The ring
-  outputs are valid within 20 ns of the rising edge of ``ring_clk`` and not
-  before 2 ns, so the next chip samples them on its next rising edge.
-- Chips are chained ring to ring. Each chip adds five ring cycles of latency,
-  one per node. A host addresses node ``h`` of the chain with hop count ``h``,
-  counting the first chip's top node as 0.
-- ``trigger`` is asynchronous and must be high for at least 30 ns.
-- ``rst_n`` must be low for at least 160 ns with every clock running.
-- For scan, ``test_mode`` is held high and every domain runs from ``core_clk``
-  at 25 MHz; ``scan_en`` selects shift. The scan outputs read 0 while
-  ``scan_en`` is low.
+The fill is drawn after extraction, so it is in the chip's GDS but in neither
+level's SPEF (*Garfish-PPC floorplan*, Seal ring and fill).
 
 Partition in another top
 ------------------------
 
-- The partition takes no parameter; ``BUTTERFLIES`` lives in the package.
+- The partition takes no parameter. ``BUTTERFLIES`` lives in the package.
 - Every core-clock port is registered inside, with at most a third of the
-  period between the pin and its flop. The top must deliver inputs within 4.3 ns
-  of the partition's mean clock arrival and take outputs 4.3 ns before the next
-  edge.
+  period between the pin and its flop. The top must deliver inputs within
+  4.3 ns of the partition's mean clock arrival and take outputs 4.3 ns before
+  the next edge.
 - The lane pins sit at the middle of the west edge in the R0 view, with
-  ``adc_clk`` between the data pins. The lane budget at the pins is data valid
-  3 ns before to 3 ns after each edge.
-- ``core_clk`` enters at the south-east corner, the corner that faces the
+  ``adc_clk`` between the data pins. At the pins the data must be valid from
+  2.5 ns before to 3.0 ns after a rising edge and from 3.0 ns before to 2.5 ns
+  after a falling edge.
+- ``core_clk`` enters at the east end of the south edge, which faces the
   band's centre in all four placements.
-- The supply pins are TopMetal1 straps; the top joins them from TopMetal2.
-  The partition's share of the static IR drop is 1.5%.
+- The supply pins are TopMetal1 straps, and the top joins them from TopMetal2.
+
+Not signed off
+--------------
+
+Both levels passed sign-off, but the chip is not done. As the README's open
+items state:
+
+- The lanes' data-to-clock spread is 1.73 ns at the slow corner and 1.16 ns at
+  the fast corner, against 1.0 ns (*Garfish-PPC design review*, DR-20). Setup
+  and hold slack at the capture flops meet their 0.5 ns (1.84 and 2.47 ns).
+- The die is 8.56 mm2, against 7 mm2.
+- The top's utilization is 60.6% after placement, against 62%.

@@ -49,3 +49,143 @@ density-check-bad: $(TOP_RESULTS)/6_final.gds
 	$(call run_density,$<,$(FINISH_BUILD)/density_bad)
 	test "$$(cat $(FINISH_BUILD)/density_bad.status)" -ne 0
 	grep -q "Violated rules" $(FINISH_BUILD)/density_bad.log
+
+# HAND-OFF
+# Both levels' views, the pad order and the lane reports, gathered into one
+# folder with a generated manifest. The constraints keep their folder, so
+# that their source lines resolve from the level's own folder.
+HANDOFF       ?= build/handoff
+HANDOFF_RC     = min nom max
+HANDOFF_RC_min = fast
+HANDOFF_RC_nom = typical
+HANDOFF_RC_max = slow
+TOP_SPEFS      = $(HANDOFF_RC:%=$(TOP_BUILD)/spef/garfish_top_%.spef)
+CHAN_SPEFS     = $(HANDOFF_RC:%=$(CHAN_BUILD)/spef/garfish_chan_%.spef)
+LANE_REPORTS   = $(LANES_BUILD)/lane_report_slow.txt $(LANES_BUILD)/lane_report_fast.txt
+PAD_ORDER_DOCS = doc/floorplan.rst doc/integration.rst
+PAD_ORDER      = python3 scripts/pad_order.py --lef $(TOP_PLATFORM)/lef/sg13g2_io.lef \
+	--lef $(TOP_PLATFORM)/lef/bondpad_70x70.lef
+
+HANDOFF_TOP = $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_SPEFS) \
+	$(TOP_BUILD)/pad_order.rst
+HANDOFF_CHAN = $(CHAN_BUILD)/final.gds $(CHAN_BUILD)/garfish_chan.lef $(CHAN_BUILD)/garfish_chan_slow.lib \
+	$(CHAN_BUILD)/garfish_chan_typ.lib $(CHAN_BUILD)/garfish_chan_fast.lib $(CHAN_BUILD)/final.v $(CHAN_SPEFS)
+
+.PHONY: handoff handoff-bad pad-order pad-order-bad
+
+# PAD ORDER
+# The placed pads of the routed top, in a table that is written only when
+# their order agrees with the documents' tables.
+pad-order: $(TOP_BUILD)/pad_order.rst
+
+$(TOP_BUILD)/pad_order.rst: $(TOP_BUILD)/final.def scripts/pad_order.py $(PAD_ORDER_DOCS)
+	$(PAD_ORDER) $(addprefix --doc ,$(PAD_ORDER_DOCS)) --def $< --out $@
+
+# Two copies must fail: the routed DEF with the ports of two neighbouring
+# lane pads exchanged, and the floorplan notes with the west edge's VDD and
+# VSS pads exchanged.
+PAD_ORDER_BAD = $(FINISH_BUILD)/pad_order_bad
+
+pad-order-bad: $(TOP_BUILD)/final.def
+	rm -rf $(PAD_ORDER_BAD) && mkdir -p $(PAD_ORDER_BAD)
+	sed 's/adc0_data\[3\]/SWAPPED/g; s/adc0_data\[4\]/adc0_data[3]/g; s/SWAPPED/adc0_data[4]/g' $< \
+		> $(PAD_ORDER_BAD)/final.def
+	! cmp -s $< $(PAD_ORDER_BAD)/final.def
+	! $(PAD_ORDER) $(addprefix --doc ,$(PAD_ORDER_DOCS)) --def $(PAD_ORDER_BAD)/final.def \
+		--out $(PAD_ORDER_BAD)/def.rst > $(PAD_ORDER_BAD)/def.log 2>&1
+	grep -q "west slot 17 .*has adc0_data\[4\], .*has adc0_data\[3\]" $(PAD_ORDER_BAD)/def.log
+	grep -q "west slot 18 .*has adc0_data\[3\], .*has adc0_data\[4\]" $(PAD_ORDER_BAD)/def.log
+	sed 's/^12        VDD /12        VSS /; t; s/^13        VSS /13        VDD /' doc/floorplan.rst \
+		> $(PAD_ORDER_BAD)/floorplan.rst
+	! cmp -s doc/floorplan.rst $(PAD_ORDER_BAD)/floorplan.rst
+	! $(PAD_ORDER) --def $< --doc $(PAD_ORDER_BAD)/floorplan.rst --out $(PAD_ORDER_BAD)/doc.rst \
+		> $(PAD_ORDER_BAD)/doc.log 2>&1
+	grep -q "west slot 12 .*the layout has VDD, .*has VSS" $(PAD_ORDER_BAD)/doc.log
+	cat $(PAD_ORDER_BAD)/def.log $(PAD_ORDER_BAD)/doc.log
+	@echo "pad order fails two exchanged pads in the layout and in the document, as it should"
+
+# LANE REPORTS
+# A lane that misses its budget fails make lanes, yet its reports go into the
+# hand-off as they stand. Only a report without its result line, or without
+# a line for each lane, stops the hand-off.
+$(LANE_REPORTS) &: $(CHAN_BUILD)/final.v $(TOP_BUILD)/final.v scripts/lane_report.sh scripts/lane_report.tcl \
+		constraints/garfish_top_flat_func.sdc
+	$(MAKE) --no-print-directory lanes || echo "lanes: FAIL, the reports go into the hand-off as they stand"
+
+# LANE REPORT CHECK
+# Both reports in the folder $(1).
+define check_lane_reports
+for corner in slow fast; do \
+	report=$(1)/lane_report_$$corner.txt; \
+	grep -s "^result $$corner: \(PASS\|FAIL\)" $$report \
+		|| { echo "handoff: FAIL, $$report is missing or has no result line"; exit 1; }; \
+	test "$$(grep -c "^lane [0-3] $$corner: " $$report)" -eq 4 \
+		|| { echo "handoff: FAIL, $$report lacks a line for each lane"; exit 1; }; \
+done
+endef
+
+# VIEWS
+# $(1) level, $(2) its build folder, $(3) its name in the manifest
+handoff_spefs = $(foreach rc,$(HANDOFF_RC),--item $(1)/$(1)_$(rc).spef $(2)/spef/$(1)_$(rc).spef \
+	"$(3) parasitics, $(rc) RC, for the $(HANDOFF_RC_$(rc)) corner" "make $(2)/spef/$(1)_$(rc).spef")
+
+handoff: $(HANDOFF_TOP) $(HANDOFF_CHAN) $(LANE_REPORTS) scripts/handoff_manifest.py
+	@$(call check_lane_reports,$(LANES_BUILD))
+	rm -rf $(HANDOFF)
+	python3 scripts/handoff_manifest.py $(HANDOFF) \
+		--item garfish_top/final.gds $(TOP_BUILD)/final.gds \
+			"chip layout, partitions merged, with seal ring and fill" "make top-gds" \
+		--item garfish_top/final.def $(TOP_BUILD)/final.def "routed chip, partitions as macros" "make top-final" \
+		--item garfish_top/final.v $(TOP_BUILD)/final.v "routed chip netlist, partitions as macros" "make top-final" \
+		$(call handoff_spefs,garfish_top,$(TOP_BUILD),chip) \
+		--item garfish_top/constraints/garfish_top_func.sdc constraints/garfish_top_func.sdc \
+			"chip constraints, functional mode" "checked in" \
+		--item garfish_top/constraints/garfish_top_shift.sdc constraints/garfish_top_shift.sdc \
+			"chip constraints, scan shift mode" "checked in" \
+		--item garfish_top/constraints/garfish_top.sdc constraints/garfish_top.sdc \
+			"board loads and derates, sourced by both modes" "checked in" \
+		--item garfish_top/constraints/garfish_top_flat_func.sdc constraints/garfish_top_flat_func.sdc \
+			"functional mode with the partitions' lane crossings, both levels flat" "checked in" \
+		--item garfish_top/constraints/garfish_top_flat_shift.sdc constraints/garfish_top_flat_shift.sdc \
+			"scan shift mode, both levels flat" "checked in" \
+		--item garfish_top/pad_order.rst $(TOP_BUILD)/pad_order.rst \
+			"pad order from the routed chip, checked against the documents" "make $(TOP_BUILD)/pad_order.rst" \
+		--item lanes/lane_report_slow.txt $(LANES_BUILD)/lane_report_slow.txt \
+			"lane skew, slow corner: $$(sed -n 's/^result slow: //p' $(LANES_BUILD)/lane_report_slow.txt)" "make lanes" \
+		--item lanes/lane_report_fast.txt $(LANES_BUILD)/lane_report_fast.txt \
+			"lane skew, fast corner: $$(sed -n 's/^result fast: //p' $(LANES_BUILD)/lane_report_fast.txt)" "make lanes" \
+		--item garfish_chan/final.gds $(CHAN_BUILD)/final.gds "partition layout" "make chan-gds" \
+		--item garfish_chan/garfish_chan.lef $(CHAN_BUILD)/garfish_chan.lef "partition abstract" "make chan-abstract" \
+		--item garfish_chan/garfish_chan_slow.lib $(CHAN_BUILD)/garfish_chan_slow.lib \
+			"partition timing, slow corner, from its extracted wires" "make chan-abstract" \
+		--item garfish_chan/garfish_chan_typ.lib $(CHAN_BUILD)/garfish_chan_typ.lib \
+			"partition timing, typical corner, from its extracted wires" "make chan-abstract" \
+		--item garfish_chan/garfish_chan_fast.lib $(CHAN_BUILD)/garfish_chan_fast.lib \
+			"partition timing, fast corner, from its extracted wires" "make chan-abstract" \
+		--item garfish_chan/final.v $(CHAN_BUILD)/final.v "routed partition netlist" "make chan-final" \
+		$(call handoff_spefs,garfish_chan,$(CHAN_BUILD),partition) \
+		--item garfish_chan/constraints/garfish_chan_func.sdc constraints/garfish_chan_func.sdc \
+			"partition constraints, functional mode" "checked in" \
+		--item garfish_chan/constraints/garfish_chan_shift.sdc constraints/garfish_chan_shift.sdc \
+			"partition constraints, scan shift mode" "checked in" \
+		--item garfish_chan/constraints/garfish_chan.sdc constraints/garfish_chan.sdc \
+			"drivers, loads and derates, sourced by both modes" "checked in"
+	sed -n 's/^result/lanes: result/p' $(LANE_REPORTS)
+
+# The lane check must fail on a slow report without its result line, and the
+# manifest on a listed file that is missing.
+HANDOFF_BAD = $(FINISH_BUILD)/handoff_bad
+
+handoff-bad: $(LANE_REPORTS)
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/lanes
+	sed '/^result slow: /d' $(LANES_BUILD)/lane_report_slow.txt > $(HANDOFF_BAD)/lanes/lane_report_slow.txt
+	cp $(LANES_BUILD)/lane_report_fast.txt $(HANDOFF_BAD)/lanes/
+	! ( $(call check_lane_reports,$(HANDOFF_BAD)/lanes) ) > $(HANDOFF_BAD)/lanes.log 2>&1
+	grep "lane_report_slow.txt is missing or has no result line" $(HANDOFF_BAD)/lanes.log
+	! python3 scripts/handoff_manifest.py $(HANDOFF_BAD)/views \
+		--item lanes/lane_report_fast.txt $(LANES_BUILD)/lane_report_fast.txt "lane skew, fast corner" "make lanes" \
+		--item garfish_top/garfish_top_max.spef $(HANDOFF_BAD)/missing.spef "chip parasitics, max RC" "none" \
+		> $(HANDOFF_BAD)/manifest.log 2>&1
+	grep "garfish_top_max.spef: no $(HANDOFF_BAD)/missing.spef" $(HANDOFF_BAD)/manifest.log
+	test ! -e $(HANDOFF_BAD)/views/MANIFEST.rst
+	@echo "the hand-off fails a lane report without its result and a missing view, as it should"

@@ -65,6 +65,11 @@ step clock_budget listed clock_budget make clock-budget
 step lane_report_bad make lanes-bad
 step lane_report listed lane_report make lanes
 
+# HAND-OFF
+step pad_order make pad-order
+step pad_order_bad make pad-order-bad
+step handoff_bad make handoff-bad
+
 [ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
