@@ -4,6 +4,7 @@
     "rtl/garfish_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/edge_trim.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/lane_rx.sv",

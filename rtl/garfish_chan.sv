@@ -31,12 +31,30 @@ module garfish_chan
   output logic        scan_out
 );
 
+  // LANE INPUTS
+  // The lane's clock and data pass identical edge trims behind their pins,
+  // which cancel the input pads' slower fall.
+  logic       adc_clk_trimmed;
+  logic [9:0] adc_data_trimmed;
+
+  edge_trim u_adc_clk_trim (
+    .in (adc_clk),
+    .out(adc_clk_trimmed)
+  );
+
+  for (genvar bit_index = 0; bit_index < 10; bit_index++) begin : gen_adc_trim
+    edge_trim u_trim (
+      .in (adc_data[bit_index]),
+      .out(adc_data_trimmed[bit_index])
+    );
+  end
+
   // CLOCK ROOTS
   logic adc_clock;
   logic ring_clock;
 
   clock_mux u_adc_clock_mux (
-    .clk_func   (adc_clk),
+    .clk_func   (adc_clk_trimmed),
     .clk_test   (core_clk),
     .select_test(test_mode),
     .clk_out    (adc_clock)
@@ -131,7 +149,7 @@ module garfish_chan
     .rst_n     (adc_rst_n),
     .clear     (lane_clear),
     .start     (trigger_q),
-    .adc_data  (adc_data),
+    .adc_data  (adc_data_trimmed),
     .fifo_write(fifo_write),
     .fifo_wdata(fifo_write_data),
     .busy      (lane_busy)

@@ -159,6 +159,7 @@ set gated_pins {}
 foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   if {[[$iterm getInst] isBlock] || [[$iterm getInst] findITerm GCLK] ne "NULL"} continue
+  if {![has_clock_arrival $pin core_clk $scene]} continue
   set root [[lindex [clock_path_nets $iterm] end] getFirstOutput]
   if {$root ne "NULL" && [[$root getMTerm] getName] eq "GCLK"} {
     dict lappend gated_pins [[$root getInst] getName] $pin

@@ -1,7 +1,7 @@
 # LANE CAPTURE FLOPS
 # The twenty flops that take adc_data from the pins through the port
-# buffers. The I flops capture on the rising edge of adc_clk, the Q flops on
-# the falling edge through an inverter.
+# buffers and the edge trims. The I flops capture on the rising edge of
+# adc_clk, the Q flops on the falling edge through an inverter.
 set block [ord::get_db_block]
 set fall_flops [lmap cell [all_registers -fall_clock [get_clocks adc_clk] -edge_triggered -cells] {sta::sta_to_db_inst $cell}]
 set rise_pins {}
@@ -11,8 +11,12 @@ while {[llength $nets]} {
   set nets [lassign $nets net]
   foreach iterm [$net getITerms] {
     set flop [$iterm getInst]
-    if {[string match "sg13g2_buf*" [[$flop getMaster] getName]] && [$iterm isInputSignal]} {
-      lappend nets [[$flop findITerm X] getNet]
+    if {[regexp {^sg13g2_(buf|nand4|nor4)_} [[$flop getMaster] getName]] && [$iterm isInputSignal]} {
+      foreach output [$flop getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
     }
     if {![[$flop getMaster] isSequential] || [[$iterm getMTerm] getName] ne "D"} continue
     if {$flop in $fall_flops} {

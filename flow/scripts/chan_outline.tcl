@@ -63,3 +63,25 @@ unset ::env(CORE_UTILIZATION)
 
 puts [format "Outline: cells %.0f um2 with scan, macros %.0f um2, %.2f x %.2f um, %.1f%% utilization" \
   $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+
+# LANE TRIMS
+# The edge trims behind the lane pins are sized for their own load, so no
+# buffer removal, repair or resizing may touch their cells or inner nets.
+set trim_cells {}
+foreach inst [$block getInsts] {
+  if {[string match "u_adc_clk_trim/*" [$inst getName]] || [string match "gen_adc_trim*" [$inst getName]]} {
+    lappend trim_cells $inst
+  }
+}
+if {[llength $trim_cells] != 143} {
+  error "lane trims: [llength $trim_cells] cells, 143 expected"
+}
+foreach inst $trim_cells {
+  $inst setDoNotTouch 1
+  if {[string match "*u_driver" [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}

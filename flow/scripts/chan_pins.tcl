@@ -110,23 +110,60 @@ set ring_ports {ring_in[0] ring_in[1] ring_in[2] ring_in[3] ring_frame_in
 place_row $ring_ports Metal3 x $die_width [lmap slot {0 1 2 3 4 5 6 7 8 9} {expr {12.6 + $slot * 4.2}}]
 
 # CAPTURE FLOPS
-# The twenty flops that take adc_data straight from the pins, and the lane
-# clock's test mux, are kept in a region beside the adc_clk pin, so that
-# their data and clock wires stay short and alike.
+# The twenty flops that take adc_data from the pins through the edge trims,
+# and the lane clock's test mux behind its own trim, are kept in a region
+# just past the trims' rows beside the adc_clk pin, so that their data and
+# clock wires stay short and alike.
+proc past_trims {net} {
+  set cells {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|nand4|nor4)_} [[$cell getMaster] getName]]} {
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend cells $iterm
+      }
+    }
+  }
+  return $cells
+}
+
 set region [odb::dbRegion_create $block lane_capture]
-odb::dbBox_create $region 0 [expr {round(($lane_middle - 25.0) * $micron)}] \
-  [expr {round(40.0 * $micron)}] [expr {round(($lane_middle + 25.0) * $micron)}]
+odb::dbBox_create $region [expr {round(80.0 * $micron)}] [expr {round(($lane_middle - 25.0) * $micron)}] \
+  [expr {round(120.0 * $micron)}] [expr {round(($lane_middle + 25.0) * $micron)}]
 set group [odb::dbGroup_create $region lane_capture]
 foreach bit [get_ports {adc_data[*]}] {
-  set net [$block findNet [get_name $bit]]
-  foreach iterm [$net getITerms] {
+  foreach iterm [past_trims [$block findNet [get_name $bit]]] {
     set cell [$iterm getInst]
     if {[[$cell getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
       $group addInst $cell
     }
   }
 }
-foreach iterm [[$block findNet [get_name [get_nets -of_objects [get_ports adc_clk]]]] getITerms] {
+foreach iterm [past_trims [$block findNet [get_name [get_nets -of_objects [get_ports adc_clk]]]]] {
   $group addInst [$iterm getInst]
 }
-puts "Capture region: [llength [$group getInsts]] cells"
+# The trims' nets to the capture flops and the mux get no repair either,
+# once the scan flops are in. Hold repair had put delay cells on some of
+# them, with hold slack over 2 ns left once routed.
+foreach inst [$group getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match "*_trim*/u_driver" [[$driver getInst] getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+if {[llength [$group getInsts]] != 21} {
+  error "capture region: [llength [$group getInsts]] cells, 20 flops and the clock mux expected"
+}

@@ -1,3 +1,13 @@
+# CLOCK ARRIVAL
+# Whether the clock's rising edge reaches the pin at this scene, which case
+# analysis on a clock mux can prevent.
+proc has_clock_arrival {pin clock scene} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 4 $pin
+  set text [sta::redirect_string_end]
+  return [regexp "\\($clock \[\\^v\]\\) r -?\[0-9.\]+:" $text]
+}
+
 # CLOCK LATENCY
 # Mean latency of the pins' rising edge from the given clock at one scene.
 proc clock_latency {pins clock scene} {
