@@ -73,6 +73,13 @@ export LANE_Q_ADVANCE = 0.56
 # banks' pins were the earliest core sinks of the chip, and the skew over
 # both levels read 0.634 ns against 0.6; the read paths keep 0.27 ns.
 export BANK_CLOCK_ADVANCE = 0.1
+# Once routed, the core flops' mean at slow came 0.46 ns later than the tree
+# stage's placement estimate, and the banks' and their read flops' gate taps
+# about 0.1 ns later (run 41), which left the read flops 0.45 ns before the
+# mean and the skew over both levels at 0.85 ns. Those taps aim this much
+# past the estimated mean: 0.3 gave 0.663 ns, 0.15 gave 0.713 ns (runs 43
+# and 44), as each setting reshuffles the tree.
+export CORE_TREE_ROUTING_LAG = 0.3
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(CHAN_ROOT)/flow/scripts/chan_route_global.tcl

@@ -168,6 +168,12 @@ foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -cl
   }
 }
 set core_latency [clock_latency $ungated_pins core_clk $scene]
+
+# The placement's wire estimate leaves the deep core tree short of its
+# routed latency by more than the short taps of the banks and their read
+# flops' gates, so those taps aim CORE_TREE_ROUTING_LAG past the estimated
+# mean.
+set tap_latency [expr {$core_latency + $::env(CORE_TREE_ROUTING_LAG)}]
 set output_master [[ord::get_db] findMaster sg13g2_buf_4]
 set input_master [[ord::get_db] findMaster sg13g2_buf_8]
 set gates 0
@@ -192,9 +198,10 @@ dict for {gate_name pins} $gated_pins {
   set was [clock_latency $sample core_clk $scene]
   set delay [expr {$was - [clock_latency [list [sta::db_to_sta_pin $clock_input]] core_clk $scene]}]
   # The port's own net is the earliest tap, which the far outer banks need.
-  set taps [concat [list [$clock_input getNet]] [clock_tap_candidates core_clk $scene $delay $core_latency 8] \
+  set target [expr {[string match "*u_data_gate*" $gate_name] ? $tap_latency : $core_latency}]
+  set taps [concat [list [$clock_input getNet]] [clock_tap_candidates core_clk $scene $delay $target 8] \
     [list [[$block findBTerm core_clk] getNet]]]
-  set tap [tap_clock [list $clock_input] $taps $sample core_clk $scene $core_latency]
+  set tap [tap_clock [list $clock_input] $taps $sample core_clk $scene $target]
   set_dont_touch [get_cells "gate_output_buffer_[expr {$gates - 1}] gate_input_buffer_[expr {$gates - 1}]"]
   puts [format "Gated branch: %s %.3f ns, was %.3f, ungated flops %.3f, on %s" $gate_name \
     [clock_latency $sample core_clk $scene] $was $core_latency [$tap getName]]
@@ -236,7 +243,7 @@ foreach inst [$block getInsts] {
   set clock_latency_pin [list [sta::db_to_sta_pin $clock_pin]]
   set was [clock_latency $clock_latency_pin core_clk $scene]
   set delay [expr {$was - [clock_latency [list [sta::db_to_sta_pin [$buffer findITerm A]]] core_clk $scene]}]
-  set target [expr {$core_latency - $bank_advance}]
+  set target [expr {$tap_latency - $bank_advance}]
   set taps [concat [list $tree_net] [clock_tap_candidates core_clk $scene $delay $target 8]]
   set tap [tap_clock [list [$buffer findITerm A]] $taps $clock_latency_pin core_clk $scene $target]
   puts [format "Bank clock: %s %.3f ns, was %.3f, core flops %.3f, on %s" [$inst getName] \

@@ -76,6 +76,11 @@ foreach inst [$block getInsts] {
 if {[llength $trim_cells] != 143} {
   error "lane trims: [llength $trim_cells] cells, 143 expected"
 }
+foreach bterm [$block getBTerms] {
+  if {[regexp {^adc_(clk|data\[\d+\])$} [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
 foreach inst $trim_cells {
   $inst setDoNotTouch 1
   if {[string match "*u_driver" [$inst getName]]} continue

@@ -12,6 +12,11 @@ repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
 # ANTENNAS
 # The repair's new routes can break the antenna rule again, so diodes are
 # added and their nets routed until the check passes, three rounds at most.
+# Sign-off read one bank pin's net at a ratio of 215 against 200 where this
+# check passed (run 41), so a first round keeps every net 15% below the
+# limit.
+repair_antennas -ratio_margin 15
+detailed_route {*}$::all_args
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
