@@ -184,12 +184,11 @@ the row. A row whose cover is not yet run says so.
        cancels the clock pad's difference but not the data pad's, which alone
        takes most of the 1.0 ns.
      - high
-     - None found yet: no cell of the kit evens the pad's two edges. The rest of
-       the lane (wires, clock branches, capture flops) must stay within about
-       0.15 ns, and the miss stays listed with its figure until a layout meets
-       it.
-     - per-lane report at both corners (placed: spread 2.67 ns slow, 1.43 ns
-       fast, before any clock tree)
+     - An edge trim behind each of the lane's eleven partition inputs, built
+       from stacked gates, passes a rising edge later than a falling one
+       (DR-25), after the wiring and constraints of DR-24.
+     - per-lane report at both corners (run 41: spread 0.68 to 0.75 ns slow,
+       0.41 to 0.43 ns fast)
    * - DR-21
      - In test mode the lane capture flops are clocked from ``core_clk``
        through the lane clock mux and tree, 4.2 ns after the core clock pad's
@@ -219,3 +218,35 @@ the row. A row whose cover is not yet run says so.
        top's tree hangs behind a chain of buffers sized after the tree until
        its sinks meet the partitions' flops.
      - core clock budget over every sink of both levels (own script)
+   * - DR-24
+     - The lane pins stood 6.3 um apart, 880 um of pads away, and half the
+       lane bits passed a hold delay cell inside the partition, because its
+       shift constraints let the lane data change 2 ns after the core clock.
+       The partition's data delays then ran from 0.20 to 0.86 ns at slow.
+     - high
+     - The lane pins step 69.3 um, as near the pad pitch as the west edge
+       allows, the cells each pin alone drives sit on the pin's row, and the
+       shift constraints take the tester's 8 ns (DR-21), so no delay cell is
+       needed (run 40).
+     - per-lane report, breakdown (run 40: partition data 0.18 to 0.26 ns)
+   * - DR-25
+     - The input pads fall 0.84 ns later than they rise at slow (0.57 ns at
+       fast), in data and clock alike, which alone took most of the lane's
+       1.0 ns spread.
+     - high
+     - ``edge_trim`` behind each lane input, the clock's included: three
+       pairs of a NAND4 and a NOR4, one input used and the rest tied, so a
+       rising edge meets two stacked transistors a pair, then a 2x buffer.
+       It delays a rising edge 0.95 ns more than a falling one at slow and
+       0.39 ns at fast. Kept whole by synthesis and held from repair.
+     - per-lane report (run 41: every lane within budget at both corners);
+       equivalence and scan shift on the routed netlists
+   * - DR-26
+     - The tree builder took inverters in one run, and the scripts that tap
+       the core tree for the banks and gated branches do not follow
+       polarity, so the bank read flops came on the inverted clock (setup
+       -2.41 ns).
+     - high
+     - Both levels' trees are built of buffers alone, and the path walk
+       keeps only nets of the pin's own polarity.
+     - route check of the partition (run 40)

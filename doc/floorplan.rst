@@ -33,19 +33,19 @@ a square core:
      - 2 butterfly units
      - 1 butterfly unit
    * - partition outline
-     - 0.931 mm2 (1,094.9 x 850.5 um)
+     - 0.930 mm2 (1,088.6 x 854.3 um)
      - 0.73 mm2 (plan estimate)
    * - top's own area at 62%
      - 1.195 mm2
      - 1.195 mm2
    * - core side
-     - 2,235 um
+     - 2,225 um
      - 2,029 um
    * - die side (pad ring 310 um, margin 35 um)
-     - 2,925 um
+     - 2,915 um
      - 2,719 um
    * - die area
-     - 8.56 mm2
+     - 8.50 mm2
      - 7.39 mm2
 
 The die misses the 7 mm2 target at both sizings. A 7 mm2 die (2,646 um) leaves
@@ -53,10 +53,12 @@ a core of 1,956 um, which holds the top's 1.195 mm2 and four partitions of
 0.66 mm2 each at most. The partitions' SRAMs are half again as large as the
 requirements assumed, which is most of the difference. We tried the least
 pad ring depth that passes the kit's rules (below), halos of 10 um and no
-plain channels.
+plain channels; the record of the die area attempts gives each figure.
 
-The flow's settings are ``DIE_AREA = 0 0 2925 2925`` and ``CORE_AREA = 345 345
-2580 2580``. Rows snap the core to 2,234.9 x 2,230.2 um.
+The flow's settings are ``DIE_AREA = 0 0 2915 2915`` and ``CORE_AREA = 345 345
+2570 2570``. With the partition at aspect 1.275 this holds the top at 62.7%
+when placed (run 39), where the earlier 2,925 um die and aspect 1.29 gave
+60.6%.
 
 Pad ring
 --------
@@ -91,12 +93,25 @@ supply and signal pads with fillers) at several depths:
 The main rules also flag Pad.fR (exit metal) at every depth, and the extra
 rules Pad.d1R and Pad.kR at both depths where we ran them. They come from the
 bond pad cell against the I/O cell and from its own TopVia2 under the opening,
-and do not change with depth. We take 60 um, because the kit asks for 25 um
+and do not change with depth.
+
+The chip's sign-off DRC run notes 1,019 markers of the kit's recommended rule
+Pad.fR (Pad.fR_M2 to Pad.fR_TM2), and all of them come from the kit's cells.
+The I/O cell's pad strip, which meets the bond pad, is 3 um deep on Metal2 to
+TopMetal2, and the cell's first rails start 7 um from the bond pad (8.5 um on
+TopMetal2). The rule asks for 7 um of metal beyond the pad opening, so it
+marks the 4 um gap between strip and rails: one marker a pad on Metal3,
+Metal4, Metal5 and TopMetal1, one or four on TopMetal2 and 3 to 24 on Metal2,
+by cell. The kit's deck on one bond pad abutting one I/O cell of each kind,
+placed as the flow places them, gave the same markers pad for pad. None of our
+wires or vias comes within 5 um of a bond pad, and the ports on the bond pads
+lie exactly over the pad's own metal. The gap cannot be filled, because the
+rails beside it carry IOVSS. We take 60 um, because the kit asks for 25 um
 between the pad opening and the seal ring for wire bonding. The seal ring is
 the kit's cell, added with the GDS, and its metal ends 36.4 um inside the die
 edge.
 
-At a 2,925 um die each row between the corner cells is 2,305 um long, room for
+At a 2,915 um die each row between the corner cells is 2,295 um long, room for
 28 pads. We use at most 24.
 
 Pad order
@@ -212,14 +227,15 @@ clock root in the middle of the band.
 
 The north partitions sit on whole rows below the core's top edge. A gap of
 40 um or less between the two partitions of a pair is a plain channel and gets
-a placement blockage; the pairs stand 40 um apart. The band between the pairs
-is about 530 um high.
+a placement blockage. The two partitions of a pair stand 47.5 um apart, so
+their gap keeps its rows as top area. The band between the pairs is about
+510 um high.
 
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~
 
 The partition's outline is set at 62% utilization of its netlist with scan
-flops, 1.29 times as wide as it is high, so that the two pairs fill the width
+flops, 1.275 times as wide as it is high, so that the two pairs fill the width
 of the square core and leave the band its height. Its four banks lie
 horizontal, two on the north edge and two on the south edge:
 
@@ -233,9 +249,12 @@ horizontal, two on the north edge and two on the south edge:
   and its wires leave at both ends beside the inner bank.
 - Halos are 15 um and count as blocked. Each bank's read flops sit in a strip
   of rows just past its halo, so that the read path keeps its 0.3 ns.
-- The lane pins sit at the middle of the west edge, 6.3 um apart, with
-  ``adc_clk`` in the middle and the 20 capture flops and the lane clock's mux
-  in a region beside it. The band pins, with ``core_clk`` nearest the
+- The lane pins sit at the middle of the west edge, 69.3 um apart, as near
+  the 80 um pad pitch as the edge between the outer banks' halos allows, with
+  ``adc_clk`` in the middle. Each pin's port buffer and edge trim (DR-25) lie
+  in a line on the pin's row from the west edge. The 20 capture flops and the
+  lane clock's mux sit in a region 80 to 120 um from the edge beside
+  ``adc_clk``, just past the trims. The band pins, with ``core_clk`` nearest the
   south-east corner, take the south edge east of the banks, and the ring pins
   the south end of the east edge.
 

@@ -281,3 +281,83 @@ last column.
      - 0
      - die 8.56 mm2
      - `top routing <08-top-routing.rst>`_
+   * - 38
+     - both
+     - run 36/37 settings rebuilt; the kit's three extraction rule sets for another extractor read 2.7 times the capacitance (flat setup -4.25 ns), so the RC corners come from the flow's own extraction
+     - +0.26 (flat, flow's extraction)
+     - 0.00
+     - not run
+     - not read
+     - 0
+     - die 8.56 mm2
+     - `fill coupling <13-fill-coupling.rst>`_
+   * - 39a to 39d
+     - both
+     - placement only: die area attempts (pad ring, halos, one unit, aspect 1.275)
+     - 0.00
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - top 60.3% to 68.3%
+     - `die area <12-die-area.rst>`_
+   * - 39
+     - both
+     - aspect 1.275, die 2,915 um; lane spread 1.74 to 1.82 ns slow, 1.16 to 1.19 fast
+     - +0.06 partition, +0.08 top (all scenes)
+     - 0.00
+     - positive (route checks)
+     - not read
+     - 0
+     - top 62.7% placed, die 8.50 mm2
+     - `die area <12-die-area.rst>`_
+   * - 40
+     - both
+     - lane pins at 69.3 um, port buffers at the pins, no lane hold cells; lane spread 1.31 to 1.35 ns slow, 0.97 to 0.99 fast
+     - +0.10 partition, +0.01 top (all scenes)
+     - 0.00
+     - positive (route checks)
+     - not read
+     - 0
+     - die 8.50 mm2
+     - `lane attempt 1 <14-lane-pads-and-wiring.rst>`_
+   * - 41
+     - both
+     - edge trim on each lane input; every lane within budget, spread 0.68 to 0.75 ns slow, 0.41 to 0.43 fast; core clock skew 0.846 ns slow
+     - +0.06 partition, +0.08 top (all scenes); flat +0.05
+     - 0.00
+     - flat +0.19 slow, +0.04 fast
+     - not read
+     - 0
+     - die 8.50 mm2
+     - `lane attempt 2 <15-lane-edge-trim.rst>`_
+   * - 42
+     - both
+     - four threads: bank and gated-branch taps aimed 0.35 ns past the estimated mean; the pipe gates' branches came latest, skew 0.806 ns
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - die 8.50 mm2
+     - `core clock skew <16-core-clock-skew.rst>`_
+   * - 43
+     - both
+     - bank and read-flop gate taps 0.3 ns past the estimated mean, lane nets held from repair; partition spread 0.46 ns, skew 0.663 ns over both levels
+     - +0.07 partition, +0.08 top (all scenes)
+     - 0.00
+     - positive (route checks)
+     - not read
+     - 0
+     - die 8.50 mm2
+     - `core clock skew <16-core-clock-skew.rst>`_
+   * - 44
+     - both
+     - the same taps 0.15 ns past the estimated mean; partition spread 0.67 ns, skew 0.713 ns; lanes within budget
+     - +0.09 partition, +0.08 top (all scenes)
+     - 0.00
+     - positive (route checks)
+     - not read
+     - 0
+     - die 8.50 mm2
+     - `core clock skew <16-core-clock-skew.rst>`_
