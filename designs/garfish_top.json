@@ -92,9 +92,10 @@
       "+test=overrun",
       "+test=disabled",
       "+test=ring",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
       "+test=extremes",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=domains"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,7 +10,7 @@ cd "$root"
 # OPTIONS
 # --random SEED starts every register and memory at random values. Runs named
 # on the command line replace those of the design file. BENCH_MODELS adds model
-# files, such as cells that the fixtures do not yet cover.
+# files, such as cells not yet modelled in tb/models.
 random_start=""
 runs=()
 while [ $# -gt 0 ]; do
@@ -26,7 +26,7 @@ if [ ${#runs[@]} -eq 0 ]; then
   mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 fi
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
-models=(tests/fixtures/*.v
+models=(tb/models/*.v
         "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
         "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
         "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"

@@ -71,7 +71,7 @@ load_ff = 20
 # The partition is tested where it stands, in the chip bench, whose pads need
 # a two-state model.
 [sim]
-models = ["tests/fixtures/sg13g2_io_sim.v"]
+models = ["tb/models/sg13g2_io_sim.v"]
 
 # STRUCTURE
 [[allow]]

@@ -54,7 +54,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # The kit's pad model has an inout pad, which two-state simulation rejects
 # where a chip input drives it.
 [sim]
-models = ["tests/fixtures/sg13g2_io_sim.v"]
+models = ["tb/models/sg13g2_io_sim.v"]
 
 # MODES
 [[mode]]

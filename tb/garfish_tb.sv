@@ -116,6 +116,8 @@ module garfish_tb;
   real        lane_half_ns [4] = '{10.0, 10.0, 10.0, 10.0};
   real        lane_start_ns [4] = '{1.3, 6.1, 11.9, 15.7};
   logic [3:0] lane_running = 4'hF;
+  logic       core_running = 1'b1;
+  logic       ring_running = 1'b1;
   real        lane_amplitude [4] = '{150.0, 150.0, 150.0, 150.0};
   real        lane_phase [4] = '{0.0, 0.9, 1.8, 2.7};
   real        lane_delay [4] = '{21.0, 21.35, 21.7, 22.05};
@@ -196,7 +198,7 @@ module garfish_tb;
     wait (settings_ready);
     forever begin
       #(period_ns / 2.0);
-      core_clk = ~core_clk;
+      core_clk = core_running ? ~core_clk : 1'b0;
     end
   end
 
@@ -205,7 +207,7 @@ module garfish_tb;
     #7.0;
     forever begin
       #20.0;
-      ring_clk = test_mode ? 1'b0 : ~ring_clk;
+      ring_clk = (test_mode || !ring_running) ? 1'b0 : ~ring_clk;
     end
   end
 
@@ -227,11 +229,11 @@ module garfish_tb;
       wait (settings_ready);
       forever begin
         @(negedge sample_clk[lane]);
-        #5.0;
+        #(lane_half_ns[lane] / 2.0);
         next_sample(lane);
         adc_data[lane] = history_i[lane][lane_index[lane] % HISTORY];
         @(posedge sample_clk[lane]);
-        #5.0;
+        #(lane_half_ns[lane] / 2.0);
         adc_data[lane] = history_q[lane][lane_index[lane] % HISTORY];
       end
     end
@@ -1114,11 +1116,15 @@ module garfish_tb;
         lane_amplitude[2] = 300.0;
         lane_start_ns = '{4.0, 4.0, 4.0, 4.0};
       end
-      "ring", "extremes": begin
+      "ring", "extremes", "domains": begin
         lane_start_ns = '{4.0, 4.0, 4.0, 4.0};
       end
+      // The chip runs from the simulator's start state until the first reset.
+      // A random start can put a FIFO's pointers further apart than its
+      // depth, so the design's assertions stay off until that reset.
       "resets": begin
         rst_n = 1'b1;
+        $assertoff;
         lane_half_ns = '{9.999, 10.001, 10.0, 10.0005};
       end
       "fifo_resets": begin
@@ -1145,6 +1151,7 @@ module garfish_tb;
       "outputs":      return 9;
       "extremes":     return 10;
       "test_mode":    return 11;
+      "domains":      return 12;
       default:            return -1;
     endcase
   endfunction
@@ -1161,6 +1168,7 @@ module garfish_tb;
   initial begin wait (test_number == 9); test_outputs();      finish_bench(); end
   initial begin wait (test_number == 10); test_extremes();    finish_bench(); end
   initial begin wait (test_number == 11); test_scan_capture(); finish_bench(); end
+  initial begin wait (test_number == 12); test_domains();     finish_bench(); end
 
   // WORKLOAD
   // One pulse read in full gives PULSE_CYCLES. Then triggers follow at that
@@ -1367,6 +1375,20 @@ module garfish_tb;
   endtask
 
   // LOST LANES, SHORT TRIGGERS, OVERRUN AND CORE RESET
+  // Running lanes keep capturing while a stopped one holds back the pops, so
+  // their FIFOs overflow, and the flush of the abort leaves the flag set.
+  task automatic expect_overflow(logic [3:0] lanes, string what);
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane])
+        expect_equal($sformatf("%s: partition %0d STATUS.overflow", what, lane), value[lane + 1][STATUS][2], 1);
+  endtask
+
+  // From a trigger on a ring edge, a core reset written after this many ring
+  // cycles reaches the partitions about four cycles into their eight-cycle
+  // delay division. The figure was found on the RTL and moves with any change
+  // of the pulse's latency.
+  localparam int DIVIDE_RING_CYCLES = 258;
+
   task automatic test_lost_lane();
     start_chip();
     run_pulse(4'hF, "before lost lanes");
@@ -1407,6 +1429,19 @@ module garfish_tb;
     core_soft_reset();
     after_core_reset("core reset in mid-pulse");
     check_no_results("core reset in mid-pulse", 1'b1);
+
+    // Core soft reset while the partitions divide for the delay. The pulse
+    // after it must start its division afresh.
+    @(posedge host_clk);
+    #1.0;
+    fire_trigger();
+    ring_cycles(DIVIDE_RING_CYCLES);
+    drive_frame(write_frame(TOP, CONTROL, 16'h00F1), 8, 2);
+    drive_frame(write_frame(TOP, CONTROL, 16'h00F0), 8, 2);
+    ring_cycles(14);
+    received.delete();
+    after_core_reset("core reset in the delay division");
+    check_no_results("core reset in the delay division", 1'b0);
     run_pulse(4'hF, "after the core reset");
 
     // Lane 0 stopped before the trigger: the pulse times out. The running lanes
@@ -1417,6 +1452,7 @@ module garfish_tb;
     expect_busy("lane 0 stopped");
     wait_idle();
     check_abort(4'hF, 4'b0001, 4'hF, 1'b1, "lane 0 stopped before the trigger");
+    expect_overflow(4'b1110, "lane 0 stopped before the trigger");
 
     // After the flush the stopped lane reports reset, so the next pulse leaves
     // it out. Its partition still sees the pops of the others, and must neither
@@ -1433,6 +1469,7 @@ module garfish_tb;
     lane_running[2] = 1'b0;
     wait_idle();
     check_abort(4'hF, 4'b0100, 4'hF, 1'b1, "lane 2 stopped in mid-capture");
+    expect_overflow(4'b1011, "lane 2 stopped in mid-capture");
     run_pulse(4'b1011, "lane 2 still stopped");
     set_lane_enable(4'b1011);
     run_pulse(4'b1011, "lane 2 disabled");
@@ -1702,6 +1739,7 @@ module garfish_tb;
 
     // Minimum chip reset from the simulator's random start.
     pulse_reset(160.0);
+    $asserton;
     after_chip_reset();
     check_reset_values();
     load_replica();
@@ -1830,6 +1868,12 @@ module garfish_tb;
     load_constant_replica(32'h0100_0100);
     run_pulse(4'hF, "small replica 0100 0100");
 
+    // Lanes at twice their rate. At 50 MHz the sequencer pops at most once in
+    // three core cycles, and the partition's port allows a pop in every cycle.
+    lane_half_ns = '{5.0, 5.0, 5.0, 5.0};
+    run_pulse(4'hF, "lanes at twice their rate");
+    lane_half_ns = '{10.0, 10.0, 10.0, 10.0};
+
     load_constant_replica(32'h0000_0000);
     run_pulse(4'hF, "zero replica");
     check_memory(0, 0, 4, "transpose");
@@ -1911,6 +1955,225 @@ module garfish_tb;
     expect_busy("test mode, core reset written");
     read_register(TOP, EVENT_COUNT, events);
     expect_equal("test mode: EVENT_COUNT after the trigger", events, 16'h0000);
+  endtask
+
+  // CLOCK DOMAINS
+  // A domain whose clock stops before the chip reset ends stays in reset
+  // while the others run. The four partitions share one reset and their
+  // lanes run in phase, so a trigger in any cycle after the release takes all
+  // four lanes or none, never some of them.
+  localparam int RELEASE_PHASES = 5;
+  localparam int RELEASE_FIRST = 10;
+  localparam int RELEASE_LAST = 18;
+  localparam int RING_RESUME = 1430;   // from the trigger: after the transform, 250 cycles before the results
+  localparam int ABORT_FIRST = 144;
+  localparam int ABORT_LAST = 156;
+
+  task automatic expect_lanes_together(string what);
+    logic [15:0] status;
+    read_register(TOP, STATUS, status);
+    if (status[11:8] != 4'h0 && status[11:8] != 4'hF)
+      fail($sformatf("%s: STATUS %h, the trigger took lanes %b", what, status, status[11:8]));
+  endtask
+
+  task automatic test_domains();
+    logic [15:0] status;
+    logic [15:0] events;
+    int pulse_cycles;
+    int exponent;
+    realtime start;
+
+    start_chip();
+
+    // Minimum chip reset, then a trigger in each core cycle after the release.
+    // In the second sweep the core clock stops through the reset and starts
+    // after the lanes have left theirs, so the core side opens the FIFOs.
+    for (int core_late = 0; core_late < 2; core_late++) begin
+      for (int phase = 0; phase < RELEASE_PHASES; phase++) begin
+        for (int delay = RELEASE_FIRST; delay <= RELEASE_LAST; delay++) begin
+          monitor_on = 1'b0;
+          core_running = !core_late;
+          rst_n = 1'b0;
+          #160.0;
+          @(posedge adc_clk[0]);
+          #(1.0 + 4.0 * phase);
+          if (core_late) begin
+            rst_n = 1'b1;
+            repeat (3)
+              @(posedge adc_clk[0]);
+            #(1.0 + 4.0 * phase);
+            core_running = 1'b1;
+          end else begin
+            rst_n = 1'b1;
+          end
+          core_cycles(delay);
+          #1.0;
+          fire_trigger();
+          core_cycles(30);
+          after_chip_reset();
+          expect_lanes_together($sformatf("trigger %0d core cycles after the release, lane phase %0d, core %s", delay, phase,
+                                          core_late ? "late" : "with the others"));
+        end
+      end
+    end
+
+    // Lane 1 stopped through the chip reset
+    lane_running[1] = 1'b0;
+    ring_cycles(2);
+    monitor_on = 1'b0;
+    pulse_reset(160.0);
+    after_chip_reset();
+    ring_cycles(4);
+    forget_values();
+    for (int lane = 0; lane < 4; lane++)
+      queue_read(lane + 1, STATUS);
+    run_batch();
+    for (int lane = 0; lane < 4; lane++)
+      expect_equal($sformatf("lane 1 held in reset: partition %0d STATUS.in_reset", lane), value[lane + 1][STATUS][0],
+                   lane == 1);
+    fire_trigger();
+    expect_busy("lane 1 held in reset");
+    lane_running[1] = 1'b1;
+    ring_cycles(4);
+    read_register(2, STATUS, status);
+    expect_equal("lane 1 clock back: partition 1 STATUS.in_reset", status[0], 0);
+    wait_idle();
+    check_completed(4'b1101, "lane 1 held in reset");
+    run_pulse(4'hF, "lane 1 back after its reset");
+
+    // Ring clock stopped through the chip reset. The core takes a trigger,
+    // and a frame whose strobe is already high when the clock returns has no
+    // head at the top node, which leaves reset with its strobe history at 1.
+    ring_running = 1'b0;
+    #80.0;
+    monitor_on = 1'b0;
+    pulse_reset(160.0);
+    core_cycles(100);
+    fire_trigger();
+    core_cycles(100);
+    received.delete();
+    monitor_on = 1'b1;
+    ring_running = 1'b1;
+    drive_frame(frame_of('{hop: 4'(TOP), command: COMMAND_READ, address: 4'(STATUS), data: 16'h0000, gap: 8'd2}), 8, 2,
+                1'b1);
+    ring_cycles(12);
+    expect_equal("ring held in reset: frames back for a frame without a head", received.size(), 0);
+    after_chip_reset();
+    read_register(TOP, STATUS, status);
+    if (!status[0] || status[11:8] != 4'hF)
+      fail($sformatf("ring held in reset: STATUS %h, expected busy with every lane", status));
+    wait_idle();
+    check_completed(4'hF, "ring held in reset");
+
+    // Core clock stopped through the chip reset. The ring serves its own
+    // registers, sees every partition in reset, and a memory read waits for
+    // the core.
+    core_running = 1'b0;
+    #20.0;
+    monitor_on = 1'b0;
+    pulse_reset(160.0);
+    after_chip_reset();
+    check_identity();
+    forget_values();
+    queue_read(TOP, TIMEOUT);
+    queue_write(TOP, MEM_ADDR, 16'h0411);
+    queue_read(TOP, STATUS);
+    for (int lane = 0; lane < 4; lane++)
+      queue_read(lane + 1, STATUS);
+    run_batch();
+    expect_equal("core held in reset: TIMEOUT", value[TOP][TIMEOUT], TIMEOUT_RESET);
+    expect_equal("core held in reset: STATUS.mem_busy", value[TOP][STATUS][3], 1);
+    for (int lane = 0; lane < 4; lane++)
+      expect_equal($sformatf("core held in reset: partition %0d STATUS.in_reset", lane), value[lane + 1][STATUS][0], 1);
+    core_running = 1'b1;
+    @(posedge core_clk);
+    @(posedge core_clk);
+    #1.0;
+    fire_trigger();
+    do
+      read_register(TOP, STATUS, status);
+    while (status[3]);
+    forget_values();
+    queue_read(TOP, MEM_DATA_HI);
+    queue_read(TOP, MEM_DATA_LO);
+    run_batch();
+    expect_equal("core held in reset: MEM_DATA of replica word 17", {value[TOP][MEM_DATA_HI], value[TOP][MEM_DATA_LO]},
+                 replica[17]);
+    expect_lanes_together("trigger in the first core cycle after the core reset");
+    check_either("trigger in the first core cycle after the core reset");
+    run_pulse(4'hF, "core back after its reset");
+
+    // Ring clock paused while one pulse completes and the next is transformed.
+    // When the clock returns, each partition must hand over the finished pulse
+    // whole, block exponent included. The second pulse carries noise alone, so
+    // its exponent lies well below that of the first.
+    pulse_cycles = value[TOP][PULSE_CYCLES];
+    exponent = value[1][EXPONENT];
+    ring_running = 1'b0;
+    #80.0;
+    fire_trigger();
+    core_cycles(pulse_cycles + 100);
+    expected_pulses++;
+    for (int lane = 0; lane < 4; lane++)
+      result_count[lane]++;
+    lane_amplitude = '{0.0, 0.0, 0.0, 0.0};
+    @(posedge core_clk);
+    #1.0;
+    fire_trigger();
+    core_cycles(RING_RESUME);
+    ring_running = 1'b1;
+    forget_values();
+    queue_read(1, STATUS);
+    queue_read(1, EXPONENT);
+    queue_read(1, STATUS);
+    run_batch();
+    if (batch_data[0][15:8] != 8'(result_count[0]) || batch_data[2][15:8] != 8'(result_count[0]))
+      fail($sformatf("ring paused: result counts %0d and %0d around the exponent read, expected %0d throughout",
+                     batch_data[0][15:8], batch_data[2][15:8], result_count[0]));
+    if (batch_data[1] + 1 < exponent || batch_data[1] > exponent + 1)
+      fail($sformatf("ring paused: EXPONENT %0d handed over for the finished pulse, the pulse before gave %0d",
+                     batch_data[1], exponent));
+    wait_idle();
+    check_completed(4'hF, "noise after the ring pause");
+    if (expected_channel[0].exponent + 3 > exponent)
+      fail($sformatf("ring paused: exponents %0d and %0d lie too close, so the case went untested",
+                     exponent, expected_channel[0].exponent));
+
+    // Core soft reset with the chip idle
+    lane_amplitude = '{150.0, 150.0, 150.0, 150.0};
+    core_soft_reset();
+    after_core_reset("core reset with the chip idle");
+    check_no_results("core reset with the chip idle", 1'b1);
+    expect_equal("core reset with the chip idle: top STATUS", value[TOP][STATUS], previous[TOP][STATUS]);
+
+    // A second trigger in each core cycle around the end of an abort. A
+    // TIMEOUT of 100 cycles ends every pulse in its capture, and the flush and
+    // the wait after it keep the sequencer busy, so the second trigger is
+    // ignored or starts a pulse with every lane.
+    write_register(TOP, TIMEOUT, 16'd100);
+    for (int delay = ABORT_FIRST; delay <= ABORT_LAST; delay++) begin
+      @(posedge core_clk);
+      #1.0;
+      start = $realtime;
+      fire_trigger();
+      #(start + delay * period_ns - $realtime);
+      fire_trigger();
+      wait_idle();
+      forget_values();
+      queue_read(TOP, STATUS);
+      queue_read(TOP, EVENT_COUNT);
+      run_batch();
+      status = value[TOP][STATUS];
+      events = value[TOP][EVENT_COUNT];
+      if (status[11:8] != 4'hF || !status[1] || events[15:8] == 8'(expected_aborts) ||
+          events[15:8] - 8'(expected_aborts) + events[7:0] - 8'(expected_ignored) != 8'd2)
+        fail($sformatf("second trigger %0d cycles after an aborted one: STATUS %h, EVENT_COUNT %h, before %0d and %0d",
+                       delay, status, events, expected_aborts, expected_ignored));
+      expected_aborts = events[15:8];
+      expected_ignored = events[7:0];
+    end
+    write_register(TOP, TIMEOUT, 16'(TIMEOUT_RESET));
+    run_pulse(4'hF, "after the aborts");
   endtask
 
   // CONTROL OUTPUTS AFTER RESET

@@ -1,0 +1,296 @@
+Garfish-PPC reset test plan
+===========================
+
+Garfish-PPC has one reset pad and three resets that its own logic drives.
+``rst_n`` enters every clock domain of both levels through a ``reset_sync``,
+which asserts at once and releases on the domain's own clock. The ring
+registers add a core soft reset at the top and a lane soft reset in each
+partition, and the pulse sequencer flushes the partitions when it aborts a
+pulse. The specification (*Garfish-PPC specification*, Resets) gives what
+each of them clears and its minimum length. This plan lists, for each reset,
+the chip testbench run that covers each case and what that run compares.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+     - applied by the testbench
+   * - ``rst_n``
+     - every flop of the chip
+     - 4 ring cycles (160 ns), every clock running
+     - the pad, held for 160 ns or 200 ns
+   * - domain reset (``reset_sync`` output)
+     - the core, lane or ring domain of one level
+     - two edges of the domain's clock after ``rst_n`` rises
+     - ``rst_n`` with that domain's clock stopped, so that the domain stays
+       in reset while the others run
+   * - core soft reset, top ``CONTROL.core_reset``
+     - the top's core domain and, through ``smp_flush``, each partition's
+       pulse logic and FIFO
+     - 3 lane cycles
+     - a ring write that sets the bit and the next frame that clears it
+   * - lane soft reset, partition ``CONTROL.lane_reset``
+     - the lane and both sides of its FIFO
+     - 3 lane cycles
+     - as the core soft reset, on the partition's node
+   * - flush, ``smp_flush``
+     - as the lane soft reset, and dechirp, transform, read-out, peak and
+       CORDIC
+     - 16 core cycles, fixed
+     - an abort (lane soft reset, stopped lane, ``TIMEOUT``) or a core soft
+       reset
+
+A soft reset written over the ring lasts at least one frame and its gap (10
+ring cycles, 400 ns), so every soft reset in the chip testbench is longer than
+its minimum. The minimum itself is met only in the unit testbench of the lane
+and FIFO, which drives the clears directly.
+
+Runs
+----
+
+The chip testbench (``tb/garfish_tb.sv``) checks every outcome below against
+the reference model or a fixed expectation and fails the run on a mismatch.
+Its runs are listed in the design files and run by the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+   * - ``+test=resets``
+     - starts from the simulator's random state (``+verilator+rand+reset+2``,
+       seed 2), then the chip reset, core soft reset and lane soft reset alone,
+       in mid-traffic and with an access at once; the design's assertions stay
+       off until the first reset
+   * - ``+test=domains``
+     - each clock domain held in reset by its stopped clock, the minimum chip
+       reset released at each core cycle against the lanes, the ring clock
+       paused across a result, a core soft reset with the chip idle, and a
+       trigger in each cycle around the end of an abort
+   * - ``+test=fifo_resets``
+     - lane soft resets through a capture at every FIFO pointer value, core
+       soft resets through a pulse, every soft reset at once
+   * - ``+test=ring``
+     - the chip reset released in each cycle of a frame strobe
+   * - ``+test=lost_lane``
+     - core soft reset in mid-pulse and in the partitions' delay division,
+       ``TIMEOUT`` aborts, stopped lanes
+   * - ``+test=disabled``
+     - a lane soft reset held over a trigger
+   * - ``+test=test_mode``
+     - soft resets and the flush held off in test mode, and the chip reset
+       passed straight through
+   * - ``lane_fifo_tb`` (``make unit``)
+     - unit testbench of ``lane_rx``, ``cdc_fifo`` and the wrappers, from a
+       random start; each reset and clear alone and together, at and below the
+       minimum length, at 18 points of a transfer
+
+Chip reset
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - case
+     - run
+     - checked
+   * - alone
+     - ``resets``, every run
+     - every register of every node reads its reset value; the next pulse
+       matches the model
+   * - in mid-traffic
+     - ``resets``
+     - reset in mid-capture and with frames on the ring; the pulse after it
+       matches the model
+   * - access in the first cycle after
+     - ``resets``, ``domains``, ``ring``
+     - a frame whose strobe rises in the first ring cycle is served whole or
+       dropped; a trigger in the first core cycle starts a pulse that matches
+       the model or is ignored; a trigger in each core cycle from 10 to 18
+       takes all four lanes or none; a release in each cycle of a strobe writes
+       no register and forwards no frame
+   * - minimum length, alone
+     - ``resets``, ``domains``
+     - 160 ns, then as above (``domains`` repeats it 45 times with every
+       clock running and 45 times with the core clock held)
+   * - minimum length, together
+     - ``resets``
+     - 160 ns over all five soft resets set: every register, ``CONTROL``
+       included, reads its reset value
+   * - from a random start
+     - ``resets``
+     - as alone
+   * - in each cycle of a transfer
+     - ``domains``, ``resets``
+     - release at five phases 4 ns apart against the lane clock, with the
+       core clock running or started after the lanes, so that the FIFO's reset
+       handshake starts at each core edge position within a lane cycle; reset
+       at four points 9 ns apart behind a ring write that crosses into the
+       core, after which ``TIMEOUT`` reads 850
+
+Domain resets
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - case
+     - run
+     - checked
+   * - lane domain alone
+     - ``domains``
+     - lane 1's clock stopped through the chip reset: only partition 1 reports
+       ``in_reset``, a trigger takes lanes 0, 2 and 3 and their pulse matches
+       the model; with its clock back the lane leaves reset by itself and the
+       next pulse takes all four
+   * - ring domain alone
+     - ``domains``
+     - ring clock stopped through the chip reset: the core takes a trigger and
+       completes the pulse, which reaches the ring registers when the clock
+       returns and matches the model
+   * - core domain alone
+     - ``domains``
+     - core clock stopped through the chip reset: the ring serves ``ID`` and
+       ``TIMEOUT``, reports every partition in reset and holds a memory read
+       with ``mem_busy`` until the core runs; the word then matches
+   * - access in the first cycle after
+     - ``domains``
+     - a frame whose strobe is high when the ring leaves reset is dropped and
+       the next frame served; a trigger in the first core cycle after the core
+       leaves reset is accepted with all four lanes or ignored
+   * - ring clock paused across a result
+     - ``domains``
+     - the ring takes a finished pulse whole, its block exponent included,
+       while the next pulse is transformed
+   * - minimum length, together, random start, each cycle of a transfer
+     - as the chip reset
+     - a domain reset is the chip reset seen in one domain
+
+Core soft reset
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - case
+     - run
+     - checked
+   * - alone
+     - ``domains``
+     - with the chip idle: status, counters and results keep their values and
+       the next pulse matches the model
+   * - in mid-traffic
+     - ``fifo_resets``, ``lost_lane``, ``resets``
+     - at twelve points through a pulse, one of them inside the partitions'
+       delay division: busy falls, no abort is counted, no result register changes,
+       and the next pulse matches the model
+   * - access in the first cycle after
+     - ``resets``
+     - a trigger at 0, 6, 24 and 54 core cycles after the clearing frame: a
+       pulse that matches the model or an ignored trigger, never an abort
+   * - minimum length
+     - all of the above
+     - longer than the minimum, as written over the ring
+   * - together
+     - ``fifo_resets``, ``resets``
+     - with all four lane soft resets, then a pulse; under the chip reset
+   * - from a random start
+     - none
+     - soft resets reach the chip only through the ring, after a chip reset
+   * - in each cycle of a transfer
+     - ``fifo_resets``, ``lane_fifo_tb``
+     - six points through a pulse on the chip; the read-side clear at each lane
+       cycle of a transfer in the unit testbench
+
+Lane soft reset
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - case
+     - run
+     - checked
+   * - alone
+     - ``disabled``, ``test_mode``
+     - held over a trigger: the pulse leaves the lane out and the lane keeps
+       its results; written and cleared while the lane clocks are stopped, it
+       leaves every partition reporting ``in_reset``
+   * - in mid-traffic
+     - ``fifo_resets``, ``resets``
+     - 18 points through a capture and the transform: the pulse aborts with
+       the lane in reset named late, no result changes, the next pulse matches
+       the model
+   * - access in the first cycle after
+     - ``resets``
+     - a trigger right after the clearing frame: a pulse that matches the
+       model or an ignored trigger
+   * - minimum length
+     - ``lane_fifo_tb``
+     - three lane cycles and one lane cycle, alone and with the core side
+   * - together
+     - ``fifo_resets``, ``resets``
+     - as the core soft reset
+   * - from a random start
+     - none
+     - as the core soft reset
+   * - in each cycle of a transfer
+     - ``fifo_resets``, ``lane_fifo_tb``
+     - lane resets 13.7 ns apart in phase, so that each FIFO pointer value is
+       met; each lane cycle of a transfer in the unit testbench
+
+Flush
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - case
+     - run
+     - checked
+   * - alone
+     - ``lost_lane``
+     - a ``TIMEOUT`` abort with every lane running: ``STATUS`` and
+       ``EVENT_COUNT`` as specified, the next pulse matches the model
+   * - in mid-traffic
+     - ``fifo_resets``, ``lost_lane``
+     - every abort above, and a lane stopped in mid-capture
+   * - access in the first cycle after
+     - ``domains``
+     - a second trigger in each core cycle from 144 to 156 after one that
+       aborts at ``TIMEOUT`` 100: it is ignored while the sequencer waits and
+       then starts a pulse with all four lanes
+   * - minimum length
+     - every abort
+     - the flush has one length
+   * - together
+     - ``fifo_resets``, ``resets``
+     - with the lane soft reset that caused it, and with a core soft reset
+   * - in each cycle of a transfer
+     - ``fifo_resets``, ``lane_fifo_tb``
+     - as the lane soft reset
+
+Not covered
+-----------
+
+- A chip reset in each cycle of a result crossing from the core to the ring.
+  The chip reset clears both sides, and no run steps it through the toggle.
+- A chip reset behind a ring write is checked on the ring side only
+  (``TIMEOUT``); the core's copy is not read back.
+- The end of a core soft reset is met at four points, not in each core cycle.
+- Soft resets at their minimum length are driven only in the unit testbench,
+  which the sign-off command does not run.
+- A random start is taken in the ``resets`` run alone. ``make
+  bench-four-state-random`` runs every run from the simulator's two-state
+  random start of ``garfish_top`` as a further check outside the landing
+  checks.
