@@ -21,10 +21,10 @@ KIT_MODELS    := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 .PHONY: bench-four-state bench-four-state-random outputs-four-state
 
 # FILE LIST
-$(POPPY_BUILD)/files.f: $(BENCH_DESIGN) $(BENCH_SOURCES) $(wildcard tests/fixtures/*.v)
+$(POPPY_BUILD)/files.f: $(BENCH_DESIGN) $(BENCH_SOURCES) $(wildcard tb/models/*.v)
 	mkdir -p $(@D)
 	python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["files"]))' > $@
-	ls tests/fixtures/*.v >> $@
+	ls tb/models/*.v >> $@
 	printf '%s\n' $(KIT_MODELS) $(BENCH_SOURCES) >> $@
 
 # A run passes when Poppy exits 0 and the last line of the bench is BENCH PASS.
