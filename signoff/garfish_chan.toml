@@ -54,10 +54,13 @@ output_ns = [0.0, 4.3]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# In shift mode the tester changes the lane data 8 ns after the core clock
+# pad's edge (DR-21), at least 4.5 ns after the partition's core flops see
+# that edge (DR-24).
 [[timing.port]]
 name = "adc_data*"
 modes = ["shift"]
-input_ns = [2.0, 10.0]
+input_ns = [4.5, 10.0]
 
 [[timing.port]]
 name = "*"

@@ -73,8 +73,8 @@ foreach inst [$block getInsts] {
     lappend trim_cells $inst
   }
 }
-if {[llength $trim_cells] != 143} {
-  error "lane trims: [llength $trim_cells] cells, 143 expected"
+if {[llength $trim_cells] != 154} {
+  error "lane trims: [llength $trim_cells] cells, 154 expected"
 }
 foreach bterm [$block getBTerms] {
   if {[regexp {^adc_(clk|data\[\d+\])$} [$bterm getName]]} {
