@@ -5,24 +5,19 @@ module edge_trim (
   output wire out
 );
 
-  wire [3:0] chain;
-  wire [2:0] middle;
-  wire [2:0] high;
-  wire [2:0] low;
-
-  // INPUT
-  // The pad drives this one small input.
-  sg13g2_buf_1 u_input (
-    .A(in),
-    .X(chain[0])
-  );
-
   // STACKED PAIRS
   // The input pad falls slower than it rises. Each pair sends a rising edge
   // through a stacked pull-down and then a stacked pull-up, and a falling
   // edge through the single transistors, so a rising edge comes out later.
   // Each gate holds its spare inputs at their non-controlling values with a
   // tie cell of its own, so that no constant net spans the lane.
+  wire [3:0] chain;
+  wire [2:0] middle;
+  wire [2:0] high;
+  wire [2:0] low;
+
+  assign chain[0] = in;
+
   for (genvar pair = 0; pair < 3; pair++) begin : gen_pair
     sg13g2_tiehi u_high (
       .L_HI(high[pair])

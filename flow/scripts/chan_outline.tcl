@@ -73,13 +73,28 @@ foreach inst [$block getInsts] {
     lappend trim_cells $inst
   }
 }
-if {[llength $trim_cells] != 154} {
-  error "lane trims: [llength $trim_cells] cells, 154 expected"
+if {[llength $trim_cells] != 143} {
+  error "lane trims: [llength $trim_cells] cells, 143 expected"
 }
+# Each lane pin gets a 1x buffer of its own, the one small input that its
+# pad drives, and its nets are held too: hold repair had put delay cells on
+# some pins' nets with over 2 ns of hold slack left once routed.
+set input_master [[ord::get_db] findMaster sg13g2_buf_1]
 foreach bterm [$block getBTerms] {
-  if {[regexp {^adc_(clk|data\[\d+\])$} [$bterm getName]]} {
-    [$bterm getNet] setDoNotTouch 1
+  if {![regexp {^adc_(clk|data\[\d+\])$} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $input_master lane_input_$name]
+  set inner [odb::dbNet_create $block lane_input_${name}_net]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
   }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  $inner setDoNotTouch 1
 }
 foreach inst $trim_cells {
   $inst setDoNotTouch 1
