@@ -62,12 +62,12 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.35 -max_sink_slew 0.2 \
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHAN_ROOT)/flow/scripts/chan_cts.tcl
-# The input pad delays a falling clock 0.68 to 0.94 ns and a rising one
-# 0.13 to 0.37 ns at the slow corner, so the Q flops' own branch is made
-# 0.56 ns shorter than the I flops' way through the lane tree. Leads of
-# 0.85 ns (the rest of the lane tree delayed) and 0.2 ns both widened the
-# spread in the flat lane report.
-export LANE_Q_ADVANCE = 0.56
+# The clock pad's fall trails its rise by 0.84 ns at the slow corner (lane
+# report), so the Q flops see the falling edge that much earlier than the I
+# flops see the rising one, through the edge trim included. The trim itself
+# passes the fall 0.95 ns sooner, so the Q branch's tap is often too early,
+# and buffers in front of its inverters make up the rest.
+export LANE_Q_ADVANCE = 0.84
 # Bank clock pins lead the core flops' mean by this much, to give the read
 # access some of the period without taking the skew budget. At 0.2 ns the
 # banks' pins were the earliest core sinks of the chip, and the skew over

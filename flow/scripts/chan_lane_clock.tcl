@@ -70,5 +70,28 @@ set taps [clock_path_nets [sta::sta_to_db_pin [lindex $rise_pins 0]]]
 set tap [tap_clock $inverter_inputs $taps $fall_pins adc_clk $scene [expr {$rise_latency - $advance}]]
 set rise_latency [clock_latency $rise_pins adc_clk $scene]
 set fall_latency [clock_latency $fall_pins adc_clk $scene]
-puts [format "Lane clock: I flops %.3f ns, Q flops %.3f ns at %s, %.3f ns apart (aim %.3f), Q branch on %s" \
-  $rise_latency $fall_latency $scene [expr {$rise_latency - $fall_latency}] $advance [$tap getName]]
+
+# Behind the edge trim no tap may be late enough, so buffers in front of the
+# two inverters take up what the tap leaves early.
+set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
+set delays 0
+while {$rise_latency - $fall_latency > $advance + 0.05 && $delays < 8} {
+  set feed [[lindex $inverter_inputs 0] getNet]
+  set buffer [odb::dbInst_create $block $delay_master lane_q_delay_$delays]
+  set net [odb::dbNet_create $block lane_q_delay_${delays}_net]
+  $net setSigType CLOCK
+  foreach input $inverter_inputs {
+    $input disconnect
+    $input connect $net
+  }
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  set location [[[lindex $inverter_inputs 0] getInst] getLocation]
+  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set fall_latency [clock_latency $fall_pins adc_clk $scene]
+  incr delays
+}
+puts [format "Lane clock: I flops %.3f ns, Q flops %.3f ns at %s, %.3f ns apart (aim %.3f), Q branch on %s with %d buffers" \
+  $rise_latency $fall_latency $scene [expr {$rise_latency - $fall_latency}] $advance [$tap getName] $delays]
