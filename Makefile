@@ -18,6 +18,7 @@ include flow/extract.mk
 include flow/lanes.mk
 include flow/checks.mk
 include flow/finish.mk
+include flow/fill.mk
 
 SIGNOFF ?= signoff
 LEVELS  := garfish_chan garfish_top
@@ -101,18 +102,25 @@ doc-pictures: $(CHAN_BUILD)/final.png $(TOP_BUILD)/final.png
 	convert $(CHAN_BUILD)/final.png -resize 900x900 -colors 128 doc/images/garfish_chan_routed.png
 
 # SIGN-OFF
-# Every level rebuilt to GDS, the sign-off command on each, then the
-# project's own checks. All of them run before the target fails.
-# The density checks take about half an hour each, so they run here and not
-# in the landing checks.
+# Every level rebuilt to GDS, then the sign-off command on each level, the
+# partition first, beside the project's own checks. All of them run before
+# the target fails. The density checks take about half an hour each, so they
+# run here and not in the landing checks. SIGNOFF_ARGS takes, for instance,
+# --record after a change that moves the recorded figures.
 OWN_CHECKS = route-check floorplan-check scan-shift equivalence flat-timing clock-budget lanes tm2-check \
 	density-check density-check-bad
+SIGNOFF_ARGS ?=
+SIGNOFF_LOG = build/signoff/levels.log
 
 signoff: handoff
-	status=0; \
-	$(SIGNOFF) run signoff/garfish_chan.toml || status=1; \
-	$(SIGNOFF) run signoff/garfish_top.toml || status=1; \
+	@mkdir -p $(dir $(SIGNOFF_LOG)); status=0; \
+	( levels=0; \
+	  $(SIGNOFF) run signoff/garfish_chan.toml $(SIGNOFF_ARGS) || levels=1; \
+	  $(SIGNOFF) run signoff/garfish_top.toml $(SIGNOFF_ARGS) || levels=1; \
+	  exit $$levels ) > $(SIGNOFF_LOG) 2>&1 & levels=$$!; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	wait $$levels || status=1; \
+	grep "^SIGNOFF\|^FAIL" $(SIGNOFF_LOG); \
 	exit $$status
 
 # WHAT CI RUNS
