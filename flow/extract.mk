@@ -9,13 +9,16 @@ EXTRACT_SCALE_min := 0.89
 EXTRACT_SCALE_nom := 1.0
 EXTRACT_SCALE_max := 1.11
 
-.PHONY: extract
-extract: $(foreach rc,min nom max,$(CHAN_SPEF_DIR)/garfish_chan_$(rc).spef $(TOP_SPEF_DIR)/garfish_top_$(rc).spef)
+CHAN_SPEFS_RC := $(foreach rc,min nom max,$(CHAN_SPEF_DIR)/garfish_chan_$(rc).spef)
+TOP_SPEFS_RC  := $(foreach rc,min nom max,$(TOP_SPEF_DIR)/garfish_top_$(rc).spef)
 
-$(CHAN_SPEF_DIR)/garfish_chan_%.spef: $(CHAN_BUILD)/final.def scripts/spef_scale.py
+.PHONY: extract
+extract: $(CHAN_SPEFS_RC) $(TOP_SPEFS_RC)
+
+$(CHAN_SPEFS_RC): $(CHAN_SPEF_DIR)/garfish_chan_%.spef: $(CHAN_BUILD)/final.def scripts/spef_scale.py
 	mkdir -p $(@D)
 	python3 scripts/spef_scale.py $(CHAN_RESULTS)/6_final.spef $@ $(EXTRACT_SCALE_$*)
 
-$(TOP_SPEF_DIR)/garfish_top_%.spef: $(TOP_BUILD)/final.def scripts/spef_scale.py
+$(TOP_SPEFS_RC): $(TOP_SPEF_DIR)/garfish_top_%.spef: $(TOP_BUILD)/final.def scripts/spef_scale.py
 	mkdir -p $(@D)
 	python3 scripts/spef_scale.py $(TOP_RESULTS)/6_final.spef $@ $(EXTRACT_SCALE_$*)
