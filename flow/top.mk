@@ -74,7 +74,9 @@ top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) floorplan
 
-top-place: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+top-place: $(TOP_RESULTS)/3_place.odb
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) place
 
 # PLACED VIEWS
