@@ -250,3 +250,15 @@ the row. A row whose cover is not yet run says so.
      - Both levels' trees are built of buffers alone, and the path walk
        keeps only nets of the pin's own polarity.
      - route check of the partition (run 40)
+   * - DR-27
+     - Behind the edge trim the falling lane clock reaches the Q flops 0.95
+       ns sooner inside the partition, and the latest tap with room for the
+       Q branch left them 0.43 ns before the I flops overall, so three lanes
+       missed their spread by up to 0.03 ns (run 45).
+     - medium
+     - Each lane pin gets a 1x buffer of its own with its nets held from
+       repair, and the Q branch aims 0.84 ns ahead of the I flops with
+       buffers in front of its inverters to make up what the tap leaves
+       early.
+     - per-lane report (run 46: clock edges 0.09 ns apart at slow, every lane
+       within budget)

@@ -306,7 +306,12 @@ to meet the ungated flops. The banks' read flops are fenced into strips at
 the banks' pins; the tree's buffers that drive only one strip, and the
 bank's tie cells, join that strip, since legalization put them up to 150 um
 away otherwise. The lane clock gives the Q capture flops their own branch,
-0.56 ns shorter than the I flops' way (DR-03).
+aimed 0.84 ns ahead of the I flops, the clock pad's own difference at slow,
+with buffers in front of its two inverters where the latest free tap leaves
+them earlier (DR-03, DR-27). The banks' clock buffers and their read flops'
+gates are tapped 0.3 ns past the core flops' mean as the placement estimates
+it (``CORE_TREE_ROUTING_LAG``), since the deep tree gains more latency from
+routing than these short taps (core clock skew record).
 
 The ring clock gets a tree from its pad to the five ring nodes and behind the
 top's ring clock mux. In test mode each mux takes the core clock from the

@@ -4,7 +4,7 @@ Garfish-PPC integration notes
 Garfish-PPC is a four-channel chirped-pulse phase comparator in IHP SG13G2.
 Four converter lanes enter on the west and east edges, the register ring and
 the trigger on the south edge, and reset, test and scan on the north edge. The
-die is 2,925 um square with 92 pads. These notes are for whoever puts the chip
+die is 2,915 um square with 92 pads. These notes are for whoever puts the chip
 on a board, writes its test program or takes its views into another flow. The
 function is specified in *Garfish-PPC specification*, the pads and registers
 in *Garfish-PPC interface* and the layout in *Garfish-PPC floorplan*.
@@ -432,8 +432,12 @@ Partition in another top
   period between the pin and its flop. The top must deliver inputs within
   4.3 ns of the partition's mean clock arrival and take outputs 4.3 ns before
   the next edge.
-- The lane pins sit at the middle of the west edge in the R0 view, with
-  ``adc_clk`` between the data pins. At the pins the data must be valid from
+- The lane pins sit at the middle of the west edge in the R0 view, 69.3 um
+  apart, with ``adc_clk`` between the data pins. Each pin drives one 1x
+  buffer and an edge trim that passes a rising edge about 0.95 ns later than
+  a falling one at the slow corner, to cancel the kit's input pad (*Garfish-PPC
+  design review*, DR-25); a top with other pads must account for it. At the
+  pins the data must be valid from
   2.5 ns before to 3.0 ns after a rising edge and from 3.0 ns before to 2.5 ns
   after a falling edge.
 - ``core_clk`` enters at the east end of the south edge, which faces the
@@ -443,11 +447,9 @@ Partition in another top
 Not signed off
 --------------
 
-Both levels passed sign-off, but the chip is not done. As the README's open
-items state:
-
-- The lanes' data-to-clock spread is 1.73 ns at the slow corner and 1.16 ns at
-  the fast corner, against 1.0 ns (*Garfish-PPC design review*, DR-20). Setup
-  and hold slack at the capture flops meet their 0.5 ns (1.84 and 2.47 ns).
-- The die is 8.56 mm2, against 7 mm2.
-- The top's utilization is 60.6% after placement, against 62%.
+The README states the sign-off run of the released layout and its result.
+One target is missed and listed there: the die is 8.50 mm2 against 7 mm2,
+because the kit's SRAMs are larger than the requirements assumed. Every lane
+meets its budget at both corners (spread, insertion, setup and hold), the
+core clock's skew over both levels is within 0.6 ns, and the top's
+utilization is 62.7% after placement.

@@ -71,6 +71,6 @@ Result
 Every lane meets its budget at both corners: spread within 1.0 ns,
 insertion within 3.5 ns, setup and hold slack of 0.5 ns or more. The trim
 adds 1.4 ns of insertion at slow, leaving 0.5 ns of the 3.5 ns. Both route
-checks pass. The third attempt planned for the capture side (balancing the
-I and Q clock branches and the flops' data wires) was not needed and was
-not made; the I and Q clock edges now differ by 0.17 ns at both corners.
+checks pass. The I and Q clock edges differ by 0.17 ns at both corners here;
+once the lane pins got buffers of their own (run 45) they moved 0.43 ns
+apart, which the third attempt balances.

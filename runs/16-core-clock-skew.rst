@@ -66,12 +66,15 @@ Each setting builds another tree, so the lag does not move the sinks as a
 whole. Run 43's setting is kept. At the fast corner every run passes (0.33
 ns). Insertion passes at 3.49 ns against 5.9.
 
-Open
-----
+Later runs
+----------
 
-The skew stays a listed miss at 0.663 ns. In run 43 the earliest sinks are
-the top's own SRAM clock pins, 0.2 ns before its flops, and the latest the
-partition's read flops, 0.25 ns after its bulk. What would close it is a
-tap chosen on routed parasitics, after global routing, which we have not
-written. The lane reports of runs 43 and 44 meet every budget (spread 0.58
-to 0.64 ns slow, 0.40 to 0.44 ns fast).
+Runs 45 and 46 keep run 43's setting and change only the lane inputs (a 1x
+buffer on each lane pin, then the Q branch's balance). They read 0.517 and
+0.511 ns at slow, 0.225 and 0.221 ns at fast, within the 0.6 ns. The
+partition's own spread fell to 0.41 ns in both, with the top's sinks between
+its earliest and latest. The check passes on the released layout, but its
+margin rests on the tree that each run builds: runs 42 to 44 show that a
+small change elsewhere can move the skew by 0.15 ns. A tap chosen on routed
+parasitics, after global routing, would make it robust; we have not
+written it.

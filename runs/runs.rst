@@ -361,3 +361,23 @@ last column.
      - 0
      - die 8.50 mm2
      - `core clock skew <16-core-clock-skew.rst>`_
+   * - 45
+     - both
+     - a 1x buffer on each lane pin in the flow, its nets held from repair; skew 0.517 ns slow; the Q flops 0.43 ns early, three lanes over by up to 0.03 ns
+     - +0.09 partition, +0.09 top (all scenes)
+     - 0.00
+     - positive (route checks)
+     - not read
+     - 0
+     - die 8.50 mm2
+     - `lane attempt 3 <17-lane-clock-edges.rst>`_
+   * - 46
+     - both
+     - Q branch aimed 0.84 ns ahead with buffers in front of its inverters; every lane within budget, spread 0.55 to 0.67 ns slow, 0.50 to 0.52 fast; skew 0.511 ns slow, 0.221 fast
+     - +0.09 partition, +0.09 top (all scenes); flat +0.117
+     - 0.00
+     - flat +0.188 slow, +0.076 fast
+     - not read
+     - 0
+     - die 8.50 mm2
+     - `lane attempt 3 <17-lane-clock-edges.rst>`_
