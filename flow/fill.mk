@@ -54,7 +54,7 @@ LAYOUT_DB=$(2) FILL_SHAPES=$(3) EXTRACT_RULES=$(FILL_RCX_RULES) \
 python3 scripts/spef_scale.py $(6).nominal $(6).part $(EXTRACT_SCALE_$(4)) >> $(6).log
 rm $(6).nominal
 if [ -n "$(5)" ]; then \
-	awk '/^\*D_NET/ { nets[FILENAME]++; total[FILENAME] += $$$$3 } \
+	awk '/^\*D_NET/ { nets[FILENAME]++; total[FILENAME] += $$3 } \
 	END { plain = total[ARGV[1]]; filled = total[ARGV[2]]; \
 	if (nets[ARGV[1]] == 0 || nets[ARGV[1]] != nets[ARGV[2]]) { \
 		printf "$(1) $(4): %d nets without fill, %d with\n", nets[ARGV[1]], nets[ARGV[2]]; exit 1 } \
@@ -65,6 +65,8 @@ if [ -n "$(5)" ]; then \
 fi
 mv $(6).part $(6)
 endef
+
+.PRECIOUS: $(CHAN_SPEF_DIR)/garfish_chan_nofill_%.spef $(TOP_SPEF_DIR)/garfish_top_nofill_%.spef
 
 $(CHAN_SPEF_DIR)/garfish_chan_nofill_%.spef: $(CHAN_BUILD)/final.def flow/scripts/common_extract_fill.tcl scripts/spef_scale.py
 	$(call extract_fill,garfish_chan,$(CHAN_RESULTS)/6_final.odb,,$*,,$@)

@@ -76,7 +76,8 @@ top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 
 top-place: $(TOP_RESULTS)/3_place.odb
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
+		$(CHAN_LEF) $(CHAN_SLOW_LIB) $(CHAN_TYP_LIB) $(CHAN_FAST_LIB)
 	$(TOP_FLOW) place
 
 # PLACED VIEWS

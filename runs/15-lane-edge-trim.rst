@@ -34,8 +34,9 @@ cells and nets from buffer removal and repair, places it on its pin's row
 with the port buffer, and moves the capture flops' region past the trims.
 Hold repair had put delay cells on some trims' nets to the flops in one try,
 where over 2 ns of hold slack was left once routed, so those nets are held
-from repair too. Equivalence of the routed partition with the RTL and the
-scan shift run through all six chains pass on the layout.
+from repair too. Equivalence of the routed partition with the RTL (scan_en
+and test_mode held at 0) and the scan shift run through all six chains pass
+on the layout.
 
 Result
 ------
