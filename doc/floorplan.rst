@@ -338,8 +338,10 @@ the bond pads. Our own fill script then adds, after the GDS merge:
   the partitions' outlines only what the rules allow beside their own shapes.
 
 The fill is written after extraction and is in neither level's SPEF, so its
-coupling is not in the timing figures. On the routed top of run 37 the kit's
-density rules read:
+coupling is not in the sign-off figures. ``make fill-timing`` extracts both
+levels with the fill as grounded metal: on run 46 it costs 19 ps of setup at
+slow and every check still passes (fill coupling record). On the routed top
+of run 37 the kit's density rules read:
 
 .. list-table::
    :header-rows: 1
