@@ -57,7 +57,7 @@ CHECK_FLOORPLAN = openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
 CHAN_CHECK_LEFS = $(CHAN_PLATFORM)/lef/sg13g2_tech.lef $(CHAN_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(CHAN_PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
-floorplan-check:
+floorplan-check: chan-place top-placed
 	LEVEL=garfish_chan DEF=build/garfish_chan/placed.def CONFIG=flow/garfish_chan/config.mk \
 		LEFS="$(CHAN_CHECK_LEFS)" $(CHECK_FLOORPLAN)
 	LEVEL=garfish_chan CONFIG=flow/garfish_chan/config.mk LEFS="$(CHAN_CHECK_LEFS)" \

@@ -206,3 +206,43 @@ internal timing that the testbench cannot see.
 The equivalent survivors stay in the figures because the command counts
 them. The partition's control figure can reach at most 90% with 97 and 110
 left, and the top's all-modules figure at most 86.7% with 1, 15, 18 and 23.
+
+Draw after the edge trim
+------------------------
+
+The lane inputs' edge trim (design review DR-25) changed the RTL, and the
+command drew the top's mutants anew. In the landing checks' run on that RTL
+(``build/signoff/garfish_top.function``) the all-modules figure is 83.3%
+(25 of 30) against 85%, and the control figure 85% (17 of 20). The
+survivors are the same changes as above under new numbers, and one new one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - level
+     - mutant
+     - outcome
+   * - top
+     - 1: ``rtl/bin_out.sv:65``, ``accept`` stuck at 1
+     - Equivalent, as mutant 1 above.
+   * - top
+     - 14: ``rtl/chan_regs.sv:55``, ``held_xform_cycles`` never reset
+     - Equivalent, as mutant 15 above.
+   * - top
+     - 17: ``rtl/transpose_buf.sv:111``, ``~sweep_active`` stuck at 1
+     - Equivalent, as mutant 18 above.
+   * - top
+     - 19: ``rtl/edge_trim.sv:26``, ``high[2]`` of one trim stuck at 1 at pin A
+       of its NAND4
+     - Equivalent. ``high`` is the output of a tie-high cell and is 1 in
+       every cycle, so the mutant changes nothing.
+   * - top
+     - 24: ``rtl/sram_64x64.sv:44``, ``read_pending`` never reset
+     - Equivalent, as mutant 23 above.
+   * - top
+     - 90 and 92 (control)
+     - As mutants 90 (open) and 92 (equivalent) above.
+
+With five equivalent survivors the all-modules figure can reach at most
+83.3% in this draw. The miss is listed in the pending list with this reason.

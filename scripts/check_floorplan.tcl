@@ -284,6 +284,9 @@ proc chain_sink {net {depth 0} {limit 3} {inverted 0}} {
   return ""
 }
 
+# The chain passes the lane domain's reset synchroniser, whose output repair
+# buffers over up to five levels, so the partition's chain may pass up to
+# ten buffers between two elements.
 if {$level eq "garfish_chan"} {
   set net [[$block findBTerm scan_in] getNet]
   set visited 0
@@ -291,7 +294,7 @@ if {$level eq "garfish_chan"} {
   set ended 0
   while {$visited < 100000} {
     incr visited
-    set next [chain_sink $net]
+    set next [chain_sink $net 0 10]
     if {$next eq ""} {
       foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq "scan_out"} {
