@@ -381,3 +381,13 @@ last column.
      - 0
      - die 8.50 mm2
      - `lane attempt 3 <17-lane-clock-edges.rst>`_
+   * - 47
+     - both
+     - clean-checkout ``make signoff`` at ffe71ad, the layout of run 46; partition SIGNOFF PASS (29 checks), chip SIGNOFF OPEN (29 passed, mutants open); every own check passes
+     - +0.228 partition, +0.276 top (sign-off); flat +0.117
+     - 0.00
+     - +0.083 partition, +0.090 top (sign-off)
+     - not read
+     - 0
+     - die 8.50 mm2
+     - `closure <18-closure-signoff.rst>`_
