@@ -70,6 +70,15 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# MUTANTS
+# The lane edge trim is a delay line: its one function is to pass a rising
+# edge later than a falling one, which no zero-delay run can see. It is
+# simulated as written; the lane report measures its delays at the slow and
+# fast corners, and the equivalence check compares its gates with the RTL.
+[[mutants.keep]]
+module = "edge_trim"
+reason = "a delay line, whose delays are its function: the lane report measures them at both corners, and the equivalence check compares its gates with the RTL"
+
 # SIMULATION
 # The partition is tested where it stands, in the chip bench, whose pads need
 # a two-state model.

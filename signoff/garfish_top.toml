@@ -50,6 +50,15 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# MUTANTS
+# The lane edge trim is a delay line: its one function is to pass a rising
+# edge later than a falling one, which no zero-delay run can see. It is
+# simulated as written; the lane report measures its delays at the slow and
+# fast corners, and the equivalence check compares its gates with the RTL.
+[[mutants.keep]]
+module = "edge_trim"
+reason = "a delay line, whose delays are its function: the lane report measures them at both corners, and the equivalence check compares its gates with the RTL"
+
 # SIMULATION
 # The kit's pad model has an inout pad, which two-state simulation rejects
 # where a chip input drives it.
