@@ -94,8 +94,8 @@
       "+test=ring",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
       "+test=extremes",
-      "+test=test_mode",
-      "+test=domains"
+      "+test=domains",
+      "+test=ring_restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -259,12 +259,13 @@ Unused bits read 0. Writes to read-only registers are ignored.
      - ``CAPTURE_CYCLES``
      - R
      - 0
-     - core cycles from the first pop to the 256th pop, both included, last pulse
+     - core cycles from the first pop to the 256th, both included, last pulse
+       (see Cycle counts)
    * - 0x9
      - ``PULSE_CYCLES``
      - R
      - 0
-     - core cycles from acceptance to the results, last pulse
+     - cycle of the last pulse's result, from cycle 0 (see Cycle counts)
    * - 0xA
      - ``REP_ADDR``
      - RW
@@ -305,6 +306,53 @@ dropped. A ``MEM_ADDR`` write while ``STATUS.mem_busy`` is 1 is kept, so
 ``MEM_DATA`` holds the word of the last address written once ``mem_busy`` falls.
 Banks 5 to 7 read 0.
 
+Cycle counts
+~~~~~~~~~~~~
+
+The three cycle counts are exact, and the testbench works them out from the
+edges at the pins. A core cycle begins at a rising edge of ``core_clk``, and the
+cycles of a pulse are numbered from cycle 0, the first in which the start pulse
+is high at the partition pins. Cycle 0 begins at the second core edge after
+the first one that takes the trigger. That is the first core edge after the
+trigger pad rises, and after a chip reset no earlier than the third core edge
+after ``rst_n`` rises.
+
+The pops follow the samples. Sample 0 of a lane is the one whose I is on the
+lane's pins at its fourth rising clock edge after the core edge that begins
+cycle 1. Sample n is written into the FIFO at the second rising lane edge after
+the one that takes its I, and the sequencer can decide pop n from the cycle that
+begins at the third core edge after the first one following that write. With
+``d(n)`` the latest such cycle over the included lanes, pop n is decided in cycle
+``p(n) = max(d(n), p(n-1) + 1)``, with ``p(-1) = 7`` because no pop is decided
+while the start pulse is high. A pop reaches the partition pins one cycle after
+its decision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - value
+   * - ``CAPTURE_CYCLES``
+     - ``p(255) - p(0) + 1``, the cycles from the first pop decision to the
+       256th, both included
+   * - ``PULSE_CYCLES``
+     - ``p(255) + XFORM_CYCLES + 551``, the cycle in which the sequencer
+       updates the results; the top's held results change at the edge that
+       ends it
+   * - ``XFORM_CYCLES``
+     - ``8 * (256 / (2 * BUTTERFLIES) + 9)``, the cycles from the first read
+       of stage 0 to the last write of stage 7, both included (584 with two
+       units, 1,096 with one)
+
+The 551 cycles after the transform cover the bin read-out, the spatial transform
+and the angle. They were found with two butterfly units in the chip testbench
+(``+test=workload``), and every run that completes a pulse checks them. Both top
+counts saturate at 65535 and change only with the other results of a completed
+pulse. In silicon each synchroniser can add a cycle when its two clock edges
+nearly meet. The figures hold exactly in simulation without delays, where a flop
+does not take a value that another clock's flop launches at the same moment, but
+does take a pad that changes at that moment.
+
 Partition node registers (hops 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -330,7 +378,8 @@ Partition node registers (hops 1 to 4)
      - ``STATUS``
      - R
      - 0
-     - [0] ``in_reset``; [1] ``busy``; [2] ``overflow``; [3] ``first_error``; [15:8] result count modulo 256
+     - [0] ``in_reset``; [1] ``busy``; [2] ``overflow``; [3] ``first_error``; [15:8] results taken
+       modulo 256
    * - 0x3
      - ``PEAK_BIN``
      - R
@@ -360,7 +409,7 @@ Partition node registers (hops 1 to 4)
      - ``XFORM_CYCLES``
      - R
      - 0
-     - core cycles of the last transform, first read of stage 0 to last write of stage 7
+     - core cycles of the last transform (see Cycle counts)
    * - 0x9
      - ``FIRST_I``
      - R
@@ -376,8 +425,10 @@ Addresses 0xB to 0xF read 0. ``STATUS.overflow`` (a sample arrived at a full
 FIFO) holds until the first sample of the next capture, and a flush does not
 clear it. ``first_error`` (the first pop of a pulse did not carry the
 first-sample flag) holds until the next start pulse. ``FIRST_I`` and ``FIRST_Q``
-come from the first pop of the pulse. ``bin_exp`` changes only when a transform
-ends, and a flush leaves it as it was.
+come from the first pop of the pulse. The result count in ``STATUS`` goes up by
+one in each ring cycle in which registers 0x3 to 0xA take a pulse's results,
+also when the top aborts that pulse afterwards. ``bin_exp`` changes only when a
+transform ends, and a flush leaves it as it was.
 
 Where requests meet
 -------------------

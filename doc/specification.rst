@@ -331,8 +331,8 @@ partition pins. No pop is decided while the start pulse is high, because the
 counts seen then may still be those of the last pulse. The partition clears
 ``smp_count`` at the start pulse, at a flush and when its results are taken, so
 the count reads 0 whenever ``smp_idle`` is 1. A pop beyond the 256th or from an
-empty FIFO is ignored. The lane takes its first I three to four lane edges after
-the start pulse rises.
+empty FIFO is ignored. The lane takes its first I at the fourth rising edge of
+its clock after the partition has registered the start pulse.
 
 A pulse is aborted when an included lane reports reset at any point before the
 results, or when the 256th pop has not been issued ``TIMEOUT`` cycles after
@@ -360,11 +360,12 @@ accepted nor counted. Status fields, counters and results keep their values,
 and replica writes and memory reads still work. The trigger's edge detector
 resets to 1, so a trigger held high through a reset is not an edge.
 
-``CAPTURE_CYCLES`` counts from the cycle of the first pop, the first in which
-every included lane holds a sample, to the cycle of the 256th pop, both
-included. It measures the lockstep pop rate, so the lane skew and the start
-latency stay out of it. ``PULSE_CYCLES`` is the cycle of the result update,
-counted from cycle 0. Both saturate at 65535.
+``CAPTURE_CYCLES`` counts from the cycle in which the first pop is decided, the
+first in which every included lane holds a sample, to the cycle of the 256th,
+both included. It measures the lockstep pop rate, so the lane skew and the start
+latency stay out of it. ``PULSE_CYCLES`` is the cycle in which the sequencer
+updates the results, counted from cycle 0. The interface gives both exactly, in
+terms of the edges at the pins (*Garfish-PPC interface*, Cycle counts).
 
 After the last bin of every included channel is written, the top runs the
 spatial transform (256 cycles and its pipeline) and the angle interpolation,

@@ -56,6 +56,11 @@ Runs
 The chip testbench (``tb/garfish_tb.sv``) checks every outcome below against
 the reference model or a fixed expectation and fails the run on a mismatch.
 Its runs are listed in the design files and run by the sign-off command.
+Every pulse that a run follows to its results is also held to the exact cycle
+counts of the interface (*Garfish-PPC interface*, Cycle counts): the bench
+works out ``CAPTURE_CYCLES``, ``PULSE_CYCLES`` and each lane's first sample
+from the edges it drove at the pins, and ``XFORM_CYCLES`` from the number of
+butterfly units.
 
 .. list-table::
    :header-rows: 1
@@ -81,10 +86,15 @@ Its runs are listed in the design files and run by the sign-off command.
      - core soft reset in mid-pulse and in the partitions' delay division,
        ``TIMEOUT`` aborts, stopped lanes
    * - ``+test=disabled``
-     - a lane soft reset held over a trigger
-   * - ``+test=test_mode``
-     - soft resets and the flush held off in test mode, and the chip reset
-       passed straight through
+     - a lane soft reset held over a trigger; then test mode, with soft resets
+       and the flush held off and the chip reset passed straight through (also
+       alone as ``+test=test_mode``)
+   * - ``+test=ring_restart``
+     - the ring clock stopped while one pulse ends and restarted so that the
+       ring takes that result in each of six core cycles around the next
+       pulse's result, two of them between its angle and its result; ``ANGLE``
+       read at once against the model of the pulse that the ring must hold
+       then, and every register of the next pulse after it
    * - ``lane_fifo_tb`` (``make unit``)
      - unit testbench of ``lane_rx``, ``cdc_fifo`` and the wrappers, from a
        random start; each reset and clear alone and together, at and below the
@@ -221,7 +231,7 @@ Lane soft reset
      - run
      - checked
    * - alone
-     - ``disabled``, ``test_mode``
+     - ``disabled``
      - held over a trigger: the pulse leaves the lane out and the lane keeps
        its results; written and cleared while the lane clocks are stopped, it
        leaves every partition reporting ``in_reset``

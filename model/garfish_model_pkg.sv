@@ -347,4 +347,39 @@ package garfish_model_pkg;
                     interpolate(kept[(result.beam + 7) % 8], kept[result.beam], kept[(result.beam + 1) % 8])) & 11'h7FF;
   endfunction
 
+  // PULSE TIMING
+  // Cycles are counted from cycle 0, the first cycle of the start pulse. The
+  // bench turns its pin edges into the cycle from which each pop may be
+  // decided; these functions give the counts that the chip reports.
+  localparam int START_CYCLES = 8;
+  localparam int DELIVERY_EDGES = 3;       // core edges from the first one after a FIFO write to the pop decision
+  localparam int FIRST_SAMPLE_EDGE = 4;    // lane rising edge, after the start pulse reaches the lane, that takes the first I
+  localparam int WRITE_EDGES = 2;          // lane rising edges from the I of a sample to its FIFO write
+  localparam int RESULT_LATENCY = 551;     // from the 256th pop decision to the result, beyond the transform
+
+  function automatic int transform_cycles(int units);
+    return 8 * (256 / (2 * units) + 9);
+  endfunction
+
+  // ready[n] is the first cycle in which every included lane has delivered
+  // sample n. Pop n waits for it, for the end of the start pulse and for pop n-1.
+  function automatic void pop_cycles(input int ready [256], output int first_pop, output int last_pop);
+    int pop;
+    pop = START_CYCLES - 1;
+    for (int n = 0; n < 256; n++) begin
+      pop = (ready[n] > pop + 1) ? ready[n] : pop + 1;
+      if (n == 0)
+        first_pop = pop;
+    end
+    last_pop = pop;
+  endfunction
+
+  function automatic int capture_cycle_count(int first_pop, int last_pop);
+    return last_pop - first_pop + 1;
+  endfunction
+
+  function automatic int pulse_cycle_count(int last_pop, int units);
+    return last_pop + transform_cycles(units) + RESULT_LATENCY;
+  endfunction
+
 endpackage

@@ -46,9 +46,9 @@ module garfish_tb;
 
   // LIMITS
   localparam int TRANSFORM_LIMIT = 600;
+  localparam int BUTTERFLY_UNITS = garfish_pkg::BUTTERFLIES;
   localparam int INTERVAL_LIMIT = 2000;
   localparam int CAPTURE_LIMIT = 800;
-  localparam int START_CYCLES = 8;
   localparam int HISTORY = 8192;
   localparam int UNIQUE_SPAN = 128;
 
@@ -132,6 +132,17 @@ module garfish_tb;
   int         last_seen [int];
   int         trigger_sample [4] = '{default: 0};
 
+  // EDGE TIMES
+  // Every rising edge of the core clock, and for each lane the rising edge
+  // that takes the I of each sample. The cycle counts of a pulse follow from
+  // these and from the trigger.
+  localparam int CORE_HISTORY = 65536;
+  int         core_edges = 0;
+  real        core_edge_time [CORE_HISTORY];
+  real        lane_edge_time [4][HISTORY];
+  real        trigger_time = 0.0;
+  real        reset_release_time = -1.0;
+
   // MODEL STATE
   logic [1:0]      clipped_parts;     // dechirp parts clamped in the last pulse, imaginary in bit 1
   int              first_shift [4];   // shift before stage 0, per lane, in the last pulse
@@ -202,18 +213,39 @@ module garfish_tb;
     end
   end
 
+  // A stopped ring clock that is given a resume time starts again with a
+  // rising edge at that moment, off its own grid.
+  real ring_resume_ns = -1.0;
+
   initial begin
     wait (settings_ready);
     #7.0;
     forever begin
       #20.0;
       ring_clk = (test_mode || !ring_running) ? 1'b0 : ~ring_clk;
+      if (!ring_running && ring_resume_ns > $realtime) begin
+        #(ring_resume_ns - $realtime);
+        ring_resume_ns = -1.0;
+        ring_running = 1'b1;
+        ring_clk = 1'b1;
+      end
     end
   end
 
   wire [3:0] sample_clk = test_mode ? {4{core_clk}} : adc_clk;
 
+  always @(posedge core_clk) begin
+    core_edge_time[core_edges % CORE_HISTORY] = $realtime;
+    core_edges++;
+  end
+
+  always @(posedge rst_n)
+    reset_release_time = $realtime;
+
   for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
+    always @(posedge adc_clk[lane])
+      lane_edge_time[lane][lane_index[lane] % HISTORY] = $realtime;
+
     initial begin
       wait (settings_ready);
       #(lane_start_ns[lane]);
@@ -599,6 +631,7 @@ module garfish_tb;
   task automatic fire_trigger(real width_ns = 40.0);
     for (int lane = 0; lane < 4; lane++)
       trigger_sample[lane] = lane_index[lane];
+    trigger_time = $realtime;
     trigger = 1'b1;
     #(width_ns);
     trigger = 1'b0;
@@ -695,40 +728,95 @@ module garfish_tb;
   logic       check_go = 1'b0;
   logic [3:0] check_included;
   int         check_around [4];
+  real        check_trigger_time;
   string      check_what;
 
-  task automatic check_pulse(logic [3:0] included, int around [4], string what);
+  task automatic check_pulse(logic [3:0] included, int around [4], real trigger_at, string what);
     check_included = included;
     check_around = around;
+    check_trigger_time = trigger_at;
     check_what = what;
     check_go = 1'b1;
     wait (!check_go);
   endtask
 
-  // The first and the 256th pop follow the first and the 256th sample of the
-  // slowest lane, so they lie 255 sample periods apart, give or take the part
-  // of a core cycle at each end. A nanosecond covers the rounding of the lane
-  // periods to the time precision.
-  function automatic void capture_window(logic [3:0] included, output int shortest, output int longest);
-    real fastest;
-    real slowest;
-    fastest = 1.0e9;
-    slowest = 0.0;
-    for (int lane = 0; lane < 4; lane++)
-      if (included[lane]) begin
-        if (2.0 * lane_half_ns[lane] < fastest)
-          fastest = 2.0 * lane_half_ns[lane];
-        if (2.0 * lane_half_ns[lane] > slowest)
-          slowest = 2.0 * lane_half_ns[lane];
-      end
-    shortest = int'($floor((255.0 * fastest - 1.0) / period_ns)) + 1;
-    longest = int'($ceil((255.0 * slowest + 1.0) / period_ns)) + 1;
+  // PULSE TIMING
+  // The first core clock edge after a moment, as a count of edges. A pad that
+  // the bench changes at the moment of an edge is taken by that edge, because
+  // the simulator updates flops after every process of that moment has run.
+  function automatic int edge_after(real moment, logic pad = 1'b0);
+    int low;
+    int high;
+    int middle;
+    low = (core_edges > CORE_HISTORY) ? core_edges - CORE_HISTORY : 0;
+    high = core_edges;
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (core_edge_time[middle % CORE_HISTORY] > moment || pad && core_edge_time[middle % CORE_HISTORY] == moment)
+        high = middle;
+      else
+        low = middle + 1;
+    end
+    return low;
+  endfunction
+
+  // Cycle 0 starts at the third core edge after the trigger rises, or after
+  // the core domain has left the chip reset, which takes two edges.
+  function automatic int start_edge(real trigger_at);
+    int first;
+    first = edge_after(trigger_at, 1'b1);
+    if (reset_release_time >= 0.0 && edge_after(reset_release_time, 1'b1) + 2 > first)
+      first = edge_after(reset_release_time, 1'b1) + 2;
+    return first + 2;
+  endfunction
+
+  // The moment of a core clock edge, also of one still to come.
+  function automatic real edge_time(int count);
+    if (count < core_edges)
+      return core_edge_time[count % CORE_HISTORY];
+    return core_edge_time[(core_edges - 1) % CORE_HISTORY] + (count - core_edges + 1) * period_ns;
+  endfunction
+
+  // The lane's first sample is the one whose I is on its pins at the
+  // FIRST_SAMPLE_EDGE-th rising lane edge after the edge that starts cycle 1.
+  function automatic int predicted_first(int lane, int cycle_zero, int around);
+    real start;
+    start = core_edge_time[(cycle_zero + 1) % CORE_HISTORY];
+    for (int index = around - 8; index <= around + 96; index++)
+      if (index > 0 && index <= lane_index[lane] && lane_edge_time[lane][index % HISTORY] > start)
+        return index + FIRST_SAMPLE_EDGE - 1;
+    return -1;
+  endfunction
+
+  // Sample n of a lane is written into its FIFO WRITE_EDGES lane edges after
+  // its I is taken, and counts for pop n DELIVERY_EDGES core edges after the
+  // first core edge that follows the write.
+  function automatic void pulse_timing(logic [3:0] included, int first [4], int cycle_zero,
+                                       output int capture, output int pulse);
+    int ready [256];
+    int delivered;
+    int first_pop;
+    int last_pop;
+    for (int n = 0; n < 256; n++) begin
+      ready[n] = 0;
+      for (int lane = 0; lane < 4; lane++)
+        if (included[lane]) begin
+          delivered = edge_after(lane_edge_time[lane][(first[lane] + n + WRITE_EDGES) % HISTORY]) + DELIVERY_EDGES - cycle_zero;
+          if (delivered > ready[n])
+            ready[n] = delivered;
+        end
+    end
+    pop_cycles(ready, first_pop, last_pop);
+    capture = capture_cycle_count(first_pop, last_pop);
+    pulse = pulse_cycle_count(last_pop, BUTTERFLY_UNITS);
   endfunction
 
   initial begin
     int first [4];
-    int shortest;
-    int longest;
+    int cycle_zero;
+    int expected_first;
+    int expected_capture;
+    int expected_pulse;
     logic [15:0] status;
     string name;
     logic [3:0] included;
@@ -739,6 +827,11 @@ module garfish_tb;
     included = check_included;
     what = check_what;
     identified = 1'b1;
+    cycle_zero = start_edge(check_trigger_time);
+    if (core_edges - cycle_zero >= CORE_HISTORY - 16) begin
+      fail($sformatf("%s: the pulse started too long ago for its cycle counts to be checked", what));
+      identified = 1'b0;
+    end
 
     for (int lane = 0; lane < 4; lane++) begin
       first[lane] = 0;
@@ -755,8 +848,17 @@ module garfish_tb;
         end
       end
     end
-    if (identified)
+    if (identified) begin
       predict(included, first);
+      for (int lane = 0; lane < 4; lane++)
+        if (included[lane]) begin
+          expected_first = predicted_first(lane, cycle_zero, check_around[lane]);
+          if (first[lane] != expected_first)
+            fail($sformatf("%s: lane %0d took sample %0d first, expected %0d from the start pulse", what, lane,
+                           first[lane], expected_first));
+        end
+      pulse_timing(included, first, cycle_zero, expected_capture, expected_pulse);
+    end
 
     for (int lane = 0; lane < 4; lane++) begin
       name = $sformatf("%s lane %0d", what, lane);
@@ -773,7 +875,8 @@ module garfish_tb;
       if (valid[lane + 1][EXPONENT])
         expect_equal({name, " EXPONENT"}, value[lane + 1][EXPONENT], expected_channel[lane].exponent);
       if (valid[lane + 1][XFORM_CYCLES]) begin
-        if (value[lane + 1][XFORM_CYCLES] == 0 || value[lane + 1][XFORM_CYCLES] > TRANSFORM_LIMIT)
+        expect_equal({name, " XFORM_CYCLES"}, value[lane + 1][XFORM_CYCLES], transform_cycles(BUTTERFLY_UNITS));
+        if (value[lane + 1][XFORM_CYCLES] > TRANSFORM_LIMIT)
           fail($sformatf("%s XFORM_CYCLES is %0d, limit %0d", name, value[lane + 1][XFORM_CYCLES], TRANSFORM_LIMIT));
         if (value[lane + 1][XFORM_CYCLES] > transform_cycles_max)
           transform_cycles_max = value[lane + 1][XFORM_CYCLES];
@@ -805,12 +908,13 @@ module garfish_tb;
         capture_cycles_max = value[TOP][CAPTURE_CYCLES];
       if (capture_limit > 0 && value[TOP][CAPTURE_CYCLES] > capture_limit)
         fail($sformatf("%s CAPTURE_CYCLES is %0d, limit %0d", what, value[TOP][CAPTURE_CYCLES], capture_limit));
-      capture_window(included, shortest, longest);
-      if (value[TOP][CAPTURE_CYCLES] < shortest || value[TOP][CAPTURE_CYCLES] > longest)
-        fail($sformatf("%s CAPTURE_CYCLES is %0d, expected %0d to %0d", what, value[TOP][CAPTURE_CYCLES], shortest, longest));
+      if (identified)
+        expect_equal({what, " CAPTURE_CYCLES"}, value[TOP][CAPTURE_CYCLES], expected_capture);
     end
-    if (valid[TOP][PULSE_CYCLES] && value[TOP][PULSE_CYCLES] == 0)
-      fail($sformatf("%s PULSE_CYCLES is 0", what));
+    if (valid[TOP][PULSE_CYCLES] && identified)
+      expect_equal({what, " PULSE_CYCLES"}, value[TOP][PULSE_CYCLES], expected_pulse);
+    if (identified)
+      $display("NOTE %s: cycle counts expected capture %0d pulse %0d", what, expected_capture, expected_pulse);
     check_go = 1'b0;
     end
   end
@@ -827,7 +931,7 @@ module garfish_tb;
     if (status[0] || status[1] || status[2] != replica_dropped || status[3] || status[7:4] != 0 || status[11:8] != included)
       fail($sformatf("%s: top STATUS is %h, expected included %b and nothing else; partition STATUS %h %h %h %h",
                      what, status, included, value[1][STATUS], value[2][STATUS], value[3][STATUS], value[4][STATUS]));
-    check_pulse(included, trigger_sample, what);
+    check_pulse(included, trigger_sample, trigger_time, what);
 
     // Lanes left out keep their results.
     for (int lane = 0; lane < 4; lane++)
@@ -940,7 +1044,7 @@ module garfish_tb;
           result_count[lane]++;
       if (status[11:8] == 0 || status[1])
         fail($sformatf("%s: top STATUS is %h after an accepted trigger", what, status));
-      check_pulse(status[11:8], trigger_sample, what);
+      check_pulse(status[11:8], trigger_sample, trigger_time, what);
       remember_values();
     end else begin
       if (events[7:0] != 8'(expected_ignored))
@@ -1116,7 +1220,7 @@ module garfish_tb;
         lane_amplitude[2] = 300.0;
         lane_start_ns = '{4.0, 4.0, 4.0, 4.0};
       end
-      "ring", "extremes", "domains": begin
+      "ring", "extremes", "domains", "ring_restart": begin
         lane_start_ns = '{4.0, 4.0, 4.0, 4.0};
       end
       // The chip runs from the simulator's start state until the first reset.
@@ -1152,6 +1256,7 @@ module garfish_tb;
       "extremes":     return 10;
       "test_mode":    return 11;
       "domains":      return 12;
+      "ring_restart": return 13;
       default:            return -1;
     endcase
   endfunction
@@ -1162,13 +1267,14 @@ module garfish_tb;
   initial begin wait (test_number == 3); test_fifo_resets();  finish_bench(); end
   initial begin wait (test_number == 4); test_lost_lane();    finish_bench(); end
   initial begin wait (test_number == 5); test_overrun();      finish_bench(); end
-  initial begin wait (test_number == 6); test_disabled();     finish_bench(); end
+  initial begin wait (test_number == 6); test_disabled();     test_scan_capture(); finish_bench(); end
   initial begin wait (test_number == 7); test_ring();         finish_bench(); end
   initial begin wait (test_number == 8); test_resets();       finish_bench(); end
   initial begin wait (test_number == 9); test_outputs();      finish_bench(); end
   initial begin wait (test_number == 10); test_extremes();    finish_bench(); end
   initial begin wait (test_number == 11); test_scan_capture(); finish_bench(); end
   initial begin wait (test_number == 12); test_domains();     finish_bench(); end
+  initial begin wait (test_number == 13); test_ring_restart(); finish_bench(); end
 
   // WORKLOAD
   // One pulse read in full gives PULSE_CYCLES. Then triggers follow at that
@@ -1178,6 +1284,7 @@ module garfish_tb;
   // they still hold that pulse's values. The last pulse is read in full.
   localparam int SUSTAINED = 8;
   int sustained_around [SUSTAINED][4];
+  real sustained_time [SUSTAINED];
 
   task automatic test_workload();
     int interval;
@@ -1215,6 +1322,7 @@ module garfish_tb;
         #(start + pulse * interval * period_ns - $realtime);
         for (int lane = 0; lane < 4; lane++)
           sustained_around[pulse][lane] = lane_index[lane];
+        sustained_time[pulse] = $realtime;
         trigger = 1'b1;
         #40.0;
         trigger = 1'b0;
@@ -1259,7 +1367,7 @@ module garfish_tb;
 
       expected_pulses = pulse + 2;
       result_count = '{default: pulse + 2};
-      check_pulse(4'hF, sustained_around[pulse], $sformatf("workload pulse %0d", pulse + 1));
+      check_pulse(4'hF, sustained_around[pulse], sustained_time[pulse], $sformatf("workload pulse %0d", pulse + 1));
       if (valid[TOP][STATUS]) begin
         status = value[TOP][STATUS];
         if (status[1] || status[2] || status[7:4] != 0 || status[11:8] != 4'hF)
@@ -1274,6 +1382,7 @@ module garfish_tb;
     expected_pulses = SUSTAINED;
     result_count = '{default: SUSTAINED};
     trigger_sample = sustained_around[SUSTAINED - 1];
+    trigger_time = sustained_time[SUSTAINED - 1];
     check_completed(4'hF, $sformatf("workload pulse %0d", SUSTAINED));
 
     $display("FIGURE transform_cycles %0d", transform_cycles_max);
@@ -2174,6 +2283,84 @@ module garfish_tb;
     end
     write_register(TOP, TIMEOUT, 16'(TIMEOUT_RESET));
     run_pulse(4'hF, "after the aborts");
+  endtask
+
+  // RING CLOCK RESTARTED AT A RESULT
+  // A result toggle still waiting when a stopped ring clock starts again is
+  // taken at the third ring edge after the restart, and that edge is placed in
+  // each core cycle around the next pulse's result. The ring must return the
+  // older pulse's ANGLE if the edge comes before the newer result is held, and
+  // the newer one's after. The older pulse ends with the ring clock stopped
+  // only after its partitions have handed over their results, because a
+  // partition whose toggle changes twice while the ring clock is stopped
+  // misses both.
+  localparam int RESTART_FIRST = -2;   // core cycles from the edge two before the result is held
+  localparam int RESTART_LAST = 3;
+  localparam int STOP_MARGIN = 30;     // core cycles between the ring clock stop and the older result
+
+  task automatic test_ring_restart();
+    int pulse_cycles;
+    int older_around [4];
+    real older_time;
+    int first [4];
+    int cycle_zero;
+    int expected_capture;
+    int expected_pulse;
+    int held_edge;
+    int older_angle;
+    int newer_angle;
+    real copy_time;
+    logic [15:0] angle;
+
+    start_chip();
+    run_pulse(4'hF, "before the ring restarts");
+    pulse_cycles = value[TOP][PULSE_CYCLES];
+
+    for (int offset = RESTART_FIRST; offset <= RESTART_LAST; offset++) begin
+      // Older pulse, whose result waits for the ring
+      lane_phase = '{0.0, 0.9, 1.8, 2.7};
+      @(posedge core_clk);
+      #1.0;
+      fire_trigger();
+      older_around = trigger_sample;
+      older_time = trigger_time;
+      core_cycles(pulse_cycles - STOP_MARGIN);
+      ring_running = 1'b0;
+      core_cycles(2 * STOP_MARGIN);
+
+      // Newer pulse, with the beam turned the other way
+      lane_phase = '{2.7, 1.8, 0.9, 0.0};
+      fire_trigger();
+      core_cycles(1000);
+
+      cycle_zero = start_edge(older_time);
+      for (int lane = 0; lane < 4; lane++)
+        first[lane] = predicted_first(lane, cycle_zero, older_around[lane]);
+      predict(4'hF, first);
+      older_angle = expected_spatial.angle;
+      cycle_zero = start_edge(trigger_time);
+      for (int lane = 0; lane < 4; lane++)
+        first[lane] = predicted_first(lane, cycle_zero, trigger_sample[lane]);
+      predict(4'hF, first);
+      newer_angle = expected_spatial.angle;
+      if (older_angle == newer_angle)
+        fail($sformatf("ring restart %0d: both pulses give ANGLE %0d, so the case went untested", offset, older_angle));
+
+      // Restart so that the third ring edge falls half way through the cycle
+      pulse_timing(4'hF, first, cycle_zero, expected_capture, expected_pulse);
+      held_edge = cycle_zero + expected_pulse + 1;
+      copy_time = edge_time(held_edge - 2 + offset) + period_ns / 2.0;
+      ring_resume_ns = copy_time - 80.0;
+      read_register(TOP, ANGLE, angle);
+      expect_equal($sformatf("ANGLE taken %0d core cycles from the edge two before the result is held", offset), angle,
+                   (copy_time < edge_time(held_edge)) ? older_angle : newer_angle);
+
+      expected_pulses++;
+      for (int lane = 0; lane < 4; lane++)
+        result_count[lane]++;
+      wait_idle();
+      check_completed(4'hF, $sformatf("ring restart %0d", offset));
+    end
   endtask
 
   // CONTROL OUTPUTS AFTER RESET
