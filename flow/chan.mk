@@ -19,9 +19,12 @@ CHAN_RTL := rtl/garfish_pkg.sv $(filter-out rtl/garfish_pkg.sv $(CHAN_TOP_ONLY:%
 CHAN_SDC := constraints/garfish_chan_func.sdc constraints/garfish_chan_shift.sdc \
 	constraints/garfish_chan.sdc
 
+CHAN_LATENCY  := $(CHAN_BUILD)/core_latency.txt
+
 CHAN_ORFS = $(ORFS) DESIGN_CONFIG=$(CHAN_ROOT)/flow/garfish_chan/config.mk \
 	WORK_HOME=$(abspath $(CHAN_BUILD)) FLOW_VARIANT=base CHAN_ROOT=$(CHAN_ROOT) \
-	CHAN_NETLIST=$(abspath $(CHAN_NETLIST)) CHAN_LIBS=$(abspath $(CHAN_LIBS))
+	CHAN_NETLIST=$(abspath $(CHAN_NETLIST)) CHAN_LIBS=$(abspath $(CHAN_LIBS)) \
+	CORE_LATENCY_FILE=$(abspath $(CHAN_LATENCY))
 
 .PHONY: chan-synth chan-floorplan chan-place chan-abstract
 
@@ -128,16 +131,23 @@ $(CHAN_RESULTS)/5_1_grt.odb: $(CHAN_RESULTS)/4_cts.odb flow/scripts/chan_route_g
 # DETAILED ROUTE AND FILL
 chan-route: $(CHAN_RESULTS)/5_route.odb
 
-$(CHAN_RESULTS)/5_route.odb: $(CHAN_RESULTS)/5_1_grt.odb flow/scripts/common_route_repair.tcl
+$(CHAN_RESULTS)/5_route.odb: $(CHAN_RESULTS)/5_1_grt.odb flow/scripts/common_route_repair.tcl \
+		flow/scripts/chan_route_clock.tcl flow/scripts/common_clock.tcl $(ROUTED_REPAIR_TCL)
 	$(CHAN_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL REPORT
-# The routed DEF that sign-off reads is copied beside the placed one.
+# The routed DEF that sign-off reads is copied beside the placed one. The
+# final report also writes the core clock's latency behind the pin, which
+# the top's routed clock stage reads.
 chan-final: $(CHAN_BUILD)/final.def $(CHAN_BUILD)/final.v $(CHAN_BUILD)/final.png
 
 $(CHAN_BUILD)/final.def: $(CHAN_RESULTS)/5_route.odb flow/scripts/common_route_report.tcl
+	rm -f $(CHAN_LATENCY)
 	$(CHAN_ORFS) do-finish
+	test -s $(CHAN_LATENCY)
 	cp $(CHAN_RESULTS)/6_final.def $@
+
+$(CHAN_LATENCY): $(CHAN_BUILD)/final.def
 
 $(CHAN_BUILD)/final.png: $(CHAN_BUILD)/final.def flow/scripts/common_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(CHAN_PLATFORM) LAYOUT_DEF=$< LAYOUT_PICTURE=$@ \

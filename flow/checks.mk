@@ -53,7 +53,7 @@ FLAT_ENV = FLAT_CHAN_DEF=$(FLAT_CHAN_DEF) FLAT_CHAN_NETLIST=$(FLAT_CHAN_NETLIST)
 FLAT_SPEF_FILES = $(filter $(CHAN_SPEF_DIR)/% $(TOP_SPEF_DIR)/%,\
 	$(foreach rc,min max,$(subst %,$(rc),$(FLAT_CHAN_SPEF) $(FLAT_TOP_SPEF))))
 
-flat-views: $(FLAT_SPEF_FILES)
+flat-views: $(FLAT_SPEF_FILES) $(if $(FLAT_CHAN_SPEF),$(CHAN_BUILD)/final.v) $(if $(FLAT_TOP_SPEF),$(TOP_BUILD)/final.v)
 	@mkdir -p $(FLAT_VIEWS)/logs
 	@echo "garfish_chan from $(or $(FLAT_CHAN_NETLIST),$(FLAT_CHAN_DEF)) and $(or $(FLAT_CHAN_SPEF),estimated wires)"
 	@echo "garfish_top from $(or $(FLAT_TOP_NETLIST),$(FLAT_TOP_DEF)) and $(or $(FLAT_TOP_SPEF),estimated wires)"

@@ -23,9 +23,10 @@ CHAN_GDS      ?= $(CHAN_VIEWS)/final.gds
 CHAN_SLOW_LIB ?= $(CHAN_VIEWS)/garfish_chan_slow.lib
 CHAN_FAST_LIB ?= $(CHAN_VIEWS)/garfish_chan_fast.lib
 CHAN_TYP_LIB  ?= $(CHAN_VIEWS)/garfish_chan_typ.lib
+CHAN_CORE_LATENCY ?= $(CHAN_VIEWS)/core_latency.txt
 TOP_VIEWS = CHAN_LEF=$(abspath $(CHAN_LEF)) CHAN_GDS=$(abspath $(CHAN_GDS)) \
 	CHAN_SLOW_LIB=$(abspath $(CHAN_SLOW_LIB)) CHAN_FAST_LIB=$(abspath $(CHAN_FAST_LIB)) \
-	CHAN_TYP_LIB=$(abspath $(CHAN_TYP_LIB))
+	CHAN_TYP_LIB=$(abspath $(CHAN_TYP_LIB)) PARTITION_LATENCY_FILE=$(abspath $(CHAN_CORE_LATENCY))
 
 # KIT FILES
 TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -121,7 +122,8 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_route_glob
 # DETAILED ROUTE AND FILL
 top-route: $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/common_route_repair.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/common_route_repair.tcl \
+		flow/scripts/top_route_clock.tcl flow/scripts/common_clock.tcl $(ROUTED_REPAIR_TCL) $(CHAN_CORE_LATENCY)
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL REPORT

@@ -73,13 +73,11 @@ export LANE_Q_ADVANCE = 0.84
 # banks' pins were the earliest core sinks of the chip, and the skew over
 # both levels read 0.634 ns against 0.6; the read paths keep 0.27 ns.
 export BANK_CLOCK_ADVANCE = 0.1
-# Once routed, the core flops' mean at slow came 0.46 ns later than the tree
-# stage's placement estimate, and the banks' and their read flops' gate taps
-# about 0.1 ns later (run 41), which left the read flops 0.45 ns before the
-# mean and the skew over both levels at 0.85 ns. Those taps aim this much
-# past the estimated mean: 0.3 gave 0.663 ns, 0.15 gave 0.713 ns (runs 43
-# and 44), as each setting reshuffles the tree.
-export CORE_TREE_ROUTING_LAG = 0.3
+# Once routed, the banks and their read flops' gate taps came 0.1 to 0.45
+# ns off the core flops' mean, either way, and each run's tree moved them
+# (core clock skew record). The tree stage aims them this much early, and
+# the routed stage adds delay from the extracted wires.
+export CLOCK_TAP_LEAD = 0.15
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(CHAN_ROOT)/flow/scripts/chan_route_global.tcl
@@ -88,11 +86,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(CHAN_ROOT)/flow/scripts/chan_route_global.tcl
 # The flow drops HOLD_SLACK_MARGIN before detailed routing, so the repair
 # after it has a margin of its own.
 export POST_DETAIL_ROUTE_TCL = $(CHAN_ROOT)/flow/scripts/common_route_repair.tcl
-export ROUTED_HOLD_MARGIN = 0.05
-export ROUTED_REPAIR_ARGS =
+export ROUTED_CLOCK_TCL = $(CHAN_ROOT)/flow/scripts/chan_route_clock.tcl
+# With the bank clocks tuned on the routed wires, the bank data inputs kept
+# 0.023 ns of hold at fast in flat timing, where the top's branch buffer
+# drives the pin (run 52), against 0.06 ns in the partition alone.
+export ROUTED_HOLD_MARGIN = 0.08
 
 # FINAL REPORT
+# The report also gives the core clock's latency behind the pin, with the
+# pin driven by the top's branch buffer.
 export POST_FINAL_REPORT_TCL = $(CHAN_ROOT)/flow/scripts/common_route_report.tcl
+export CORE_CLOCK_DRIVER = sg13g2_buf_8
 
 # FILL
 # Decap cells break the kit's Metal1 spacing rule.

@@ -93,9 +93,11 @@ export CTS_ARGS               = -sink_clustering_size 7 -max_skew 0.3 -max_sink_
 export HOLD_SLACK_MARGIN      = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/scripts/top_cts.tcl
-# Mean arrival of the partition's core flops behind its core_clk pin at the
-# slow corner, from the partition's routed layout.
-export PARTITION_CORE_LATENCY = 1.8
+# The tree stage delays the top's sinks to the partition's pins' latency and
+# this much more, short of the partition's flops, and the routed stage adds
+# the rest from the partition's routed latency. At 1.8 the top's flops came
+# 0.24 ns behind the partitions' at slow, max RC (run 47).
+export PARTITION_CORE_LATENCY = 1.4
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_route_global.tcl
@@ -104,10 +106,12 @@ export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_route_global.tcl
 # The flow drops HOLD_SLACK_MARGIN before detailed routing, so the repair
 # after it has a margin of its own.
 export POST_DETAIL_ROUTE_TCL = flow/scripts/common_route_repair.tcl
+export ROUTED_CLOCK_TCL      = flow/scripts/top_route_clock.tcl
+export BANK_CLOCK_ADVANCE    = 0.1
 export ROUTED_HOLD_MARGIN    = 0.05
 # The only limits left at the top are the output pads', which no repair can
 # meet, and design repair stopped on an internal error in its third round.
-export ROUTED_REPAIR_ARGS    = -skip_design
+export ROUTED_REPAIR_DESIGN  = 0
 
 # FINAL REPORT
 export POST_FINAL_REPORT_TCL = flow/scripts/common_route_report.tcl

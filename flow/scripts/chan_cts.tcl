@@ -149,9 +149,8 @@ estimate_parasitics -placement
 # A clock gate's single-size output drove a long wire and a large buffer,
 # which took the read flops' clock slew to 230 ps at the typical corner.
 # Each gate therefore gets a small buffer beside its output, and another
-# beside its clock input, which the tap that brings the gated flops nearest
-# the ungated core flops' mean drives over the long wire instead of the
-# gate. Both join the gate's read flop strip, if it has one, so that
+# beside its clock input, which a tap of the core tree drives over the long
+# wire instead of the gate. Both join the gate's read flop strip, if it has one, so that
 # legalization keeps them beside it, and repair leaves them as they are.
 set block [ord::get_db_block]
 set ungated_pins {}
@@ -169,11 +168,11 @@ foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -cl
 }
 set core_latency [clock_latency $ungated_pins core_clk $scene]
 
-# The placement's wire estimate leaves the deep core tree short of its
-# routed latency by more than the short taps of the banks and their read
-# flops' gates, so those taps aim CORE_TREE_ROUTING_LAG past the estimated
-# mean.
-set tap_latency [expr {$core_latency + $::env(CORE_TREE_ROUTING_LAG)}]
+# The placement's wire estimate misjudges the short taps of the banks and
+# the gates against the deep core tree by up to 0.45 ns, either way. Those
+# taps aim CLOCK_TAP_LEAD before the estimated mean, and the routed stage
+# adds the delay that brings them to the routed mean.
+set tap_latency [expr {$core_latency - $::env(CLOCK_TAP_LEAD)}]
 set output_master [[ord::get_db] findMaster sg13g2_buf_4]
 set input_master [[ord::get_db] findMaster sg13g2_buf_8]
 set gates 0
@@ -198,7 +197,7 @@ dict for {gate_name pins} $gated_pins {
   set was [clock_latency $sample core_clk $scene]
   set delay [expr {$was - [clock_latency [list [sta::db_to_sta_pin $clock_input]] core_clk $scene]}]
   # The port's own net is the earliest tap, which the far outer banks need.
-  set target [expr {[string match "*u_data_gate*" $gate_name] ? $tap_latency : $core_latency}]
+  set target $tap_latency
   set taps [concat [list [$clock_input getNet]] [clock_tap_candidates core_clk $scene $delay $target 8] \
     [list [[$block findBTerm core_clk] getNet]]]
   set tap [tap_clock [list $clock_input] $taps $sample core_clk $scene $target]

@@ -136,3 +136,139 @@ proc join_test_clock_inputs {fanout_limit} {
     [$mux findITerm $pin_name] connect $nearest
   }
 }
+
+# ROUTED PARASITICS
+# The routed layout is extracted and read back, so that the clock's
+# latencies come from its wires as routed.
+proc read_routed_parasitics {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) clock_tune.spef]
+  write_spef $spef
+  read_spef $spef
+}
+
+# DELAY TUNING
+# One step at a time, the delay in front of the input pin changes by the
+# step that brings the sample's mean latency nearest the target: a buffer
+# of one of three sizes put in, or one that an earlier round put in taken
+# out. A new buffer stands beside the net's driver, which is beside the pin,
+# and joins the driver's fence group. Nets without extracted wires read as
+# short, so a later round, on routed wires again, mends the estimate.
+# Returns the names of the nets whose pins changed.
+proc tune_clock_delay {iterm sample clock scene target name} {
+  set block [ord::get_db_block]
+  set changed {}
+  for {set step 0} {$step < 10} {incr step} {
+    set latency [clock_latency $sample $clock $scene]
+    set best ""
+    set best_miss [expr {abs($latency - $target) - 0.005}]
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    foreach master_name {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} {
+      set master [[ord::get_db] findMaster $master_name]
+      set buffer [insert_clock_buffer $iterm $master ${name}_trial [$driver getLocation]]
+      set miss [expr {abs([clock_latency $sample $clock $scene] - $target)}]
+      remove_clock_buffer $buffer
+      if {$miss < $best_miss} {
+        set best [list insert $master]
+        set best_miss $miss
+      }
+    }
+
+    # The buffers of earlier rounds stand in a chain in front of the pin.
+    set net [$iterm getNet]
+    while {[$net getFirstOutput] ne "NULL"} {
+      set upstream [[$net getFirstOutput] getInst]
+      if {![string match "${name}_*" [$upstream getName]]} break
+      set input_net [[$upstream findITerm A] getNet]
+      set output_net [[$upstream findITerm X] getNet]
+      set loads [lmap load [$output_net getITerms] {expr {[$load getInst] eq $upstream ? [continue] : $load}}]
+      foreach load $loads {
+        $load disconnect
+        $load connect $input_net
+      }
+      set miss [expr {abs([clock_latency $sample $clock $scene] - $target)}]
+      foreach load $loads {
+        $load disconnect
+        $load connect $output_net
+      }
+      if {$miss < $best_miss} {
+        set best [list remove $upstream]
+        set best_miss $miss
+      }
+      set net $input_net
+    }
+
+    if {$best eq ""} break
+    lassign $best action object
+    if {$action eq "insert"} {
+      lappend changed [[$iterm getNet] getName]
+      for {set index 0} {[$block findInst ${name}_$index] ne "NULL"} {incr index} {}
+      set buffer [insert_clock_buffer $iterm $object ${name}_$index [$driver getLocation]]
+      if {[$driver getGroup] ne "NULL"} {
+        [$driver getGroup] addInst $buffer
+      }
+      lappend changed [[[$buffer findITerm X] getNet] getName]
+    } else {
+      lappend changed [[[$object findITerm A] getNet] getName]
+      remove_clock_buffer $object
+    }
+  }
+  return [lsort -unique $changed]
+}
+
+# Takes out a buffer in front of an input pin, its loads moved to its input
+# net.
+proc remove_clock_buffer {buffer} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm X] getNet]
+  foreach load [$output_net getITerms] {
+    if {[$load getInst] eq $buffer} continue
+    $load disconnect
+    $load connect $input_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
+# ROUTED ECO
+# Legalizes the added cells and routes again every net whose pins changed or
+# whose cells moved, with the rest of the routing kept.
+proc route_clock_changes {changed_nets} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  detailed_placement
+  set nets {}
+  foreach name $changed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+  }
+  set nets [lsort -unique $nets]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  puts "Clock ECO: [llength $nets] nets routed again, $moved cells placed or moved"
+}

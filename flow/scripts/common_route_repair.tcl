@@ -2,12 +2,15 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] common_modes.tcl]
 
+# ROUTED CLOCK
+if {[info exists ::env(ROUTED_CLOCK_TCL)] && $::env(ROUTED_CLOCK_TCL) ne ""} {
+  source $::env(ROUTED_CLOCK_TCL)
+}
+
 # ROUTED REPAIR
-# Setup, hold and limits on extracted wires, in both modes at both corners.
-# Each round routes its changes again and is undone if it makes things
-# worse.
-repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] {*}$::env(ROUTED_REPAIR_ARGS)
+# Setup, hold and limits on extracted wires, in both modes at both corners,
+# by the router's own repair (see tools/).
+source $::env(ROUTED_REPAIR_TCL)
 
 # ANTENNAS
 # The repair's new routes can break the antenna rule again, so diodes are
