@@ -344,8 +344,11 @@ first stage.
 Constraints
 -----------
 
-Each level has one SDC file per mode, and both modes source the level's
-common file:
+The hand-off holds one SDC file for each mode of each level, written by
+``make handoff`` from the project's constraints. Each file stands alone. The
+level's common settings (board edges and loads at the chip, drivers and loads
+in the partition, 5% OCV in both) are written into it, and its first lines
+name the script and the sources that made it.
 
 .. list-table::
    :header-rows: 1
@@ -353,15 +356,19 @@ common file:
    * - level
      - functional
      - scan shift
-     - sourced by both
+     - corners
    * - chip
      - ``garfish_top_func.sdc``
      - ``garfish_top_shift.sdc``
-     - ``garfish_top.sdc`` (board edges and loads, 5% OCV)
+     - every corner
+   * - both levels flat
+     - ``garfish_top_flat_func.sdc``
+     - ``garfish_top_flat_shift.sdc``
+     - every corner
    * - partition
-     - ``garfish_chan_func.sdc``
-     - ``garfish_chan_shift.sdc``
-     - ``garfish_chan.sdc`` (drivers, loads, 5% OCV)
+     - ``garfish_chan_func_slow.sdc``, ``_typ``, ``_fast``
+     - ``garfish_chan_shift_slow.sdc``, ``_typ``, ``_fast``
+     - one file each
 
 The functional files set ``test_mode`` and ``scan_en`` to 0. The shift files
 set ``test_mode`` to 1, leave ``scan_en`` free so that shift and capture are
@@ -370,18 +377,69 @@ holds the tester budgets above. Every exception carries its reason in the file.
 
 - Time each mode at each corner in a session of its own, since corners loaded
   together mix their clock latencies. The slow corner takes the max RC SPEF,
-  the typical corner the nom one and the fast corner the min one.
-- Read the files from the level's folder of the hand-off, because they source
-  one another by the path ``constraints/``.
+  the typical corner the nom one and the fast corner the min one. A partition
+  file serves the corner in its name, as the partition's Liberty views do, so
+  ``garfish_chan_func_slow.sdc`` goes with ``garfish_chan_max.spef``.
 - At the chip level the partition is a macro with its Liberty view. To time
   both levels flat, read each partition's netlist and SPEF under its instance
-  and use ``garfish_top_flat_func.sdc`` and ``garfish_top_flat_shift.sdc``.
-  The functional one adds the partitions' own lane crossings, which the
-  Liberty view hides.
-- ``garfish_chan.sdc`` sources the sign-off command's SDC helper
-  (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which places the
-  partition's port delays at its mean clock arrival. Another flow must bring
-  that procedure.
+  and use the flat files. The functional one adds the partitions' own lane
+  crossings, which the Liberty view hides.
+- ``make handoff`` reads every file back in a session of its own, from the
+  hand-off's netlists, SPEF and partition Liberty views and the kit's
+  libraries alone, and fails on any message (a name that matches nothing, an
+  unknown command or an error). The chip's files are read at the slow corner.
+  Bond pads, pad corners and pad fillers have no timing view and are read as
+  empty cells.
+
+Partition port delays
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition's core and ring ports are budgeted from the mean clock arrival
+at its registers. The project's own constraints measure that arrival in each
+timing session. The hand-off's files carry it as numbers, measured on the
+routed partition with the hand-off's SPEF at each corner. The delays count
+from the register nearest the mean, which each file names. Inputs take its
+late arrival for ``-max`` and its early one for ``-min``, and outputs the
+other way round. ``make handoff`` measured these arrivals on the release 1.0
+layout, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - slow, early / late
+     - typical, early / late
+     - fast, early / late
+   * - functional
+     - ``core_clk``
+     - 1.632 / 1.847
+     - 0.998 / 1.128
+     - 0.638 / 0.724
+   * - functional
+     - ``ring_clk``
+     - 0.661 / 0.756
+     - 0.409 / 0.470
+     - 0.266 / 0.308
+   * - scan shift
+     - ``core_clk``
+     - 1.651 / 1.856
+     - 1.005 / 1.136
+     - 0.643 / 0.728
+
+We compared every port's worst setup and hold slack under these files with
+the project's own constraints in both modes, at the slow and fast corners.
+Inputs agree within 2 ps. Two differences remain:
+
+- An output path shares part of its clock tree with the reference register,
+  and the project's constraints credit that common part. A number cannot, so
+  output slack comes out up to 0.12 ns lower at the slow corner and 0.04 ns
+  lower at the fast corner.
+- In functional mode ``scan_out`` is reached from the ring domain under
+  ``set_max_delay -ignore_clock_latency``, which ignores the reference
+  register's latency but not a number. Its bound is therefore 1.63 ns looser
+  at the slow corner and 0.64 ns at the fast corner. The pin carries nothing
+  in this mode.
 
 Hand-off
 --------
@@ -389,8 +447,9 @@ Hand-off
 ``make handoff`` builds whatever is missing or out of date, gathers the views
 under ``build/handoff/`` and writes ``MANIFEST.rst`` there, which lists every
 file with what it is and the make target that made it. It stops when a view is
-missing, when the pad order differs from the tables above, or when a lane
-report has no result line or no line for a lane. A lane that misses its budget
+missing, when the pad order differs from the tables above, when a lane report
+has no result line or no line for a lane, or when a constraints file does not
+read back cleanly. A lane that misses its budget
 does not stop it. The reports go in as they stand, and the manifest repeats
 their result lines.
 
@@ -406,7 +465,8 @@ their result lines.
    * - chip parasitics per extraction corner
      - ``garfish_top/garfish_top_min.spef``, ``_nom.spef``, ``_max.spef``
    * - chip constraints, both modes and flat
-     - ``garfish_top/constraints/*.sdc``
+     - ``garfish_top/garfish_top_func.sdc``, ``_shift.sdc``,
+       ``_flat_func.sdc``, ``_flat_shift.sdc``
    * - pad order with bond pad positions
      - ``garfish_top/pad_order.rst``
    * - per-lane skew report at the slow and fast corners
@@ -418,8 +478,9 @@ their result lines.
    * - routed partition netlist and its parasitics per extraction corner
      - ``garfish_chan/final.v``, ``garfish_chan_min.spef``, ``_nom.spef``,
        ``_max.spef``
-   * - partition constraints, both modes
-     - ``garfish_chan/constraints/*.sdc``
+   * - partition constraints, both modes, per corner
+     - ``garfish_chan/garfish_chan_func_slow.sdc``, ``_typ.sdc``,
+       ``_fast.sdc``, and the same for ``shift``
 
 The fill is drawn after extraction, so it is in the chip's GDS but in neither
 level's SPEF (*Garfish-PPC floorplan*, Seal ring and fill).

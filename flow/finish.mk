@@ -51,9 +51,8 @@ density-check-bad: $(TOP_RESULTS)/6_final.gds
 	grep -q "Violated rules" $(FINISH_BUILD)/density_bad.log
 
 # HAND-OFF
-# Both levels' views, the pad order and the lane reports, gathered into one
-# folder with a generated manifest. The constraints keep their folder, so
-# that their source lines resolve from the level's own folder.
+# Both levels' views, the pad order, the lane reports and the constraints
+# written for them, gathered into one folder with a generated manifest.
 HANDOFF       ?= build/handoff
 HANDOFF_RC     = min nom max
 HANDOFF_RC_min = fast
@@ -72,6 +71,87 @@ HANDOFF_CHAN = $(CHAN_BUILD)/final.gds $(CHAN_BUILD)/garfish_chan.lef $(CHAN_BUI
 	$(CHAN_BUILD)/garfish_chan_typ.lib $(CHAN_BUILD)/garfish_chan_fast.lib $(CHAN_BUILD)/final.v $(CHAN_SPEFS)
 
 .PHONY: handoff handoff-bad pad-order pad-order-bad
+
+# HAND-OFF CONSTRAINTS
+# Each mode's constraints as one file without source lines. The partition's
+# port delays count from its mean clock arrival, which the flow reads from
+# the layout at each corner in a session of its own. The hand-off gets them
+# as numbers, so one file for each mode and corner. The top's own figures do
+# not depend on the layout, so its files serve every corner.
+HANDOFF_SDC     = $(FINISH_BUILD)/sdc
+HANDOFF_THREADS ?= 2
+HANDOFF_RUN     = $(PNR) -no_init -threads $(HANDOFF_THREADS) -exit
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODE_func  = functional
+HANDOFF_MODE_shift = scan shift
+CHAN_HANDOFF_SDCS = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_SDC)/garfish_chan_$(mode)_$(corner).sdc))
+TOP_HANDOFF_SDCS = $(foreach name,func shift flat_func flat_shift,$(HANDOFF_SDC)/garfish_top_$(name).sdc)
+
+# The kit's own timing views at each corner. The kit characterises its banks
+# at -55 C only.
+HANDOFF_KIT   = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+HANDOFF_SRAMS = $(CHAN_BANK) $(TOP_SRAMS)
+HANDOFF_LIBS_slow = $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(HANDOFF_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(foreach m,$(HANDOFF_SRAMS),$(HANDOFF_KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+HANDOFF_LIBS_typ = $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(HANDOFF_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(foreach m,$(HANDOFF_SRAMS),$(HANDOFF_KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+HANDOFF_LIBS_fast = $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(HANDOFF_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+	$(foreach m,$(HANDOFF_SRAMS),$(HANDOFF_KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+
+$(CHAN_HANDOFF_SDCS): $(HANDOFF_SDC)/garfish_chan_%.sdc: $(CHAN_BUILD)/final.v $(CHAN_SPEFS) $(CHAN_SDC) \
+		scripts/handoff_sdc.tcl
+	@mkdir -p $(@D)/logs
+	HANDOFF_SDC_SOURCE=constraints/garfish_chan_$(firstword $(subst _, ,$*)).sdc HANDOFF_SDC_OUT=$@ \
+	HANDOFF_SDC_CORNER=$(lastword $(subst _, ,$*)) HANDOFF_SDC_DESIGN=garfish_chan \
+	HANDOFF_SDC_NETLIST=$(CHAN_BUILD)/final.v \
+	HANDOFF_SDC_SPEF=$(CHAN_SPEF_DIR)/garfish_chan_$(CHAN_RC_$(lastword $(subst _, ,$*))).spef \
+	HANDOFF_SDC_LIBS="$(HANDOFF_LIBS_$(lastword $(subst _, ,$*)))" \
+		$(HANDOFF_RUN) scripts/handoff_sdc.tcl > $(@D)/logs/garfish_chan_$*.log 2>&1 \
+		|| { tail -5 $(@D)/logs/garfish_chan_$*.log; exit 1; }
+	@grep " registers, mean " $(@D)/logs/garfish_chan_$*.log
+
+$(TOP_HANDOFF_SDCS): $(HANDOFF_SDC)/garfish_top_%.sdc: constraints/garfish_top_%.sdc \
+		$(wildcard constraints/garfish_top*.sdc) scripts/handoff_sdc.tcl
+	@mkdir -p $(@D)/logs
+	HANDOFF_SDC_SOURCE=$< HANDOFF_SDC_OUT=$@ HANDOFF_SDC_CORNER= \
+		$(HANDOFF_RUN) scripts/handoff_sdc.tcl > $(@D)/logs/garfish_top_$*.log 2>&1 \
+		|| { tail -5 $(@D)/logs/garfish_top_$*.log; exit 1; }
+
+# READING THEM BACK
+# Each file is read in a session of its own from the hand-off's views and the
+# kit's libraries, and must give no message. Every file is read before the
+# target fails. The top's files are read at the slow corner, both levels flat
+# for the flat ones.
+HANDOFF_READS = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
+	garfish_chan/garfish_chan_$(mode)_$(corner).sdc:garfish_chan:$(corner))) \
+	garfish_top/garfish_top_func.sdc:garfish_top:slow garfish_top/garfish_top_shift.sdc:garfish_top:slow \
+	garfish_top/garfish_top_flat_func.sdc:flat:slow garfish_top/garfish_top_flat_shift.sdc:flat:slow
+
+# $(1) folder laid out as the hand-off, $(2) log folder, $(3) the file in
+# the folder, its level and its corner. A message that the tool prints past
+# the session's own capture still fails the file, as it stands in the log
+# between the lines that open and close the reading.
+handoff_read = log=$(2)/$(basename $(notdir $(word 1,$(3)))).log; \
+	HANDOFF_READ_FOLDER=$(1) HANDOFF_READ_SDC=$(1)/$(word 1,$(3)) HANDOFF_READ_LEVEL=$(word 2,$(3)) \
+	HANDOFF_READ_CORNER=$(word 3,$(3)) HANDOFF_READ_RC=$(CHAN_RC_$(word 3,$(3))) \
+	HANDOFF_READ_LIBS="$(HANDOFF_LIBS_$(word 3,$(3)))" \
+		$(HANDOFF_RUN) scripts/handoff_sdc_read.tcl > $$log 2>&1; code=$$?; \
+	grep "^could not read" $$log | head -5; \
+	messages=$$(sed -n '/^constraints /,/^constraints: /p' $$log | grep -c "Warning\|Error\|WARNING\|ERROR"); \
+	grep "^result $(notdir $(word 1,$(3))): PASS" $$log && [ $$code -eq 0 ] && [ $$messages -eq 0 ] \
+		|| { echo "handoff: FAIL, $(word 1,$(3)) was not read cleanly (code $$code, $$messages messages), see $$log"; \
+			status=1; }
+
+# $(1) folder, $(2) log folder, $(3) the files to read, else every one
+define read_handoff_sdcs
+mkdir -p $(2); status=0; \
+$(foreach read,$(or $(3),$(HANDOFF_READS)),$(call handoff_read,$(1),$(2),$(subst :, ,$(read)));) \
+exit $$status
+endef
 
 # PAD ORDER
 # The placed pads of the routed top, in a table that is written only when
@@ -129,7 +209,21 @@ endef
 handoff_spefs = $(foreach rc,$(HANDOFF_RC),--item $(1)/$(1)_$(rc).spef $(2)/spef/$(1)_$(rc).spef \
 	"$(3) parasitics, $(rc) RC, for the $(HANDOFF_RC_$(rc)) corner" "make $(2)/spef/$(1)_$(rc).spef")
 
-handoff: $(HANDOFF_TOP) $(HANDOFF_CHAN) $(LANE_REPORTS) scripts/handoff_manifest.py
+# $(1) level, $(2) file, $(3) its content in the manifest
+handoff_sdc_item = --item $(1)/$(2) $(HANDOFF_SDC)/$(2) "$(3)" "make $(HANDOFF_SDC)/$(2)"
+TOP_SDC_ITEM_func       = chip constraints, functional mode, every corner
+TOP_SDC_ITEM_shift      = chip constraints, scan shift mode, every corner
+TOP_SDC_ITEM_flat_func  = functional mode with the partitions' lane crossings, both levels flat
+TOP_SDC_ITEM_flat_shift = scan shift mode, both levels flat
+CHAN_SDC_ITEM = partition constraints, $(HANDOFF_MODE_$(mode)) mode, \
+	$(HANDOFF_RC_$(CHAN_RC_$(corner))) corner, port delays from $(CHAN_RC_$(corner)) RC
+TOP_SDC_ITEMS = $(foreach name,func shift flat_func flat_shift,\
+	$(call handoff_sdc_item,garfish_top,garfish_top_$(name).sdc,$(TOP_SDC_ITEM_$(name))))
+CHAN_SDC_ITEMS = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
+	$(call handoff_sdc_item,garfish_chan,garfish_chan_$(mode)_$(corner).sdc,$(CHAN_SDC_ITEM))))
+
+handoff: $(HANDOFF_TOP) $(HANDOFF_CHAN) $(LANE_REPORTS) $(CHAN_HANDOFF_SDCS) $(TOP_HANDOFF_SDCS) \
+		scripts/handoff_manifest.py scripts/handoff_sdc_read.tcl
 	@$(call check_lane_reports,$(LANES_BUILD))
 	rm -rf $(HANDOFF)
 	python3 scripts/handoff_manifest.py $(HANDOFF) \
@@ -138,16 +232,7 @@ handoff: $(HANDOFF_TOP) $(HANDOFF_CHAN) $(LANE_REPORTS) scripts/handoff_manifest
 		--item garfish_top/final.def $(TOP_BUILD)/final.def "routed chip, partitions as macros" "make top-final" \
 		--item garfish_top/final.v $(TOP_BUILD)/final.v "routed chip netlist, partitions as macros" "make top-final" \
 		$(call handoff_spefs,garfish_top,$(TOP_BUILD),chip) \
-		--item garfish_top/constraints/garfish_top_func.sdc constraints/garfish_top_func.sdc \
-			"chip constraints, functional mode" "checked in" \
-		--item garfish_top/constraints/garfish_top_shift.sdc constraints/garfish_top_shift.sdc \
-			"chip constraints, scan shift mode" "checked in" \
-		--item garfish_top/constraints/garfish_top.sdc constraints/garfish_top.sdc \
-			"board loads and derates, sourced by both modes" "checked in" \
-		--item garfish_top/constraints/garfish_top_flat_func.sdc constraints/garfish_top_flat_func.sdc \
-			"functional mode with the partitions' lane crossings, both levels flat" "checked in" \
-		--item garfish_top/constraints/garfish_top_flat_shift.sdc constraints/garfish_top_flat_shift.sdc \
-			"scan shift mode, both levels flat" "checked in" \
+		$(TOP_SDC_ITEMS) \
 		--item garfish_top/pad_order.rst $(TOP_BUILD)/pad_order.rst \
 			"pad order from the routed chip, checked against the documents" "make $(TOP_BUILD)/pad_order.rst" \
 		--item lanes/lane_report_slow.txt $(LANES_BUILD)/lane_report_slow.txt \
@@ -164,19 +249,22 @@ handoff: $(HANDOFF_TOP) $(HANDOFF_CHAN) $(LANE_REPORTS) scripts/handoff_manifest
 			"partition timing, fast corner, from its extracted wires" "make chan-abstract" \
 		--item garfish_chan/final.v $(CHAN_BUILD)/final.v "routed partition netlist" "make chan-final" \
 		$(call handoff_spefs,garfish_chan,$(CHAN_BUILD),partition) \
-		--item garfish_chan/constraints/garfish_chan_func.sdc constraints/garfish_chan_func.sdc \
-			"partition constraints, functional mode" "checked in" \
-		--item garfish_chan/constraints/garfish_chan_shift.sdc constraints/garfish_chan_shift.sdc \
-			"partition constraints, scan shift mode" "checked in" \
-		--item garfish_chan/constraints/garfish_chan.sdc constraints/garfish_chan.sdc \
-			"drivers, loads and derates, sourced by both modes" "checked in"
+		$(CHAN_SDC_ITEMS)
 	sed -n 's/^result/lanes: result/p' $(LANE_REPORTS)
+	@( $(call read_handoff_sdcs,$(HANDOFF),$(FINISH_BUILD)/handoff_read) ) \
+		|| { rm -f $(HANDOFF)/MANIFEST.rst; echo "handoff: FAIL, the manifest is removed"; exit 1; }
 
-# The lane check must fail on a slow report without its result line, and the
-# manifest on a listed file that is missing.
+# The lane check must fail on a slow report without its result line, the
+# manifest on a listed file that is missing, and the reading of the
+# constraints on two copies of the partition's functional file at the slow
+# corner: one with a port misspelled, one that calls the mean arrival
+# procedure again.
 HANDOFF_BAD = $(FINISH_BUILD)/handoff_bad
+HANDOFF_BAD_SDC = $(HANDOFF_SDC)/garfish_chan_func_slow.sdc
+HANDOFF_BAD_VIEWS = $(HANDOFF_BAD)/sdc_views
+HANDOFF_BAD_READS = garfish_chan/misspelled.sdc:garfish_chan:slow garfish_chan/procedure.sdc:garfish_chan:slow
 
-handoff-bad: $(LANE_REPORTS)
+handoff-bad: $(LANE_REPORTS) $(HANDOFF_BAD_SDC) $(CHAN_BUILD)/final.v $(CHAN_SPEF_DIR)/garfish_chan_max.spef
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/lanes
 	sed '/^result slow: /d' $(LANES_BUILD)/lane_report_slow.txt > $(HANDOFF_BAD)/lanes/lane_report_slow.txt
 	cp $(LANES_BUILD)/lane_report_fast.txt $(HANDOFF_BAD)/lanes/
@@ -188,4 +276,16 @@ handoff-bad: $(LANE_REPORTS)
 		> $(HANDOFF_BAD)/manifest.log 2>&1
 	grep "garfish_top_max.spef: no $(HANDOFF_BAD)/missing.spef" $(HANDOFF_BAD)/manifest.log
 	test ! -e $(HANDOFF_BAD)/views/MANIFEST.rst
-	@echo "the hand-off fails a lane report without its result and a missing view, as it should"
+	mkdir -p $(HANDOFF_BAD_VIEWS)/garfish_chan
+	ln -s $(abspath $(CHAN_BUILD)/final.v $(CHAN_SPEF_DIR)/garfish_chan_max.spef) $(HANDOFF_BAD_VIEWS)/garfish_chan/
+	sed 's/rep_data\[\*\]/rep_dta[*]/' $(HANDOFF_BAD_SDC) > $(HANDOFF_BAD_VIEWS)/garfish_chan/misspelled.sdc
+	! cmp -s $(HANDOFF_BAD_SDC) $(HANDOFF_BAD_VIEWS)/garfish_chan/misspelled.sdc
+	sed 's/^set core_inputs /set core_outside [at_mean_arrival core_clk]\n&/' $(HANDOFF_BAD_SDC) \
+		> $(HANDOFF_BAD_VIEWS)/garfish_chan/procedure.sdc
+	grep -q "^set core_outside \[at_mean_arrival core_clk\]" $(HANDOFF_BAD_VIEWS)/garfish_chan/procedure.sdc
+	! ( $(call read_handoff_sdcs,$(HANDOFF_BAD_VIEWS),$(HANDOFF_BAD)/read,$(HANDOFF_BAD_READS)) )
+	grep "^could not read: constraints: .*rep_dta" $(HANDOFF_BAD)/read/misspelled.log
+	grep "^result misspelled.sdc: FAIL" $(HANDOFF_BAD)/read/misspelled.log
+	grep "^could not read: constraints: .*at_mean_arrival" $(HANDOFF_BAD)/read/procedure.log
+	grep "^result procedure.sdc: FAIL" $(HANDOFF_BAD)/read/procedure.log
+	@echo "the hand-off fails a lane report without its result, a missing view and two broken constraints files, as it should"
