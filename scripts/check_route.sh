@@ -64,6 +64,15 @@ else
   fi
 fi
 
+# GLOBAL ROUTE OVERFLOW
+# Recorded in the runs table, not judged: detailed routing decides.
+if overflow=$(python3 "$(dirname "$0")/grt_overflow.py" "$logs/5_1_grt.log"); then
+  echo "note  global route: ${overflow##*: }"
+else
+  echo "FAIL  global route: $overflow"
+  failures=$((failures + 1))
+fi
+
 if [ "$failures" -ne 0 ]; then
   echo "ROUTE CHECK FAIL"
   exit 1
