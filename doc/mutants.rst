@@ -8,16 +8,22 @@ copies and caught or missed through the chip's pins. A mutant that the command's
 could not decide within its time stays counted as a survivor, also where we
 show below that it is equivalent.
 
-Each survivor of the first run at each level got either a run that catches
-it or a written reason why no input sequence can tell it apart. Two at the
-top got neither and stay open.
+Every survivor got either a run that catches it or a written reason why no
+input sequence can tell it apart. None is open.
+
+The lane inputs' edge trim (``edge_trim``, design review DR-25) is a delay
+line. Its one function is to pass a rising edge later than a falling one,
+which no run without cell delays can see, so both levels' configurations
+declare it to the command as a module whose delays are its function, and no
+mutant is drawn inside it. The lane report measures its delays at the slow
+and fast corners, and the equivalence check compares its gates with the RTL.
 
 Runs
 ----
 
-Both levels were run with ``signoff run signoff/NAME.toml --only mutants -j 4
---out FOLDER``, before and after the testbench changes below. The RTL was the
-same in every run, so the same mutants were drawn. The first run of the top
+Both levels were first run with ``signoff run signoff/NAME.toml --only mutants
+-j 4 --out FOLDER``, before and after the testbench changes below. The RTL was
+the same in those runs, so the same mutants were drawn. The first run of the top
 after the changes caught 105 but lost 100, which ``+test=lost_lane`` had
 caught before only through the timing of that run; the final run adds the
 check that catches it on purpose.
@@ -55,6 +61,41 @@ check that catches it on purpose.
      - ``build/signoff/verif_chan_mutants_after``
      - 96.7% (29 of 30)
      - 90% (18 of 20)
+   * - ``garfish_top``
+     - edge trim drawn (release 1.0, run 47)
+     - ``build/signoff/garfish_top``
+     - 83.3% (25 of 30)
+     - 85% (17 of 20)
+   * - ``garfish_top``
+     - edge trim kept as a delay line
+     - ``build/mut_top``
+     - 86.7% (26 of 30)
+     - 85% (17 of 20)
+   * - ``garfish_top``
+     - and the exact cycle counts and ``+test=ring_restart``
+     - ``build/mut_top2``
+     - 86.7% (26 of 30)
+     - 95% (19 of 20)
+   * - ``garfish_chan``
+     - edge trim drawn (release 1.0, run 47)
+     - ``build/signoff/garfish_chan``
+     - 96.7% (29 of 30)
+     - 90% (18 of 20)
+   * - ``garfish_chan``
+     - edge trim kept as a delay line
+     - ``build/mut_chan``
+     - 96.7% (29 of 30)
+     - 90% (18 of 20)
+   * - ``garfish_chan``
+     - and the exact cycle counts and ``+test=ring_restart``
+     - ``build/mut_chan2``
+     - 96.7% (29 of 30)
+     - 90% (18 of 20)
+
+The later rows follow the edge trim: release 1.0's sign-off run, then runs
+with the trim kept as a delay line, before and after the exact cycle counts
+and the ring restart run joined the testbench. The last two of each level
+used ``-j 4`` (top) and ``-j 3`` (partition).
 
 Survivors
 ---------
@@ -101,13 +142,14 @@ Mutants are named as in the report, by number and change.
      - 90: ``rtl/top_regs.sv:308``, ``u_pulse_seq.result_valid`` inverted as
        the condition of ``end else if (result_valid)``, in the logic of
        ``u_top_regs.held_angle``
-     - Open. ``held_angle`` then follows the angle in every cycle except that
-       of ``result_valid``. The ring takes it about three ring cycles after the
-       result, and the angle changes next at the end of the following pulse's
-       spatial stage, at least 5 us later. Only a ring clock that stops for a
-       whole pulse and returns in the two core cycles between that pulse's
-       angle and its result shows the difference. No run is timed to that
-       window.
+     - Killed by ``+test=ring_restart``. ``held_angle`` then follows the
+       angle in every cycle except that of ``result_valid``, which shows only
+       when the ring takes a result in the two core cycles between the next
+       pulse's angle and its result. The run stops the ring clock while one
+       pulse's result waits and restarts it so that the ring takes that result
+       in each of six core cycles around the next pulse's result. At the two
+       offsets inside the window the mutant returns the newer pulse's
+       ``ANGLE`` where the older one's is expected (374 against 1224).
    * - top
      - 92: ``rtl/fft_ctrl.sv:229``, the case match for ``RUN`` stuck at 1, in
        the logic of ``u_chan2.u_engine.u_ctrl.seen_half``
@@ -118,12 +160,12 @@ Mutants are named as in the report, by number and change.
    * - top
      - 96: ``rtl/pulse_seq.sv:245``, ``bins_done == 4'hF`` inverted, in the
        logic of ``u_pulse_seq.sweep_start``
-     - Open. The sweep then restarts in every transform cycle until the last
-       bin is written, and its last start comes one cycle before the right one,
-       when the last bin is already in its bank. The spatial stage starts again
-       at bin 0 each time, so every result matches and only ``PULSE_CYCLES`` is
-       one cycle shorter. The specification gives no exact figure for
-       ``PULSE_CYCLES``, so the testbench has nothing to compare it with.
+     - Killed by every run that completes a pulse. The sweep then restarts in
+       every transform cycle until the last bin is written, so every result
+       matches and only ``PULSE_CYCLES`` is one cycle short. The interface now
+       gives the exact count (*Garfish-PPC interface*, Cycle counts), and the
+       testbench compares it on every pulse (``PULSE_CYCLES`` 1947, expected
+       1948, in ``+test=workload``).
    * - top
      - 100: ``rtl/cdc_fifo.sv:84``, ``u_chan0.u_fifo.full`` stuck at 0
      - Killed by ``+test=lost_lane``. Caught before only when the late lanes
@@ -194,55 +236,39 @@ Mutants are named as in the report, by number and change.
        ``chan_ctrl``, leave reset with their history at 1, so a 1 left in
        ``trigger_q`` by a stopped core clock is never taken as an edge.
 
-Open survivors
---------------
-
-Mutant 96 only brings the results one core cycle earlier, and a check for
-it needs an exact ``PULSE_CYCLES`` in the specification. Mutant 90 shows only
-when the ring clock stops across a whole pulse, and a run for it would have
-to restart that clock inside a two-cycle window at the top, which depends on
-internal timing that the testbench cannot see.
+Limits of the figures
+---------------------
 
 The equivalent survivors stay in the figures because the command counts
 them. The partition's control figure can reach at most 90% with 97 and 110
-left, and the top's all-modules figure at most 86.7% with 1, 15, 18 and 23.
+left, and the top's all-modules figure at most 86.7% with 1, 15, 18 and 23,
+and its control figure 95% with 92.
 
-Draw after the edge trim
-------------------------
+What the delay line took out
+----------------------------
 
-The lane inputs' edge trim (design review DR-25) changed the RTL, and the
-command drew the top's mutants anew. In the landing checks' run on that RTL
-(``build/signoff/garfish_top.function``) the all-modules figure is 83.3%
-(25 of 30) against 85%, and the control figure 85% (17 of 20). The
-survivors are the same changes as above under new numbers, and one new one:
+Each level's draw of release 1.0 held one mutant inside the edge trim:
 
 .. list-table::
    :header-rows: 1
    :widths: 8 40 52
 
    * - level
-     - mutant
-     - outcome
-   * - top
-     - 1: ``rtl/bin_out.sv:65``, ``accept`` stuck at 1
-     - Equivalent, as mutant 1 above.
-   * - top
-     - 14: ``rtl/chan_regs.sv:55``, ``held_xform_cycles`` never reset
-     - Equivalent, as mutant 15 above.
-   * - top
-     - 17: ``rtl/transpose_buf.sv:111``, ``~sweep_active`` stuck at 1
-     - Equivalent, as mutant 18 above.
+     - mutant (release 1.0 draw)
+     - outcome then
    * - top
      - 19: ``rtl/edge_trim.sv:26``, ``high[2]`` of one trim stuck at 1 at pin A
        of its NAND4
-     - Equivalent. ``high`` is the output of a tie-high cell and is 1 in
-       every cycle, so the mutant changes nothing.
-   * - top
-     - 24: ``rtl/sram_64x64.sv:44``, ``read_pending`` never reset
-     - Equivalent, as mutant 23 above.
-   * - top
-     - 90 and 92 (control)
-     - As mutants 90 (open) and 92 (equivalent) above.
+     - Survived, and equivalent: ``high`` is the output of a tie-high cell
+       and is 1 in every cycle, so the mutant changes nothing.
+   * - chan
+     - 16: ``rtl/edge_trim.sv:26``, ``high[2]`` of one trim inverted at pin A
+       of its NAND4
+     - Killed by ``+test=extremes``, since the lane bit then reads 1.
 
-With five equivalent survivors the all-modules figure can reach at most
-83.3% in this draw. The miss is listed in the pending list with this reason.
+Keeping the module took these two out, and each draw took one other mutant
+in their place, both caught by ``+test=lanes``: at the top mutant 7, a
+converter data pad stuck at 0, and in the partition mutant 32, the read-out
+condition ``state == IDLE`` stuck at 0. The rest of each draw is the same,
+renumbered, so the top's survivors 1, 14, 17 and 24 of release 1.0 are 1, 15,
+18 and 23 above.
