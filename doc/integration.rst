@@ -260,6 +260,10 @@ A node starts a frame only on a rising strobe that it saw out of reset. A
 strobe that is high when reset ends starts no frame. Between frames the
 strobe must be low for at least two cycles.
 
+``ring_clk`` must keep running while pulses complete. Results of pulses that
+complete while it is stopped can be lost (*Garfish-PPC interface*, Top node
+registers).
+
 Test mode
 ---------
 

@@ -234,7 +234,8 @@ Unused bits read 0. Writes to read-only registers are ignored.
      - ``TIMEOUT``
      - RW
      - 850
-     - capture timeout in core cycles from acceptance to the 256th pop
+     - capture timeout in core cycles; the pulse is aborted in cycle
+       ``TIMEOUT`` unless its 256th pop was decided earlier (see Cycle counts)
    * - 0x4
      - ``PULSE_COUNT``
      - R
@@ -301,6 +302,18 @@ Unused bits read 0. Writes to read-only registers are ignored.
 has ended. ``STATUS.rep_dropped`` and ``late_lanes`` hold until the next accepted
 trigger. Result registers change only at the end of a completed pulse, all in
 the same ring cycle, about three ring cycles after the core has them.
+
+The ring clock must run while results complete. Each level hands its results
+to the ring on a toggle, which the ring takes when it sees the toggle change.
+If two pulses complete while ``ring_clk`` is stopped, the toggle returns to the
+level that the ring last saw, and the ring takes neither pulse. The partitions
+then keep their older registers 0x3 to 0xA and result count, and the top keeps
+its older ``PULSE_COUNT``, ``ANGLE``, ``BEAM``, ``CAPTURE_CYCLES`` and
+``PULSE_CYCLES``. With three pulses the ring takes only the last, and each
+count goes up by one. ``STATUS`` and ``EVENT_COUNT`` are not lost, because the
+core holds their snapshot until the ring acknowledges it and then sends the
+newer values.
+
 ``REP_ADDR`` increments after every ``REP_DATA_LO`` write, also when the word is
 dropped. A ``MEM_ADDR`` write while ``STATUS.mem_busy`` is 1 is kept, so
 ``MEM_DATA`` holds the word of the last address written once ``mem_busy`` falls.
@@ -343,6 +356,21 @@ its decision.
      - ``8 * (256 / (2 * BUTTERFLIES) + 9)``, the cycles from the first read
        of stage 0 to the last write of stage 7, both included (584 with two
        units, 1,096 with one)
+
+The sequencer compares the cycle number with ``TIMEOUT``, as taken at
+acceptance, in every cycle of the capture. The pulse completes when
+``p(255) < TIMEOUT`` and is aborted in cycle ``TIMEOUT`` when
+``p(255) >= TIMEOUT``. At ``TIMEOUT = p(255)`` the 256th pop still reaches the
+partitions, in the same cycle as the flush. After a ``TIMEOUT`` abort the
+registers read as follows:
+
+- ``STATUS.aborted`` is 1, ``STATUS.included`` holds the pulse's lanes and
+  ``STATUS.late_lanes`` those whose count was not ahead of the pops issued.
+  The pop of the abort cycle counts, so at ``TIMEOUT = p(255)`` every included
+  lane is late.
+- ``EVENT_COUNT.aborts`` has gone up by one.
+- ``PULSE_COUNT``, ``ANGLE``, ``BEAM``, ``CAPTURE_CYCLES``, ``PULSE_CYCLES``
+  and each partition's registers 0x3 to 0xA and result count keep their values.
 
 The 551 cycles after the transform cover the bin read-out, the spatial transform
 and the angle. They were found with two butterfly units in the chip testbench

@@ -335,18 +335,20 @@ empty FIFO is ignored. The lane takes its first I at the fourth rising edge of
 its clock after the partition has registered the start pulse.
 
 A pulse is aborted when an included lane reports reset at any point before the
-results, or when the 256th pop has not been issued ``TIMEOUT`` cycles after
-acceptance (850 after reset). ``TIMEOUT`` is taken at acceptance, so a write
-during a pulse acts on the next one. An abort drives ``smp_flush`` to all four
-partitions for 16 core cycles, which clears capture, FIFO, dechirp, transform,
-read-out and results in progress. It records in ``STATUS.late_lanes`` the
-included lanes that held the pulse back and counts the abort. A lane is late if
-it reported reset, or if the abort came during capture and its count was not
-ahead of the pops issued (a pop issued in the abort cycle counts). After the
-256th pop only a lane in reset is named, since no lane can then be ahead. No result
-register changes. The sequencer stays busy for 32 cycles after the flush,
-because a flushed FIFO takes up to 13 cycles to report both sides active again.
-A trigger right after an abort therefore never leaves a lane out.
+results, or in cycle ``TIMEOUT`` (850 after reset) when its 256th pop has not
+been decided in an earlier cycle. The interface gives the boundary in terms of
+the pin edges (*Garfish-PPC interface*, Cycle counts). ``TIMEOUT`` is taken at
+acceptance, so a write during a pulse acts on the next one. An abort drives
+``smp_flush`` to all four partitions for 16 core cycles, which clears capture,
+FIFO, dechirp, transform, read-out and results in progress. It records in
+``STATUS.late_lanes`` the included lanes that held the pulse back and counts the
+abort. A lane is late if it reported reset, or if the abort came during capture
+and its count was not ahead of the pops issued (a pop issued in the abort cycle
+counts). After the 256th pop only a lane in reset is named, since no lane can
+then be ahead. No result register changes. The sequencer stays busy for 32
+cycles after the flush, because a flushed FIFO takes up to 13 cycles to report
+both sides active again. A trigger right after an abort therefore never leaves a
+lane out.
 
 The partition clears its lane side with a request that it holds until the lane
 side acknowledges it. A lane whose clock has stopped cannot acknowledge. After a

@@ -85,6 +85,10 @@ butterfly units.
    * - ``+test=lost_lane``
      - core soft reset in mid-pulse and in the partitions' delay division,
        ``TIMEOUT`` aborts, stopped lanes
+   * - ``+test=extremes``
+     - full-scale and silent inputs, lanes at twice their rate, and two
+       pulses at one trigger phase with ``TIMEOUT`` at their 256th pop
+       decision and one cycle later
    * - ``+test=disabled``
      - a lane soft reset held over a trigger; then test mode, with soft resets
        and the flush held off and the chip reset passed straight through (also
@@ -269,9 +273,13 @@ Flush
      - run
      - checked
    * - alone
-     - ``lost_lane``
+     - ``lost_lane``, ``extremes``
      - a ``TIMEOUT`` abort with every lane running: ``STATUS`` and
-       ``EVENT_COUNT`` as specified, the next pulse matches the model
+       ``EVENT_COUNT`` as specified, the next pulse matches the model. The
+       testbench works out the 256th pop decision ``p(255)`` from its edges
+       before the trigger. ``TIMEOUT`` at ``p(255)`` aborts with every lane
+       late and no result changed, and at ``p(255) + 1`` the same stimulus
+       completes with ``PULSE_CYCLES`` as predicted
    * - in mid-traffic
      - ``fifo_resets``, ``lost_lane``
      - every abort above, and a lane stopped in mid-capture

@@ -382,4 +382,10 @@ package garfish_model_pkg;
     return last_pop + transform_cycles(units) + RESULT_LATENCY;
   endfunction
 
+  // TIMEOUT is checked in each cycle from cycle 0 while the capture runs, so
+  // the pulse aborts in cycle TIMEOUT unless its last pop came earlier.
+  function automatic logic timed_out(int last_pop, int timeout);
+    return last_pop >= timeout;
+  endfunction
+
 endpackage

@@ -760,16 +760,6 @@ module garfish_tb;
     return low;
   endfunction
 
-  // Cycle 0 starts at the third core edge after the trigger rises, or after
-  // the core domain has left the chip reset, which takes two edges.
-  function automatic int start_edge(real trigger_at);
-    int first;
-    first = edge_after(trigger_at, 1'b1);
-    if (reset_release_time >= 0.0 && edge_after(reset_release_time, 1'b1) + 2 > first)
-      first = edge_after(reset_release_time, 1'b1) + 2;
-    return first + 2;
-  endfunction
-
   // The moment of a core clock edge, also of one still to come.
   function automatic real edge_time(int count);
     if (count < core_edges)
@@ -777,13 +767,49 @@ module garfish_tb;
     return core_edge_time[(core_edges - 1) % CORE_HISTORY] + (count - core_edges + 1) * period_ns;
   endfunction
 
+  // Edges still to come are extrapolated in real arithmetic, so moments are
+  // compared in whole picoseconds, the simulator's precision.
+  function automatic longint picoseconds(real moment);
+    return longint'(moment * 1000.0);
+  endfunction
+
+  // As edge_after, also for a moment still to come.
+  function automatic int coming_edge_after(real moment, logic pad = 1'b0);
+    int count;
+    count = edge_after(moment, pad);
+    while (picoseconds(edge_time(count)) < picoseconds(moment) ||
+           !pad && picoseconds(edge_time(count)) == picoseconds(moment))
+      count++;
+    return count;
+  endfunction
+
+  // The rising lane edge that takes the I of a sample, also of one still to
+  // come while the lane clock keeps its period.
+  function automatic real lane_edge(int lane, int index);
+    int known;
+    known = lane_index[lane] - 1;
+    if (index <= known)
+      return lane_edge_time[lane][index % HISTORY];
+    return lane_edge_time[lane][known % HISTORY] + (index - known) * 2.0 * lane_half_ns[lane];
+  endfunction
+
+  // Cycle 0 starts at the third core edge after the trigger rises, or after
+  // the core domain has left the chip reset, which takes two edges.
+  function automatic int start_edge(real trigger_at);
+    int first;
+    first = coming_edge_after(trigger_at, 1'b1);
+    if (reset_release_time >= 0.0 && edge_after(reset_release_time, 1'b1) + 2 > first)
+      first = edge_after(reset_release_time, 1'b1) + 2;
+    return first + 2;
+  endfunction
+
   // The lane's first sample is the one whose I is on its pins at the
   // FIRST_SAMPLE_EDGE-th rising lane edge after the edge that starts cycle 1.
   function automatic int predicted_first(int lane, int cycle_zero, int around);
     real start;
-    start = core_edge_time[(cycle_zero + 1) % CORE_HISTORY];
+    start = edge_time(cycle_zero + 1);
     for (int index = around - 8; index <= around + 96; index++)
-      if (index > 0 && index <= lane_index[lane] && lane_edge_time[lane][index % HISTORY] > start)
+      if (index > 0 && picoseconds(lane_edge(lane, index)) > picoseconds(start))
         return index + FIRST_SAMPLE_EDGE - 1;
     return -1;
   endfunction
@@ -792,16 +818,15 @@ module garfish_tb;
   // its I is taken, and counts for pop n DELIVERY_EDGES core edges after the
   // first core edge that follows the write.
   function automatic void pulse_timing(logic [3:0] included, int first [4], int cycle_zero,
-                                       output int capture, output int pulse);
+                                       output int capture, output int pulse, output int last_pop);
     int ready [256];
     int delivered;
     int first_pop;
-    int last_pop;
     for (int n = 0; n < 256; n++) begin
       ready[n] = 0;
       for (int lane = 0; lane < 4; lane++)
         if (included[lane]) begin
-          delivered = edge_after(lane_edge_time[lane][(first[lane] + n + WRITE_EDGES) % HISTORY]) + DELIVERY_EDGES - cycle_zero;
+          delivered = coming_edge_after(lane_edge(lane, first[lane] + n + WRITE_EDGES)) + DELIVERY_EDGES - cycle_zero;
           if (delivered > ready[n])
             ready[n] = delivered;
         end
@@ -811,12 +836,36 @@ module garfish_tb;
     pulse = pulse_cycle_count(last_pop, BUTTERFLY_UNITS);
   endfunction
 
+  // The cycle of the 256th pop decision of a trigger still to come, or -1
+  // where a lane's first sample is not found.
+  function automatic int coming_last_pop(logic [3:0] included, real trigger_at);
+    int cycle_zero;
+    int around;
+    int first [4];
+    int capture;
+    int pulse;
+    int last_pop;
+    cycle_zero = start_edge(trigger_at);
+    for (int lane = 0; lane < 4; lane++) begin
+      first[lane] = 0;
+      if (included[lane]) begin
+        around = lane_index[lane] + int'($floor((trigger_at - $realtime) / (2.0 * lane_half_ns[lane])));
+        first[lane] = predicted_first(lane, cycle_zero, around);
+        if (first[lane] < 0)
+          return -1;
+      end
+    end
+    pulse_timing(included, first, cycle_zero, capture, pulse, last_pop);
+    return last_pop;
+  endfunction
+
   initial begin
     int first [4];
     int cycle_zero;
     int expected_first;
     int expected_capture;
     int expected_pulse;
+    int last_pop;
     logic [15:0] status;
     string name;
     logic [3:0] included;
@@ -857,7 +906,7 @@ module garfish_tb;
             fail($sformatf("%s: lane %0d took sample %0d first, expected %0d from the start pulse", what, lane,
                            first[lane], expected_first));
         end
-      pulse_timing(included, first, cycle_zero, expected_capture, expected_pulse);
+      pulse_timing(included, first, cycle_zero, expected_capture, expected_pulse, last_pop);
     end
 
     for (int lane = 0; lane < 4; lane++) begin
@@ -1955,6 +2004,73 @@ module garfish_tb;
     run_batch_lanes_stopped();
   endtask
 
+  // TIMEOUT BOUNDARY
+  // Two triggers at one phase of the core and lane clocks decide their 256th
+  // pop in the same cycle p(255), which the bench works out from its edges
+  // before each trigger. TIMEOUT at p(255) aborts in the cycle of that pop,
+  // and since that pop counts, every lane is named late. One more completes.
+  localparam real BOUNDARY_LEAD_NS = 2000.0;   // for the TIMEOUT write to reach the core
+
+  task automatic timeout_boundary();
+    int repeat_cycles;
+    int base_edge;
+    int trigger_edge;
+    real trigger_at;
+    int last_pop;
+    int first_last_pop;
+    string what;
+
+    // core and lane edges line up again after repeat_cycles
+    repeat_cycles = 0;
+    for (int cycles = 1; cycles <= 4096 && repeat_cycles == 0; cycles++) begin
+      repeat_cycles = cycles;
+      for (int lane = 0; lane < 4; lane++)
+        if (picoseconds(cycles * period_ns) % picoseconds(2.0 * lane_half_ns[lane]) != 0)
+          repeat_cycles = 0;
+    end
+    if (repeat_cycles == 0) begin
+      fail("TIMEOUT boundary: the core and lane clocks never line up again");
+      return;
+    end
+
+    base_edge = core_edges;
+    first_last_pop = 0;
+    for (int extra = 0; extra < 2; extra++) begin
+      what = $sformatf("TIMEOUT at the 256th pop decision plus %0d", extra);
+      trigger_edge = base_edge;
+      while (edge_time(trigger_edge) < $realtime + BOUNDARY_LEAD_NS)
+        trigger_edge += repeat_cycles;
+      trigger_at = edge_time(trigger_edge) + 1.0;
+      last_pop = coming_last_pop(4'hF, trigger_at);
+      if (last_pop < 0) begin
+        fail($sformatf("%s: no first sample found ahead of the trigger", what));
+        return;
+      end
+      if (extra == 0)
+        first_last_pop = last_pop;
+      expect_equal({what, ": predicted 256th pop decision"}, last_pop, first_last_pop);
+
+      write_register(TOP, TIMEOUT, 16'(last_pop + extra));
+      if ($realtime >= trigger_at) begin
+        fail($sformatf("%s: the TIMEOUT write ended after the planned trigger", what));
+        return;
+      end
+      #(trigger_at - $realtime);
+      fire_trigger();
+      expect_busy(what);
+      wait_idle();
+
+      if (timed_out(last_pop, last_pop + extra)) begin
+        check_abort(4'hF, 4'hF, 4'hF, 1'b1, what);
+      end else begin
+        check_completed(4'hF, what);
+        expect_equal({what, ": PULSE_CYCLES"}, value[TOP][PULSE_CYCLES], pulse_cycle_count(last_pop, BUTTERFLY_UNITS));
+      end
+      $display("NOTE %s: TIMEOUT %0d", what, last_pop + extra);
+    end
+    write_register(TOP, TIMEOUT, 16'(TIMEOUT_RESET));
+  endtask
+
   task automatic test_extremes();
     pulse_reset(200.0);
     after_chip_reset();
@@ -1976,6 +2092,7 @@ module garfish_tb;
     lane_amplitude = '{150.0, 150.0, 150.0, 150.0};
     load_constant_replica(32'h0100_0100);
     run_pulse(4'hF, "small replica 0100 0100");
+    timeout_boundary();
 
     // Lanes at twice their rate. At 50 MHz the sequencer pops at most once in
     // three core cycles, and the partition's port allows a pop in every cycle.
@@ -2306,6 +2423,7 @@ module garfish_tb;
     int cycle_zero;
     int expected_capture;
     int expected_pulse;
+    int last_pop;
     int held_edge;
     int older_angle;
     int newer_angle;
@@ -2347,7 +2465,7 @@ module garfish_tb;
         fail($sformatf("ring restart %0d: both pulses give ANGLE %0d, so the case went untested", offset, older_angle));
 
       // Restart so that the third ring edge falls half way through the cycle
-      pulse_timing(4'hF, first, cycle_zero, expected_capture, expected_pulse);
+      pulse_timing(4'hF, first, cycle_zero, expected_capture, expected_pulse, last_pop);
       held_edge = cycle_zero + expected_pulse + 1;
       copy_time = edge_time(held_edge - 2 + offset) + period_ns / 2.0;
       ring_resume_ns = copy_time - 80.0;
