@@ -41,9 +41,13 @@ bench:
 lock:
 	$(SIGNOFF) lock
 
+# The landing checks run these beside the layout steps, on a share of the
+# cores.
+FUNCTION_JOBS ?= 6
+
 function:
 	status=0; $(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench,coverage,mutants \
-		--out build/signoff/$(level).function || status=1;) exit $$status
+		-j $(FUNCTION_JOBS) --out build/signoff/$(level).function || status=1;) exit $$status
 
 # PLACEMENT AT FULL SIZE
 place: chan-place chan-abstract top-placed

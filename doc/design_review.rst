@@ -262,3 +262,23 @@ the row. A row whose cover is not yet run says so.
        early.
      - per-lane report (run 46: clock edges 0.09 ns apart at slow, every lane
        within budget)
+   * - DR-28
+     - The taps of the banks and the gated branches were chosen from the
+       placement's wire estimate, which routing moved by up to 0.45 ns
+       against the deep tree, so the core clock's skew over both levels
+       passed by 0.09 ns and moved by 0.15 ns from one run to the next.
+     - medium
+     - The tree stage aims those taps, and the top's sinks, early, and a
+       stage after detailed routing sets the delay in front of each gate,
+       bank pin and the top's tree on the extracted wires.
+     - core clock budget over every sink of both levels (run 52: 0.300 ns
+       slow, 0.142 ns fast; run 53 at four threads, another layout)
+   * - DR-29
+     - Each level hands its results to the ring on a toggle. Two pulses that
+       complete while ``ring_clk`` is stopped return the toggle to the level
+       that the ring last saw, and the ring takes neither.
+     - low
+     - Not changed in the RTL. The interface requires the ring clock to run
+       while results complete and states what is lost otherwise.
+     - ``+test=ring_restart`` stops the ring clock across one result only; a
+       scratch run with two showed the loss (not in the run list)

@@ -293,9 +293,13 @@ band, so the root stands 20 um below it, between the four partitions'
   four pins see matched branches of about 0.45 ns at the slow corner.
 - The top's own sinks, its SRAMs among them, hang on a tree that the tree
   builder makes behind a chain of buffers. The chain is sized after the tree,
-  one buffer at a time, until the top's sinks meet the partitions' flops,
-  which lie 1.8 ns behind their pins (``PARTITION_CORE_LATENCY``, the
-  partition's own mean at the slow corner).
+  one buffer at a time, to 1.4 ns behind the partitions' pins
+  (``PARTITION_CORE_LATENCY``), short of the partitions' flops. After
+  detailed routing, buffers in front of the tree bring the top's flops to the
+  middle of the partition's own range of sinks, which its routed layout
+  gives, and buffers in front of each top bank's clock pins make the bank
+  lead them
+  by 0.1 ns.
 
 Inside the partition, the tree builder makes the core tree with clusters of
 eight (the kit's fanout limit) and a skew bound of 0.35 ns. Each bank's clock
@@ -308,10 +312,13 @@ bank's tie cells, join that strip, since legalization put them up to 150 um
 away otherwise. The lane clock gives the Q capture flops their own branch,
 aimed 0.84 ns ahead of the I flops, the clock pad's own difference at slow,
 with buffers in front of its two inverters where the latest free tap leaves
-them earlier (DR-03, DR-27). The banks' clock buffers and their read flops'
-gates are tapped 0.3 ns past the core flops' mean as the placement estimates
-it (``CORE_TREE_ROUTING_LAG``), since the deep tree gains more latency from
-routing than these short taps (core clock skew record).
+them earlier (DR-03, DR-27). The banks' clock buffers and the gates are tapped
+0.15 ns before the core flops' mean as the placement estimates it
+(``CLOCK_TAP_LEAD``), since routing moved these short taps by up to 0.45 ns
+either way against the deep tree. After detailed routing, buffers in front of
+each gate's clock pin and each bank's clock pin bring them to the routed
+mean, and the bank pins 0.1 ns before it, on the extracted wires (core clock
+skew record).
 
 The ring clock gets a tree from its pad to the five ring nodes and behind the
 top's ring clock mux. In test mode each mux takes the core clock from the

@@ -78,3 +78,94 @@ margin rests on the tree that each run builds: runs 42 to 44 show that a
 small change elsewhere can move the skew by 0.15 ns. A tap chosen on routed
 parasitics, after global routing, would make it robust; we have not
 written it.
+
+Taps chosen on the routed wires
+-------------------------------
+
+The banks' and gates' taps are now chosen in two steps. The tree stage aims
+every bank clock and every gated branch ``CLOCK_TAP_LEAD`` (0.15 ns) before
+the core flops' mean as the placement estimates it, so that routing leaves
+them early. After detailed routing a scripted stage
+(``flow/scripts/chan_route_clock.tcl``) extracts the layout, measures the
+ungated core flops' mean and each group, and puts buffers (1x, 2x or 4x) in
+front of each gate's clock pin and each bank clock pin, one at a time, until
+the group's mean comes nearest the flops' mean, or that mean less
+``BANK_CLOCK_ADVANCE`` for a bank pin. The changed nets are routed again, and
+up to two more rounds on the new extraction mend the estimate, taking out a
+buffer of an earlier round where the group came late. The same stage at the
+top (``flow/scripts/top_route_clock.tcl``) sets the delay in front of the
+top's own tree, and then of each top bank pin, so that the top's flops meet
+the middle of the partition's range of sinks. The partition writes that
+range in its final report, counted from the loads of its ``core_clk`` pin
+with the pin driven by the top's branch buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - partition spread
+     - skew, both levels, slow (fast)
+   * - 47
+     - release 1.0, taps from the placement estimate
+     - 0.468 ns
+     - 0.511 ns (0.221 ns)
+   * - 48
+     - partition only, first routed stage; the bank pins' buffers stood at
+       the bank's origin, outside its read flop strip
+     - 0.61 ns (nominal RC, partition alone)
+     - not run
+   * - 49
+     - buffers beside the pin's driver, in its strip; pipe gates aimed early
+       too; the top's stage only added delay and its first estimate left the
+       top's flops 0.2 ns late
+     - 0.24 ns (nominal RC, partition alone)
+     - not run
+   * - 50
+     - rounds may take buffers out; the top's flops met the partition's
+       range as read with the constraints' 4x driving cell on ``core_clk``
+     - 0.256 ns
+     - 0.592 ns (0.253 ns)
+   * - 51
+     - the partition's range counted from its pin's loads, the pin driven by
+       the top's 8x branch buffer
+     - 0.256 ns
+     - 0.308 ns (0.139 ns)
+   * - 52
+     - the partition's routed hold margin 0.08 ns
+     - 0.257 ns
+     - 0.300 ns (0.142 ns)
+
+In run 50 the partition's own session read its core flops 0.4 ns later than
+flat timing did. The constraints' 4x driving cell gives the pin's net a slew
+of 0.53 ns, and the tree's first buffer switched 0.74 ns after the pin, where
+flat timing has it 0.35 ns after the top's branch buffer. The top's flops
+then came 0.35 ns after the partitions' in flat timing.
+
+Run 52, clock budget at slow with max RC, against run 47:
+
+::
+
+   run 47   level        registers bank_pins earliest_ns  latest_ns  spread_ns
+            garfish_top       2689         9      2.881      3.239      0.358
+            u_chan0           2553         4      2.853      3.321      0.468
+            all              12901        25      2.810      3.321      0.511
+   run 52   garfish_top       2689         9      3.017      3.203      0.186
+            u_chan0           2553         4      3.061      3.317      0.257
+            all              12901        25      3.017      3.317      0.300
+
+In run 47 the earliest sink was a butterfly flop of ``u_chan2`` (2.810 ns)
+and the latest a read flop behind the data gate of set 0, bank 0 of
+``u_chan0`` (3.321 ns). In run 52 the earliest is the B clock of the top's
+transpose bank 3 (3.017 ns), which leads the top's flops by
+``BANK_CLOCK_ADVANCE``, and the latest a butterfly flop of ``u_chan3``
+(3.317 ns) on the ungated tree. The partition's spread is now the ungated
+tree's own, and every gated group and bank lies inside it: the data gates'
+read flops within 0.06 ns of the flops' mean, the bank pins within 0.05 ns of
+their aim, as the stage's log gives them at nominal RC.
+
+Insertion is 3.317 ns at slow (5.9 allowed). Flat timing of run 52: setup
++0.149 ns at slow, hold +0.264 ns at slow and +0.054 ns at fast. In run 51
+the fast hold was +0.023 ns, at the banks' data inputs, which the
+partition's repair had held to 0.05 ns alone. Its routed hold margin went to
+0.08 ns for run 52.

@@ -377,7 +377,7 @@ last column.
      - +0.09 partition, +0.09 top (all scenes); flat +0.117
      - 0.00
      - flat +0.188 slow, +0.076 fast
-     - not read
+     - partition 88, top 130 tracks (global; run 47's logs, the same layout)
      - 0
      - die 8.50 mm2
      - `lane attempt 3 <17-lane-clock-edges.rst>`_
@@ -387,7 +387,57 @@ last column.
      - +0.228 partition, +0.276 top (sign-off); flat +0.117
      - 0.00
      - +0.083 partition, +0.090 top (sign-off)
-     - not read
+     - partition 88, top 130 tracks (global)
      - 0
      - die 8.50 mm2
      - `closure <18-closure-signoff.rst>`_
+   * - 48
+     - partition
+     - detailed route and fill: bank and gate delays chosen on the routed wires, first version; the bank pins' buffers stood at the banks' origins, spread 0.61 ns alone
+     - +0.06 (all scenes)
+     - 0.00
+     - positive (route check)
+     - 33 tracks (global)
+     - 0
+     - 0.931 mm2 outline
+     - `core clock skew <16-core-clock-skew.rst>`_
+   * - 49
+     - both
+     - delay buffers beside the pin's driver, in its strip, and every gate aimed early: partition spread 0.24 ns alone; the top's stage left its flops 0.2 ns late
+     - +0.06 partition (all scenes)
+     - 0.00
+     - positive (route check)
+     - partition 230, top 29 tracks (global)
+     - 0
+     - die 8.50 mm2
+     - `core clock skew <16-core-clock-skew.rst>`_
+   * - 50
+     - both
+     - the stage's rounds may take buffers out; the top aimed at the partition's range as read with the constraints' driving cell; skew 0.592 ns slow
+     - not read
+     - not read
+     - not read
+     - partition 230, top 27 tracks (global)
+     - 0
+     - die 8.50 mm2
+     - `core clock skew <16-core-clock-skew.rst>`_
+   * - 51
+     - both
+     - the partition's range read behind its pin as the top drives it; skew 0.308 ns slow, 0.139 fast; lanes within budget
+     - +0.06 partition, +0.11 top (all scenes); flat +0.082
+     - 0.00
+     - flat +0.218 slow, +0.023 fast
+     - partition 230, top 27 tracks (global)
+     - 0
+     - die 8.50 mm2
+     - `core clock skew <16-core-clock-skew.rst>`_
+   * - 52
+     - both
+     - the partition's routed hold margin 0.08 ns; skew 0.300 ns slow, 0.142 fast; lanes within budget
+     - +0.08 partition, +0.11 top (all scenes); flat +0.149
+     - 0.00
+     - flat +0.264 slow, +0.054 fast
+     - partition 230, top 6 tracks (global)
+     - 0
+     - die 8.50 mm2
+     - `core clock skew <16-core-clock-skew.rst>`_

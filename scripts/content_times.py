@@ -35,6 +35,7 @@ for name in filter(None, files):
 
 if changed:
     os.makedirs(os.path.dirname(record_path) or ".", exist_ok=True)
-    with open(record_path + ".new", "w") as record_file:
+    staged = f"{record_path}.{os.getpid()}.new"
+    with open(staged, "w") as record_file:
         json.dump(record, record_file)
-    os.replace(record_path + ".new", record_path)
+    os.replace(staged, record_path)

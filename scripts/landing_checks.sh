@@ -37,38 +37,79 @@ listed() {
 }
 
 # SOURCES AND BENCHES
-step lock make lock
-step unit make unit
-step outputs make outputs-four-state
-step function make function
+# These need no layout, so they run beside the layout steps, in a process
+# of their own with its own log.
+function_checks() {
+  step lock make lock
+  step unit make unit
+  step outputs make outputs-four-state
+  step function make function
+}
 
 # BOTH LEVELS TO GDS
-step place make place
-step early make early
-step floorplan make floorplan-check
-step route make route-check
-step tm2 make tm2-check
-step tm2_bad make tm2-check-bad
-step gds make gds
+layout_checks() {
+  step place make place
+  step early make early
+  step floorplan make floorplan-check
+  step route make route-check
+  step tm2 make tm2-check
+  step tm2_bad make tm2-check-bad
+  step gds make gds
 
-# NETLISTS
-step equivalence make equivalence
-step equivalence_bad make equivalence-bad
-step scan_shift make scan-shift
-step scan_shift_bad make scan-shift-bad
+  # NETLISTS
+  step equivalence make equivalence
+  step equivalence_bad make equivalence-bad
+  step scan_shift make scan-shift
+  step scan_shift_bad make scan-shift-bad
 
-# FLAT TIMING, CORE CLOCK AND LANES
-step flat_timing_bad make flat-timing-bad
-step flat_timing listed flat_timing make flat-timing
-step clock_budget_bad make clock-budget-bad
-step clock_budget listed clock_budget make clock-budget
-step lane_report_bad make lanes-bad
-step lane_report listed lane_report make lanes
+  # FLAT TIMING, CORE CLOCK AND LANES
+  step flat_timing_bad make flat-timing-bad
+  step flat_timing listed flat_timing make flat-timing
+  step clock_budget_bad make clock-budget-bad
+  step clock_budget listed clock_budget make clock-budget
+  step lane_report_bad make lanes-bad
+  step lane_report listed lane_report make lanes
 
-# HAND-OFF
-step pad_order make pad-order
-step pad_order_bad make pad-order-bad
-step handoff_bad make handoff-bad
+  # HAND-OFF
+  step pad_order make pad-order
+  step pad_order_bad make pad-order-bad
+  step handoff_bad make handoff-bad
+}
+
+case "${1:-all}" in
+  function)
+    function_checks
+    ;;
+  layout)
+    layout_checks
+    ;;
+  all)
+    # The content dates are recorded once before the two processes start,
+    # so that they never write the record at the same time.
+    mkdir -p build/landing
+    python3 scripts/content_times.py build/content_times.json || exit 1
+    "$0" function > build/landing/function.log 2>&1 &
+    function_pid=$!
+    layout_checks
+    wait "$function_pid"
+    function_status=$?
+    echo "=== checks without layout, from build/landing/function.log"
+    cat build/landing/function.log
+    summary=$(tail -n 1 build/landing/function.log)
+    if [[ "$summary" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
+      passed=$((passed + BASH_REMATCH[1]))
+      failed=$((failed + BASH_REMATCH[2]))
+      [ "$function_status" -ne 0 ] && failures+=("$(sed -n 's/^failed steps: //p' build/landing/function.log)")
+    else
+      failed=$((failed + 1))
+      failures+=("checks without layout: no summary line, exit $function_status")
+    fi
+    ;;
+  *)
+    echo "unknown group: $1"
+    exit 2
+    ;;
+esac
 
 [ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"
