@@ -14,10 +14,10 @@ FLAT_CORNERS ?= slow fast
 # written from the DEF, with the wires estimated from the placement.
 FLAT_CHAN_SPEF    ?= $(if $(wildcard $(CHAN_RESULTS)/6_final.spef),$(CHAN_SPEF_DIR)/garfish_chan_%.spef)
 FLAT_CHAN_DEF     ?= $(if $(FLAT_CHAN_SPEF),$(CHAN_BUILD)/final.def,$(CHAN_BUILD)/placed.def)
-FLAT_CHAN_NETLIST ?= $(if $(FLAT_CHAN_SPEF),$(wildcard $(CHAN_BUILD)/final.v))
+FLAT_CHAN_NETLIST ?= $(if $(FLAT_CHAN_SPEF),$(CHAN_BUILD)/final.v)
 FLAT_TOP_SPEF     ?= $(if $(wildcard $(TOP_RESULTS)/6_final.spef),$(TOP_SPEF_DIR)/garfish_top_%.spef)
 FLAT_TOP_DEF      ?= $(if $(FLAT_TOP_SPEF),$(TOP_BUILD)/final.def,$(TOP_BUILD)/placed.def)
-FLAT_TOP_NETLIST  ?= $(if $(FLAT_TOP_SPEF),$(wildcard $(TOP_BUILD)/final.v))
+FLAT_TOP_NETLIST  ?= $(if $(FLAT_TOP_SPEF),$(TOP_BUILD)/final.v)
 FLAT_VIEWS        ?= $(CHECKS_BUILD)/views
 
 # KIT VIEWS

@@ -88,9 +88,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(CHAN_ROOT)/flow/scripts/chan_route_global.tcl
 export POST_DETAIL_ROUTE_TCL = $(CHAN_ROOT)/flow/scripts/common_route_repair.tcl
 export ROUTED_CLOCK_TCL = $(CHAN_ROOT)/flow/scripts/chan_route_clock.tcl
 # With the bank clocks tuned on the routed wires, the bank data inputs kept
-# 0.023 ns of hold at fast in flat timing, where the top's branch buffer
-# drives the pin (run 52), against 0.06 ns in the partition alone.
+# 0.023 ns of hold at fast in flat timing where the repair had held them to
+# 0.05 ns (run 51). A margin of 0.12 left a bank enable's wire over the
+# antenna ratio where no diode could stand (run 56).
 export ROUTED_HOLD_MARGIN = 0.08
+# Sign-off's extraction read a repair buffer's load at 312.8 fF, and a bank
+# input's slew at 0.391 ns, where the flow's had kept them under the limits
+# (runs 52 and 56). A margin in every repair instead took the bank read data
+# through a chain of buffers (run 55, setup -1.57 ns), so only the routed
+# nets are held a tenth under.
+export ROUTED_LIMIT_MARGIN = 10
 
 # FINAL REPORT
 # The report also gives the core clock's latency behind the pin, with the

@@ -58,8 +58,10 @@ for {set round 0} {$round < 3} {incr round} {
   }
 
   # BANK CLOCKS
-  foreach inst [$block getInsts] {
-    if {![$inst isBlock]} continue
+  # The banks are listed first, since a round may take out buffers that a
+  # list of every instance would still hold.
+  set banks [lmap inst [$block getInsts] {expr {[$inst isBlock] ? $inst : [continue]}}]
+  foreach inst $banks {
     set clock_pin [$inst findITerm A_CLK]
     set sample [list [sta::db_to_sta_pin $clock_pin]]
     set was [clock_latency $sample core_clk $scene]
