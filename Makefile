@@ -43,7 +43,7 @@ lock:
 
 # The landing checks run these beside the layout steps, on a share of the
 # cores.
-FUNCTION_JOBS ?= 6
+FUNCTION_JOBS ?= 8
 
 function:
 	status=0; $(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench,coverage,mutants \

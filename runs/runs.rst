@@ -367,7 +367,7 @@ last column.
      - +0.09 partition, +0.09 top (all scenes)
      - 0.00
      - positive (route checks)
-     - not read
+     - partition 147, top 76 tracks (global; its commit 3a270e6 run again to global route at eight threads)
      - 0
      - die 8.50 mm2
      - `lane attempt 3 <17-lane-clock-edges.rst>`_
@@ -438,6 +438,46 @@ last column.
      - 0.00
      - flat +0.264 slow, +0.054 fast
      - partition 230, top 6 tracks (global)
+     - 0
+     - die 8.50 mm2
+     - `core clock skew <16-core-clock-skew.rst>`_
+   * - 53
+     - both
+     - partition hold margin 0.15 ns, and a tenth of the capacitance and slew limits kept in every repair: the tree builder cloned the ring clock mux without its test input, one antenna violation; skew 0.358 ns slow
+     - +0.04 partition (all scenes); flat not timed (12 inputs on no net)
+     - 0.00
+     - not read
+     - partition 259 tracks (global)
+     - 0
+     - die 8.50 mm2
+     - `core clock skew <16-core-clock-skew.rst>`_
+   * - 54
+     - both
+     - run 53's settings with both levels placed at a density of 0.66, another placement and tree; skew 0.400 ns slow, 0.161 fast
+     - flat -0.069 (partition's FIFO read to the dechirp product)
+     - not read
+     - flat +0.213 slow, +0.095 fast
+     - not read
+     - 0
+     - die 8.50 mm2
+     - `core clock skew <16-core-clock-skew.rst>`_
+   * - 55
+     - both
+     - capacitance margin alone, hold margin 0.12 ns: the bank read data went through a chain of buffers; skew 0.339 ns slow
+     - -1.52 partition; flat -1.571
+     - -3.59 partition
+     - flat +0.223 slow, +0.080 fast
+     - partition 257 tracks (global)
+     - 0
+     - die 8.50 mm2
+     - `core clock skew <16-core-clock-skew.rst>`_
+   * - 56
+     - both
+     - the capacitance margin on the routed nets alone, before the routed repair: one antenna violation at a bank enable, a bank input's slew 0.391 ns at fast in sign-off; skew 0.330 ns slow, 0.137 fast
+     - +0.12 partition (all scenes); flat +0.145; sign-off top +0.285
+     - 0.00
+     - flat +0.196 slow, +0.082 fast; sign-off top +0.096
+     - partition 230 tracks (global)
      - 0
      - die 8.50 mm2
      - `core clock skew <16-core-clock-skew.rst>`_
