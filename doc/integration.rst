@@ -512,11 +512,11 @@ Partition in another top
 Not signed off
 --------------
 
-The README states the sign-off run of the released layout and its result:
-the partition passes sign-off, and the chip passes every check but its
-mutant figure (83.3% of all modules against 85%, five survivors that are
-equivalent, with reasons in *Garfish-PPC mutant survivors*). The die is 8.50
-mm2 against 7 mm2, because the kit's SRAMs are larger than the requirements
-assumed. Every lane meets its budget at both corners (spread, insertion,
-setup and hold), the core clock's skew over both levels is within 0.6 ns,
-and the top's utilization is 62.7% after placement.
+The README states the sign-off runs of the released layout and their
+results: both levels pass sign-off, the partition also with the release bars. The chip was not run with the release bars, since its die target stays open. The die is 8.50 mm2 against 7 mm2,
+because the kit's SRAMs are larger than the requirements assumed. Every lane
+meets its budget at both corners (spread, insertion, setup and hold), the
+core clock's skew over both levels is 0.350 ns at slow against 0.6 ns, and
+the top's utilization is 62.7% after placement. The partition's hold slack
+in sign-off is small (+0.019 ns at the bank data inputs, fast corner,
+shift mode).

@@ -169,3 +169,49 @@ Insertion is 3.317 ns at slow (5.9 allowed). Flat timing of run 52: setup
 the fast hold was +0.023 ns, at the banks' data inputs, which the
 partition's repair had held to 0.05 ns alone. Its routed hold margin went to
 0.08 ns for run 52.
+
+Other layouts
+-------------
+
+Runs 53 to 58 changed the partition's repairs and, in run 54, the placement
+density of both levels, so each built another tree. The routed stage brought
+every one within the aim of 0.45 ns at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what differs from run 52
+     - partition spread
+     - skew, slow (fast)
+   * - 53
+     - hold margin 0.15 ns, capacitance and slew margins in every repair
+     - 0.297 ns
+     - 0.358 ns (0.172 ns)
+   * - 54
+     - run 53's settings, both levels placed at a density of 0.66
+     - 0.352 ns
+     - 0.400 ns (0.161 ns)
+   * - 55
+     - capacitance margin in every repair, hold margin 0.12 ns
+     - 0.264 ns
+     - 0.339 ns (0.158 ns)
+   * - 56
+     - capacitance margin on the routed nets only
+     - not kept
+     - 0.330 ns (0.137 ns)
+   * - 57
+     - both limit margins on the routed nets, after the routed repair
+     - not kept
+     - 0.309 ns (0.143 ns)
+   * - 58
+     - the same before the routed repair (the released settings)
+     - 0.257 ns
+     - 0.350 ns (0.148 ns)
+
+Runs 53 to 57 failed on other grounds (runs table), not on the clock. In
+run 54, with its wider tree, the ungated flops alone spread over 0.35 ns.
+The stage does not shorten the ungated tree, so that spread is what is left
+to a later change. In run 58 the earliest sinks are the top's bank pins,
+0.1 ns ahead of the top's flops by design, at 2.971 ns, and the latest a
+butterfly flop of ``u_chan0`` at 3.321 ns.

@@ -481,3 +481,33 @@ last column.
      - 0
      - die 8.50 mm2
      - `core clock skew <16-core-clock-skew.rst>`_
+   * - 57
+     - both
+     - partition hold margin 0.08 ns, its routed nets held a tenth under their capacitance and slew limits after the routed repair: flat hold -0.022 ns at fast, setup +0.028; skew 0.309 ns slow, 0.143 fast
+     - +0.00 partition, +0.10 top (all scenes); flat +0.028
+     - 0.00
+     - flat +0.088 slow, -0.022 fast
+     - partition 230, top 4 tracks (global)
+     - 0
+     - die 8.50 mm2
+     - `core clock skew <16-core-clock-skew.rst>`_
+   * - 58
+     - both
+     - the same headroom before the routed repair; every own check passes; sign-off's slack, clocks and electrical checks pass at both levels; skew 0.350 ns slow, 0.148 fast
+     - +0.08 partition, +0.11 top (all scenes); flat +0.136; sign-off +0.200 partition, +0.141 top
+     - 0.00
+     - flat +0.231 slow, +0.051 fast; sign-off +0.019 partition, +0.095 top
+     - partition 230, top 38 tracks (global)
+     - 0
+     - die 8.50 mm2
+     - `core clock skew <16-core-clock-skew.rst>`_
+   * - 59
+     - both
+     - release 1.1: clean-checkout ``make signoff`` at c62fe86, the layout of run 58, every own check passes; partition SIGNOFF PASS (29 checks, 30 with ``--release``), chip SIGNOFF PASS (30 checks)
+     - +0.200 partition, +0.141 top (sign-off); flat +0.136
+     - 0.00
+     - +0.019 partition, +0.095 top (sign-off); flat +0.231 slow, +0.051 fast
+     - partition 230, top 38 tracks (global)
+     - 0
+     - die 8.50 mm2
+     - `release 1.1 <19-release-signoff.rst>`_
