@@ -72,8 +72,8 @@ Weaknesses that pass but are thin or untested:
   I and Q clock edges 0.29 ns apart; the fill is timed as grounded metal and
   one partition's fill stands for all four; GatPoly and Metal2 density are
   1.9 and 2.2 points above their minimum.
-- The partition's sign-off notes that the bench runs take about 45 s
-  against the 40 s it asks for.
+- The chip testbench's twelve runs take about 42 s together, which every
+  mutant and gate-level run repeats.
 
 The figures below come from the runs named beside them (records in `runs/`).
 
