@@ -79,5 +79,7 @@ Own checks
      - pass, all ten files, in ``make handoff``
 
 Not run here: the fill coupling comparison (``make fill-timing``, run 46 in
-its record) and the CI dry run's own timing, which ran beside this run on a
-clean clone (24 steps passed, 30 minutes 16 seconds with the machine shared).
+its record). A CI dry run on a clean clone ran beside this run (24 steps
+passed, 30 minutes 16 seconds with the machine shared), and another on a
+clean clone of the records commit ``a969ba3`` on an idle machine (24 steps
+passed, 25 minutes 48 seconds).

@@ -138,9 +138,9 @@ failing copy. A failing own check passes only while `signoff/pending` lists
 it. The steps that need no layout (the lock, the unit benches, the
 four-state run and the sign-off groups) run beside the layout steps, in a
 process of their own whose log is `build/landing/function.log`. On a clean
-clone of commit `c62fe86` the whole run took 30 minutes 16 seconds at eight
-threads, 24 steps passed, while a full `make signoff` shared the machine
-(placement took 754 s, against 345 s on an idle machine at release 1.0). Other targets: `make bench` (the chip bench in Verilator),
+clone of commit `a969ba3`, with an empty HOME and the machine otherwise
+idle, the whole run took 25 minutes 48 seconds at eight threads, 24 steps
+passed. Other targets: `make bench` (the chip bench in Verilator),
 `make bench-four-state` and `make outputs-four-state` (four-state runs,
 `tools/`), `make route`, `make gds`, `make extract` (each level's SPEF at
 min, nominal and max RC), `make handoff` (the hand-off views and their
