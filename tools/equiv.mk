@@ -22,7 +22,8 @@ EQUIV_RUN = SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) EQUIV_WALL=$(EQUIV_WALL) EQUIV_THR
 # ends sooner without them.
 EQUIV_CHAN_HINTS ?=
 
-EQUIV_CHAN = $(EQUIV_RUN) EQUIV_RTL="$(CHAN_RTL)" \
+EQUIV_CHAN_RTL ?= $(CHAN_RTL)
+EQUIV_CHAN = $(EQUIV_RUN) EQUIV_RTL="$(EQUIV_CHAN_RTL)" \
 	EQUIV_LIBS="$(EQUIV_CELL_LIB) $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(CHAN_BANK)_slow_1p08V_125C.lib" \
 	EQUIV_CLOCKS="core_clk adc_clk ring_clk" EQUIV_REMOVE_PORTS=scan_out \
 	EQUIV_HINTS=$(EQUIV_CHAN_HINTS) tools/equiv/run.sh garfish_chan
@@ -33,7 +34,8 @@ EQUIV_CHAN = $(EQUIV_RUN) EQUIV_RTL="$(CHAN_RTL)" \
 # boxes, which would stop scan_en and test_mode at the pads. The RTL gates
 # the scan outputs with scan_en, so they stay compared. Bond pads, corner and
 # filler cells carry no logic and are left out of the netlist copy.
-EQUIV_TOP = $(EQUIV_RUN) EQUIV_RTL="$(TOP_RTL) rtl/garfish_chan.sv" EQUIV_BLACKBOXES=garfish_chan \
+EQUIV_TOP_RTL ?= $(TOP_RTL) rtl/garfish_chan.sv
+EQUIV_TOP = $(EQUIV_RUN) EQUIV_RTL="$(EQUIV_TOP_RTL)" EQUIV_BLACKBOXES=garfish_chan \
 	EQUIV_MODELS=tools/equiv/pad_cells.v \
 	EQUIV_LIBS="$(EQUIV_CELL_LIB) $(foreach bank,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(bank)_slow_1p08V_125C.lib)" \
 	EQUIV_CLOCKS="core_clk adc0_clk adc1_clk adc2_clk adc3_clk ring_clk" EQUIV_DROP_CELLS=bondpad_70x70 \
