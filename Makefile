@@ -19,11 +19,12 @@ include flow/lanes.mk
 include flow/checks.mk
 include flow/finish.mk
 include flow/fill.mk
+include flow/eco.mk
 
 SIGNOFF ?= signoff
 LEVELS  := garfish_chan garfish_top
 
-.PHONY: test unit bench lock function early floorplan-check place route route-check gds handoff doc-pictures tm2-check tm2-check-bad signoff clean
+.PHONY: test unit bench lock function function-eco early floorplan-check place route route-check gds handoff doc-pictures tm2-check tm2-check-bad signoff clean
 
 # UNIT BENCHES
 unit:
@@ -48,6 +49,11 @@ FUNCTION_JOBS ?= 8
 function:
 	status=0; $(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench,coverage,mutants \
 		-j $(FUNCTION_JOBS) --out build/signoff/$(level).function || status=1;) exit $$status
+
+# The same groups for release 1.2, on the patched copy of the sources.
+function-eco: eco-source
+	status=0; $(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level)_eco.toml --only lock,design,bench,coverage,mutants \
+		-j $(FUNCTION_JOBS) --out build/signoff/$(level)_eco.function || status=1;) exit $$status
 
 # PLACEMENT AT FULL SIZE
 place: chan-place chan-abstract top-placed
@@ -106,21 +112,22 @@ doc-pictures: $(CHAN_BUILD)/final.png $(TOP_BUILD)/final.png
 	convert $(CHAN_BUILD)/final.png -resize 900x900 -colors 128 doc/images/garfish_chan_routed.png
 
 # SIGN-OFF
-# Every level rebuilt to GDS, then the sign-off command on each level, the
-# partition first, beside the project's own checks. All of them run before
+# Release 1.1 rebuilt to GDS at both levels, both ECOs applied, then the
+# sign-off command on each level's ECO configuration, the partition first,
+# beside the project's own checks on the ECO's layout. All of them run before
 # the target fails. The density checks take about half an hour each, so they
 # run here and not in the landing checks. SIGNOFF_ARGS takes, for instance,
 # --record after a change that moves the recorded figures.
-OWN_CHECKS = route-check floorplan-check scan-shift equivalence flat-timing clock-budget lanes tm2-check \
-	density-check density-check-bad
+OWN_CHECKS = eco-route-check eco-floorplan-check eco-scan-shift eco-compare eco-compare-bad eco-equivalence \
+	eco-flat-timing eco-clock-budget eco-lanes eco-tm2-check eco-density-check density-check-bad
 SIGNOFF_ARGS ?=
 SIGNOFF_LOG = build/signoff/levels.log
 
 signoff: handoff
 	@mkdir -p $(dir $(SIGNOFF_LOG)); status=0; \
 	( levels=0; \
-	  $(SIGNOFF) run signoff/garfish_chan.toml $(SIGNOFF_ARGS) || levels=1; \
-	  $(SIGNOFF) run signoff/garfish_top.toml $(SIGNOFF_ARGS) || levels=1; \
+	  $(SIGNOFF) run signoff/garfish_chan_eco.toml $(SIGNOFF_ARGS) || levels=1; \
+	  $(SIGNOFF) run signoff/garfish_top_eco.toml $(SIGNOFF_ARGS) || levels=1; \
 	  exit $$levels ) > $(SIGNOFF_LOG) 2>&1 & levels=$$!; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	wait $$levels || status=1; \

@@ -52,23 +52,29 @@ density-check-bad: $(TOP_RESULTS)/6_final.gds
 
 # HAND-OFF
 # Both levels' views, the pad order, the lane reports and the constraints
-# written for them, gathered into one folder with a generated manifest.
+# written for them, gathered into one folder with a generated manifest. The
+# views are release 1.2's, the ECO's layout (flow/eco.mk).
 HANDOFF       ?= build/handoff
+HANDOFF_CHAN_VIEWS = build/eco/garfish_chan
+HANDOFF_TOP_VIEWS  = build/eco/garfish_top
+HANDOFF_LANES      = build/eco/lanes
+HANDOFF_LANES_TARGET = eco-lanes
 HANDOFF_RC     = min nom max
 HANDOFF_RC_min = fast
 HANDOFF_RC_nom = typical
 HANDOFF_RC_max = slow
-TOP_SPEFS      = $(HANDOFF_RC:%=$(TOP_BUILD)/spef/garfish_top_%.spef)
-CHAN_SPEFS     = $(HANDOFF_RC:%=$(CHAN_BUILD)/spef/garfish_chan_%.spef)
-LANE_REPORTS   = $(LANES_BUILD)/lane_report_slow.txt $(LANES_BUILD)/lane_report_fast.txt
+TOP_SPEFS      = $(HANDOFF_RC:%=$(HANDOFF_TOP_VIEWS)/spef/garfish_top_%.spef)
+CHAN_SPEFS     = $(HANDOFF_RC:%=$(HANDOFF_CHAN_VIEWS)/spef/garfish_chan_%.spef)
+LANE_REPORTS   = $(HANDOFF_LANES)/lane_report_slow.txt $(HANDOFF_LANES)/lane_report_fast.txt
 PAD_ORDER_DOCS = doc/floorplan.rst doc/integration.rst
 PAD_ORDER      = python3 scripts/pad_order.py --lef $(TOP_PLATFORM)/lef/sg13g2_io.lef \
 	--lef $(TOP_PLATFORM)/lef/bondpad_70x70.lef
 
-HANDOFF_TOP = $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_SPEFS) \
-	$(TOP_BUILD)/pad_order.rst
-HANDOFF_CHAN = $(CHAN_BUILD)/final.gds $(CHAN_BUILD)/garfish_chan.lef $(CHAN_BUILD)/garfish_chan_slow.lib \
-	$(CHAN_BUILD)/garfish_chan_typ.lib $(CHAN_BUILD)/garfish_chan_fast.lib $(CHAN_BUILD)/final.v $(CHAN_SPEFS)
+HANDOFF_TOP = $(HANDOFF_TOP_VIEWS)/final.gds $(HANDOFF_TOP_VIEWS)/final.def $(HANDOFF_TOP_VIEWS)/final.v \
+	$(TOP_SPEFS) $(HANDOFF_TOP_VIEWS)/pad_order.rst
+HANDOFF_CHAN = $(HANDOFF_CHAN_VIEWS)/final.gds $(HANDOFF_CHAN_VIEWS)/garfish_chan.lef \
+	$(HANDOFF_CHAN_VIEWS)/garfish_chan_slow.lib $(HANDOFF_CHAN_VIEWS)/garfish_chan_typ.lib \
+	$(HANDOFF_CHAN_VIEWS)/garfish_chan_fast.lib $(HANDOFF_CHAN_VIEWS)/final.v $(CHAN_SPEFS)
 
 .PHONY: handoff handoff-bad pad-order pad-order-bad
 
@@ -78,7 +84,7 @@ HANDOFF_CHAN = $(CHAN_BUILD)/final.gds $(CHAN_BUILD)/garfish_chan.lef $(CHAN_BUI
 # the layout at each corner in a session of its own. The hand-off gets them
 # as numbers, so one file for each mode and corner. The top's own figures do
 # not depend on the layout, so its files serve every corner.
-HANDOFF_SDC     = $(FINISH_BUILD)/sdc
+HANDOFF_SDC     = build/eco/finish/sdc
 HANDOFF_THREADS ?= 2
 HANDOFF_RUN     = $(PNR) -no_init -threads $(HANDOFF_THREADS) -exit
 HANDOFF_CORNERS = slow typ fast
@@ -102,13 +108,13 @@ HANDOFF_LIBS_fast = $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_
 	$(HANDOFF_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
 	$(foreach m,$(HANDOFF_SRAMS),$(HANDOFF_KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 
-$(CHAN_HANDOFF_SDCS): $(HANDOFF_SDC)/garfish_chan_%.sdc: $(CHAN_BUILD)/final.v $(CHAN_SPEFS) $(CHAN_SDC) \
+$(CHAN_HANDOFF_SDCS): $(HANDOFF_SDC)/garfish_chan_%.sdc: $(HANDOFF_CHAN_VIEWS)/final.v $(CHAN_SPEFS) $(CHAN_SDC) \
 		scripts/handoff_sdc.tcl
 	@mkdir -p $(@D)/logs
 	HANDOFF_SDC_SOURCE=constraints/garfish_chan_$(firstword $(subst _, ,$*)).sdc HANDOFF_SDC_OUT=$@ \
 	HANDOFF_SDC_CORNER=$(lastword $(subst _, ,$*)) HANDOFF_SDC_DESIGN=garfish_chan \
-	HANDOFF_SDC_NETLIST=$(CHAN_BUILD)/final.v \
-	HANDOFF_SDC_SPEF=$(CHAN_SPEF_DIR)/garfish_chan_$(CHAN_RC_$(lastword $(subst _, ,$*))).spef \
+	HANDOFF_SDC_NETLIST=$(HANDOFF_CHAN_VIEWS)/final.v \
+	HANDOFF_SDC_SPEF=$(HANDOFF_CHAN_VIEWS)/spef/garfish_chan_$(CHAN_RC_$(lastword $(subst _, ,$*))).spef \
 	HANDOFF_SDC_LIBS="$(HANDOFF_LIBS_$(lastword $(subst _, ,$*)))" \
 		$(HANDOFF_RUN) scripts/handoff_sdc.tcl > $(@D)/logs/garfish_chan_$*.log 2>&1 \
 		|| { tail -5 $(@D)/logs/garfish_chan_$*.log; exit 1; }
@@ -158,7 +164,7 @@ endef
 # their order agrees with the documents' tables.
 pad-order: $(TOP_BUILD)/pad_order.rst
 
-$(TOP_BUILD)/pad_order.rst: $(TOP_BUILD)/final.def scripts/pad_order.py $(PAD_ORDER_DOCS)
+%/pad_order.rst: %/final.def scripts/pad_order.py $(PAD_ORDER_DOCS)
 	$(PAD_ORDER) $(addprefix --doc ,$(PAD_ORDER_DOCS)) --def $< --out $@
 
 # Two copies must fail: the routed DEF with the ports of two neighbouring
@@ -188,9 +194,9 @@ pad-order-bad: $(TOP_BUILD)/final.def
 # A lane that misses its budget fails make lanes, yet its reports go into the
 # hand-off as they stand. Only a report without its result line, or without
 # a line for each lane, stops the hand-off.
-$(LANE_REPORTS) &: $(CHAN_BUILD)/final.v $(TOP_BUILD)/final.v scripts/lane_report.sh scripts/lane_report.tcl \
-		constraints/garfish_top_flat_func.sdc
-	$(MAKE) --no-print-directory lanes || echo "lanes: FAIL, the reports go into the hand-off as they stand"
+$(LANE_REPORTS) &: $(HANDOFF_CHAN_VIEWS)/final.v $(HANDOFF_TOP_VIEWS)/final.v scripts/lane_report.sh \
+		scripts/lane_report.tcl constraints/garfish_top_flat_func.sdc
+	$(MAKE) --no-print-directory $(HANDOFF_LANES_TARGET) || echo "lanes: FAIL, the reports go into the hand-off as they stand"
 
 # LANE REPORT CHECK
 # Both reports in the folder $(1).
@@ -224,31 +230,31 @@ CHAN_SDC_ITEMS = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
 
 handoff: $(HANDOFF_TOP) $(HANDOFF_CHAN) $(LANE_REPORTS) $(CHAN_HANDOFF_SDCS) $(TOP_HANDOFF_SDCS) \
 		scripts/handoff_manifest.py scripts/handoff_sdc_read.tcl
-	@$(call check_lane_reports,$(LANES_BUILD))
+	@$(call check_lane_reports,$(HANDOFF_LANES))
 	rm -rf $(HANDOFF)
 	python3 scripts/handoff_manifest.py $(HANDOFF) \
-		--item garfish_top/final.gds $(TOP_BUILD)/final.gds \
-			"chip layout, partitions merged, with seal ring and fill" "make top-gds" \
-		--item garfish_top/final.def $(TOP_BUILD)/final.def "routed chip, partitions as macros" "make top-final" \
-		--item garfish_top/final.v $(TOP_BUILD)/final.v "routed chip netlist, partitions as macros" "make top-final" \
-		$(call handoff_spefs,garfish_top,$(TOP_BUILD),chip) \
+		--item garfish_top/final.gds $(HANDOFF_TOP_VIEWS)/final.gds \
+			"chip layout, partitions merged, with seal ring and fill" "make eco-top" \
+		--item garfish_top/final.def $(HANDOFF_TOP_VIEWS)/final.def "routed chip, partitions as macros" "make eco-top" \
+		--item garfish_top/final.v $(HANDOFF_TOP_VIEWS)/final.v "routed chip netlist, partitions as macros" "make eco-top" \
+		$(call handoff_spefs,garfish_top,$(HANDOFF_TOP_VIEWS),chip) \
 		$(TOP_SDC_ITEMS) \
-		--item garfish_top/pad_order.rst $(TOP_BUILD)/pad_order.rst \
-			"pad order from the routed chip, checked against the documents" "make $(TOP_BUILD)/pad_order.rst" \
-		--item lanes/lane_report_slow.txt $(LANES_BUILD)/lane_report_slow.txt \
-			"lane skew, slow corner: $$(sed -n 's/^result slow: //p' $(LANES_BUILD)/lane_report_slow.txt)" "make lanes" \
-		--item lanes/lane_report_fast.txt $(LANES_BUILD)/lane_report_fast.txt \
-			"lane skew, fast corner: $$(sed -n 's/^result fast: //p' $(LANES_BUILD)/lane_report_fast.txt)" "make lanes" \
-		--item garfish_chan/final.gds $(CHAN_BUILD)/final.gds "partition layout" "make chan-gds" \
-		--item garfish_chan/garfish_chan.lef $(CHAN_BUILD)/garfish_chan.lef "partition abstract" "make chan-abstract" \
-		--item garfish_chan/garfish_chan_slow.lib $(CHAN_BUILD)/garfish_chan_slow.lib \
-			"partition timing, slow corner, from its extracted wires" "make chan-abstract" \
-		--item garfish_chan/garfish_chan_typ.lib $(CHAN_BUILD)/garfish_chan_typ.lib \
-			"partition timing, typical corner, from its extracted wires" "make chan-abstract" \
-		--item garfish_chan/garfish_chan_fast.lib $(CHAN_BUILD)/garfish_chan_fast.lib \
-			"partition timing, fast corner, from its extracted wires" "make chan-abstract" \
-		--item garfish_chan/final.v $(CHAN_BUILD)/final.v "routed partition netlist" "make chan-final" \
-		$(call handoff_spefs,garfish_chan,$(CHAN_BUILD),partition) \
+		--item garfish_top/pad_order.rst $(HANDOFF_TOP_VIEWS)/pad_order.rst \
+			"pad order from the routed chip, checked against the documents" "make $(HANDOFF_TOP_VIEWS)/pad_order.rst" \
+		--item lanes/lane_report_slow.txt $(HANDOFF_LANES)/lane_report_slow.txt \
+			"lane skew, slow corner: $$(sed -n 's/^result slow: //p' $(HANDOFF_LANES)/lane_report_slow.txt)" "make eco-lanes" \
+		--item lanes/lane_report_fast.txt $(HANDOFF_LANES)/lane_report_fast.txt \
+			"lane skew, fast corner: $$(sed -n 's/^result fast: //p' $(HANDOFF_LANES)/lane_report_fast.txt)" "make eco-lanes" \
+		--item garfish_chan/final.gds $(HANDOFF_CHAN_VIEWS)/final.gds "partition layout" "make eco-chan" \
+		--item garfish_chan/garfish_chan.lef $(HANDOFF_CHAN_VIEWS)/garfish_chan.lef "partition abstract" "make eco-chan" \
+		--item garfish_chan/garfish_chan_slow.lib $(HANDOFF_CHAN_VIEWS)/garfish_chan_slow.lib \
+			"partition timing, slow corner, from its extracted wires" "make eco-chan" \
+		--item garfish_chan/garfish_chan_typ.lib $(HANDOFF_CHAN_VIEWS)/garfish_chan_typ.lib \
+			"partition timing, typical corner, from its extracted wires" "make eco-chan" \
+		--item garfish_chan/garfish_chan_fast.lib $(HANDOFF_CHAN_VIEWS)/garfish_chan_fast.lib \
+			"partition timing, fast corner, from its extracted wires" "make eco-chan" \
+		--item garfish_chan/final.v $(HANDOFF_CHAN_VIEWS)/final.v "routed partition netlist" "make eco-chan" \
+		$(call handoff_spefs,garfish_chan,$(HANDOFF_CHAN_VIEWS),partition) \
 		$(CHAN_SDC_ITEMS)
 	sed -n 's/^result/lanes: result/p' $(LANE_REPORTS)
 	@( $(call read_handoff_sdcs,$(HANDOFF),$(FINISH_BUILD)/handoff_read) ) \
@@ -264,20 +270,20 @@ HANDOFF_BAD_SDC = $(HANDOFF_SDC)/garfish_chan_func_slow.sdc
 HANDOFF_BAD_VIEWS = $(HANDOFF_BAD)/sdc_views
 HANDOFF_BAD_READS = garfish_chan/misspelled.sdc:garfish_chan:slow garfish_chan/procedure.sdc:garfish_chan:slow
 
-handoff-bad: $(LANE_REPORTS) $(HANDOFF_BAD_SDC) $(CHAN_BUILD)/final.v $(CHAN_SPEF_DIR)/garfish_chan_max.spef
+handoff-bad: $(LANE_REPORTS) $(HANDOFF_BAD_SDC) $(HANDOFF_CHAN_VIEWS)/final.v $(HANDOFF_CHAN_VIEWS)/spef/garfish_chan_max.spef
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/lanes
-	sed '/^result slow: /d' $(LANES_BUILD)/lane_report_slow.txt > $(HANDOFF_BAD)/lanes/lane_report_slow.txt
-	cp $(LANES_BUILD)/lane_report_fast.txt $(HANDOFF_BAD)/lanes/
+	sed '/^result slow: /d' $(HANDOFF_LANES)/lane_report_slow.txt > $(HANDOFF_BAD)/lanes/lane_report_slow.txt
+	cp $(HANDOFF_LANES)/lane_report_fast.txt $(HANDOFF_BAD)/lanes/
 	! ( $(call check_lane_reports,$(HANDOFF_BAD)/lanes) ) > $(HANDOFF_BAD)/lanes.log 2>&1
 	grep "lane_report_slow.txt is missing or has no result line" $(HANDOFF_BAD)/lanes.log
 	! python3 scripts/handoff_manifest.py $(HANDOFF_BAD)/views \
-		--item lanes/lane_report_fast.txt $(LANES_BUILD)/lane_report_fast.txt "lane skew, fast corner" "make lanes" \
+		--item lanes/lane_report_fast.txt $(HANDOFF_LANES)/lane_report_fast.txt "lane skew, fast corner" "make lanes" \
 		--item garfish_top/garfish_top_max.spef $(HANDOFF_BAD)/missing.spef "chip parasitics, max RC" "none" \
 		> $(HANDOFF_BAD)/manifest.log 2>&1
 	grep "garfish_top_max.spef: no $(HANDOFF_BAD)/missing.spef" $(HANDOFF_BAD)/manifest.log
 	test ! -e $(HANDOFF_BAD)/views/MANIFEST.rst
 	mkdir -p $(HANDOFF_BAD_VIEWS)/garfish_chan
-	ln -s $(abspath $(CHAN_BUILD)/final.v $(CHAN_SPEF_DIR)/garfish_chan_max.spef) $(HANDOFF_BAD_VIEWS)/garfish_chan/
+	ln -s $(abspath $(HANDOFF_CHAN_VIEWS)/final.v $(HANDOFF_CHAN_VIEWS)/spef/garfish_chan_max.spef) $(HANDOFF_BAD_VIEWS)/garfish_chan/
 	sed 's/rep_data\[\*\]/rep_dta[*]/' $(HANDOFF_BAD_SDC) > $(HANDOFF_BAD_VIEWS)/garfish_chan/misspelled.sdc
 	! cmp -s $(HANDOFF_BAD_SDC) $(HANDOFF_BAD_VIEWS)/garfish_chan/misspelled.sdc
 	sed 's/^set core_inputs /set core_outside [at_mean_arrival core_clk]\n&/' $(HANDOFF_BAD_SDC) \

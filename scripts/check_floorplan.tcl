@@ -136,7 +136,15 @@ if {$level eq "garfish_chan"} {
   set used [expr {[area_of $cells] + [area_of $macros]}]
   set utilization [expr {100.0 * $used / ($free - $channel)}]
 }
-check utilization [expr {$utilization <= 66.0}] [format "%.1f%% (62%% planned, 66%% allowed after repair), %.0f um2 of cells and macros" $utilization $used]
+# A routed layout, such as an ECO's, also holds the clock tree and the
+# routed repair's cells, which the bound does not cover; its figure is
+# printed and not judged.
+set figure [format "%.1f%% (62%% planned, 66%% allowed after repair), %.0f um2 of cells and macros" $utilization $used]
+if {[info exists ::env(FLOORPLAN_ROUTED)] && $::env(FLOORPLAN_ROUTED)} {
+  puts "note  utilization: $figure, routed, not judged"
+} else {
+  check utilization [expr {$utilization <= 66.0}] $figure
+}
 
 # PINS
 proc pin_box {name} {
@@ -244,7 +252,7 @@ if {$level eq "garfish_top"} {
 proc chain_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
       lappend found [$iterm getInst]
     }
   }
@@ -270,7 +278,7 @@ proc chain_sink {net {depth 0} {limit 3} {inverted 0}} {
     if {![$iterm isInputSignal]} continue
     set cell [$iterm getInst]
     set master [[$cell getMaster] getName]
-    if {[string match sg13g2_buf* $master]} {
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
       set found [chain_sink [[$cell findITerm X] getNet] [expr {$depth + 1}] $limit $inverted]
     } elseif {[string match sg13g2_inv* $master]} {
       set found [chain_sink [[$cell findITerm Y] getNet] [expr {$depth + 1}] $limit [expr {!$inverted}]]
@@ -374,7 +382,7 @@ proc source_of {iterm} {
     if {[string match sg13g2_inv_* $master]} {
       set inverted [expr {!$inverted}]
       set net [[$driver findITerm A] getNet]
-    } elseif {[string match sg13g2_buf_* $master]} {
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
       set net [[$driver findITerm A] getNet]
     } elseif {[string match sg13g2_*lgcp_* $master]} {
       set net [[$driver findITerm CLK] getNet]
@@ -410,7 +418,7 @@ proc reaches_pad {net pad depth {inverted 0}} {
     } elseif {[string match sg13g2_inv_* $master]} {
       set output Y
       set flip 1
-    } elseif {![string match sg13g2_buf_* $master]} {
+    } elseif {![regexp {^sg13g2_(buf|dlygate)} $master]} {
       continue
     }
     if {[reaches_pad [[$cell findITerm $output] getNet] $pad [expr {$depth + 1}] [expr {$inverted ^ $flip}]]} {

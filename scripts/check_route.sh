@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Holds a routed level to the landing rules: no router DRC marker, no antenna
 # violation, and no negative slack in any mode and corner of the final report.
-# Usage: check_route.sh REPORTS_DIR LOGS_DIR
+# Usage: check_route.sh REPORTS_DIR LOGS_DIR [GLOBAL_ROUTE_LOG]
 set -uo pipefail
 reports=$1
 logs=$2
+global_route_log=${3:-$logs/5_1_grt.log}
 failures=0
 
 # ROUTER DRC
@@ -66,7 +67,7 @@ fi
 
 # GLOBAL ROUTE OVERFLOW
 # Recorded in the runs table, not judged: detailed routing decides.
-if overflow=$(python3 "$(dirname "$0")/grt_overflow.py" "$logs/5_1_grt.log"); then
+if overflow=$(python3 "$(dirname "$0")/grt_overflow.py" "$global_route_log"); then
   echo "note  global route: ${overflow##*: }"
 else
   echo "FAIL  global route: $overflow"

@@ -44,6 +44,7 @@ function_checks() {
   step unit make unit
   step outputs make outputs-four-state
   step function make function
+  step function_eco make function-eco
 }
 
 # BOTH LEVELS TO GDS
@@ -73,7 +74,10 @@ layout_checks() {
   # HAND-OFF
   step pad_order make pad-order
   step pad_order_bad make pad-order-bad
-  step handoff_bad make handoff-bad
+  # The hand-off takes release 1.2's views, which only make signoff builds;
+  # its negative test reads the release's.
+  step handoff_bad make handoff-bad HANDOFF_CHAN_VIEWS=build/garfish_chan HANDOFF_TOP_VIEWS=build/garfish_top \
+    HANDOFF_LANES=build/lanes HANDOFF_LANES_TARGET=lanes HANDOFF_SDC=build/finish/sdc
 }
 
 case "${1:-all}" in
