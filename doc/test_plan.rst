@@ -60,7 +60,8 @@ Every pulse that a run follows to its results is also held to the exact cycle
 counts of the interface (*Garfish-PPC interface*, Cycle counts): the bench
 works out ``CAPTURE_CYCLES``, ``PULSE_CYCLES`` and each lane's first sample
 from the edges it drove at the pins, and ``XFORM_CYCLES`` from the number of
-butterfly units.
+butterfly units. Every ``STATUS`` read is held to the missed counts of the
+result handshake model, which stay 0 unless a run drops results on purpose.
 
 .. list-table::
    :header-rows: 1
@@ -94,11 +95,16 @@ butterfly units.
        and the flush held off and the chip reset passed straight through (also
        alone as ``+test=test_mode``)
    * - ``+test=ring_restart``
-     - the ring clock stopped while one pulse ends and restarted so that the
-       ring takes that result in each of six core cycles around the next
-       pulse's result, two of them between its angle and its result; ``ANGLE``
-       read at once against the model of the pulse that the ring must hold
-       then, and every register of the next pulse after it
+     - The ring clock is stopped across one, two, three and eleven
+       completions, and restarted so that the ring takes a waiting result in
+       each of seven core cycles around the next pulse's result. After every
+       restart each result register, result count and missed count of both
+       levels is compared with the result handshake model, in which the first
+       result is kept and later ones are dropped and counted up to 15. Every
+       level drops more than 15. A core soft reset and a lane soft reset come
+       inside a handshake, and the chip reset comes with the core clock or the
+       ring clock held while a result waits. Each is followed by a read in the
+       first ring cycle after the reset ends
    * - ``lane_fifo_tb`` (``make unit``)
      - unit testbench of ``lane_rx``, ``cdc_fifo`` and the wrappers, from a
        random start; each reset and clear alone and together, at and below the
@@ -165,24 +171,34 @@ Domain resets
        the model; with its clock back the lane leaves reset by itself and the
        next pulse takes all four
    * - ring domain alone
-     - ``domains``
+     - ``domains``, ``ring_restart``
      - ring clock stopped through the chip reset: the core takes a trigger and
        completes the pulse, which reaches the ring registers when the clock
-       returns and matches the model
+       returns and matches the model. In ``ring_restart`` the reset comes
+       while a result waits for the stopped ring, which loses it. Of the three
+       pulses that complete while the ring is in reset, the first reaches
+       every level's registers and the other two are counted in ``missed``
    * - core domain alone
-     - ``domains``
+     - ``domains``, ``ring_restart``
      - core clock stopped through the chip reset: the ring serves ``ID`` and
        ``TIMEOUT``, reports every partition in reset and holds a memory read
-       with ``mem_busy`` until the core runs; the word then matches
+       with ``mem_busy`` until the core runs; the word then matches. In
+       ``ring_restart`` the reset comes while a result waits for the stopped
+       ring. The result is lost, every result register, result count and
+       missed count reads its reset value, and the next pulse reaches the ring
    * - access in the first cycle after
-     - ``domains``
+     - ``domains``, ``ring_restart``
      - a frame whose strobe is high when the ring leaves reset is dropped and
        the next frame served; a trigger in the first core cycle after the core
-       leaves reset is accepted with all four lanes or ignored
+       leaves reset is accepted with all four lanes or ignored. A read whose
+       head meets the first ring edge after the ring's reset ends is ignored
+       and not forwarded, and one edge later it is served. A read at the first
+       ring edge after the core's reset ends is served
    * - ring clock paused across a result
-     - ``domains``
+     - ``domains``, ``ring_restart``
      - the ring takes a finished pulse whole, its block exponent included,
-       while the next pulse is transformed
+       while the next pulse is transformed. With the clock stopped across
+       several results, each level keeps the first and counts the others
    * - minimum length, together, random start, each cycle of a transfer
      - as the chip reset
      - a domain reset is the chip reset seen in one domain
@@ -202,14 +218,19 @@ Core soft reset
      - with the chip idle: status, counters and results keep their values and
        the next pulse matches the model
    * - in mid-traffic
-     - ``fifo_resets``, ``lost_lane``, ``resets``
+     - ``fifo_resets``, ``lost_lane``, ``resets``, ``ring_restart``
      - at twelve points through a pulse, one of them inside the partitions'
        delay division: busy falls, no abort is counted, no result register changes,
-       and the next pulse matches the model
+       and the next pulse matches the model. In ``ring_restart`` the write acts
+       at the first ring edge after the top holds a result, so the core sees
+       it inside the handshake: the result reaches the ring and ``missed``
+       keeps its value
    * - access in the first cycle after
-     - ``resets``
+     - ``resets``, ``ring_restart``
      - a trigger at 0, 6, 24 and 54 core cycles after the clearing frame: a
-       pulse that matches the model or an ignored trigger, never an abort
+       pulse that matches the model or an ignored trigger, never an abort. A
+       read whose head reaches the top at the first ring edge after the
+       clearing write acts is served and shows the new ``PULSE_COUNT``
    * - minimum length
      - all of the above
      - longer than the minimum, as written over the ring
@@ -240,14 +261,19 @@ Lane soft reset
        its results; written and cleared while the lane clocks are stopped, it
        leaves every partition reporting ``in_reset``
    * - in mid-traffic
-     - ``fifo_resets``, ``resets``
+     - ``fifo_resets``, ``resets``, ``ring_restart``
      - 18 points through a capture and the transform: the pulse aborts with
        the lane in reset named late, no result changes, the next pulse matches
-       the model
+       the model. In ``ring_restart`` partition 2 takes the write while the
+       ring clock is stopped across a result, and the reset starts at the
+       restart, inside the partition's handshake: the result reaches the ring
+       and ``missed`` keeps its value
    * - access in the first cycle after
-     - ``resets``
+     - ``resets``, ``ring_restart``
      - a trigger right after the clearing frame: a pulse that matches the
-       model or an ignored trigger
+       model or an ignored trigger. A read of the partition's ``STATUS`` whose
+       head reaches it at the first ring edge after the clearing write acts is
+       served
    * - minimum length
      - ``lane_fifo_tb``
      - three lane cycles and one lane cycle, alone and with the core side
@@ -303,6 +329,10 @@ Not covered
 
 - A chip reset in each cycle of a result crossing from the core to the ring.
   The chip reset clears both sides, and no run steps it through the toggle.
+- The restart offsets step the ring's take through seven core cycles around
+  one result cycle. Three of them fall where the interface allows both
+  outcomes, and there the testbench accepts either as long as every register
+  and count agrees with it.
 - A chip reset behind a ring write is checked on the ring side only
   (``TIMEOUT``); the core's copy is not read back.
 - The end of a core soft reset is met at four points, not in each core cycle.
