@@ -4,7 +4,9 @@ Garfish-PPC design review
 The plan was reviewed against the requirements before any design work, by
 readers who had no part in it. Each finding below is a case worked through the
 plan that failed. The specification and the implementation carry the fix named
-in the table. Rows DR-13 to DR-17 come from a second reading of the plan. The
+in the table. Rows DR-13 to DR-17 come from a second reading of the plan, and
+rows DR-30 to DR-39 from a reading of the result handshake of release 1.2,
+with only the requirements, the interface and the change's plan. The
 last column names the bench run (``+test=NAME``), script or flow run that covers
 the row. A row whose cover is not yet run says so.
 
@@ -278,7 +280,98 @@ the row. A row whose cover is not yet run says so.
        complete while ``ring_clk`` is stopped return the toggle to the level
        that the ring last saw, and the ring takes neither.
      - low
-     - Not changed in the RTL. The interface requires the ring clock to run
-       while results complete and states what is lost otherwise.
-     - ``+test=ring_restart`` stops the ring clock across one result only; a
-       scratch run with two showed the loss (not in the run list)
+     - Release 1.2, as an ECO on the released layouts: the ring side's copy
+       of the toggle returns to the core as an acknowledge, the core holds a
+       new result only once the last one is acknowledged, and a pulse that
+       finds the last one unacknowledged is dropped and counted in
+       ``STATUS.missed`` (*Garfish-PPC interface*, Result handshake).
+     - ``+test=ring_restart``: one, two and three completions with the ring
+       clock stopped, and the restart at each core cycle around a completion
+   * - DR-30
+     - After a ring clock stop, the top completes pulse A up to 551 core
+       cycles after the partitions, so with the clock stopped in between the
+       top keeps A while each partition keeps B, and the four partitions'
+       synchronisers can resolve one ring edge apart. A host then pairs the
+       top's angle with the channels' phases of another pulse.
+     - medium
+     - The interface states that each level and each partition keeps its own
+       first unacknowledged pulse, and gives the host a rule for accepting a
+       set: no level's ``missed`` changed and every count went up by exactly
+       one.
+     - ``+test=ring_restart`` compares each level with its own model after
+       every restart; no run stops the clock between the partitions' and the
+       top's completions of one pulse
+   * - DR-31
+     - The reset text said that no domain is reset while the other side keeps
+       a handshake open, which is false where ``ring_clk`` is stopped as
+       ``rst_n`` rises and the core completes a pulse before the ring leaves
+       reset.
+     - low
+     - Reworded: no domain's reset asserts alone, but one domain can stay in
+       reset after the other has left it, and the case is given.
+     - ``+test=ring_restart``, ring domain held in reset
+   * - DR-32
+     - The copy cycle was given as about three ring cycles. With the ring
+       domain held in reset when its clock starts, the copy comes at the
+       fifth edge, which broke the stated four.
+     - low
+     - The interface counts the edges: copy at the third ring edge after the
+       toggle changes, or after a restart, the fifth after a held ring reset
+       ends; the acknowledge at the second core edge after the copy.
+     - ``+test=ring_restart`` reads ``PULSE_COUNT`` in the first frame after
+       each restart
+   * - DR-33
+     - ``PULSE_COUNT`` was "completed pulses", which no longer holds once
+       pulses are dropped, and results taken plus missed had no taken count
+       at the top.
+     - medium
+     - ``PULSE_COUNT`` is the results taken by the ring; taken plus
+       ``missed`` give the completed pulses at each level.
+     - ``+test=ring_restart``
+   * - DR-34
+     - Register text still read "last pulse", and it was not said whether
+       completion, ``STATUS.busy`` and the next trigger wait for the
+       handshake.
+     - low
+     - "The pulse last taken"; completion does not wait for the handshake.
+     - ``+test=ring_restart`` (triggers while a result waits)
+   * - DR-35
+     - A copy between the data nibbles of a read could return a value half
+       old and half new.
+     - medium
+     - No fault in the RTL: the node takes the whole register at the first
+       data nibble. The interface now says so.
+     - the node's RTL (``ring_node``); no run places a copy at each nibble
+   * - DR-36
+     - A result that the ring took can be replaced by the next before the
+       host reads it, with ``missed`` unchanged.
+     - low
+     - Documented: the result count or ``PULSE_COUNT`` going up by more than
+       one shows it.
+     - not run as a case of its own
+   * - DR-37
+     - With ``core_clk`` stopped as ``rst_n`` rises, a ``TIMEOUT``,
+       ``REP_DATA_LO`` or ``MEM_ADDR`` write crosses on a toggle that the core's
+       reset holds still, and two such writes cancel.
+     - medium
+     - Not changed (release 1.1 behaves alike). The interface states the
+       outcome and that these registers must be written after the core has
+       left reset.
+     - not run: ``+test=domains`` and ``+test=ring_restart`` hold the core in
+       reset but write none of these registers then
+   * - DR-38
+     - A soft reset or flush in the cycle of a completion had no stated
+       outcome.
+     - low
+     - Stated: the pulse ends without a result, neither taken nor counted.
+     - ``+test=resets`` ends pulses with a soft reset at twelve points;
+       ``+test=ring_restart`` puts one inside a handshake after the
+       completion; none in the completion cycle itself
+   * - DR-39
+     - The ECO plan did not say that a new flop takes a leaf of its own
+       clock, nor that shift mode times the new flops and chain links.
+     - low
+     - The ECO takes each flop's leaf from the tree of a released flop of
+       the same domain, and times and repairs both modes at both corners.
+     - ECO stage logs, sign-off crossings and slack, scan shift run on the
+       ECO netlists (run 60)

@@ -260,9 +260,13 @@ A node starts a frame only on a rising strobe that it saw out of reset. A
 strobe that is high when reset ends starts no frame. Between frames the
 strobe must be low for at least two cycles.
 
-``ring_clk`` must keep running while pulses complete. Results of pulses that
-complete while it is stopped can be lost (*Garfish-PPC interface*, Top node
-registers).
+``ring_clk`` may stop while pulses complete (release 1.2). Each level then
+keeps the first pulse that the ring has not taken and counts the later ones
+in ``STATUS.missed``, at bits [7:4] of each partition and [15:12] of the top.
+After a stop the levels may hold different pulses, so a host that combines
+their results checks the counts as *Garfish-PPC interface*, Result
+handshake, describes. Release 1.1 lost both results of two pulses that
+completed while the clock was stopped, with nothing to show it.
 
 Test mode
 ---------
@@ -404,7 +408,7 @@ timing session. The hand-off's files carry it as numbers, measured on the
 routed partition with the hand-off's SPEF at each corner. The delays count
 from the register nearest the mean, which each file names. Inputs take its
 late arrival for ``-max`` and its early one for ``-min``, and outputs the
-other way round. ``make handoff`` measured these arrivals on the release 1.0
+other way round. ``make handoff`` measured these arrivals on the release 1.2
 layout, in ns:
 
 .. list-table::
@@ -417,21 +421,21 @@ layout, in ns:
      - fast, early / late
    * - functional
      - ``core_clk``
-     - 1.632 / 1.847
-     - 0.998 / 1.128
-     - 0.638 / 0.724
+     - 1.986 / 2.232
+     - 1.205 / 1.358
+     - 0.761 / 0.861
    * - functional
      - ``ring_clk``
-     - 0.661 / 0.756
-     - 0.409 / 0.470
-     - 0.266 / 0.308
+     - 0.665 / 0.760
+     - 0.411 / 0.472
+     - 0.267 / 0.309
    * - scan shift
      - ``core_clk``
-     - 1.651 / 1.856
-     - 1.005 / 1.136
-     - 0.643 / 0.728
+     - 2.022 / 2.274
+     - 1.225 / 1.384
+     - 0.773 / 0.876
 
-We compared every port's worst setup and hold slack under these files with
+On the release 1.0 files we compared every port's worst setup and hold slack with
 the project's own constraints in both modes, at the slow and fast corners.
 Inputs agree within 2 ps. Two differences remain:
 

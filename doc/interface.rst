@@ -229,7 +229,8 @@ Unused bits read 0. Writes to read-only registers are ignored.
      - 0
      - [0] ``busy``; [1] ``aborted`` (last pulse); [2] ``rep_dropped``; [3] ``mem_busy``;
        [7:4] ``late_lanes`` (the lanes that held the last aborted pulse back);
-       [11:8] ``included`` (last accepted pulse)
+       [11:8] ``included`` (last accepted pulse); [15:12] ``missed``, results
+       that the ring did not take (release 1.2)
    * - 0x3
      - ``TIMEOUT``
      - RW
@@ -240,7 +241,7 @@ Unused bits read 0. Writes to read-only registers are ignored.
      - ``PULSE_COUNT``
      - R
      - 0
-     - completed pulses, modulo 2^16
+     - results taken by the ring (see Result handshake), modulo 2^16
    * - 0x5
      - ``EVENT_COUNT``
      - R
@@ -250,7 +251,7 @@ Unused bits read 0. Writes to read-only registers are ignored.
      - ``ANGLE``
      - R
      - 0
-     - [10:0] angle of the last pulse, in 1/256 of a beam
+     - [10:0] angle of the pulse last taken, in 1/256 of a beam
    * - 0x7
      - ``BEAM``
      - R
@@ -260,13 +261,13 @@ Unused bits read 0. Writes to read-only registers are ignored.
      - ``CAPTURE_CYCLES``
      - R
      - 0
-     - core cycles from the first pop to the 256th, both included, last pulse
-       (see Cycle counts)
+     - core cycles from the first pop to the 256th, both included, pulse last
+       taken (see Cycle counts)
    * - 0x9
      - ``PULSE_CYCLES``
      - R
      - 0
-     - cycle of the last pulse's result, from cycle 0 (see Cycle counts)
+     - cycle of the result of the pulse last taken, from cycle 0 (see Cycle counts)
    * - 0xA
      - ``REP_ADDR``
      - RW
@@ -300,24 +301,123 @@ Unused bits read 0. Writes to read-only registers are ignored.
 
 ``STATUS.busy`` is 1 from acceptance until the results are written or the abort
 has ended. ``STATUS.rep_dropped`` and ``late_lanes`` hold until the next accepted
-trigger. Result registers change only at the end of a completed pulse, all in
-the same ring cycle, about three ring cycles after the core has them.
+trigger. Result registers change only when the ring takes a pulse's results, all in
+the same ring cycle (see Result handshake).
 
-The ring clock must run while results complete. Each level hands its results
-to the ring on a toggle, which the ring takes when it sees the toggle change.
-If two pulses complete while ``ring_clk`` is stopped, the toggle returns to the
-level that the ring last saw, and the ring takes neither pulse. The partitions
-then keep their older registers 0x3 to 0xA and result count, and the top keeps
-its older ``PULSE_COUNT``, ``ANGLE``, ``BEAM``, ``CAPTURE_CYCLES`` and
-``PULSE_CYCLES``. With three pulses the ring takes only the last, and each
-count goes up by one. ``STATUS`` and ``EVENT_COUNT`` are not lost, because the
-core holds their snapshot until the ring acknowledges it and then sends the
-newer values.
+Results reach the ring as described in Result handshake below.
 
 ``REP_ADDR`` increments after every ``REP_DATA_LO`` write, also when the word is
 dropped. A ``MEM_ADDR`` write while ``STATUS.mem_busy`` is 1 is kept, so
 ``MEM_DATA`` holds the word of the last address written once ``mem_busy`` falls.
 Banks 5 to 7 read 0.
+
+Result handshake
+~~~~~~~~~~~~~~~~
+
+Each level passes its results from the core clock to the ring clock on a
+handshake. When a pulse completes, the core holds its results and changes a
+request toggle. The ring side takes the held results when its synchronised
+copy of the toggle changes, and that copy goes back to the core as the
+acknowledge. The core holds a new result only while the acknowledge equals the
+request. The results are the partition's registers 0x3 to 0xA and its result
+count, and the top's ``PULSE_COUNT``, ``ANGLE``, ``BEAM``, ``CAPTURE_CYCLES`` and
+``PULSE_CYCLES``. A pulse completes when the top's ``STATUS.busy`` falls with a
+result, and when a partition's result count would go up. Completion does not
+wait for the handshake, so ``STATUS.busy``, ``smp_idle`` and the next trigger
+are not held up by a result that the ring has not taken.
+
+Counting ring edges from the core edge at which the toggle changes, the first
+stage of the ring side's synchroniser samples at the first ring edge, the
+second at the second, and the results are copied at the third. The core sees
+the acknowledge at the second core edge after the copy and can hold a new
+result in the cycle that begins there. A synchroniser that resolves late adds
+one edge on either side, so the round trip takes at most 4 ring and 3 core
+cycles, far less than the shortest pulse interval.
+
+A pulse that completes while the level's last result is still unacknowledged is
+dropped, and that level's ``STATUS.missed`` goes up by one. The ring therefore
+keeps the first unacknowledged pulse, not the newest. We chose this because the
+held registers then stay unchanged from the request until the acknowledge, so
+the ring always copies one whole pulse without a second set of registers, and
+``missed`` tells the host how many later pulses it did not get. A result that
+the ring has taken is replaced by the next one that it takes, whether the host
+read it or not; a result count or ``PULSE_COUNT`` that goes up by more than one
+between two reads shows this.
+
+``missed`` counts from ``rst_n``, stops at 15 (it does not wrap) and is not
+cleared by the soft resets, so a level's results taken plus its ``missed`` give
+the pulses that it completed since reset, up to that limit. ``missed`` reaches
+the ring in Gray code through a two-flop synchroniser a bit, and reads the new
+value from the second ring edge after the drop. It is not taken together with the results, so a
+read may show the drop before or after the ring takes the pulse that was kept.
+
+For example, with ``ring_clk`` stopped from before the partitions complete
+pulse A until after they complete C, the ring takes A at the third edge after
+the restart, each partition's result count goes up by one and its ``missed``
+by two, and likewise at the top if its own completions of A to C fall inside
+the stop.
+
+Each level, and each partition, keeps its own first unacknowledged pulse. The
+top completes a pulse up to 551 core cycles after the partitions, and the four
+partitions' synchronisers can resolve one ring edge apart, so after the ring
+clock stops the levels can hold results of different pulses. A host that reads
+a pulse's results from every level takes them as one set only if no level's
+``missed`` changed since its last accepted set and every level's result count,
+and ``PULSE_COUNT``, went up by exactly one. Otherwise it discards the set and
+takes the next pulse, which every level keeps once the ring clock runs.
+
+The top's ``STATUS`` fields other than ``missed``, and ``EVENT_COUNT``, reach the
+ring as a snapshot with its own handshake, which sends the newest values once
+the ring has acknowledged the last snapshot, so they are never lost.
+
+A read takes the whole 16-bit register in the cycle of its first data nibble,
+so a copy in the middle of a read frame never gives a value that is half old
+and half new.
+
+Resets and the handshake
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``rst_n`` clears both sides of every handshake at once: the held results, the
+toggle, the acknowledge and ``missed`` at both levels read 0, and a result that
+was held is lost with the rest of the core's state. No domain's reset asserts
+alone, because every domain's reset comes from ``rst_n``, which asserts them all
+together. Each domain leaves reset on its own clock, at the second rising edge
+after ``rst_n`` rises, so one domain can stay in reset after the other has left
+it:
+
+- If ``ring_clk`` is stopped when ``rst_n`` rises, the ring domain stays in reset
+  while the core runs. A pulse that completes meanwhile is held, later ones are
+  counted in ``missed``, and the ring takes the held one at the fifth edge
+  after its clock starts: the reset ends at the second, and the copy follows
+  three edges later.
+- If ``core_clk`` is stopped when ``rst_n`` rises, the core stays in reset and no
+  result is held. The ring reads the reset values. A ``CONTROL`` write is seen
+  by the core once it runs. A ``TIMEOUT``, ``REP_DATA_LO`` or ``MEM_ADDR`` write in
+  that time crosses on a toggle that the core's reset holds still, so it is
+  taken when the core leaves reset only if an odd number of writes of that
+  register came since ``rst_n``, and is lost otherwise. Write them after the
+  core has left reset.
+- The soft resets (the top's ``CONTROL.core_reset``, a partition's
+  ``CONTROL.lane_reset`` and the flush) do not touch the handshake or
+  ``missed``. A result held when one starts still reaches the ring. A soft
+  reset or flush that is active in the cycle in which a pulse would complete
+  ends that pulse without a result, which is neither taken nor counted.
+
+A ring node sees a frame only if the strobe was low in the cycle before its
+head, sampled with the node out of reset. A frame whose head comes at the first
+ring edge after the node's reset ends is therefore ignored and not forwarded,
+and a frame whose head comes one edge later is served.
+
+Release 1.1
+^^^^^^^^^^^
+
+In release 1.1 the core held each result whenever it completed and changed the
+toggle, with no acknowledge. If two pulses completed while ``ring_clk`` was
+stopped, the toggle returned to the level that the ring last saw and the ring
+took neither, with nothing to show it. With three, the ring took only the last.
+The held registers could also change while the ring was copying them, if a
+pulse completed as the ring clock restarted. ``STATUS`` bits [7:4] of the
+partitions and [15:12] of the top read 0.
 
 Cycle counts
 ~~~~~~~~~~~~
@@ -406,8 +506,8 @@ Partition node registers (hops 1 to 4)
      - ``STATUS``
      - R
      - 0
-     - [0] ``in_reset``; [1] ``busy``; [2] ``overflow``; [3] ``first_error``; [15:8] results taken
-       modulo 256
+     - [0] ``in_reset``; [1] ``busy``; [2] ``overflow``; [3] ``first_error``; [7:4] ``missed``,
+       results that the ring did not take (release 1.2); [15:8] results taken modulo 256
    * - 0x3
      - ``PEAK_BIN``
      - R
@@ -437,17 +537,17 @@ Partition node registers (hops 1 to 4)
      - ``XFORM_CYCLES``
      - R
      - 0
-     - core cycles of the last transform (see Cycle counts)
+     - core cycles of the transform of the pulse last taken (see Cycle counts)
    * - 0x9
      - ``FIRST_I``
      - R
      - 0
-     - [9:0] I of the first sample captured in the last pulse
+     - [9:0] I of the first sample captured in the pulse last taken
    * - 0xA
      - ``FIRST_Q``
      - R
      - 0
-     - [9:0] Q of the first sample captured in the last pulse
+     - [9:0] Q of the first sample captured in the pulse last taken
 
 Addresses 0xB to 0xF read 0. ``STATUS.overflow`` (a sample arrived at a full
 FIFO) holds until the first sample of the next capture, and a flush does not

@@ -435,12 +435,33 @@ Crossings
      - held data, taken on a synchronised toggle
    * - core
      - ring
-     - results, status, memory data
+     - results
+     - held data, taken on a synchronised toggle that the ring side returns as
+       the acknowledge (release 1.2)
+   * - ring
+     - core
+     - result acknowledge
+     - two-flop synchroniser (release 1.2)
+   * - core
+     - ring
+     - missed count (Gray)
+     - two-flop synchroniser per bit (release 1.2)
+   * - core
+     - ring
+     - status, memory data
      - held data, taken on a synchronised toggle
    * - pad
      - core
      - ``trigger``
      - two-flop synchroniser
+
+Each level holds a completed pulse's results in the core until the ring side
+has taken them, and drops and counts a pulse that completes before then
+(release 1.2). The interface gives the handshake, the count, the cycles and
+what the resets do (*Garfish-PPC interface*, Result handshake). In release
+1.1 the core replaced its held results at every completion, so two pulses
+that completed while the ring clock was stopped were both lost without a
+trace.
 
 Resets
 ------

@@ -267,3 +267,15 @@ eco-tm2-check: eco
 eco-density-check: $(ECO_TOP)/final.gds
 	$(call run_density,$<,$(ECO_BUILD)/finish/density)
 	test "$$(cat $(ECO_BUILD)/finish/density.status)" -eq 0
+
+# PICTURES
+# Each level's routed layout with the cells that its ECO added marked.
+ECO_PICTURE = $(or $(PYTHON_EXE),python3) scripts/eco_picture.py --lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef
+
+.PHONY: eco-pictures
+
+eco-pictures: $(ECO_CHAN)/final.def $(ECO_TOP)/final.def scripts/eco_picture.py
+	$(ECO_PICTURE) --lef $(TOP_PLATFORM)/lef/$(CHAN_BANK).lef --start $(CHAN_BUILD)/final.def \
+		--eco $(ECO_CHAN)/final.def --out doc/images/garfish_chan_eco.png
+	$(ECO_PICTURE) $(addprefix --lef ,$(TOP_VIEW_LEFS:$(CHAN_LEF)=$(ECO_CHAN)/garfish_chan.lef)) \
+		--start $(TOP_BUILD)/final.def --eco $(ECO_TOP)/final.def --out doc/images/garfish_top_eco.png

@@ -511,3 +511,13 @@ last column.
      - 0
      - die 8.50 mm2
      - `release 1.1 <19-release-signoff.rst>`_
+   * - 60
+     - both
+     - release 1.2 ECO on run 58's layout (``make eco``): result handshake spliced in, new cells placed with every released cell locked, touched nets routed again, hold repaired on the ECO's nets alone; every own check on the ECO's layout passes; sign-off's layout, timing and frozen checks pass at both levels
+     - +0.199 partition, +0.141 top (sign-off); flat +0.136
+     - 0.00
+     - +0.019 partition, +0.095 top (sign-off); flat +0.231 slow, +0.051 fast
+     - partition 12, top 111 tracks (incremental route)
+     - 0
+     - die 8.50 mm2
+     - `release 1.2 ECO <20-result-handshake-eco.rst>`_

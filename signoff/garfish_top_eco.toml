@@ -8,12 +8,32 @@ gds = "build/eco/garfish_top/final.gds"
 
 # RELEASE 1.1 LAYOUT
 # The ECO changes release 1.1's routed top, with the partitions' new views
-# in the same places. Fill cells under the new cells give way to them; the
-# others keep their names and places.
+# in the same places.
 [frozen]
 start = "build/garfish_top/final.def"
 keep = ["placement", "pins", "pin_order", "outline"]
 reason = "release 1.2 adds the result handshake to release 1.1's layout as an ECO"
+
+# ECO GOALS
+# From the ECO's own estimate. Cells: the patch's 52 cells as synthesized,
+# a leaf buffer for each eight new flops of a tree (up to three), and up to
+# five hold buffers in front of each of the four new synchroniser first
+# stages, which shift mode clocks from the core tree.
+[[goal]]
+figure = "cells_added"
+max = 75
+
+# Nets: about 110 whose pins change (the patch's own, the nets that it taps,
+# the leaves, resets and scan enables that its flops join and the scan links
+# that it cuts), and up to as many again that the router moves aside.
+[[goal]]
+figure = "nets_rerouted"
+max = 200
+
+# No released cell moves.
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # CORNERS
 # The pads' own timing views join the kit's cells at each corner.
