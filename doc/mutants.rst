@@ -91,11 +91,28 @@ check that catches it on purpose.
      - ``build/mut_chan2``
      - 96.7% (29 of 30)
      - 90% (18 of 20)
+   * - ``garfish_top_eco``
+     - release 1.2, the patched sources
+     - ``build/signoff/garfish_top_eco.function``
+     - 86.7% (26 of 30)
+     - 90% (18 of 20)
+   * - ``garfish_chan_eco``
+     - release 1.2, the patched sources
+     - ``build/signoff/garfish_chan_eco.function``
+     - 96.7% (29 of 30)
+     - 90% (18 of 20)
 
 The later rows follow the edge trim: release 1.0's sign-off run, then runs
 with the trim kept as a delay line, before and after the exact cycle counts
 and the ring restart run joined the testbench. The last two of each level
-used ``-j 4`` (top) and ``-j 3`` (partition).
+used ``-j 4`` (top) and ``-j 3`` (partition). The release 1.2 rows are
+``make function-eco`` (``-j 8``) on the patched sources, whose new
+expressions give each level a draw of its own. The partition's draw has the
+three survivors of release 1.1 (13, 97 and the never-reset ``trigger_q``,
+numbered 109 there). The top's has release 1.1's five under new numbers (1,
+15, 18, 24 and 91 for 1, 15, 18, 23 and 92) and one more in control logic,
+109 below, which no input sequence tells apart from the design. Its control
+figure is therefore 90%, against 95% in release 1.1's draw.
 
 Survivors
 ---------
@@ -235,6 +252,24 @@ Mutants are named as in the report, by number and change.
        users, the lane's start synchroniser and the edge detector in
        ``chan_ctrl``, leave reset with their history at 1, so a 1 left in
        ``trigger_q`` by a stopped core clock is never taken as an edge.
+
+Release 1.2's top draws one survivor that release 1.1's draw did not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - verdict
+   * - top (release 1.2)
+     - 109: ``rtl/peak_interp.sv:221``, the case match for ``FORM`` stuck at 1,
+       in the logic of ``u_chan2.u_peak.negative``
+     - Equivalent. ``negative`` then also takes the sign of the drop
+       difference in ``DIVIDE``, ``FRACTION`` and the unused states, as
+       ``IDLE`` and ``LOCATE`` come first in the case. The drops change only
+       in ``LOCATE``, which always passes ``FORM`` before ``DIVIDE``, so the
+       value taken is the one that ``FORM`` took. ``negative`` is read only in
+       ``FRACTION``, after ``FORM``.
 
 Limits of the figures
 ---------------------

@@ -149,5 +149,47 @@ the routed repair), scan shift through all six chains, equivalence of both
 ECO netlists with the patched RTL, flat timing, core clock budget, lane
 report and TopMetal2 spacing all pass.
 
-Not run in run 60: the function groups, the gate-level runs, power, IR
-drop, DRC and LVS of the ECO configurations, and the density check.
+The density check of the ECO's chip GDS passes as well. The sign-off
+groups without layout (``make function-eco``, on the patched sources with
+the release 1.2 testbench):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition, 1.1
+     - partition, 1.2
+     - top, 1.1
+     - top, 1.2
+   * - coverage, lines / branches
+     - 99.563 / 98.98%
+     - 99.565 / 98.987%
+     - 99.595 / 98.867%
+     - 99.598 / 98.878%
+   * - mutants, all / control
+     - 96.7 / 90%
+     - 96.7 / 90%
+     - 86.7 / 95%
+     - 86.7 / 90%
+   * - bench, pulse interval
+     - 1,958 cycles
+     - 1,959 cycles
+     - 1,958 cycles
+     - 1,959 cycles
+
+The top's control figure fell because its draw changed: the patch adds
+expressions, and the command draws from each expression's text. The new
+draw holds release 1.1's five survivors under new numbers and one more,
+mutant 109 (``peak_interp`` ``FORM`` match stuck at 1 in the logic of
+``negative``), which no input sequence tells apart from the design
+(*Garfish-PPC mutant survivors*). No test can catch it, and the draw is not
+changed, so the figure stays at 90% against 95%. The pulse interval figure
+moved by one cycle with the testbench: release 1.1's testbench gives 1,958
+on the patched RTL as well, so the change comes from the new stimulus (among
+its changes, a slower core clock while the replica loads, and lane clocks
+that wait rather than tick while stopped), which moves the lanes' phase
+against the core clock. Each testbench compares the measured pulse with the
+exact count that it works out from the pins.
+
+Not run in run 60: the gate-level runs, power, IR drop, DRC and LVS of the
+ECO configurations; the clean-checkout run below ran them.
