@@ -37,14 +37,19 @@ listed() {
 }
 
 # SOURCES AND BENCHES
-# These need no layout, so they run beside the layout steps, in a process
-# of their own with its own log.
+# These need no layout, so they run beside the layout steps, in two
+# processes of their own with their own logs: release 1.1's sources, and
+# release 1.2's patched copy. Each takes four jobs, which with the layout's
+# eight threads fills the machine.
 function_checks() {
   step lock make lock
   step unit make unit
   step outputs make outputs-four-state
-  step function make function
-  step function_eco make function-eco
+  step function make function FUNCTION_JOBS=4
+}
+
+function_eco_checks() {
+  step function_eco make function-eco FUNCTION_JOBS=4
 }
 
 # BOTH LEVELS TO GDS
@@ -84,30 +89,43 @@ case "${1:-all}" in
   function)
     function_checks
     ;;
+  function_eco)
+    function_eco_checks
+    ;;
   layout)
     layout_checks
     ;;
   all)
-    # The content dates are recorded once before the two processes start,
-    # so that they never write the record at the same time.
+    # The content dates are recorded once before the processes start, so
+    # that they never write the record at the same time. The patched copy
+    # is made here too, before both function processes read it.
     mkdir -p build/landing
     python3 scripts/content_times.py build/content_times.json || exit 1
-    "$0" function > build/landing/function.log 2>&1 &
-    function_pid=$!
+    make --no-print-directory eco-source > build/landing/eco_source.log 2>&1 || { cat build/landing/eco_source.log; exit 1; }
+    pids=()
+    for group in function function_eco; do
+      "$0" "$group" > "build/landing/$group.log" 2>&1 &
+      pids+=($!)
+    done
     layout_checks
-    wait "$function_pid"
-    function_status=$?
-    echo "=== checks without layout, from build/landing/function.log"
-    cat build/landing/function.log
-    summary=$(tail -n 1 build/landing/function.log)
-    if [[ "$summary" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
-      passed=$((passed + BASH_REMATCH[1]))
-      failed=$((failed + BASH_REMATCH[2]))
-      [ "$function_status" -ne 0 ] && failures+=("$(sed -n 's/^failed steps: //p' build/landing/function.log)")
-    else
-      failed=$((failed + 1))
-      failures+=("checks without layout: no summary line, exit $function_status")
-    fi
+    index=0
+    for group in function function_eco; do
+      wait "${pids[$index]}"
+      status=$?
+      index=$((index + 1))
+      log=build/landing/$group.log
+      echo "=== checks without layout, from $log"
+      cat "$log"
+      summary=$(tail -n 1 "$log")
+      if [[ "$summary" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
+        passed=$((passed + BASH_REMATCH[1]))
+        failed=$((failed + BASH_REMATCH[2]))
+        [ "$status" -ne 0 ] && failures+=("$(sed -n 's/^failed steps: //p' "$log")")
+      else
+        failed=$((failed + 1))
+        failures+=("$group: no summary line, exit $status")
+      fi
+    done
     ;;
   *)
     echo "unknown group: $1"
