@@ -517,10 +517,14 @@ Not signed off
 --------------
 
 The README states the sign-off runs of the released layout and their
-results: both levels pass sign-off, the partition also with the release bars. The chip was not run with the release bars, since its die target stays open. The die is 8.50 mm2 against 7 mm2,
-because the kit's SRAMs are larger than the requirements assumed. Every lane
-meets its budget at both corners (spread, insertion, setup and hold), the
-core clock's skew over both levels is 0.350 ns at slow against 0.6 ns, and
-the top's utilization is 62.7% after placement. The partition's hold slack
-in sign-off is small (+0.019 ns at the bank data inputs, fast corner,
-shift mode).
+results. Release 1.2 passes sign-off at both levels on the ECO's
+configurations, the partition also with the release bars. The chip was not
+run with the release bars, since its die target stays open. The die is 8.50
+mm2 against 7 mm2, because the kit's SRAMs are larger than the requirements
+assumed. The top's control mutant figure is 90% in release 1.2's draw,
+against 95% in release 1.1's, for an equivalent survivor. Every lane meets
+its budget at both corners (spread, insertion, setup and hold), the core
+clock's skew over both levels is 0.350 ns at slow against 0.6 ns, and the
+top's utilization is 62.7% after placement. The partition's hold slack in
+sign-off is small (+0.019 ns at the bank data inputs, fast corner, shift
+mode).

@@ -193,3 +193,52 @@ exact count that it works out from the pins.
 
 Not run in run 60: the gate-level runs, power, IR drop, DRC and LVS of the
 ECO configurations; the clean-checkout run below ran them.
+
+Clean-checkout sign-off (run 61)
+--------------------------------
+
+Run 61 is ``make signoff SIGNOFF_ARGS="--record -j 4"`` at eight threads from
+a clean checkout of commit ``063a542``, with an empty build folder. It
+rebuilt release 1.1 at both levels, applied both ECOs, wrote the hand-off
+and ran every own check on the ECO's layouts, then the sign-off command on
+each ECO configuration, the partition first. It took 138 minutes, with two
+runs of the landing checks sharing the machine. The ECO's layouts equal run
+60's; every own check gave the figures above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and run
+     - verdict
+     - figures
+   * - ``garfish_chan_eco``, ``--record -j 4``
+     - SIGNOFF PASS, 30 checks passed
+     - setup +0.199 ns, hold +0.019 ns; IR drop 0.029%; DRC 0 and LVS
+       passes; power 12.0 mW; frozen: 48 cells added, 158 nets rerouted, 0
+       moved; goals met
+   * - ``garfish_chan_eco``, ``--release -j 4``, a run of its own
+     - SIGNOFF PASS, 31 checks passed, the record among them (35 minutes)
+     - as the record run
+   * - ``garfish_top_eco``, ``--record -j 4``, after the partition
+     - SIGNOFF PASS, 31 checks passed
+     - setup +0.141 ns, hold +0.095 ns; IR drop 0.57%; DRC 0 with seal ring
+       and fill; LVS passes; power 67.3 mW; frozen: 65 cells added, 128 nets
+       rerouted, 0 moved; goals met
+
+The power and IR drop figures are lower than release 1.1's (17.3 and
+98.4 mW; 0.050% and 0.92%). The sign-off command takes them from the
+testbench's workload run, whose stimulus changed with release 1.2's
+testbench (among other things the replica is loaded at a quarter of the
+core clock rate); the ECO adds 48 and 65 cells, which cannot lower the power
+by a third. The two releases' power was not compared on one stimulus. The chip was not run with
+``--release``: its die stays open, as in release 1.1.
+
+Own checks of run 61: route checks of both ECO layouts (no router DRC
+marker, no antenna violation, worst slack +0.08 and +0.11 ns, incremental
+global route overflow 12 and 111 tracks with free tracks on every edge),
+floorplan and scan checks of both, scan shift through all six chains (4 x
+2,977, 1,492 and 1,493 flops, no mismatch), the register comparison with
+release 1.1 and its failing copy, equivalence of both ECO netlists, flat
+timing, core clock budget, lane reports, TopMetal2 spacing (1,637 shapes),
+density of the chip's GDS (every layer within its bounds) and its failing
+copy, and the hand-off with every constraints file read back: all pass.

@@ -521,3 +521,13 @@ last column.
      - 0
      - die 8.50 mm2
      - `release 1.2 ECO <20-result-handshake-eco.rst>`_
+   * - 61
+     - both
+     - release 1.2: clean-checkout ``make signoff`` at 063a542, release 1.1 rebuilt and both ECOs applied, the layout of run 60, every own check passes; partition SIGNOFF PASS (30 checks, 31 with ``--release``), chip SIGNOFF PASS (31 checks)
+     - +0.199 partition, +0.141 top (sign-off); flat +0.136
+     - 0.00
+     - +0.019 partition, +0.095 top (sign-off); flat +0.231 slow, +0.051 fast
+     - partition 12, top 111 tracks (incremental route)
+     - 0
+     - die 8.50 mm2
+     - `release 1.2 ECO <20-result-handshake-eco.rst>`_

@@ -15,6 +15,22 @@ garfish_chan,setup_slack_ns,0.199495
 garfish_chan,synth_cells,22816
 garfish_chan,timed_endpoints,18552
 garfish_chan,wire_length_um,1.34097e+06
+garfish_chan_eco,bench_capture_cycles,792
+garfish_chan_eco,bench_pulse_interval_cycles,1959
+garfish_chan_eco,bench_transform_cycles,584
+garfish_chan_eco,cell_area_um2,419981
+garfish_chan_eco,core_area_um2,930823
+garfish_chan_eco,die_area_um2,930823
+garfish_chan_eco,excepted_endpoints,2852
+garfish_chan_eco,exceptions,16
+garfish_chan_eco,hold_slack_ns,0.01906
+garfish_chan_eco,max_delays_ns,21.9
+garfish_chan_eco,period_ns,6.45
+garfish_chan_eco,power_mw,12.0413
+garfish_chan_eco,setup_slack_ns,0.199208
+garfish_chan_eco,synth_cells,22867
+garfish_chan_eco,timed_endpoints,18650
+garfish_chan_eco,wire_length_um,1.35198e+06
 garfish_top,bench_capture_cycles,792
 garfish_top,bench_pulse_interval_cycles,1958
 garfish_top,bench_transform_cycles,584
@@ -31,3 +47,19 @@ garfish_top,setup_slack_ns,0.141343
 garfish_top,synth_cells,15832
 garfish_top,timed_endpoints,17941
 garfish_top,wire_length_um,1.24422e+06
+garfish_top_eco,bench_capture_cycles,792
+garfish_top_eco,bench_pulse_interval_cycles,1959
+garfish_top_eco,bench_transform_cycles,584
+garfish_top_eco,cell_area_um2,354681
+garfish_top_eco,core_area_um2,4.93652e+06
+garfish_top_eco,die_area_um2,8.49722e+06
+garfish_top_eco,excepted_endpoints,2702
+garfish_top_eco,exceptions,17
+garfish_top_eco,hold_slack_ns,0.094744
+garfish_top_eco,max_delays_ns,66.45
+garfish_top_eco,period_ns,6.45
+garfish_top_eco,power_mw,67.3306
+garfish_top_eco,setup_slack_ns,0.141343
+garfish_top_eco,synth_cells,15839
+garfish_top_eco,timed_endpoints,18039
+garfish_top_eco,wire_length_um,1.25416e+06

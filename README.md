@@ -36,7 +36,17 @@ same locked limits, a `[frozen]` table on release 1.1's routed layout, and
 goals on the ECO's figures. `make handoff` builds the hand-off from the
 ECO's layouts.
 
-RELEASE_RUN_PARAGRAPH
+Release 1.2 is the design and layout of commit `063a542`; the commits
+after it add records, notes and the grouping of the landing checks. From a
+clean checkout of that commit, `make signoff SIGNOFF_ARGS="--record -j 4"`
+at eight threads (run 61, 138 minutes, with other runs sharing the machine)
+rebuilt release 1.1 at both levels, applied both ECOs, wrote the hand-off
+and ran every own check on the ECO's layouts, all of which pass. Both ECO
+configurations are signed off: the partition SIGNOFF PASS with 30 checks,
+and again with the release bars (`--release`, SIGNOFF PASS, 31 checks, the record among them); the chip
+SIGNOFF PASS with 31 checks. The chip was not run with `--release`, since
+its die target stays open (below). Figures are in `runs/signoff.csv` and
+the ECO record.
 
 | ECO figure | partition | top |
 |---|---|---|
@@ -101,7 +111,23 @@ SIGNOFF PASS, the partition also with `--release` (`runs/19-release-signoff.rst`
 
 The figures below come from the runs named beside them (records in `runs/`).
 
-TARGET_TABLE
+| target | specification | measured | from |
+|---|---|---|---|
+| core clock, slow corner with 5% OCV | 6.45 ns (155 MHz) | flat over both levels: setup +0.136 ns, hold +0.231 ns slow, +0.051 ns fast; sign-off: partition +0.199 / +0.019 ns, top +0.141 / +0.095 ns | run 61, own flat timing and sign-off |
+| transform, two butterfly units | at most 600 cycles | 584 | bench, `+test=workload` |
+| pulse interval | at most 2,000 cycles | 1,959 (1,958 with release 1.1's testbench, whose stimulus differs) | bench, `+test=workload` |
+| capture, first to 256th pop | at most 800 cycles | 792 | bench, `+test=lanes` |
+| instances | about 120,000 (25,000 a partition, 17,000 the top) | 103,359 over both levels as sign-off counts them (4 x 22,011 + 15,315); synthesis of the patched sources 4 x 22,867 + 15,839 = 107,307 | run 61, sign-off |
+| die with pad ring | at most 7 mm2 | 8.50 mm2 (missed, listed) | die area record |
+| utilization | 62% | meets: partition 62.0% at the synthesized netlist with scan, the measure that sizes the outline (64.0% placed, release 1.1); top 62.7% placed | run 59, floorplan check |
+| lane clock insertion | at most 3.5 ns | 3.25 ns slow, 1.53 ns fast | run 61, lane report |
+| lane data-to-clock spread | at most 1.0 ns | 0.48 to 0.51 ns slow, 0.49 to 0.50 ns fast | run 61, lane report |
+| lane setup and hold slack | at least 0.5 ns | setup 2.82 ns, hold 2.17 ns | run 61, lane report |
+| core clock insertion | at most 5.9 ns | 3.32 ns slow, 1.35 ns fast | run 61, core clock budget |
+| core clock skew, every sink of both levels | at most 0.6 ns | 0.350 ns slow, 0.148 ns fast, over 12,956 sinks | run 61, core clock budget |
+| static IR drop | 1.5% a level | partition 0.029%, top 0.57% (release 1.2's workload run; 0.050% and 0.92% in release 1.1's) | run 61, sign-off |
+| equivalence of the routed netlists | equal to the RTL | both ECO netlists equivalent to the patched RTL, `scan_en` and `test_mode` at 0; the scan shift run covers the chains | run 61 |
+| sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS, 30 checks, and SIGNOFF PASS, 31 checks, with `--release`; top: SIGNOFF PASS, 31 checks (not run with `--release`, the die open) | run 61, `runs/signoff.csv` |
 
 RTL freeze was declared at commit `096faff`. The one RTL change since in
 release 1.1, the lane inputs' edge trim, names the failing lane report of
@@ -151,11 +177,13 @@ with release 1.1, flat timing, core clock budget, lane report, TopMetal2
 spacing and density, and the hand-off with its reading) do not fit in the
 landing checks' half hour; only `make signoff` runs them, and `make eco`
 builds the ECO's layouts alone. The steps that need no layout (the lock, the unit benches, the
-four-state run and the sign-off groups) run beside the layout steps, in a
-process of their own whose log is `build/landing/function.log`. On a clean
-clone of commit `a969ba3`, with an empty HOME and the machine otherwise
-idle, the whole run took 25 minutes 48 seconds at eight threads, 24 steps
-passed. Other targets: `make bench` (the chip bench in Verilator),
+four-state run and the sign-off groups) run beside the layout steps, in two
+processes of their own whose logs are `build/landing/function.log` and
+`build/landing/function_eco.log`. On a clean clone of commit `5bc2b38`, with
+an empty HOME, the whole run took 38 minutes 51 seconds at eight threads,
+25 steps passed, with a sign-off run of the chip (four jobs) sharing the
+machine; the two function processes took 36 minutes each and the layout
+steps 30. Other targets: `make bench` (the chip bench in Verilator),
 `make bench-four-state` and `make outputs-four-state` (four-state runs,
 `tools/`), `make route`, `make gds`, `make extract` (each level's SPEF at
 min, nominal and max RC), `make handoff` (the hand-off views and their
