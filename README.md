@@ -96,8 +96,12 @@ Weaknesses that pass but are thin or untested:
   repair holds 0.08 ns on its own extraction; a margin of 0.12 ns left a
   bank enable's wire over the antenna ratio (run 56).
 - The ECO's new cells sit up to about 300 um from the logic that they serve
-  in the partition, where no site was free nearer; their paths have several
-  nanoseconds to spare.
+  in the partition, where no site was free nearer; no path through them is
+  the worst, since sign-off's setup and hold slack are release 1.1's.
+- Sign-off's power and IR drop come from the testbench's workload run,
+  whose stimulus changed with release 1.2's testbench: 12.0 and 67.3 mW,
+  0.029% and 0.57%, against 17.3 and 98.4 mW, 0.050% and 0.92% in release
+  1.1. The two releases were not compared on one stimulus.
 - The lane trim is sized at the slow corner, which leaves the fast corner's
   I and Q clock edges 0.29 ns apart; the fill is timed as grounded metal and
   one partition's fill stands for all four; GatPoly and Metal2 density are
