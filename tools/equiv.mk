@@ -1,7 +1,7 @@
 # EQUIVALENCE
 EQUIV_BUILD        ?= build/equiv
-EQUIV_CHAN_NETLIST ?= build/garfish_chan/final.v
-EQUIV_TOP_NETLIST  ?= build/garfish_top/final.v
+EQUIV_CHAN_NETLIST ?= $(CHAN_BUILD)/final.v
+EQUIV_TOP_NETLIST  ?= $(TOP_BUILD)/final.v
 EQUIV_WALL         ?= 900
 EQUIV_THREADS      ?= 2
 

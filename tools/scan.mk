@@ -3,8 +3,8 @@
 # shifted in the simulator for the traced lengths. Neither target builds a
 # netlist: each fails where one is missing.
 SCAN_BUILD        ?= build/scan
-SCAN_CHAN_NETLIST ?= build/garfish_chan/final.v
-SCAN_TOP_NETLIST  ?= $(firstword $(wildcard build/garfish_top/final.v) build/garfish_top/placed.v)
+SCAN_CHAN_NETLIST ?= $(CHAN_BUILD)/final.v
+SCAN_TOP_NETLIST  ?= $(firstword $(wildcard $(TOP_BUILD)/final.v) $(TOP_BUILD)/placed.v)
 SCAN_SEED         ?= 1
 SCAN_BREAK_CHAIN  ?= 2
 

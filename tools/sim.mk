@@ -49,3 +49,11 @@ bench-four-state-random: $(POPPY_BUILD)/files.f
 
 outputs-four-state: $(POPPY_BUILD)/files.f
 	@$(call poppy_run,+test=outputs,,)
+
+# POWER WINDOW
+# The workload run with a monitor that prints each trigger's time, from
+# which the power window is taken.
+.PHONY: power-window-run
+power-window-run: $(POPPY_BUILD)/files.f scripts/power_window.sv
+	$(POPPY) sim -f $(POPPY_BUILD)/files.f scripts/power_window.sv $(POPPY_OPTIONS) --top power_window \
+	  +test=workload +period_ns=$(BENCH_PERIOD) > $(POPPY_BUILD)/window.log 2>&1
