@@ -1,0 +1,107 @@
+{
+  "top": "garfish_chan",
+  "files": [
+    "build/power/src/rtl/garfish_pkg.sv",
+    "build/power/src/rtl/clock_gate.sv",
+    "build/power/src/rtl/clock_mux.sv",
+    "build/power/src/rtl/edge_trim.sv",
+    "build/power/src/rtl/sync_2ff.sv",
+    "build/power/src/rtl/reset_sync.sv",
+    "build/power/src/rtl/lane_rx.sv",
+    "build/power/src/rtl/cdc_fifo.sv",
+    "build/power/src/rtl/ring_node.sv",
+    "build/power/src/rtl/chan_regs.sv",
+    "build/power/src/rtl/sram_64x64.sv",
+    "build/power/src/rtl/twiddle_rom.sv",
+    "build/power/src/rtl/fft_bfly.sv",
+    "build/power/src/rtl/fft_banks.sv",
+    "build/power/src/rtl/fft_ctrl.sv",
+    "build/power/src/rtl/fft_engine.sv",
+    "build/power/src/rtl/dechirp.sv",
+    "build/power/src/rtl/peak_interp.sv",
+    "build/power/src/rtl/cordic_phase.sv",
+    "build/power/src/rtl/bin_out.sv",
+    "build/power/src/rtl/chan_ctrl.sv",
+    "build/power/src/rtl/garfish_chan.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 6.45,
+      "target_ns": 6.45
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "garfish_tb",
+    "files": [
+      "build/power/src/rtl/sram_256x32.sv",
+      "build/power/src/rtl/sram_2p_256x32.sv",
+      "build/power/src/rtl/pad_in.sv",
+      "build/power/src/rtl/pad_out.sv",
+      "build/power/src/rtl/replica_bcast.sv",
+      "build/power/src/rtl/transpose_buf.sv",
+      "build/power/src/rtl/spatial_fft.sv",
+      "build/power/src/rtl/angle_interp.sv",
+      "build/power/src/rtl/pulse_seq.sv",
+      "build/power/src/rtl/top_regs.sv",
+      "build/power/src/rtl/garfish_top.sv",
+      "build/power/src/model/garfish_model_pkg.sv",
+      "build/power/src/tb/next_chip_node.sv",
+      "build/power/src/tb/garfish_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_chan0",
+    "plusargs": [
+      "+test=workload",
+      "+test=strong",
+      "+test=lanes",
+      "+test=fifo_resets",
+      "+test=lost_lane",
+      "+test=overrun",
+      "+test=disabled",
+      "+test=ring",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=extremes",
+      "+test=domains",
+      "+test=ring_restart"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/power/src/model/garfish_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/garfish_chan/config.mk",
+    "sdc": [
+      "constraints/garfish_chan_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_transform_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
