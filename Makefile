@@ -14,17 +14,19 @@ include tools/scan.mk
 include tools/equiv.mk
 include flow/chan.mk
 include flow/top.mk
+include flow/gating.mk
 include flow/extract.mk
 include flow/lanes.mk
 include flow/checks.mk
 include flow/finish.mk
 include flow/fill.mk
 include flow/eco.mk
+include flow/power.mk
 
 SIGNOFF ?= signoff
 LEVELS  := garfish_chan garfish_top
 
-.PHONY: test unit bench lock function function-eco early floorplan-check place route route-check gds handoff doc-pictures tm2-check tm2-check-bad signoff clean
+.PHONY: test unit bench lock function function-eco function-power early floorplan-check place route route-check gds doc-pictures tm2-check tm2-check-bad signoff signoff-eco clean
 
 # UNIT BENCHES
 unit:
@@ -55,12 +57,20 @@ function-eco: eco-source
 	status=0; $(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level)_eco.toml --only lock,design,bench,coverage,mutants \
 		-j $(FUNCTION_JOBS) --out build/signoff/$(level)_eco.function || status=1;) exit $$status
 
+# The same groups for release 1.3, on its patched copy of the sources.
+function-power: power-source
+	status=0; $(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level)_power.toml --only lock,design,bench,coverage,mutants \
+		-j $(FUNCTION_JOBS) --out build/signoff/$(level)_power.function || status=1;) exit $$status
+
 # PLACEMENT AT FULL SIZE
 place: chan-place chan-abstract top-placed
 
+EARLY_CHAN_CONFIG ?= signoff/garfish_chan.toml
+EARLY_TOP_CONFIG  ?= signoff/garfish_top.toml
+
 early:
-	$(SIGNOFF) run signoff/garfish_chan.toml --early build/garfish_chan/placed.def
-	$(SIGNOFF) run signoff/garfish_top.toml --early build/garfish_top/placed.def
+	$(SIGNOFF) run $(EARLY_CHAN_CONFIG) --early $(CHAN_BUILD)/placed.def
+	$(SIGNOFF) run $(EARLY_TOP_CONFIG) --early $(TOP_BUILD)/placed.def
 
 # FLOORPLAN AND SCAN RULES
 CHECK_FLOORPLAN = openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
@@ -68,14 +78,14 @@ CHAN_CHECK_LEFS = $(CHAN_PLATFORM)/lef/sg13g2_tech.lef $(CHAN_PLATFORM)/lef/sg13
 	$(CHAN_PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
 floorplan-check: chan-place top-placed
-	LEVEL=garfish_chan DEF=build/garfish_chan/placed.def CONFIG=flow/garfish_chan/config.mk \
+	LEVEL=garfish_chan DEF=$(CHAN_BUILD)/placed.def CONFIG=flow/garfish_chan/config.mk \
 		LEFS="$(CHAN_CHECK_LEFS)" $(CHECK_FLOORPLAN)
 	LEVEL=garfish_chan CONFIG=flow/garfish_chan/config.mk LEFS="$(CHAN_CHECK_LEFS)" \
-		scripts/check_floorplan_bad.sh build/garfish_chan/placed.def $(CHECK_FLOORPLAN)
-	LEVEL=garfish_top DEF=build/garfish_top/placed.def CONFIG=flow/garfish_top/config.mk \
+		scripts/check_floorplan_bad.sh $(CHAN_BUILD)/placed.def $(CHECK_FLOORPLAN)
+	LEVEL=garfish_top DEF=$(TOP_BUILD)/placed.def CONFIG=flow/garfish_top/config.mk \
 		LEFS="$(TOP_LEFS) $(TOP_PLATFORM)/lef/bondpad_70x70.lef" $(CHECK_FLOORPLAN)
 	LEVEL=garfish_top CONFIG=flow/garfish_top/config.mk LEFS="$(TOP_LEFS) $(TOP_PLATFORM)/lef/bondpad_70x70.lef" \
-		scripts/check_floorplan_bad_top.sh build/garfish_top/placed.def $(CHECK_FLOORPLAN)
+		scripts/check_floorplan_bad_top.sh $(TOP_BUILD)/placed.def $(CHECK_FLOORPLAN)
 
 # ROUTED LEVELS
 CHAN_REPORTS = $(CHAN_BUILD)/reports/ihp-sg13g2/garfish_chan/base
@@ -112,26 +122,47 @@ doc-pictures: $(CHAN_BUILD)/final.png $(TOP_BUILD)/final.png
 	convert $(CHAN_BUILD)/final.png -resize 900x900 -colors 128 doc/images/garfish_chan_routed.png
 
 # SIGN-OFF
-# Release 1.1 rebuilt to GDS at both levels, both ECOs applied, then the
-# sign-off command on each level's ECO configuration, the partition first,
-# beside the project's own checks on the ECO's layout. All of them run before
-# the target fails. The density checks take about half an hour each, so they
-# run here and not in the landing checks. SIGNOFF_ARGS takes, for instance,
-# --record after a change that moves the recorded figures.
-OWN_CHECKS = eco-route-check eco-floorplan-check eco-scan-shift eco-compare eco-compare-bad eco-equivalence \
-	eco-flat-timing eco-clock-budget eco-lanes eco-tm2-check eco-density-check density-check-bad
+# Release 1.3 built to GDS at both levels with its hand-off, then the
+# sign-off command on each level's configuration, the partition first,
+# beside the project's own checks on the same layouts. The grid's current
+# density is checked on the sign-off command's own drop analysis once both
+# levels have run. All of them run before the target fails. The density
+# checks take about half an hour each, so they run here and not in the
+# landing checks. SIGNOFF_ARGS takes, for instance, --record after a change
+# that moves the recorded figures.
+OWN_CHECKS = power-route-check power-floorplan-check power-scan-shift power-equivalence power-flat-timing \
+	power-clock-budget power-lanes power-tm2-check power-density-check power-density-check-bad \
+	power-window power-window-bad gating-proof gating-proof-bad
 SIGNOFF_ARGS ?=
 SIGNOFF_LOG = build/signoff/levels.log
 
 signoff: handoff
 	@mkdir -p $(dir $(SIGNOFF_LOG)); status=0; \
 	( levels=0; \
-	  $(SIGNOFF) run signoff/garfish_chan_eco.toml $(SIGNOFF_ARGS) || levels=1; \
-	  $(SIGNOFF) run signoff/garfish_top_eco.toml $(SIGNOFF_ARGS) || levels=1; \
+	  $(SIGNOFF) run signoff/garfish_chan_power.toml $(SIGNOFF_ARGS) || levels=1; \
+	  $(SIGNOFF) run signoff/garfish_top_power.toml $(SIGNOFF_ARGS) || levels=1; \
 	  exit $$levels ) > $(SIGNOFF_LOG) 2>&1 & levels=$$!; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	wait $$levels || status=1; \
 	grep "^SIGNOFF\|^FAIL" $(SIGNOFF_LOG); \
+	$(MAKE) --no-print-directory current-density current-density-bad || status=1; \
+	exit $$status
+
+# Release 1.2, as it was signed off: release 1.1 rebuilt, both ECOs applied,
+# and the sign-off command and the own checks on the ECO's layouts.
+ECO_CHECKS = eco-route-check eco-floorplan-check eco-scan-shift eco-compare eco-compare-bad eco-equivalence \
+	eco-flat-timing eco-clock-budget eco-lanes eco-tm2-check eco-density-check density-check-bad
+ECO_SIGNOFF_LOG = build/signoff/levels_eco.log
+
+signoff-eco: eco
+	@mkdir -p $(dir $(ECO_SIGNOFF_LOG)); status=0; \
+	( levels=0; \
+	  $(SIGNOFF) run signoff/garfish_chan_eco.toml $(SIGNOFF_ARGS) || levels=1; \
+	  $(SIGNOFF) run signoff/garfish_top_eco.toml $(SIGNOFF_ARGS) || levels=1; \
+	  exit $$levels ) > $(ECO_SIGNOFF_LOG) 2>&1 & levels=$$!; \
+	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	wait $$levels || status=1; \
+	grep "^SIGNOFF\|^FAIL" $(ECO_SIGNOFF_LOG); \
 	exit $$status
 
 # WHAT CI RUNS

@@ -12,6 +12,8 @@ CHAN_BANK     := RM_IHPSG13_1P_64x64_c2_bm_bist
 CHAN_BANK_LIBS := $(CHAN_LIBS)/$(CHAN_BANK)_slow_1p08V_125C.lib \
 	$(CHAN_LIBS)/$(CHAN_BANK)_fast_1p32V_m55C.lib $(CHAN_LIBS)/$(CHAN_BANK)_typ_1p20V_25C.lib
 
+CHAN_CONFIG   ?= flow/garfish_chan/config.mk
+
 CHAN_TOP_ONLY := garfish_top pad_in pad_out replica_bcast transpose_buf spatial_fft \
 	angle_interp pulse_seq top_regs sram_256x32 sram_2p_256x32
 CHAN_RTL := rtl/garfish_pkg.sv $(filter-out rtl/garfish_pkg.sv $(CHAN_TOP_ONLY:%=rtl/%.sv), \
@@ -21,7 +23,7 @@ CHAN_SDC := constraints/garfish_chan_func.sdc constraints/garfish_chan_shift.sdc
 
 CHAN_LATENCY  := $(CHAN_BUILD)/core_latency.txt
 
-CHAN_ORFS = $(ORFS) DESIGN_CONFIG=$(CHAN_ROOT)/flow/garfish_chan/config.mk \
+CHAN_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath $(CHAN_CONFIG)) \
 	WORK_HOME=$(abspath $(CHAN_BUILD)) FLOW_VARIANT=base CHAN_ROOT=$(CHAN_ROOT) \
 	CHAN_NETLIST=$(abspath $(CHAN_NETLIST)) CHAN_LIBS=$(abspath $(CHAN_LIBS)) \
 	CORE_LATENCY_FILE=$(abspath $(CHAN_LATENCY))
@@ -62,7 +64,7 @@ $(CHAN_RESULTS)/1_synth.odb: $(CHAN_NETLIST)
 # FLOORPLAN
 chan-floorplan: $(CHAN_RESULTS)/2_floorplan.odb
 
-$(CHAN_RESULTS)/2_floorplan.odb: $(CHAN_RESULTS)/1_synth.odb flow/garfish_chan/config.mk \
+$(CHAN_RESULTS)/2_floorplan.odb: $(CHAN_RESULTS)/1_synth.odb flow/garfish_chan/config.mk $(CHAN_CONFIG) \
 		flow/scripts/chan_outline.tcl flow/scripts/chan_scan_swap.tcl \
 		flow/scripts/chan_macros.tcl flow/scripts/chan_pins.tcl flow/scripts/chan_pdn.tcl \
 		flow/scripts/common_tracks.tcl flow/scripts/common_layers.tcl flow/scripts/common_rows.tcl

@@ -52,13 +52,14 @@ density-check-bad: $(TOP_RESULTS)/6_final.gds
 
 # HAND-OFF
 # Both levels' views, the pad order, the lane reports and the constraints
-# written for them, gathered into one folder with a generated manifest. The
-# views are release 1.2's, the ECO's layout (flow/eco.mk).
+# written for them, gathered into one folder with a generated manifest, from
+# the level folders of the make that runs it: make handoff runs it on
+# release 1.3's layouts (flow/power.mk).
 HANDOFF       ?= build/handoff
-HANDOFF_CHAN_VIEWS = build/eco/garfish_chan
-HANDOFF_TOP_VIEWS  = build/eco/garfish_top
-HANDOFF_LANES      = build/eco/lanes
-HANDOFF_LANES_TARGET = eco-lanes
+HANDOFF_CHAN_VIEWS = $(CHAN_BUILD)
+HANDOFF_TOP_VIEWS  = $(TOP_BUILD)
+HANDOFF_LANES      = $(LANES_BUILD)
+HANDOFF_LANES_TARGET = lanes
 HANDOFF_RC     = min nom max
 HANDOFF_RC_min = fast
 HANDOFF_RC_nom = typical
@@ -76,7 +77,7 @@ HANDOFF_CHAN = $(HANDOFF_CHAN_VIEWS)/final.gds $(HANDOFF_CHAN_VIEWS)/garfish_cha
 	$(HANDOFF_CHAN_VIEWS)/garfish_chan_slow.lib $(HANDOFF_CHAN_VIEWS)/garfish_chan_typ.lib \
 	$(HANDOFF_CHAN_VIEWS)/garfish_chan_fast.lib $(HANDOFF_CHAN_VIEWS)/final.v $(CHAN_SPEFS)
 
-.PHONY: handoff handoff-bad pad-order pad-order-bad
+.PHONY: handoff-views handoff-views-bad pad-order pad-order-bad
 
 # HAND-OFF CONSTRAINTS
 # Each mode's constraints as one file without source lines. The partition's
@@ -84,7 +85,7 @@ HANDOFF_CHAN = $(HANDOFF_CHAN_VIEWS)/final.gds $(HANDOFF_CHAN_VIEWS)/garfish_cha
 # the layout at each corner in a session of its own. The hand-off gets them
 # as numbers, so one file for each mode and corner. The top's own figures do
 # not depend on the layout, so its files serve every corner.
-HANDOFF_SDC     = build/eco/finish/sdc
+HANDOFF_SDC     = $(FINISH_BUILD)/sdc
 HANDOFF_THREADS ?= 2
 HANDOFF_RUN     = $(PNR) -no_init -threads $(HANDOFF_THREADS) -exit
 HANDOFF_CORNERS = slow typ fast
@@ -228,32 +229,32 @@ TOP_SDC_ITEMS = $(foreach name,func shift flat_func flat_shift,\
 CHAN_SDC_ITEMS = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
 	$(call handoff_sdc_item,garfish_chan,garfish_chan_$(mode)_$(corner).sdc,$(CHAN_SDC_ITEM))))
 
-handoff: $(HANDOFF_TOP) $(HANDOFF_CHAN) $(LANE_REPORTS) $(CHAN_HANDOFF_SDCS) $(TOP_HANDOFF_SDCS) \
+handoff-views: $(HANDOFF_TOP) $(HANDOFF_CHAN) $(LANE_REPORTS) $(CHAN_HANDOFF_SDCS) $(TOP_HANDOFF_SDCS) \
 		scripts/handoff_manifest.py scripts/handoff_sdc_read.tcl
 	@$(call check_lane_reports,$(HANDOFF_LANES))
 	rm -rf $(HANDOFF)
 	python3 scripts/handoff_manifest.py $(HANDOFF) \
 		--item garfish_top/final.gds $(HANDOFF_TOP_VIEWS)/final.gds \
-			"chip layout, partitions merged, with seal ring and fill" "make eco-top" \
-		--item garfish_top/final.def $(HANDOFF_TOP_VIEWS)/final.def "routed chip, partitions as macros" "make eco-top" \
-		--item garfish_top/final.v $(HANDOFF_TOP_VIEWS)/final.v "routed chip netlist, partitions as macros" "make eco-top" \
+			"chip layout, partitions merged, with seal ring and fill" "make power-top" \
+		--item garfish_top/final.def $(HANDOFF_TOP_VIEWS)/final.def "routed chip, partitions as macros" "make power-top" \
+		--item garfish_top/final.v $(HANDOFF_TOP_VIEWS)/final.v "routed chip netlist, partitions as macros" "make power-top" \
 		$(call handoff_spefs,garfish_top,$(HANDOFF_TOP_VIEWS),chip) \
 		$(TOP_SDC_ITEMS) \
 		--item garfish_top/pad_order.rst $(HANDOFF_TOP_VIEWS)/pad_order.rst \
 			"pad order from the routed chip, checked against the documents" "make $(HANDOFF_TOP_VIEWS)/pad_order.rst" \
 		--item lanes/lane_report_slow.txt $(HANDOFF_LANES)/lane_report_slow.txt \
-			"lane skew, slow corner: $$(sed -n 's/^result slow: //p' $(HANDOFF_LANES)/lane_report_slow.txt)" "make eco-lanes" \
+			"lane skew, slow corner: $$(sed -n 's/^result slow: //p' $(HANDOFF_LANES)/lane_report_slow.txt)" "make power-lanes" \
 		--item lanes/lane_report_fast.txt $(HANDOFF_LANES)/lane_report_fast.txt \
-			"lane skew, fast corner: $$(sed -n 's/^result fast: //p' $(HANDOFF_LANES)/lane_report_fast.txt)" "make eco-lanes" \
-		--item garfish_chan/final.gds $(HANDOFF_CHAN_VIEWS)/final.gds "partition layout" "make eco-chan" \
-		--item garfish_chan/garfish_chan.lef $(HANDOFF_CHAN_VIEWS)/garfish_chan.lef "partition abstract" "make eco-chan" \
+			"lane skew, fast corner: $$(sed -n 's/^result fast: //p' $(HANDOFF_LANES)/lane_report_fast.txt)" "make power-lanes" \
+		--item garfish_chan/final.gds $(HANDOFF_CHAN_VIEWS)/final.gds "partition layout" "make power-chan" \
+		--item garfish_chan/garfish_chan.lef $(HANDOFF_CHAN_VIEWS)/garfish_chan.lef "partition abstract" "make power-chan" \
 		--item garfish_chan/garfish_chan_slow.lib $(HANDOFF_CHAN_VIEWS)/garfish_chan_slow.lib \
-			"partition timing, slow corner, from its extracted wires" "make eco-chan" \
+			"partition timing, slow corner, from its extracted wires" "make power-chan" \
 		--item garfish_chan/garfish_chan_typ.lib $(HANDOFF_CHAN_VIEWS)/garfish_chan_typ.lib \
-			"partition timing, typical corner, from its extracted wires" "make eco-chan" \
+			"partition timing, typical corner, from its extracted wires" "make power-chan" \
 		--item garfish_chan/garfish_chan_fast.lib $(HANDOFF_CHAN_VIEWS)/garfish_chan_fast.lib \
-			"partition timing, fast corner, from its extracted wires" "make eco-chan" \
-		--item garfish_chan/final.v $(HANDOFF_CHAN_VIEWS)/final.v "routed partition netlist" "make eco-chan" \
+			"partition timing, fast corner, from its extracted wires" "make power-chan" \
+		--item garfish_chan/final.v $(HANDOFF_CHAN_VIEWS)/final.v "routed partition netlist" "make power-chan" \
 		$(call handoff_spefs,garfish_chan,$(HANDOFF_CHAN_VIEWS),partition) \
 		$(CHAN_SDC_ITEMS)
 	sed -n 's/^result/lanes: result/p' $(LANE_REPORTS)
@@ -270,7 +271,7 @@ HANDOFF_BAD_SDC = $(HANDOFF_SDC)/garfish_chan_func_slow.sdc
 HANDOFF_BAD_VIEWS = $(HANDOFF_BAD)/sdc_views
 HANDOFF_BAD_READS = garfish_chan/misspelled.sdc:garfish_chan:slow garfish_chan/procedure.sdc:garfish_chan:slow
 
-handoff-bad: $(LANE_REPORTS) $(HANDOFF_BAD_SDC) $(HANDOFF_CHAN_VIEWS)/final.v $(HANDOFF_CHAN_VIEWS)/spef/garfish_chan_max.spef
+handoff-views-bad: $(LANE_REPORTS) $(HANDOFF_BAD_SDC) $(HANDOFF_CHAN_VIEWS)/final.v $(HANDOFF_CHAN_VIEWS)/spef/garfish_chan_max.spef
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/lanes
 	sed '/^result slow: /d' $(HANDOFF_LANES)/lane_report_slow.txt > $(HANDOFF_BAD)/lanes/lane_report_slow.txt
 	cp $(HANDOFF_LANES)/lane_report_fast.txt $(HANDOFF_BAD)/lanes/

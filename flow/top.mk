@@ -5,7 +5,7 @@ TOP_BUILD   = build/garfish_top
 TOP_SPEF_DIR = $(TOP_BUILD)/spef
 TOP_WORK    = $(CURDIR)/build/flowtop
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/garfish_top/base
-TOP_CONFIG  = $(CURDIR)/flow/garfish_top/config.mk
+TOP_CONFIG ?= $(CURDIR)/flow/garfish_top/config.mk
 TOP_NETLIST = $(TOP_BUILD)/synth.v
 TOP_SDC     = constraints/garfish_top_func.sdc constraints/garfish_top.sdc
 

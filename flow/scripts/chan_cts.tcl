@@ -175,7 +175,44 @@ set core_latency [clock_latency $ungated_pins core_clk $scene]
 set tap_latency [expr {$core_latency - $::env(CLOCK_TAP_LEAD)}]
 set output_master [[ord::get_db] findMaster sg13g2_buf_4]
 set input_master [[ord::get_db] findMaster sg13g2_buf_8]
+
+# EARLY TAPS
+# The core_clk port's own net is the earliest tap. With fourteen gates it
+# took seven gate inputs beside the tree's root, and their wires slowed the
+# root by 0.9 ns (release 1.3's tree stage). Where the settings ask for it,
+# the gates and banks take the earliest clock from buffers of their own
+# beside the root instead, eight loads each.
+set port_net [[$block findBTerm core_clk] getNet]
+set early_taps [list $port_net]
+set root_delay [expr {[info exists ::env(GATED_ROOT_DELAY)] && $::env(GATED_ROOT_DELAY)}]
+if {$root_delay} {
+  set root ""
+  foreach iterm [$port_net getITerms] {
+    if {[string match "clkbuf_*" [[$iterm getInst] getName]]} {
+      set root [$iterm getInst]
+    }
+  }
+  if {$root eq ""} {
+    error "early taps: no tree root on the core_clk port's net"
+  }
+  set early_master [[ord::get_db] findMaster sg13g2_buf_16]
+  set early_taps {}
+  set banks [llength [lmap inst [$block getInsts] {expr {[$inst isBlock] ? $inst : [continue]}}]]
+  for {set index 0} {$index < ([dict size $gated_pins] + $banks + 7) / 8} {incr index} {
+    set buffer [odb::dbInst_create $block $early_master core_clock_early_$index]
+    set net [odb::dbNet_create $block core_clock_early_${index}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$root getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend early_taps $net
+  }
+  estimate_parasitics -placement
+}
+
 set gates 0
+set gate_samples {}
 dict for {gate_name pins} $gated_pins {
   set gate [$block findInst $gate_name]
   set location [$gate getLocation]
@@ -199,11 +236,55 @@ dict for {gate_name pins} $gated_pins {
   # The port's own net is the earliest tap, which the far outer banks need.
   set target $tap_latency
   set taps [concat [list [$clock_input getNet]] [clock_tap_candidates core_clk $scene $delay $target 8] \
-    [list [[$block findBTerm core_clk] getNet]]]
+    $early_taps]
   set tap [tap_clock [list $clock_input] $taps $sample core_clk $scene $target]
   set_dont_touch [get_cells "gate_output_buffer_[expr {$gates - 1}] gate_input_buffer_[expr {$gates - 1}]"]
   puts [format "Gated branch: %s %.3f ns, was %.3f, ungated flops %.3f, on %s" $gate_name \
     [clock_latency $sample core_clk $scene] $was $core_latency [$tap getName]]
+  dict set gate_samples $gate_name [list $clock_input $sample]
+}
+
+# ROOT DELAY
+# A gate with a large tree behind it can trail the ungated flops even from
+# the earliest tap, and the routed stage can only add delay. Where the
+# settings ask for it, buffers go in front of the ungated tree's root until
+# its flops trail the latest gated branch by CLOCK_TAP_LEAD, and each gate
+# that is still late takes its tap again against the new target.
+if {$root_delay && [dict size $gate_samples]} {
+  set latest 0.0
+  dict for {gate_name entry} $gate_samples {
+    set latest [expr {max($latest, [clock_latency [lindex $entry 1] core_clk $scene])}]
+  }
+  set core_latency [clock_latency $ungated_pins core_clk $scene]
+  set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set stages 0
+  while {$core_latency - $::env(CLOCK_TAP_LEAD) < $latest} {
+    if {$stages == 20} {
+      error "root delay: 20 buffers leave the ungated flops at $core_latency ns, short of $latest ns"
+    }
+    insert_clock_buffer [$root findITerm A] $delay_master core_clock_root_delay_$stages [$root getLocation]
+    incr stages
+    estimate_parasitics -placement
+    set core_latency [clock_latency $ungated_pins core_clk $scene]
+  }
+  set tap_latency [expr {$core_latency - $::env(CLOCK_TAP_LEAD)}]
+  puts [format "Root delay: %d buffers, ungated flops %.3f ns, latest gated branch %.3f ns" \
+    $stages $core_latency $latest]
+
+  dict for {gate_name entry} $gate_samples {
+    lassign $entry clock_input sample
+    if {[clock_latency $sample core_clk $scene] <= $tap_latency} continue
+    set buffer_names [list [[$clock_input getInst] getName] [regsub input [[$clock_input getInst] getName] output]]
+    unset_dont_touch [get_cells $buffer_names]
+    set was [clock_latency $sample core_clk $scene]
+    set delay [expr {$was - [clock_latency [list [sta::db_to_sta_pin $clock_input]] core_clk $scene]}]
+    set taps [concat [list [$clock_input getNet]] [clock_tap_candidates core_clk $scene $delay $tap_latency 8] \
+      $early_taps]
+    set tap [tap_clock [list $clock_input] $taps $sample core_clk $scene $tap_latency]
+    set_dont_touch [get_cells $buffer_names]
+    puts [format "Gated branch: %s %.3f ns, was %.3f, ungated flops %.3f, on %s" $gate_name \
+      [clock_latency $sample core_clk $scene] $was $core_latency [$tap getName]]
+  }
 }
 remove_idle_clock_cells
 puts "Read flop strips: [join_read_flop_strips] more clock buffers joined"
@@ -243,7 +324,8 @@ foreach inst [$block getInsts] {
   set was [clock_latency $clock_latency_pin core_clk $scene]
   set delay [expr {$was - [clock_latency [list [sta::db_to_sta_pin [$buffer findITerm A]]] core_clk $scene]}]
   set target [expr {$tap_latency - $bank_advance}]
-  set taps [concat [list $tree_net] [clock_tap_candidates core_clk $scene $delay $target 8]]
+  set taps [concat [list $tree_net] [clock_tap_candidates core_clk $scene $delay $target 8] \
+    [expr {$root_delay ? $early_taps : {}}]]
   set tap [tap_clock [list [$buffer findITerm A]] $taps $clock_latency_pin core_clk $scene $target]
   puts [format "Bank clock: %s %.3f ns, was %.3f, core flops %.3f, on %s" [$inst getName] \
     [clock_latency $clock_latency_pin core_clk $scene] $was $core_latency [$tap getName]]

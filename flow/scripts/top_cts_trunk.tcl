@@ -133,5 +133,15 @@ foreach load [$ring_net getITerms] {
     lappend ring_mux_nets [[$output getNet] getName]
   }
 }
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[$top_net getName] [$ring_net getName] $ring_mux_nets}"
-puts "Clock tree nets: [$top_net getName] [$ring_net getName] $ring_mux_nets"
+
+# Each clock gate on the top's tree gets a tree of its own behind it.
+set gated_nets {}
+foreach load [$top_net getITerms] {
+  set output [[$load getInst] findITerm GCLK]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    lappend gated_nets [[$output getNet] getName]
+  }
+}
+set tree_nets [concat [$top_net getName] [$ring_net getName] $ring_mux_nets $gated_nets]
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_nets}"
+puts "Clock tree nets: $tree_nets"

@@ -49,6 +49,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The top's own clock gates, and the flops behind each.
+proc top_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc gated_flops {gate} {
+  set flops {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set cell [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+        lappend nets [[$cell findITerm [expr {[string match "*inv*" [[$cell getMaster] getName]] ? "Y" : "X"}]] getNet]
+      } elseif {![$cell isBlock] && [[$cell getMaster] isSequential]} {
+        lappend flops [sta::db_to_sta_pin $iterm]
+      }
+    }
+  }
+  return $flops
+}
+
 proc delay_name {pin_name} {
   return "[regsub -all {[^A-Za-z0-9]+} $pin_name _]_delay"
 }
@@ -69,6 +98,23 @@ for {set round 0} {$round < 3} {incr round} {
   set changed [tune_clock_delay $tree_input $sample core_clk $scene $target top_clock_delay]
   puts [format "Routed clock round %d: top flops %.3f ns, was %.3f, partition sinks' middle %.3f" \
     $round [clock_latency $sample core_clk $scene] $was $target]
+
+  # GATED BRANCHES
+  # Each clock gate's flops are brought to the same target from the gate's
+  # clock input.
+  foreach gate [top_gates] {
+    set pins [gated_flops $gate]
+    set step [expr {max(1, [llength $pins] / 40)}]
+    set gate_sample {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+      lappend gate_sample [lindex $pins $index]
+    }
+    set gate_name [$gate getName]
+    set was [clock_latency $gate_sample core_clk $scene]
+    lappend changed {*}[tune_clock_delay [$gate findITerm CLK] $gate_sample core_clk $scene $target \
+      [delay_name $gate_name/CLK]]
+    puts [format "Gated branch: %s %.3f ns, was %.3f" $gate_name [clock_latency $gate_sample core_clk $scene] $was]
+  }
 
   # BANK CLOCKS
   foreach clock_pin $banks {
@@ -91,4 +137,7 @@ puts [format "Routed clock: top flops %.3f ns, partition sinks' middle %.3f" \
 foreach clock_pin $banks {
   puts [format "Routed clock: %s/%s %.3f ns" [[$clock_pin getInst] getName] [[$clock_pin getMTerm] getName] \
     [clock_latency [list [sta::db_to_sta_pin $clock_pin]] core_clk $scene]]
+}
+foreach gate [top_gates] {
+  puts [format "Routed clock: %s %.3f ns" [$gate getName] [clock_latency [gated_flops $gate] core_clk $scene]]
 }

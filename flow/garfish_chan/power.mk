@@ -1,0 +1,11 @@
+# RELEASE 1.3
+# Release 1.1's settings, with those that release 1.3's clock gates need.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# CLOCK TREE
+# Behind the peak search's gate and the held results' gate the tree builder
+# put as many levels as on the ungated tree, so even from the core_clk
+# port's own net their flops came 0.2 to 0.3 ns after the ungated flops
+# (tree stage, first run of release 1.3). The ungated tree's root waits for
+# them.
+export GATED_ROOT_DELAY = 1
