@@ -37,79 +37,74 @@ listed() {
 }
 
 # SOURCES AND BENCHES
-# These need no layout, so they run beside the layout steps, in two
-# processes of their own with their own logs: release 1.1's sources, and
-# release 1.2's patched copy. Each takes four jobs, which with the layout's
-# eight threads fills the machine.
+# These need no layout, so they run beside the layout steps, in a process of
+# its own with its own log, on four jobs, which with the layout's eight
+# threads fills the machine. The sign-off groups run on release 1.3's
+# patched copy of the sources; the unit benches and the four-state run on
+# the sources in rtl/, which release 1.3 changes only by the patch.
 function_checks() {
   step lock make lock
   step unit make unit
   step outputs make outputs-four-state
-  step function make function FUNCTION_JOBS=4
+  step function_power make function-power FUNCTION_JOBS=4
+  step power_window make power-window
+  step power_window_bad make power-window-bad
+  step gating_proof make gating-proof
+  step gating_proof_bad make gating-proof-bad
 }
 
-function_eco_checks() {
-  step function_eco make function-eco FUNCTION_JOBS=4
-}
-
-# BOTH LEVELS TO GDS
+# RELEASE 1.3 TO GDS AT BOTH LEVELS
 layout_checks() {
-  step place make place
-  step early make early
-  step floorplan make floorplan-check
-  step route make route-check
-  step tm2 make tm2-check
-  step tm2_bad make tm2-check-bad
-  step gds make gds
+  step place make power-place
+  step early make power-early
+  step floorplan make power-floorplan-check
+  step route make power-route-check
+  step tm2 make power-tm2-check
+  step tm2_bad make power-tm2-check-bad
+  step gds make power-gds
 
   # NETLISTS
-  step equivalence make equivalence
-  step equivalence_bad make equivalence-bad
-  step scan_shift make scan-shift
-  step scan_shift_bad make scan-shift-bad
+  step equivalence make power-equivalence
+  step equivalence_bad make power-equivalence-bad
+  step scan_shift make power-scan-shift
+  step scan_shift_bad make power-scan-shift-bad
 
   # FLAT TIMING, CORE CLOCK AND LANES
-  step flat_timing_bad make flat-timing-bad
-  step flat_timing listed flat_timing make flat-timing
-  step clock_budget_bad make clock-budget-bad
-  step clock_budget listed clock_budget make clock-budget
-  step lane_report_bad make lanes-bad
-  step lane_report listed lane_report make lanes
+  step flat_timing_bad make power-flat-timing-bad
+  step flat_timing listed flat_timing make power-flat-timing
+  step clock_budget_bad make power-clock-budget-bad
+  step clock_budget listed clock_budget make power-clock-budget
+  step lane_report_bad make power-lanes-bad
+  step lane_report listed lane_report make power-lanes
 
   # HAND-OFF
-  step pad_order make pad-order
-  step pad_order_bad make pad-order-bad
-  # The hand-off takes release 1.2's views, which only make signoff builds;
-  # its negative test reads the release's.
-  step handoff_bad make handoff-bad HANDOFF_CHAN_VIEWS=build/garfish_chan HANDOFF_TOP_VIEWS=build/garfish_top \
-    HANDOFF_LANES=build/lanes HANDOFF_LANES_TARGET=lanes HANDOFF_SDC=build/finish/sdc
+  step pad_order make power-pad-order
+  step pad_order_bad make power-pad-order-bad
+  step handoff_bad make handoff-bad
 }
 
 case "${1:-all}" in
   function)
     function_checks
     ;;
-  function_eco)
-    function_eco_checks
-    ;;
   layout)
     layout_checks
     ;;
   all)
     # The content dates are recorded once before the processes start, so
-    # that they never write the record at the same time. The patched copy
-    # is made here too, before both function processes read it.
+    # that they never write the record at the same time. The patched copies
+    # are made here too, before both processes read them.
     mkdir -p build/landing
     python3 scripts/content_times.py build/content_times.json || exit 1
-    make --no-print-directory eco-source > build/landing/eco_source.log 2>&1 || { cat build/landing/eco_source.log; exit 1; }
+    make --no-print-directory power-source > build/landing/power_source.log 2>&1 || { cat build/landing/power_source.log; exit 1; }
     pids=()
-    for group in function function_eco; do
+    for group in function; do
       "$0" "$group" > "build/landing/$group.log" 2>&1 &
       pids+=($!)
     done
     layout_checks
     index=0
-    for group in function function_eco; do
+    for group in function; do
       wait "${pids[$index]}"
       status=$?
       index=$((index + 1))
