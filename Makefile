@@ -22,6 +22,7 @@ include flow/finish.mk
 include flow/fill.mk
 include flow/eco.mk
 include flow/power.mk
+include flow/current.mk
 
 SIGNOFF ?= signoff
 LEVELS  := garfish_chan garfish_top
@@ -145,7 +146,7 @@ signoff: handoff
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	wait $$levels || status=1; \
 	grep "^SIGNOFF\|^FAIL" $(SIGNOFF_LOG); \
-	$(MAKE) --no-print-directory current-density current-density-bad || status=1; \
+	$(MAKE) --no-print-directory power-current-density || status=1; \
 	exit $$status
 
 # Release 1.2, as it was signed off: release 1.1 rebuilt, both ECOs applied,

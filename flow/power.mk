@@ -103,3 +103,17 @@ power-window-bad: power-window
 # CLOCK GATE PROOF
 # The proof reads release 1.3's patched sources.
 gating-proof gating-proof-bad: power-source
+
+# GRID CURRENT DENSITY
+# Both levels' grids against the technology LEF's limits, on the drop
+# analysis of release 1.3's sign-off runs, and the failing copy on the
+# partition's.
+POWER_CURRENT = $(MAKE) --no-print-directory CURRENT_CHAN_LEF=$(POWER_CHAN)/garfish_chan.lef
+
+.PHONY: power-current-density
+power-current-density:
+	status=0; \
+	$(POWER_CURRENT) current-density CURRENT_RUN=build/signoff/garfish_chan_power || status=1; \
+	$(POWER_CURRENT) current-density CURRENT_RUN=build/signoff/garfish_top_power || status=1; \
+	$(POWER_CURRENT) current-density-bad CURRENT_RUN=build/signoff/garfish_chan_power || status=1; \
+	exit $$status
