@@ -6,7 +6,11 @@ readers who had no part in it. Each finding below is a case worked through the
 plan that failed. The specification and the implementation carry the fix named
 in the table. Rows DR-13 to DR-17 come from a second reading of the plan, and
 rows DR-30 to DR-39 from a reading of the result handshake of release 1.2,
-with only the requirements, the interface and the change's plan. The
+with only the requirements, the interface and the change's plan. Rows
+DR-40 to DR-44 come from a reading of release 1.3's clock gates and their
+enables against the requirements and the interface, by a reader who had no
+part in them; the reader also ran the chip bench on both releases and
+compared the changed units with release 1.2's in simulation. The
 last column names the bench run (``+test=NAME``), script or flow run that covers
 the row. A row whose cover is not yet run says so.
 
@@ -375,3 +379,53 @@ the row. A row whose cover is not yet run says so.
        the same domain, and times and repairs both modes at both corners.
      - ECO stage logs, sign-off crossings and slack, scan shift run on the
        ECO netlists (run 60)
+   * - DR-40
+     - Every new gate takes ``test_mode`` as its test enable, so in scan
+       capture (``test_mode`` 1, ``scan_en`` 0) every gate is open and its
+       enable logic is never observed: the peak search's enable stuck at 0
+       passes every capture, yet in function the pulse never completes and
+       ``STATUS.busy`` stays high. Release 1.1's gates already had this.
+     - low
+     - Not changed: the gates follow release 1.1's, whose test enable the
+       shift SDC and the flow's hold repair rely on (DR-16). The project has
+       no pattern generation; the scan shift run checks the chains only. The
+       gate enables are covered by the proof and the bench instead.
+     - ``make gating-proof``; every chip bench run (an enable stuck at 0
+       stops the pulses)
+   * - DR-41
+     - Some enable terms are not needed in any reachable state: the
+       read-out's ``read_valid``, the peak search's ``located``, the angle
+       fit's clear (its ``step`` is reloaded before it is read) and the
+       spatial transform's ``valid[7]``. Each keeps a gate open for cycles
+       that load nothing, and a mutant on such a term is equivalent.
+     - low
+     - Kept, and the reason stated: the gates are proved over every state,
+       reachable or not (*Garfish-PPC specification*, Clock gates), and
+       these terms are what makes a closed gate change nothing from any
+       state. The cost is a few open cycles a pulse.
+     - ``make gating-proof``; the window's open shares (baseline record)
+   * - DR-42
+     - The scan chain table of the integration notes gave release 1.1's
+       lengths; release 1.3's read pipe adds three scan flops to each
+       partition.
+     - low
+     - Table recounted from release 1.3's routed netlists (2,981 flops a
+       partition chain, 14,909 in all).
+     - ``make power-scan-shift`` (run 63)
+   * - DR-43
+     - The chip's tightest hold, the bank port data into the bank's
+       ``A_DIN`` (+0.051 ns at the fast corner in flat timing, release 1.2),
+       now starts on the new port gate's branch, whose flops must stay at
+       the mean clock arrival.
+     - medium
+     - The routed clock stage brings the port gate's flops to the ungated
+       mean like every gate (within 0.05 ns, run 63).
+     - flat timing and sign-off hold at the fast corner (run 63)
+   * - DR-44
+     - The enable of each transpose write gate comes straight from a
+       partition's ``bin_valid`` pin over the top's long wires, and a gated
+       branch starts about 1 ns before its flops.
+     - low
+     - None needed: on release 1.2's layout that path had +3.54 ns at the
+       slow corner, about +2.5 ns once the gate's early clock is taken off.
+     - sign-off setup and clock gating checks at the top (run 63)

@@ -320,6 +320,20 @@ each gate's clock pin and each bank's clock pin bring them to the routed
 mean, and the bank pins 0.1 ns before it, on the extracted wires (core clock
 skew record).
 
+Release 1.3 adds eight gates in each partition and six at the top
+(*Garfish-PPC specification*, Clock gates). In the partition, the fourteen
+gates' inputs crowded the ``core_clk`` port's own net, the earliest tap,
+and its wires slowed the tree's root by 0.9 ns at the tree stage. The
+gates and banks there take their earliest clock from three buffers of
+their own beside the root instead (``core_clock_early_*``). Where a gate's
+flops still trail the ungated flops, buffers go in front of the ungated
+tree's root until they trail no more (``GATED_ROOT_DELAY``); on release
+1.3's partition none was needed. At the top, each gate's clock input takes
+a tap of the top's own tree or of its delay chain, with the input buffer at
+the tap, since with the buffer beside the gate the chain's long wires made
+the top's flops 0.4 ns later once routed than the tree stage had estimated.
+The routed stage then tunes each gate like the banks, at both levels.
+
 The ring clock gets a tree from its pad to the five ring nodes and behind the
 top's ring clock mux. In test mode each mux takes the core clock from the
 nearest ungated leaf of the core tree.

@@ -313,8 +313,9 @@ asynchronous in test mode.
 Scan chains
 ~~~~~~~~~~~
 
-Six chains thread the chip, 14,827 scan flops in all. The lengths below are
-traced through the routed netlists by the scan shift check (``make
+Six chains thread the chip, 14,909 scan flops in all in release 1.3 (14,827
+in release 1.1). The lengths below are traced through release 1.3's routed
+netlists by the scan shift check (``make
 scan-shift``), which then shifts a random sequence through every chain in
 simulation. A bit driven on ``scan_in[n]`` after a rising edge of ``core_clk``
 appears on ``scan_out[n]``, not inverted, before the rising edge that many
@@ -330,19 +331,19 @@ cycles later.
      - shift cycles
    * - 0 to 3
      - partition ``u_chan0`` to ``u_chan3``, one each
-     - 2,964 each
+     - 2,981 each
      - 2 each
-     - 2,963
+     - 2,980
    * - 4
      - top
-     - 1,486
+     - 1,493
      - 0
-     - 1,486
+     - 1,493
    * - 5
      - top
-     - 1,485
+     - 1,492
      - 1
-     - 1,485
+     - 1,492
 
 Each partition's falling-edge capture flops lead its chain and shift on the
 falling edge, so those chains take one cycle less than they have flops. A lockup latch

@@ -403,6 +403,72 @@ The functional clocks are mutually asynchronous. The modes are ``func``
 owns the domain, selects ``core_clk`` when ``test_mode`` is 1. The setup
 uncertainty is 3% of the period (0.194, 0.6 and 1.2 ns), and 50 ps for hold.
 
+Clock gates
+~~~~~~~~~~~
+
+Release 1.3 gates the core clock of each unit that is idle for most of a
+pulse, so that its registers take no clock while they would hold their
+value or while nothing reads them. Every gate is a ``clock_gate`` on
+``core_clk``, with ``test_mode`` as its test enable, so that the shift mode
+clocks every register from the core clock pad as before. No gate changes a
+value at a port or a register of the interface, or any cycle count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - open while
+   * - ``u_dechirp.u_clock_gate``
+     - the dechirp pipeline
+     - a sample enters or one is in the pipeline
+   * - ``u_peak.u_clock_gate``
+     - the peak search and division
+     - a bin arrives, the search or division runs, or ``located`` or
+       ``done`` is high
+   * - ``u_cordic.u_clock_gate``
+     - the CORDIC
+     - ``start``, busy or ``done``
+   * - ``u_bin_out.u_clock_gate``
+     - the read-out
+     - the engine's ``done``, a read request or a read-out in progress
+   * - ``u_regs.u_held_gate``
+     - the held results and their toggle
+     - a result is loaded
+   * - ``u_engine.u_banks.u_port_gate``
+     - the banks' address, data and mask registers
+     - an access is issued
+   * - ``u_engine.u_banks.u_read_gate``
+     - the read words and their bank selects
+     - from a read request until its word is registered, three cycles later
+   * - ``u_engine.u_twiddle_gate``
+     - the twiddle register
+     - the butterflies run (``running``)
+   * - ``u_spatial_fft.u_pipe_gate``
+     - the spatial transform's seven data stages
+     - a vector enters or one is in the pipeline
+   * - ``u_angle_interp.u_clock_gate``
+     - the angle fit
+     - the strongest beam arrives, the division runs, ``done`` is high, or
+       the datapath clear
+   * - ``u_transpose_buf.gen_write[k].u_write_gate``
+     - lane ``k``'s bin address and data registers
+     - ``bin_valid[k]``
+
+The gates of the dechirp, the peak search, the CORDIC, the read-out, the
+held results and the angle fit are exact: in a cycle in which the gate is
+closed, no register behind it would change, from any state. Their enables
+therefore also carry terms that the reachable states do not need (the
+read-out's ``read_valid``, the peak search's ``located``, the angle fit's
+clear). The others hold registers that would otherwise load
+values that nothing reads: the banks read the port registers only with an
+access, the transpose banks and ``bin_last`` read a lane's registers only
+with its valid flag, and the spatial transform reads a stage only in the
+cycle that its valid bit marks. The read words and the twiddle are read by
+the butterflies, whose own pipeline takes a clock only while they run, and
+the words taken in a stage's idle cycles lead only to the cycles of the
+stage that write nothing.
+
 Crossings
 ~~~~~~~~~
 

@@ -342,3 +342,21 @@ Not covered
   bench-four-state-random`` runs every run from the simulator's two-state
   random start of ``garfish_top`` as a further check outside the landing
   checks.
+
+Clock gates
+-----------
+
+Release 1.3's clock gates (*Garfish-PPC specification*, Clock gates) leave
+every reset as it was: ``rst_n`` and the domain resets clear the registers
+behind a gate asynchronously, whatever the gate's state, and each
+synchronous clear (the datapath clear, ``smp_flush`` and the soft resets)
+either opens the gate or reaches only registers that already hold their
+cleared value. The chip testbench's runs above pass unchanged on release
+1.3's sources, with the same cycle counts. ``make gating-proof`` proves, for
+every register state and input with the asynchronous reset inactive, that
+a closed exact gate changes no register behind it, that a closed bank port
+or transpose write gate leaves no access in the next cycle, and that a
+closed spatial transform gate leaves every valid bit low; a copy of the
+RTL without ``done`` in the peak search's enable fails it at that gate
+(``make gating-proof-bad``). The read word and twiddle gates are not proved
+by it, and are left to the testbench's transform results.
