@@ -419,11 +419,15 @@ value at a port or a register of the interface, or any cycle count.
    * - gate
      - registers
      - open while
-   * - ``u_dechirp.u_clock_gate``
-     - the dechirp pipeline
-     - a sample enters or one is in the pipeline
+   * - ``u_dechirp.u_product_gate``, ``u_sum_gate``, ``u_out_gate``
+     - the data of each of the dechirp's three stages
+     - a point enters the stage (``in_valid``, ``product_valid``,
+       ``sum_valid``)
+   * - ``u_peak.u_absolute_gate``, ``u_mag_gate``
+     - the data of the peak search's absolute value and magnitude stages
+     - a bin enters the stage (``bin_valid``, ``absolute_valid``)
    * - ``u_peak.u_clock_gate``
-     - the peak search and division
+     - the rest of the peak search and the division
      - a bin arrives, the search or division runs, or ``located`` or
        ``done`` is high
    * - ``u_cordic.u_clock_gate``
@@ -455,8 +459,11 @@ value at a port or a register of the interface, or any cycle count.
      - lane ``k``'s bin address and data registers
      - ``bin_valid[k]``
 
-The gates of the dechirp, the peak search, the CORDIC, the read-out, the
-held results and the angle fit are exact: in a cycle in which the gate is
+The stage gates of the dechirp and the peak search are their registers'
+only load enable: release 1.2 wrote these registers with an ``if`` on the
+same valid flag, and release 1.3 takes the ``if`` away, which saves its
+multiplexer in each bit. The peak search's own gate and the gates of the
+CORDIC, the read-out, the held results and the angle fit are exact: in a cycle in which the gate is
 closed, no register behind it would change, from any state. Their enables
 therefore also carry terms that the reachable states do not need (the
 read-out's ``read_valid``, the peak search's ``located``, the angle fit's

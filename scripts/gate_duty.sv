@@ -17,8 +17,12 @@ module gate_duty;
   always @(posedge garfish_tb.dut.core_clock) begin
     if ($realtime >= WINDOW_FROM && $realtime < WINDOW_TO) begin
       cycles++;
-      count("u_chan0.u_dechirp", garfish_tb.dut.u_chan0.u_dechirp.clock_on);
+      count("u_chan0.u_dechirp.product", garfish_tb.dut.u_chan0.u_dechirp.in_valid);
+      count("u_chan0.u_dechirp.sum", garfish_tb.dut.u_chan0.u_dechirp.product_valid);
+      count("u_chan0.u_dechirp.out", garfish_tb.dut.u_chan0.u_dechirp.sum_valid);
       count("u_chan0.u_peak", garfish_tb.dut.u_chan0.u_peak.clock_on);
+      count("u_chan0.u_peak.absolute", garfish_tb.dut.u_chan0.u_peak.bin_valid);
+      count("u_chan0.u_peak.mag", garfish_tb.dut.u_chan0.u_peak.absolute_valid);
       count("u_chan0.u_cordic", garfish_tb.dut.u_chan0.u_cordic.clock_on);
       count("u_chan0.u_bin_out", garfish_tb.dut.u_chan0.u_bin_out.clock_on);
       count("u_chan0.u_regs.held", garfish_tb.dut.u_chan0.u_regs.result_load);

@@ -17,13 +17,18 @@ STATE_EXACT = "state-exact"
 ACCESS = "read only with a bank access"
 VALID = "read only with a valid bit"
 SCHEDULE = "read by the transform's schedule"
+LOAD = "the registers' own load enable"
 EARLIER = "release 1.1"
 
 PROVED = (STATE_EXACT, ACCESS, VALID)
 
 GATES = {
-    ("dechirp", "u_clock_gate"): STATE_EXACT,
+    ("dechirp", "u_product_gate"): LOAD,
+    ("dechirp", "u_sum_gate"): LOAD,
+    ("dechirp", "u_out_gate"): LOAD,
     ("peak_interp", "u_clock_gate"): STATE_EXACT,
+    ("peak_interp", "u_absolute_gate"): LOAD,
+    ("peak_interp", "u_mag_gate"): LOAD,
     ("cordic_phase", "u_clock_gate"): STATE_EXACT,
     ("bin_out", "u_clock_gate"): STATE_EXACT,
     ("angle_interp", "u_clock_gate"): STATE_EXACT,
@@ -41,6 +46,11 @@ GATES = {
 }
 
 NOT_PROVED = {
+    ("dechirp", "u_product_gate"): "The gate is the only load enable of its stage's registers, which release 1.2 wrote with an if on the same valid flag. The registers have no enable of their own, so one step of the module alone cannot tell a held value from a needed load.",
+    ("dechirp", "u_sum_gate"): "The gate is the only load enable of its stage's registers, which release 1.2 wrote with an if on the same valid flag. The registers have no enable of their own, so one step of the module alone cannot tell a held value from a needed load.",
+    ("dechirp", "u_out_gate"): "The gate is the only load enable of its stage's registers, which release 1.2 wrote with an if on the same valid flag. The registers have no enable of their own, so one step of the module alone cannot tell a held value from a needed load.",
+    ("peak_interp", "u_absolute_gate"): "The gate is the only load enable of its stage's registers, which release 1.2 wrote with an if on the same valid flag. The registers have no enable of their own, so one step of the module alone cannot tell a held value from a needed load.",
+    ("peak_interp", "u_mag_gate"): "The gate is the only load enable of its stage's registers, which release 1.2 wrote with an if on the same valid flag. The registers have no enable of their own, so one step of the module alone cannot tell a held value from a needed load.",
     ("fft_banks", "u_read_gate"):
         "With the gate closed the read words hold their last value instead of the bank output. "
         "That no held word reaches a written result rests on the control's schedule over "
@@ -906,11 +916,11 @@ def main():
         if plan["other_loads"]:
             report.append(f"  other loads of the gated clock: {', '.join(plan['other_loads'])}")
         report += [f"  note: {note}" for note in plan["notes"]]
-        if gate_class == SCHEDULE:
+        if gate_class in (SCHEDULE, LOAD):
             report += [f"  not proved here: {NOT_PROVED[key]}",
                        "  left to: the chip testbench, which compares every transformed bin of a pulse",
                        "  (+test=strong reads back all four transpose banks) and each pulse's results", ""]
-            summary.append(f"result {name}: NOT PROVED (left to the chip testbench's transform results)")
+            summary.append(f"result {name}: NOT PROVED (left to the chip testbench's results)")
             continue
         if gate_class not in PROVED:
             report += [f"  not checked: {NOT_PROVED[key]}", ""]
