@@ -5,7 +5,8 @@ import sys
 
 # GATE SWAPS
 # Each pair keeps its input pins, so only the cell name and the output pin
-# change.
+# change, but for the two gates with one inverted input, whose inputs swap
+# names as well.
 SWAPS = {
     "nand2": ("nor2", {}), "nor2": ("nand2", {}),
     "and2": ("or2", {}), "or2": ("and2", {}),
@@ -16,6 +17,7 @@ SWAPS = {
     "a21oi": ("o21ai", {}), "o21ai": ("a21oi", {}),
     "xor2": ("xnor2", {"X": "Y"}), "xnor2": ("xor2", {"Y": "X"}),
     "inv": ("buf", {"Y": "X"}),
+    "nor2b": ("nand2b", {"A": "B", "B_N": "A_N"}), "nand2b": ("nor2b", {"B": "A", "A_N": "B_N"}),
 }
 PASS_CELL = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 OUTPUT_PINS = ("X", "Y", "Q", "L_HI", "L_LO")
