@@ -21,7 +21,7 @@ step() {
   fi
 }
 
-# An own check that fails passes here only while signoff/pending lists it
+# An own check that fails passes here only while tb/pending lists it
 # under its key, as a known miss with its figure.
 listed() {
   local key=$1
@@ -29,8 +29,8 @@ listed() {
   if "$@"; then
     return 0
   fi
-  if grep -q "^$key " signoff/pending 2>/dev/null; then
-    echo "listed miss: $(grep "^$key " signoff/pending)"
+  if grep -q "^$key " tb/pending 2>/dev/null; then
+    echo "listed miss: $(grep "^$key " tb/pending)"
     return 0
   fi
   return 1

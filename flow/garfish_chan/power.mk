@@ -9,3 +9,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # (tree stage, first run of release 1.3). The ungated tree's root waits for
 # them.
 export GATED_ROOT_DELAY = 1
+
+# ROUTED CLOCK
+# The dechirp's product stage captures the multipliers' paths from the
+# replica and sample registers, which are ungated and sit up to 0.3 ns
+# after the ungated flops' mean on their deep tree. Aimed at the mean, the
+# product stage missed setup by 0.107 ns at sign-off (run 64, first build
+# from 17ee5fe). It is aimed 0.25 ns later; its only short input, the
+# sample index, gets its hold from the routed repair.
+export GATED_BRANCH_OFFSETS = u_dechirp.u_product_gate* 0.25

@@ -40,6 +40,21 @@ proc delay_name {pin_name} {
   return "[regsub -all {[^A-Za-z0-9]+} $pin_name _]_delay"
 }
 
+# A gated branch whose flops capture long paths from the ungated flops may
+# be aimed later than their mean by the settings (GATED_BRANCH_OFFSETS, gate
+# name patterns with the delay to add in ns).
+proc gate_offset {gate_name} {
+  set offset 0.0
+  if {[info exists ::env(GATED_BRANCH_OFFSETS)]} {
+    foreach {pattern value} $::env(GATED_BRANCH_OFFSETS) {
+      if {[string match $pattern $gate_name]} {
+        set offset $value
+      }
+    }
+  }
+  return $offset
+}
+
 for {set round 0} {$round < 3} {incr round} {
   read_routed_parasitics
   lassign [clock_groups $scene] ungated gated
@@ -52,7 +67,8 @@ for {set round 0} {$round < 3} {incr round} {
     set clock_input [[$block findInst $gate_name] findITerm CLK]
     set sample [sample_pins $pins 40]
     set was [clock_latency $sample core_clk $scene]
-    set nets [tune_clock_delay $clock_input $sample core_clk $scene $target [delay_name $gate_name/CLK]]
+    set nets [tune_clock_delay $clock_input $sample core_clk $scene [expr {$target + [gate_offset $gate_name]}] \
+      [delay_name $gate_name/CLK]]
     puts [format "Gated branch: %s %.3f ns, was %.3f" $gate_name [clock_latency $sample core_clk $scene] $was]
     lappend changed {*}$nets
   }
