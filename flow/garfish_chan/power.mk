@@ -14,7 +14,9 @@ export GATED_ROOT_DELAY = 1
 # The dechirp's product stage captures the multipliers' paths from the
 # replica and sample registers, which are ungated and sit up to 0.3 ns
 # after the ungated flops' mean on their deep tree. Aimed at the mean, the
-# product stage missed setup by 0.107 ns at sign-off (run 64, first build
-# from 17ee5fe). It is aimed 0.25 ns later; its only short input, the
-# sample index, gets its hold from the routed repair.
-export GATED_BRANCH_OFFSETS = u_dechirp.u_product_gate* 0.25
+# product stage missed setup by 0.107 ns at sign-off (first build of
+# 17ee5fe). It is aimed 0.25 ns later; its only short input, the sample
+# index, gets its hold from the routed repair. The sum stage then lost
+# 0.014 ns on its 27-bit sums from the later products, and is aimed 0.15 ns
+# later; the output stage's saturation is short.
+export GATED_BRANCH_OFFSETS = u_dechirp.u_product_gate* 0.25 u_dechirp.u_sum_gate* 0.15
