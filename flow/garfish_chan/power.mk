@@ -20,3 +20,10 @@ export GATED_ROOT_DELAY = 1
 # 0.014 ns on its 27-bit sums from the later products, and is aimed 0.15 ns
 # later; the output stage's saturation is short.
 export GATED_BRANCH_OFFSETS = u_dechirp.u_product_gate* 0.25 u_dechirp.u_sum_gate* 0.15
+
+# ROUTED REPAIR
+# With the dechirp's stages aimed later, a lane of the replica port missed
+# setup by 0.018 ns at sign-off where the flow's own extraction had it met
+# (trial route of 17ee5fe's partition). The routed repair aims setup
+# 0.05 ns above zero on that extraction.
+export ROUTED_SETUP_MARGIN = 0.05
