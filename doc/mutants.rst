@@ -271,6 +271,34 @@ Release 1.2's top draws one survivor that release 1.1's draw did not:
        value taken is the one that ``FORM`` took. ``negative`` is read only in
        ``FRACTION``, after ``FORM``.
 
+Release 1.3's draws change with the clock gate patch. The partition's
+draw, 96.7% and 90% as in release 1.2, leaves 15 (the bank data gate's
+test enable inverted, release 1.1's 13), 97 and 110. The top's leaves 1,
+16, 24, 91 and 109, the same changes as release 1.2's 1, 18, 23, 92 and
+109, and two new ones, so its all-modules figure is 83.3% against 85%
+(``tb/pending``); its control figure is 90% as in release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - verdict
+   * - top (release 1.3)
+     - 3: ``rtl/fft_banks.sv:140``, ``|read_pipe`` stuck at 1 in the read
+       path gate's enable, in ``u_chan3``
+     - Equivalent. The read path gate then stays open, so the read words and
+       bank selects take a clock in every cycle, as in release 1.2. A gate
+       changes no value that is read (*Garfish-PPC specification*, Clock
+       gates), and nothing else reads the enable. Every enable term of a
+       gate can be drawn so; this is the first draw that took one.
+   * - top (release 1.3)
+     - 19: ``rtl/chan_ctrl.sv:157``, ``u_chan3.u_ctrl.sample_index[6]`` stuck
+       at 1 on the hold input of ``if (fifo_read)``
+     - Equivalent. ``sample_index`` is read only with ``sample_valid``, which
+       is high only in the cycle after the ``fifo_read`` that loads it, so
+       the bit set in the cycles between is never read.
+
 Limits of the figures
 ---------------------
 
