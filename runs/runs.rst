@@ -531,3 +531,33 @@ last column.
      - 0
      - die 8.50 mm2
      - `release 1.2 ECO <20-result-handshake-eco.rst>`_
+   * - 62
+     - both
+     - release 1.2's layouts of run 61: the sign-off command's power and ir checks on the sustained-pulse window (baseline); partition 29.13 mW, chip 147.28 mW
+     - as run 61
+     -
+     - as run 61
+     - as run 61
+     - as run 61
+     - die 8.50 mm2
+     - `release 1.3 baseline <21-power-baseline.rst>`_
+   * - 63
+     - both
+     - release 1.3, first build (clock gates, early taps, gated branches balanced at both levels): partition sign-off passes but for its die goal (936,590 against 931,200 um2); chip 107.12 mW on the window; flat timing, clock budget, lanes, equivalence, scan shift, density pass
+     - +0.028 partition (sign-off), +0.297 top (power and timing groups); flat +0.093
+     - 0.00
+     - +0.039 partition (sign-off), +0.063 top; flat +0.195 slow, +0.065 fast
+     - partition 187, top 101 tracks (global)
+     - 0
+     - partition 936,590 um2 (over its goal)
+     - `release 1.3 <22-power-release.rst>`_
+   * - 64
+     - both
+     - release 1.3: clean-checkout ``make signoff`` at 66a1f37, dechirp and peak stages gated on their own valid flags, the dechirp's product and sum stages aimed later, the routed repair aiming 0.05 ns above zero; partition SIGNOFF FAIL on one item (setup -0.012 ns), every other check and goal passes, 21.81 mW
+     - -0.012 partition (sign-off); flat -0.020
+     - -0.02 (sign-off, 2 endpoints)
+     - +0.062 partition (sign-off); flat +0.296 slow, +0.080 fast
+     - partition 113, top 42 tracks (global)
+     - 0
+     - partition 927,953 um2, die 8.50 mm2
+     - `release 1.3 <22-power-release.rst>`_
