@@ -31,6 +31,22 @@ garfish_chan_eco,setup_slack_ns,0.199208
 garfish_chan_eco,synth_cells,22867
 garfish_chan_eco,timed_endpoints,18650
 garfish_chan_eco,wire_length_um,1.35198e+06
+garfish_chan_power,bench_capture_cycles,792
+garfish_chan_power,bench_pulse_interval_cycles,1959
+garfish_chan_power,bench_transform_cycles,584
+garfish_chan_power,cell_area_um2,429839
+garfish_chan_power,core_area_um2,927953
+garfish_chan_power,die_area_um2,927953
+garfish_chan_power,excepted_endpoints,2858
+garfish_chan_power,exceptions,16
+garfish_chan_power,hold_slack_ns,0.06163
+garfish_chan_power,max_delays_ns,21.9
+garfish_chan_power,period_ns,6.45
+garfish_chan_power,power_mw,21.8103
+garfish_chan_power,setup_slack_ns,-0.011978
+garfish_chan_power,synth_cells,22257
+garfish_chan_power,timed_endpoints,18691
+garfish_chan_power,wire_length_um,1.45935e+06
 garfish_top,bench_capture_cycles,792
 garfish_top,bench_pulse_interval_cycles,1958
 garfish_top,bench_transform_cycles,584

@@ -9,133 +9,174 @@ transform it with a 256-point block-floating-point FFT. The padded top
 and the angle of arrival. A 4-bit register ring carries configuration and
 results from chip to chip.
 
-<img src="doc/images/garfish_top_routed.png" width="320" alt="routed chip">
+<img src="doc/images/garfish_top_power.png" width="320" alt="routed chip, release 1.3">
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 adds a result handshake to release 1.1, as an ECO on its routed
-layouts. Each level now holds a completed pulse's results until the ring
-side has acknowledged them, keeps the first pulse that the ring has not
-taken, and counts the later ones in `STATUS.missed` (bits [7:4] of each
-partition and [15:12] of the top; it stops at 15). Release 1.1 lost both
-results of two pulses that completed while `ring_clk` was stopped, with
-nothing to show it (DR-29). The interface gives the handshake, its cycles
-and what each reset does (*Garfish-PPC interface*, Result handshake), and
-rows DR-30 to DR-39 of the design review come from a reading of the change.
+Release 1.3 takes the chip's power down at the same clocks, function and
+targets, by gating the core clock of every unit while it waits. Power and
+IR drop are now judged over the workload's eight sustained pulses, where
+the core clock runs at its full rate (239,118.625 to 340,203.025 ns of the
+run, the testbench's own times, which `make power-window` checks). On that
+window release 1.2 drew 147.28 mW at the chip, four partitions of 29.13 mW
+and the top's own 30.77 mW (baseline record, run 62); release 1.3 draws
+105.41 mW, 28.4% down (run 64), against a goal of at most 125.19 mW, 15%
+down, in each level's configuration.
 
-Release 1.1's sources are unchanged, and `make` still rebuilds its
-databases. The RTL, model and testbench changes are `eco/release_1_2.patch`,
-which `make` applies to a copy under `build/eco/src`. At each level a
-scripted stage (`eco/`, `flow/eco.mk`) splices the synthesized added logic
-into the routed database with every released cell locked, clocks the new
-flops from leaves of their own tree, stitches them into the nearest chain,
-routes only the touched nets again and repairs hold on the ECO's own nets
-(ECO record, run 60). Each level's ECO has its own sign-off configuration
-(`signoff/garfish_chan_eco.toml`, `signoff/garfish_top_eco.toml`) with the
-same locked limits, a `[frozen]` table on release 1.1's routed layout, and
-goals on the ECO's figures. `make handoff` builds the hand-off from the
-ECO's layouts.
+The change is `power/release_1_3.patch` on release 1.2's sources, which
+`make` applies to a copy under `build/power/src`: 18 clock gates in each
+partition (12 of them new) and 6 at the top, each a `clock_gate` with
+`test_mode` as its test enable, so that the shift mode still clocks every
+register from the core clock pad (*Garfish-PPC specification*, Clock
+gates). The largest consumers and their causes are in the baseline record:
+the top's spatial transform clocked all 1,758 of its registers in every
+cycle for a pipeline that holds a vector in 13.4% of them; the partitions'
+peak search, dechirp, read-out, CORDIC, held results, bank ports and read
+words likewise; and every leaf of the clock trees behind them. Release 1.3
+is a full implementation of both levels (`flow/power.mk`, `build/power`)
+with the same flow, whose clock tree stages now balance many gated branches
+at both levels (floorplan notes, Clock distribution), and
+`make handoff` builds the hand-off from its layouts. Release 1.2 stays as
+it was signed off: `make eco` rebuilds its layouts and `make signoff-eco`
+its sign-off.
 
-Release 1.2 is the design and layout of commit `063a542`; the commits
-after it add records, notes and the grouping of the landing checks. From a
-clean checkout of that commit, `make signoff SIGNOFF_ARGS="--record -j 4"`
-at eight threads (run 61, 138 minutes, with other runs sharing the machine)
-rebuilt release 1.1 at both levels, applied both ECOs, wrote the hand-off
-and ran every own check on the ECO's layouts, all of which pass. Both ECO
-configurations are signed off: the partition SIGNOFF PASS with 30 checks,
-and again with the release bars (`--release`, SIGNOFF PASS, 31 checks, the record among them); the chip
-SIGNOFF PASS with 31 checks. The chip was not run with `--release`, since
-its die target stays open (below). Figures are in `runs/signoff.csv` and
-the ECO record.
+From a clean checkout of commit `66a1f37`, `make signoff
+SIGNOFF_ARGS="--record -j 4"` at eight threads (run 64, about 130 minutes,
+with the landing checks sharing the machine) built both levels, the
+hand-off, and ran the sign-off command and every own check on them:
+the partition SIGNOFF FAIL on one item, its setup slack at the slow
+corner (-0.012 ns on two endpoints of a replica port lane), with every
+other check and all three goals passing (power 21.81 mW, outline 927,953
+um2); the top SIGNOFF FAIL on its gate-level runs from one random start (18 of 24 runs), on its levels check, which needs the partition to pass, and on its minimum period, the partition's own setup miss as its timing view carries it, with its remaining checks as listed in the release record. These items are now listed in `tb/pending`;
+with them listed the command would give SIGNOFF OPEN at best, which was not
+run again. Release 1.3 is not signed off. The partition was not run with `--release`, which allows
+nothing open.
 
-| ECO figure | partition | top |
+| figure, sustained-pulse window | release 1.2 (run 62) | release 1.3 (run 64) |
 |---|---|---|
-| cells added (goal) | 48 (at most 60): 41 of the patch, 3 leaf buffers, 4 hold buffers | 65 (at most 75): 52 of the patch, 13 hold buffers |
-| nets rerouted (goal) | 158 (at most 200) | 128 (at most 200) |
-| released cells moved, removed, resized | 0, 0, 0 (goal: none moved) | 0, 0, 0 (goal: none moved) |
-| sign-off setup / hold slack | +0.199 / +0.019 ns, as in release 1.1 | +0.141 / +0.095 ns, as in release 1.1 |
-| coverage, lines / branches | 99.57% / 98.99% (1.1: 99.56% / 98.98%) | 99.60% / 98.88% (1.1: 99.60% / 98.87%) |
-| mutants, all / control | 96.7% / 90% (1.1: the same) | 86.7% / 90% (1.1: 86.7% / 95%) |
+| chip power, the top's figure with the four partitions | 147.28 mW | 105.41 mW (28.4% down; goal at most 125.19) |
+| partition power | 29.13 mW | 21.81 mW (-25.1%; goal at most 24.76) |
+| partition: clock, sequential, combinational, macro | 5.26, 13.59, 4.59, 5.70 mW | 4.12, 8.73, 4.55, 4.41 mW |
+| partition: internal, switching, leakage | 22.43, 6.69, 0.006 mW | 15.94, 5.87, 0.006 mW |
+| top's own cells: clock, sequential, combinational, pad | 8.06, 17.34, 1.23, 3.24 mW | own cells 18.17 mW in all (sign-off groups in the release record) |
+| top's own cells: internal, switching, leakage | 22.30, 8.47, 0.005 mW | 11.63, 6.53, 0.005 mW |
+| static IR drop, partition / top | 0.062% / 1.137% | 0.060% / 0.69% |
+| grid current density, worst against the LEF's limit, partition / top | 0.536 / 1.771 (fails) | 0.526 / 1.256 (fails on VDD vias, listed) |
+| core clock skew, every sink of both levels, slow / fast | 0.350 / 0.148 ns (run 61) | 0.509 / 0.214 ns |
+| core clock insertion, slow / fast | 3.32 / 1.35 ns (run 61) | 3.68 / 1.49 ns |
+| lanes, both corners | every lane within budget (run 61) | every lane within budget |
+| instances (sign-off count), partition / top | 22,011 / 15,315 (run 61) | 21,454 / as synthesized, 15,853 (release 1.2: 15,839) |
+| partition outline | 930,823 um2 | 927,953 um2 (goal at most 931,200) |
+
+| timing, sign-off worst slack (ns) | release 1.2 (run 61) | release 1.3 (run 64) |
+|---|---|---|
+| partition setup, func, slow / typical / fast | +0.199 / +1.055 / +1.367 | -0.012 / +0.727 / +1.136 |
+| partition hold, func, slow / typical / fast | +0.293 / +0.134 / +0.019 | +0.284 / +0.149 / +0.062 |
+| partition setup, shift, slow / typical / fast | +6.487 / +7.394 / +7.915 | +5.510 / +6.770 / +7.458 |
+| top setup, func, slow / typical / fast | +0.141 / +2.512 / +2.343 | see the release record |
+| top hold, func, slow / typical / fast | +0.235 / +0.171 / +0.095 | see the release record |
+| flat timing, func: setup slow; hold slow / fast | +0.136; +0.231 / +0.051 | -0.020; +0.296 / +0.080 |
+
+The mission targets hold but for the partition's setup: 155 MHz is met at
+the top and in its hold everywhere, and missed by 12 ps (partition) and
+20 ps (flat) at the slow corner; every lane's budgets at both corners, the
+core clock's insertion and skew over all 12,968 sinks, the IR drop, the
+transform (584 cycles) and pulse interval (1,959) figures, the partition's
+outline at 62% and the die are met. The partition's hold at sign-off rose
+from +0.019 to +0.062 ns. Every fall of more than 50 ps is named with its
+path in the release record; the falls come from the ungated tree, which
+the gates leave with 265 of the partition's sinks spread over its area.
 
 Closed in this release:
 
-- Results are no longer lost without a trace when the ring clock stops
-  (DR-29). The testbench stops it across one, two, three and eleven
-  completions, restarts it in each of seven core cycles around a result,
-  puts each soft reset inside a handshake, holds either domain in reset
-  while a result waits, and reads in the first cycle after each reset
-  (`+test=ring_restart`); on release 1.1's RTL the same run fails.
-- The ECO keeps every released cell in its place and the partition's pins
-  and outline, so the top's wiring to the partitions is unchanged; both ECO
-  netlists are proved equal to the patched RTL, and the skew, flat timing
-  and lane reports are those of release 1.1.
+- Power is judged where the chip works hardest, and the chip's power on
+  that window comes down by 28.4%, with the mission targets held but for
+  the slow corner's setup (below).
+- Every new gate is proved to hold its registers while closed, or to hold
+  only registers that nothing reads then (`make gating-proof`, with a copy
+  missing one enable term that fails); seven gates whose registers are
+  read by the transform's schedule or are the registers' own load enable
+  are left to the testbench, which passes unchanged.
+- The grid's current density is checked at both levels against the
+  technology LEF's DC limits (`make power-current-density`, with a copy of
+  one segment raised to 1 A that fails).
 
 Open, with its figure and cause:
 
-- The die is 8.50 mm2 against 7 mm2 (`signoff/pending`). The kit's SRAMs
-  are half again as large as the requirements assumed, so a 7 mm2 die
-  leaves no room for the four partitions at 62% (die area record, runs 39a
-  to 39d).
-- The top's control mutant figure is 90% in release 1.2 against 95% in
-  release 1.1. The patch's new expressions change the top's draw, which
-  takes one more survivor, mutant 109 in `peak_interp`, that no input
-  sequence tells apart from the design (*Garfish-PPC mutant survivors*). No
-  test can catch it and the draw is not changed, so the figure stays.
+- The partition misses setup at sign-off by 0.012 ns on the replica port
+  lane `rep_data[5]`, and flat timing by 0.020 ns on the CORDIC's
+  iteration path; the top's timing view of the partition carries the same
+  miss as a minimum period on `core_clk` (`tb/pending`, release record).
+  The replica and CORDIC registers sit on the thinned ungated tree. A
+  scripted repair of these paths on the routed partition is the fix; it has
+  not been run.
+- The top's all-modules mutant figure is 83.3% against 85%: release 1.3's
+  draw takes a clock gate's enable term held open, which no input sequence
+  can tell apart, and the testbench is locked for this release
+  (`tb/pending`, mutant survivors).
+- The top grid's VDD via stacks near the east edge carry 1.256 times the
+  technology LEF's cut limit read per unit of cut area, 0.045 of it read
+  per via as the kit's process specification gives the same figure
+  (`tb/pending`); release 1.2 stood at 1.771 on the same window.
+- The die is 8.50 mm2 against 7 mm2 (`tb/pending`). The kit's SRAMs are
+  half again as large as the requirements assumed, so a 7 mm2 die leaves
+  no room for the four partitions at 62% (die area record, runs 39a to
+  39d).
 
 Weaknesses that pass but are thin or untested:
 
-- After a ring clock stop the levels can keep results of different pulses
-  (DR-30); the interface gives the host a rule for accepting a set, and no
-  run stops the clock between the partitions' and the top's completions of
-  one pulse.
-- With `core_clk` stopped as `rst_n` rises, `TIMEOUT`, `REP_DATA_LO` and
-  `MEM_ADDR` writes can cancel in pairs (DR-37, as in release 1.1; stated,
-  not run).
-- The partition's hold slack in sign-off is +0.019 ns, at the bank data
-  inputs at the fast corner in shift mode, as in release 1.1. The flow's
-  repair holds 0.08 ns on its own extraction; a margin of 0.12 ns left a
-  bank enable's wire over the antenna ratio (run 56).
-- The ECO's new cells sit up to about 300 um from the logic that they serve
-  in the partition, where no site was free nearer; no path through them is
-  the worst, since sign-off's setup and hold slack are release 1.1's.
-- Sign-off's power and IR drop come from the testbench's workload run,
-  whose stimulus changed with release 1.2's testbench: 12.0 and 67.3 mW,
-  0.029% and 0.57%, against 17.3 and 98.4 mW, 0.050% and 0.92% in release
-  1.1. The two releases were not compared on one stimulus.
-- The lane trim is sized at the slow corner, which leaves the fast corner's
-  I and Q clock edges 0.29 ns apart; the fill is timed as grounded metal and
-  one partition's fill stands for all four; GatPoly and Metal2 density are
-  1.9 and 2.2 points above their minimum.
-- The landing checks run the ECO's sign-off groups without layout; the ECO
-  stages and the own checks on the ECO's layouts run only in `make signoff`
-  (Building and testing).
+- The new gates take `test_mode` as their test enable, as release 1.1's
+  gates did, so scan capture never observes their enables (DR-40).
+- Seven of the new gates are not proved by the gate proof: the read word
+  and twiddle gates, whose use rests on the transform's schedule, and the
+  five stage gates that are their registers' only load enable; the
+  testbench's results cover them.
+- The core clock skew margin is 0.09 ns (0.509 against 0.6 ns at slow),
+  against 0.25 ns in release 1.2.
+- Current density under the kit's per-via reading is not a verdict of the
+  check, only a line of its report; no derating to 125 C is applied.
+- The top's SIGNOFF run of release 1.3 and the partition's `--release`
+  run were not repeated with the open items listed.
 
-Release 1.1 (commit `c62fe86`, run 59) was signed off at both levels,
-SIGNOFF PASS, the partition also with `--release` (`runs/19-release-signoff.rst`).
+## Earlier releases
+
+Release 1.2 (commit `063a542`, run 61) added the result handshake to
+release 1.1 as an ECO on its routed layouts, so that results are no longer
+lost when the ring clock stops (DR-29). Both ECO configurations were signed
+off, SIGNOFF PASS, the partition also with `--release` (ECO record,
+`runs/20-result-handshake-eco.rst`). Its sign-off power, 12.0 mW and
+67.3 mW, is the whole workload run's average, which release 1.3's window
+replaces. Release 1.1 (commit `c62fe86`, run 59) was signed off at both
+levels, SIGNOFF PASS, the partition also with `--release`
+(`runs/19-release-signoff.rst`).
+
+## Targets
 
 The figures below come from the runs named beside them (records in `runs/`).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV | 6.45 ns (155 MHz) | flat over both levels: setup +0.136 ns, hold +0.231 ns slow, +0.051 ns fast; sign-off: partition +0.199 / +0.019 ns, top +0.141 / +0.095 ns | run 61, own flat timing and sign-off |
+| core clock, slow corner with 5% OCV | 6.45 ns (155 MHz) | missed by 20 ps flat and 12 ps at the partition's sign-off (listed): flat setup -0.020 ns, hold +0.296 ns slow, +0.080 ns fast; sign-off: partition -0.012 / +0.062 ns, top in the release record | run 64, own flat timing and sign-off |
 | transform, two butterfly units | at most 600 cycles | 584 | bench, `+test=workload` |
-| pulse interval | at most 2,000 cycles | 1,959 (1,958 with release 1.1's testbench, whose stimulus differs) | bench, `+test=workload` |
+| pulse interval | at most 2,000 cycles | 1,959 | bench, `+test=workload` |
 | capture, first to 256th pop | at most 800 cycles | 792 | bench, `+test=lanes` |
-| instances | about 120,000 (25,000 a partition, 17,000 the top) | 103,359 over both levels as sign-off counts them (4 x 22,011 + 15,315); synthesis of the patched sources 4 x 22,867 + 15,839 = 107,307 | run 61, sign-off |
+| instances | about 120,000 (25,000 a partition, 17,000 the top) | synthesis of release 1.3: 4 x 22,257 + 15,853 = 104,881 | run 64, sign-off |
 | die with pad ring | at most 7 mm2 | 8.50 mm2 (missed, listed) | die area record |
-| utilization | 62% | meets: partition 62.0% at the synthesized netlist with scan, the measure that sizes the outline (64.0% placed, release 1.1); top 62.7% placed | run 59, floorplan check |
-| lane clock insertion | at most 3.5 ns | 3.25 ns slow, 1.53 ns fast | run 61, lane report |
-| lane data-to-clock spread | at most 1.0 ns | 0.48 to 0.51 ns slow, 0.49 to 0.50 ns fast | run 61, lane report |
-| lane setup and hold slack | at least 0.5 ns | setup 2.82 ns, hold 2.17 ns | run 61, lane report |
-| core clock insertion | at most 5.9 ns | 3.32 ns slow, 1.35 ns fast | run 61, core clock budget |
-| core clock skew, every sink of both levels | at most 0.6 ns | 0.350 ns slow, 0.148 ns fast, over 12,956 sinks | run 61, core clock budget |
-| static IR drop | 1.5% a level | partition 0.029%, top 0.57% (release 1.2's workload run; 0.050% and 0.92% in release 1.1's) | run 61, sign-off |
-| equivalence of the routed netlists | equal to the RTL | both ECO netlists equivalent to the patched RTL, `scan_en` and `test_mode` at 0; the scan shift run covers the chains | run 61 |
-| sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS, 30 checks, and SIGNOFF PASS, 31 checks, with `--release`; top: SIGNOFF PASS, 31 checks (not run with `--release`, the die open) | run 61, `runs/signoff.csv` |
+| utilization | 62% | meets: partition 61.8% at the synthesized netlist with scan, the measure that sizes the outline (63.9% placed); top 62.2% placed | run 64, floorplan check |
+| lane clock insertion | at most 3.5 ns | 3.03 ns slow, 1.43 ns fast | run 64, lane report |
+| lane data-to-clock spread | at most 1.0 ns | 0.65 to 0.69 ns slow, 0.47 to 0.48 ns fast | run 64, lane report |
+| lane setup and hold slack | at least 0.5 ns | setup 2.68 ns, hold 2.37 ns | run 64, lane report |
+| core clock insertion | at most 5.9 ns | 3.68 ns slow, 1.49 ns fast | run 64, core clock budget |
+| core clock skew, every sink of both levels | at most 0.6 ns | 0.509 ns slow, 0.214 ns fast, over 12,968 sinks | run 64, core clock budget |
+| static IR drop, on the sustained-pulse window | 1.5% a level | partition 0.060%, top 0.69% | run 64, sign-off |
+| power on the sustained-pulse window | 15% below release 1.2's 147.28 mW | 105.41 mW, 28.4% down | runs 62 and 64, sign-off |
+| equivalence of the routed netlists | equal to the RTL | both netlists equivalent to the patched RTL, `scan_en` and `test_mode` at 0; the scan shift run covers the chains | run 64 |
+| sign-off at both levels | SIGNOFF PASS | partition SIGNOFF FAIL on its setup item alone, top SIGNOFF FAIL on its gate-level runs from one random start, its levels check and its minimum period (both SIGNOFF OPEN with the items now listed; not signed off) | run 64, `runs/signoff.csv` |
 
-RTL freeze was declared at commit `096faff`. The one RTL change since in
-release 1.1, the lane inputs' edge trim, names the failing lane report of
-run 40 in its commit; release 1.2's change is the ECO patch.
+RTL freeze was declared at commit `096faff`. Release 1.1's one RTL change
+since, the lane inputs' edge trim, names the failing lane report of run 40
+in its commit; release 1.2's change is the ECO patch and release 1.3's the
+clock gate patch.
 
 ## What is here
 
@@ -143,11 +184,13 @@ run 40 in its commit; release 1.2's change is the ECO patch.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | the bit-accurate reference model |
-| `tb/` | the chip testbench, its models of kit cells (`tb/models/`) and the scan shift bench |
+| `tb/` | the chip testbench, its models of kit cells (`tb/models/`), the scan shift bench and the list of open items (`tb/pending`) |
 | `tests/` | unit benches |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | flow settings and the floorplan, pin, macro, grid, scan, clock and extraction scripts |
 | `signoff/` | sign-off configurations and the locked limits |
+| `power/` | release 1.3's clock gate patch |
+| `eco/` | release 1.2's ECO patch and scripts |
 | `doc/` | specification, interface, floorplan notes, design review, integration notes, test plan, mutant survivors |
 | `runs/` | the table of layout runs and a record of each that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -156,54 +199,61 @@ run 40 in its commit; release 1.2's change is the ECO patch.
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. It also needs OpenROAD,
-OpenROAD-flow-scripts with the ihp-sg13g2 platform, Verilator, Yosys, KLayout
-and the tools listed in `tools/README.rst`, which also says which tool runs
-each step.
+OpenROAD-flow-scripts with the ihp-sg13g2 platform, Verilator, Yosys, SBY,
+KLayout and the tools listed in `tools/README.rst`, which also says which
+tool runs each step.
 
 The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs `scripts/landing_checks.sh`: the lock comparison, the unit benches,
-the four-state unknown-output run, the sign-off groups lock, design, bench,
-coverage and mutants at both levels, for release 1.1's configurations and
-for release 1.2's on the patched sources (`make function-eco`), both levels
-built at full size through
-detailed routing to GDS with the early sign-off run on each placed level, the
-floorplan and scan check, the route check of both levels, the TopMetal2
-spacing check, equivalence of each routed netlist with its RTL, the scan
-shift run through all six chains, flat timing across both levels, the core
-clock budget, the per-lane report and the pad order, each own check with its
-failing copy. A failing own check passes only while `signoff/pending` lists
-it. The ECO stages of release 1.2 and the own checks on its layouts (route,
-floorplan and scan checks, scan shift, equivalence, the register comparison
-with release 1.1, flat timing, core clock budget, lane report, TopMetal2
-spacing and density, and the hand-off with its reading) do not fit in the
-landing checks' half hour; only `make signoff` runs them, and `make eco`
-builds the ECO's layouts alone. The steps that need no layout (the lock, the unit benches, the
-four-state run and the sign-off groups) run beside the layout steps, in two
-processes of their own whose logs are `build/landing/function.log` and
-`build/landing/function_eco.log`. On a clean clone of commit `5bc2b38`, with
-an empty HOME, the whole run took 38 minutes 51 seconds at eight threads,
-25 steps passed, with a sign-off run of the chip (four jobs) sharing the
-machine; the two function processes took 36 minutes each and the layout
-steps 30. Other targets: `make bench` (the chip bench in Verilator),
-`make bench-four-state` and `make outputs-four-state` (four-state runs,
-`tools/`), `make route`, `make gds`, `make extract` (each level's SPEF at
-min, nominal and max RC), `make handoff` (the hand-off views and their
-manifest under `build/handoff/`), `make fill-timing` (flat timing with and
-without the metal fill's coupling) and `make signoff`, which rebuilds both
-levels of release 1.1, applies both ECOs and runs the sign-off command on
-each ECO configuration beside every own check on the ECO's layouts, the
-density check of the chip's GDS and its failing copy among them (about half
-an hour each). `make signoff SIGNOFF_ARGS="--record -j 6"` records the
-figures after a change that moves them.
+It runs `scripts/landing_checks.sh` on release 1.3. Both levels are built
+at full size through detailed routing to GDS (`make power-place`,
+`power-route-check`, `power-gds` and so on: `make power-TARGET` runs any
+flow target or own check on release 1.3), with the early sign-off run on
+each placed level, the floorplan and scan check, the route check of both
+levels, the TopMetal2 spacing check, equivalence of each routed netlist
+with the patched RTL, the scan shift run through all six chains, flat
+timing across both levels, the core clock budget, the per-lane report, the
+pad order and the hand-off's negative test, each own check with its
+failing copy. Beside them, in a process of its own whose log is
+`build/landing/function.log`, run the lock comparison, the unit benches
+and the four-state unknown-output run, the sign-off groups lock, design,
+bench, coverage and mutants at both levels on release 1.3's patched
+sources (`make function-power`), the power window check with its failing
+copy, and the clock gate proof with its failing copy. A failing own check
+passes only while `tb/pending` lists it. On a clean clone of commit
+`e3edf45`, with an empty HOME, the whole run took 37 minutes 47 seconds at eight
+threads, 28 steps passed and none failed, flat timing as a listed miss, with the release's clean-checkout sign-off run sharing the machine.
 
-Equivalence (`make equivalence`, and `make eco-equivalence` for the ECO's
-netlists against the patched RTL) compares each routed netlist with its RTL
-with `scan_en` and `test_mode` held at 0, their functional values, so the
-test logic is not proved by it. The scan shift run (`make scan-shift`)
-covers the six chains through the routed netlists instead.
+Of releases 1.1 and 1.2, CI still runs the unit benches and the
+four-state run, which test the modules in `rtl/` as release 1.1 has them,
+and the power window check of release 1.2's window configurations on its
+patched sources. It no longer builds their layouts or runs their sign-off
+groups: `make function` and `make function-eco` run those groups, `make
+route` and `make eco` build their layouts, and `make signoff-eco` repeats
+release 1.2's whole sign-off.
+
+`make signoff` builds release 1.3 at both levels with its hand-off, runs
+the sign-off command on `signoff/garfish_chan_power.toml` and
+`signoff/garfish_top_power.toml`, and every own check on the same layouts,
+the density check of the chip's GDS and its failing copy among them (about
+half an hour each), and then the grid's current density on the sign-off
+command's own drop analysis of both levels (`make
+power-current-density`). `make signoff SIGNOFF_ARGS="--record -j 4"`
+records the figures after a change that moves them. Other targets: `make
+bench` (the chip bench in Verilator), `make bench-four-state` and `make
+outputs-four-state` (four-state runs, `tools/`), `make power-chan` and
+`make power-top` (release 1.3's levels), `make handoff` (the hand-off
+views and their manifest under `build/handoff/`), `make power-window`,
+`make gating-proof` and `make fill-timing` (flat timing with and without
+the metal fill's coupling, on release 1.1's layout).
+
+Equivalence (`make power-equivalence`) compares each routed netlist with
+its RTL with `scan_en` and `test_mode` held at 0, their functional values,
+so the test logic is not proved by it. The scan shift run (`make
+power-scan-shift`) covers the six chains through the routed netlists
+instead.
 
 `build/` is where every result goes; a checkout may make it a link to a
 cache. A stage is redone when an input's content changes, not its date.
