@@ -272,3 +272,10 @@ its failing copy, all pass, and so does the density check of the chip's
 GDS (GatPoly 16.77% against at least 15%, Metal2 37.21% against 35%) with
 its unfilled copy failing; flat timing fails as above. The landing
 checks on ``e3edf45`` passed, 28 steps, flat timing as a listed miss.
+
+Release 1.1's tree stages, run again with release 1.3's scripts at eight
+threads from the placed databases of run 61, gave databases identical to
+run 61's at both levels (each level's tree-stage DEF compared byte for
+byte). The scripts' new code is guarded by release 1.3's settings or by
+the presence of top-level gates; the routed stages, whose scripts changed
+the same way, were not run again.

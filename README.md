@@ -35,7 +35,7 @@ peak search, dechirp, read-out, CORDIC, held results, bank ports and read
 words likewise; and every leaf of the clock trees behind them. Release 1.3
 is a full implementation of both levels (`flow/power.mk`, `build/power`)
 with the same flow, whose clock tree stages now balance many gated branches
-at both levels (floorplan notes, Clock distribution), and
+at both levels (floorplan notes, Clock trees), and
 `make handoff` builds the hand-off from its layouts. Release 1.2 stays as
 it was signed off: `make eco` rebuilds its layouts and `make signoff-eco`
 its sign-off.
@@ -137,6 +137,10 @@ Weaknesses that pass but are thin or untested:
   check, only a line of its report; no derating to 125 C is applied.
 - The top's SIGNOFF run of release 1.3 and the partition's `--release`
   run were not repeated with the open items listed.
+- The flow's clock scripts changed for release 1.3 with their new code
+  guarded off for release 1.1; release 1.1's tree stages, run again, gave
+  identical databases at both levels, but its routed stages and the ECO
+  were not run again to compare release 1.2's layouts.
 
 ## Earlier releases
 
