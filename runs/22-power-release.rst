@@ -126,9 +126,9 @@ a scripted repair of these paths on the routed partition, which has not
 been run; the gates bought the power, and the slack fell as the ungated
 tree lost nine in ten of its sinks.
 
-At the top, every check that had finished by the landing passed but two:
-the slack check on the partitions' minimum period above, and the gate-level
-runs, 18 of 24 of which fail, all from the simulator's second random start,
+At the top, every check passed but three, with the mutant figure open:
+the slack check on the partitions' minimum period above, the levels check
+below, and the gate-level runs, 18 of 24 of which fail, all from the simulator's second random start,
 on the synthesized and the routed top alike, with the partitions as their
 RTL:
 
@@ -141,8 +141,10 @@ on, so one result toggle too many comes before it. Seeds 1 and 3 and the
 all-ones start pass, and so do the partition's own 24 runs of release 1.3,
 which simulate its netlist inside the top's RTL, and every RTL run. The
 cause is not found yet; it is listed in ``tb/pending``. The top's levels
-check fails too, since the partition's run did not pass; its DRC and
-mutants were still running at the landing.
+check fails too, since the partition's run did not pass. Its DRC, LVS, IR,
+power and all four goals pass, and its mutant figure (83.3% against 85%) is
+open as listed: SIGNOFF FAIL, 26 checks passed, gatesim, slack and levels
+failed, mutants open.
 
 Slack before and after
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -184,10 +186,8 @@ against release 1.3 (run 64):
      - +2.343 / +2.273 (-70 ps)
      - +0.095 / +0.092 (-3 ps)
 
-The top's release 1.3 figures are the worst setup, recovery, hold and
-removal slack in the sign-off command's timing tables of run 64
-(``timing/func/CORNER/sta.tsv``), read before its report was written; the
-top's shift mode is left out for that reason. The top's slack check failed
+The top's shift mode: setup +2.091 / +7.746 / +10.861 ns against +3.986 /
++8.948 / +11.590 ns, hold as in its functional mode. The top's slack check failed
 on one item, the partitions' minimum period (-0.020 ns at each
 ``core_clk`` pin), which is the partition's own setup miss.
 
@@ -224,25 +224,23 @@ Power, drop and current density
      - 0.005 / 0.005
    * - clock
      - 5.26 / 4.12
-     - 8.06 / 4.37 (clock tree cells)
+     - 8.06 / 4.40
    * - sequential
      - 13.59 / 8.73
-     - 17.34 / not yet in the report
+     - 17.34 / 8.36
    * - combinational
      - 4.59 / 4.55
-     - 1.23 / not yet in the report
+     - 1.23 / 1.27
    * - macro (SRAM)
      - 5.70 / 4.41
-     - 0.90 / not yet in the report
+     - 0.90 / 0.90
    * - static IR drop
      - 0.062% / 0.060%
-     - 1.137% / 0.69% (VDD; VSS 0.44%)
+     - 1.137% / 0.686%
 
-The chip's power is the top's own cells and the four partitions at their
-own run's 21.81 mW: 18.17 + 4 x 21.81 = 105.41 mW against 147.28 mW,
-28.4% down, within the goal of 125.19 mW. The top's own figures come from
-run 64's per-instance table and drop logs, read before its report was
-written; the partition's from its report. On the first build (run 63) the
+The chip's power, the top's own figure with the four partitions at their
+own run's 21.81 mW, is 105.41 mW against 147.28 mW, 28.4% down, within the
+goal of 125.19 mW. On the first build (run 63) the
 sign-off command gave 107.12 mW for the chip.
 
 The grid's current density (``make power-current-density``) on the same

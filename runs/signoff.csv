@@ -79,3 +79,19 @@ garfish_top_eco,setup_slack_ns,0.141343
 garfish_top_eco,synth_cells,15839
 garfish_top_eco,timed_endpoints,18039
 garfish_top_eco,wire_length_um,1.25416e+06
+garfish_top_power,bench_capture_cycles,792
+garfish_top_power,bench_pulse_interval_cycles,1959
+garfish_top_power,bench_transform_cycles,584
+garfish_top_power,cell_area_um2,358894
+garfish_top_power,core_area_um2,4.93652e+06
+garfish_top_power,die_area_um2,8.49722e+06
+garfish_top_power,excepted_endpoints,2698
+garfish_top_power,exceptions,17
+garfish_top_power,hold_slack_ns,0.092231
+garfish_top_power,max_delays_ns,66.45
+garfish_top_power,period_ns,6.45
+garfish_top_power,power_mw,105.408
+garfish_top_power,setup_slack_ns,0.23072
+garfish_top_power,synth_cells,15719
+garfish_top_power,timed_endpoints,18049
+garfish_top_power,wire_length_um,1.27972e+06

@@ -41,13 +41,13 @@ it was signed off: `make eco` rebuilds its layouts and `make signoff-eco`
 its sign-off.
 
 From a clean checkout of commit `66a1f37`, `make signoff
-SIGNOFF_ARGS="--record -j 4"` at eight threads (run 64, about 130 minutes,
+SIGNOFF_ARGS="--record -j 4"` at eight threads (run 64, 137 minutes,
 with the landing checks sharing the machine) built both levels, the
 hand-off, and ran the sign-off command and every own check on them:
 the partition SIGNOFF FAIL on one item, its setup slack at the slow
 corner (-0.012 ns on two endpoints of a replica port lane), with every
 other check and all three goals passing (power 21.81 mW, outline 927,953
-um2); the top SIGNOFF FAIL on its gate-level runs from one random start (18 of 24 runs), on its levels check, which needs the partition to pass, and on its minimum period, the partition's own setup miss as its timing view carries it, with its remaining checks as listed in the release record. These items are now listed in `tb/pending`;
+um2); the top SIGNOFF FAIL on its gate-level runs from one random start (18 of 24 runs), on its levels check, which needs the partition to pass, and on its minimum period, the partition's own setup miss as its timing view carries it, with its mutant figure open as listed and every other check and all four goals passing (power 105.41 mW). These items are now listed in `tb/pending`;
 with them listed the command would give SIGNOFF OPEN at best, which was not
 run again. Release 1.3 is not signed off. The partition was not run with `--release`, which allows
 nothing open.
@@ -58,14 +58,14 @@ nothing open.
 | partition power | 29.13 mW | 21.81 mW (-25.1%; goal at most 24.76) |
 | partition: clock, sequential, combinational, macro | 5.26, 13.59, 4.59, 5.70 mW | 4.12, 8.73, 4.55, 4.41 mW |
 | partition: internal, switching, leakage | 22.43, 6.69, 0.006 mW | 15.94, 5.87, 0.006 mW |
-| top's own cells: clock, sequential, combinational, pad | 8.06, 17.34, 1.23, 3.24 mW | own cells 18.17 mW in all (sign-off groups in the release record) |
+| top's own cells: clock, sequential, combinational, pad | 8.06, 17.34, 1.23, 3.24 mW | 4.40, 8.36, 1.27, 3.24 mW |
 | top's own cells: internal, switching, leakage | 22.30, 8.47, 0.005 mW | 11.63, 6.53, 0.005 mW |
-| static IR drop, partition / top | 0.062% / 1.137% | 0.060% / 0.69% |
+| static IR drop, partition / top | 0.062% / 1.137% | 0.060% / 0.686% |
 | grid current density, worst against the LEF's limit, partition / top | 0.536 / 1.771 (fails) | 0.526 / 1.256 (fails on VDD vias, listed) |
 | core clock skew, every sink of both levels, slow / fast | 0.350 / 0.148 ns (run 61) | 0.509 / 0.214 ns |
 | core clock insertion, slow / fast | 3.32 / 1.35 ns (run 61) | 3.68 / 1.49 ns |
 | lanes, both corners | every lane within budget (run 61) | every lane within budget |
-| instances (sign-off count), partition / top | 22,011 / 15,315 (run 61) | 21,454 / as synthesized, 15,853 (release 1.2: 15,839) |
+| instances (sign-off count), partition / top | 22,011 / 15,315 (run 61) | 21,454 / 15,180 |
 | partition outline | 930,823 um2 | 927,953 um2 (goal at most 931,200) |
 
 | timing, sign-off worst slack (ns) | release 1.2 (run 61) | release 1.3 (run 64) |
@@ -73,8 +73,8 @@ nothing open.
 | partition setup, func, slow / typical / fast | +0.199 / +1.055 / +1.367 | -0.012 / +0.727 / +1.136 |
 | partition hold, func, slow / typical / fast | +0.293 / +0.134 / +0.019 | +0.284 / +0.149 / +0.062 |
 | partition setup, shift, slow / typical / fast | +6.487 / +7.394 / +7.915 | +5.510 / +6.770 / +7.458 |
-| top setup, func, slow / typical / fast | +0.141 / +2.512 / +2.343 | see the release record |
-| top hold, func, slow / typical / fast | +0.235 / +0.171 / +0.095 | see the release record |
+| top setup, func, slow / typical / fast | +0.141 / +2.512 / +2.343 | +0.231 / +2.298 / +2.273 (minimum period at the partitions' pins: -0.020) |
+| top hold, func, slow / typical / fast | +0.235 / +0.171 / +0.095 | +0.326 / +0.182 / +0.092 |
 | flat timing, func: setup slow; hold slow / fast | +0.136; +0.231 / +0.051 | -0.020; +0.296 / +0.080 |
 
 The mission targets hold but for the partition's setup: 155 MHz is met at
@@ -160,11 +160,11 @@ The figures below come from the runs named beside them (records in `runs/`).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV | 6.45 ns (155 MHz) | missed by 20 ps flat and 12 ps at the partition's sign-off (listed): flat setup -0.020 ns, hold +0.296 ns slow, +0.080 ns fast; sign-off: partition -0.012 / +0.062 ns, top in the release record | run 64, own flat timing and sign-off |
+| core clock, slow corner with 5% OCV | 6.45 ns (155 MHz) | missed by 20 ps flat and 12 ps at the partition's sign-off (listed): flat setup -0.020 ns, hold +0.296 ns slow, +0.080 ns fast; sign-off: partition -0.012 / +0.062 ns, top +0.231 / +0.092 ns | run 64, own flat timing and sign-off |
 | transform, two butterfly units | at most 600 cycles | 584 | bench, `+test=workload` |
 | pulse interval | at most 2,000 cycles | 1,959 | bench, `+test=workload` |
 | capture, first to 256th pop | at most 800 cycles | 792 | bench, `+test=lanes` |
-| instances | about 120,000 (25,000 a partition, 17,000 the top) | synthesis of release 1.3: 4 x 22,257 + 15,853 = 104,881 | run 64, sign-off |
+| instances | about 120,000 (25,000 a partition, 17,000 the top) | 100,996 over both levels as sign-off counts them (4 x 21,454 + 15,180); synthesis 4 x 22,257 + 15,719 = 104,747 | run 64, sign-off |
 | die with pad ring | at most 7 mm2 | 8.50 mm2 (missed, listed) | die area record |
 | utilization | 62% | meets: partition 61.8% at the synthesized netlist with scan, the measure that sizes the outline (63.9% placed); top 62.2% placed | run 64, floorplan check |
 | lane clock insertion | at most 3.5 ns | 3.03 ns slow, 1.43 ns fast | run 64, lane report |
@@ -172,7 +172,7 @@ The figures below come from the runs named beside them (records in `runs/`).
 | lane setup and hold slack | at least 0.5 ns | setup 2.68 ns, hold 2.37 ns | run 64, lane report |
 | core clock insertion | at most 5.9 ns | 3.68 ns slow, 1.49 ns fast | run 64, core clock budget |
 | core clock skew, every sink of both levels | at most 0.6 ns | 0.509 ns slow, 0.214 ns fast, over 12,968 sinks | run 64, core clock budget |
-| static IR drop, on the sustained-pulse window | 1.5% a level | partition 0.060%, top 0.69% | run 64, sign-off |
+| static IR drop, on the sustained-pulse window | 1.5% a level | partition 0.060%, top 0.686% | run 64, sign-off |
 | power on the sustained-pulse window | 15% below release 1.2's 147.28 mW | 105.41 mW, 28.4% down | runs 62 and 64, sign-off |
 | equivalence of the routed netlists | equal to the RTL | both netlists equivalent to the patched RTL, `scan_en` and `test_mode` at 0; the scan shift run covers the chains | run 64 |
 | sign-off at both levels | SIGNOFF PASS | partition SIGNOFF FAIL on its setup item alone, top SIGNOFF FAIL on its gate-level runs from one random start, its levels check and its minimum period (both SIGNOFF OPEN with the items now listed; not signed off) | run 64, `runs/signoff.csv` |
