@@ -1,7 +1,8 @@
 # SIMULATOR
 POPPY          ?= poppy
 POPPY_SEED     ?= 1
-POPPY_BUILD    ?= build/bench/poppy
+SIM_BUILD      ?= build/bench/poppy
+POPPY_BUILD    ?= $(SIM_BUILD)
 BENCH_DESIGN   ?= designs/garfish_top.json
 KIT_REF        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_SRAM       := $(KIT_REF)/sg13g2_sram/verilog
