@@ -83,9 +83,9 @@ BENCH_FILES        := model/garfish_model_pkg.sv tb/next_chip_node.sv tb/garfish
 .PHONY: power-window power-window-bad
 
 power-window: eco-source power-source scripts/power_window.py
-	$(POWER_WINDOW_RUN) POPPY_BUILD=$(POWER_WINDOW)/eco BENCH_DESIGN=designs/garfish_top_eco.json \
+	$(POWER_WINDOW_RUN) SIM_BUILD=$(POWER_WINDOW)/eco BENCH_DESIGN=designs/garfish_top_eco.json \
 		BENCH_SOURCES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))"
-	$(POWER_WINDOW_RUN) POPPY_BUILD=$(POWER_WINDOW)/power BENCH_DESIGN=designs/garfish_top_power.json \
+	$(POWER_WINDOW_RUN) SIM_BUILD=$(POWER_WINDOW)/power BENCH_DESIGN=designs/garfish_top_power.json \
 		BENCH_SOURCES="$(addprefix $(POWER_SRC)/,$(BENCH_FILES))"
 	$(POWER_WINDOW_CHECK) --log $(POWER_WINDOW)/eco/window.log signoff/garfish_chan_eco_window.toml \
 		signoff/garfish_top_eco_window.toml
