@@ -476,6 +476,15 @@ the butterflies, whose own pipeline takes a clock only while they run, and
 the words taken in a stage's idle cycles lead only to the cycles of the
 stage that write nothing.
 
+Each gate whose registers have an asynchronous reset is also open while
+that reset is active: the dechirp's three stage gates, the peak search's
+three gates, and the gates of the CORDIC, the read-out, the held results and
+the angle fit. The flops clear on the reset level, so on silicon this only
+adds clock pulses during reset. In simulation from a random start state, a
+reset that is low from time zero gives no edge, and a register behind a
+closed gate would then keep its start value through the reset. The other
+gates hold no register with a reset.
+
 Crossings
 ~~~~~~~~~
 

@@ -31,8 +31,8 @@ gating-proof-bad:
 	@test -d $(GATING_RTL) || { echo "no RTL folder $(GATING_RTL)"; exit 1; }
 	@cp -r $(GATING_RTL) $(GATING_BAD)/rtl
 	@chmod -R u+w $(GATING_BAD)/rtl
-	@sed -i 's/^\( *assign clock_on = bin_valid | busy | located\) | done;/\1;/' $(GATING_BAD)/rtl/peak_interp.sv
-	@grep -q "^ *assign clock_on = bin_valid | busy | located;" $(GATING_BAD)/rtl/peak_interp.sv \
+	@sed -i 's/^\( *assign clock_on = bin_valid | busy | located\) | done\( | ~rst_n;\)/\1\2/' $(GATING_BAD)/rtl/peak_interp.sv
+	@grep -q "^ *assign clock_on = bin_valid | busy | located | ~rst_n;" $(GATING_BAD)/rtl/peak_interp.sv \
 		|| { echo "could not drop done from peak_interp's enable"; exit 1; }
 	@if $(GATING_CHECK) --rtl $(GATING_BAD)/rtl --out $(GATING_BAD) > $(GATING_BAD)/check.log 2>&1; then \
 		echo "the hold proof passed without done in peak_interp's enable"; exit 1; fi

@@ -286,7 +286,16 @@ if {$root_delay && [dict size $gate_samples]} {
       [clock_latency $sample core_clk $scene] $was $core_latency [$tap getName]]
   }
 }
+set early_tap_names [lmap net $early_taps {$net getName}]
 remove_idle_clock_cells
+# An early tap that lost all its loads went with the idle cells.
+set early_taps {}
+foreach name $early_tap_names {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend early_taps $net
+  }
+}
 puts "Read flop strips: [join_read_flop_strips] more clock buffers joined"
 
 # BANK CLOCKS
