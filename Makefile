@@ -23,6 +23,7 @@ include flow/fill.mk
 include flow/eco.mk
 include flow/power.mk
 include flow/current.mk
+include flow/gate_reset.mk
 
 SIGNOFF ?= signoff
 LEVELS  := garfish_chan garfish_top
@@ -133,7 +134,8 @@ doc-pictures: $(CHAN_BUILD)/final.png $(TOP_BUILD)/final.png
 # that moves the recorded figures.
 OWN_CHECKS = power-route-check power-floorplan-check power-scan-shift power-equivalence power-flat-timing \
 	power-clock-budget power-lanes power-tm2-check power-density-check power-density-check-bad \
-	power-window power-window-bad gating-proof gating-proof-bad
+	power-window power-window-bad gating-proof gating-proof-bad power-gate-reset-check \
+	power-gate-reset-check-bad
 SIGNOFF_ARGS ?=
 SIGNOFF_LOG = build/signoff/levels.log
 

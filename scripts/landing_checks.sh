@@ -68,6 +68,8 @@ layout_checks() {
   step equivalence_bad make power-equivalence-bad
   step scan_shift make power-scan-shift
   step scan_shift_bad make power-scan-shift-bad
+  step gate_reset make power-gate-reset-check
+  step gate_reset_bad make power-gate-reset-check-bad
 
   # FLAT TIMING, CORE CLOCK AND LANES
   step flat_timing_bad make power-flat-timing-bad
