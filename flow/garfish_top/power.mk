@@ -7,3 +7,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # stage, as in the partition, and the routed stage adds the delay still
 # missing.
 export CLOCK_TAP_LEAD = 0.15
+
+# POWER GRID
+# TopMetal2 feeds join the ring to the outermost straps at the band's east
+# and west ends, where the Metal1 rails had carried the ends' current.
+export BAND_FEEDS = 1
