@@ -32,13 +32,9 @@ ORIENTATIONS = {
 }
 
 UNIT_NOTE = [
-    "DCCURRENTDENSITY of a routing layer is read in mA per um of the carrying shape's width, as the",
-    "LEF/DEF Language Reference defines it (LEF Syntax, section Layer (Routing)). The kit's table",
-    "(SG13G2 Process Specification, section 2.15 Maximum Current Densities) gives the same figures per um",
-    "for wide lines, and a fixed current for the narrowest lines that the per-um reading never exceeds.",
-    "On a cut layer the LEF/DEF Language Reference gives the value in mA per um2 of cut area (LEF Syntax,",
-    "section Layer (Cut)), while the kit's table gives the same numbers in mA per via. The two readings",
-    "disagree, so each cut layer takes the lower current per cut of the two, as listed here.",
+    "DCCURRENTDENSITY of a routing layer is read in mA per um of the carrying shape's width, and on a",
+    "cut layer in mA per um2 of cut area, as the LEF/DEF Language Reference defines them (LEF Syntax,",
+    "sections Layer (Routing) and Layer (Cut)). A cut's limit is its layer's value times its area.",
 ]
 
 
@@ -613,7 +609,7 @@ def metal_limit(tech, name):
 
 def cut_limit(tech, name, cut_area):
     value = metal_limit(tech, name)
-    return min(value * cut_area, value)
+    return value * cut_area
 
 
 # CURRENTS
@@ -805,15 +801,12 @@ def report_lines(design, args, tech, results, over):
     lines += [f"currents: {pair}" for pair in args.currents]
     lines += [""] + UNIT_NOTE + [""]
     for name, area, value in cut_readings(tech, results):
-        reading = "area" if value * area < value else "per-via"
-        lines.append(f"{name}: {value:g} mA/um2 x {area:.4f} um2 = {value * area:.4g} mA per cut, against "
-                     f"{value:g} mA per via, so the {reading} reading applies")
+        lines.append(f"{name}: {value:g} mA/um2 x {area:.4f} um2 = {value * area:.4g} mA per cut")
     lines += ["",
               "A metal segment takes the width, across its run, of the widest shape that holds both its nodes,",
               "or else the narrower of the widest shapes at its two ends. A diagonal segment takes a shape's",
               "narrower side. Each via takes the sum of the currents of the segments that the run gives it,",
-              "shared evenly over its cuts. The kit's figures hold for 11 years at 105 C, and no derating for",
-              "other temperatures is applied.",
+              "shared evenly over its cuts. The technology LEF's values apply as they stand, with no derating.",
               ""]
 
     for net, layers in results.items():
@@ -907,13 +900,8 @@ def main():
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     readings = cut_readings(tech, results)
-    chosen = [f"{name} {min(value * area, value):.4g}" for name, area, value in readings]
-    if all(value * area < value for name, area, value in readings):
-        print("cut limits in mA per um2 of cut area, the stricter reading against the kit's mA per via, "
-              f"in mA per cut: {', '.join(chosen)}")
-    else:
-        print(f"cut limits as the lower of mA per um2 of cut area and the kit's mA per via, in mA per cut: "
-              f"{', '.join(chosen)}")
+    chosen = [f"{name} {value * area:.4g}" for name, area, value in readings]
+    print(f"cut limits in mA per um2 of cut area, in mA per cut: {', '.join(chosen)}")
     for line in over + [summary]:
         print(line)
     return 1 if over else 0
