@@ -37,7 +37,8 @@ POWER_MAKE = $(MAKE) --no-print-directory CHAN_CONFIG=flow/garfish_chan/power.mk
 	CHECKS_BUILD=$(POWER_BUILD)/checks LANES_BUILD=$(POWER_BUILD)/lanes \
 	EQUIV_BUILD=$(POWER_BUILD)/equiv SCAN_BUILD=$(POWER_BUILD)/scan \
 	EQUIV_TOP_RTL="$(POWER_TOP_RTL) $(POWER_SRC)/rtl/garfish_chan.sv" \
-	EARLY_CHAN_CONFIG=signoff/garfish_chan_power.toml EARLY_TOP_CONFIG=signoff/garfish_top_power.toml
+	EARLY_CHAN_CONFIG=signoff/garfish_chan_power.toml EARLY_TOP_CONFIG=signoff/garfish_top_power.toml \
+	EXTRACT_OPEN=1 EXTRACT_SCALE_max=1.12,1.0 EXTRACT_SCALE_min=0.88,1.0
 
 POWER_CHAN_SPEFS := $(foreach rc,min nom max,$(POWER_CHAN)/spef/garfish_chan_$(rc).spef)
 POWER_TOP_SPEFS  := $(foreach rc,min nom max,$(POWER_TOP)/spef/garfish_top_$(rc).spef)

@@ -2,7 +2,11 @@
 import os
 import sys
 
-source, target, factor = sys.argv[1], sys.argv[2], float(sys.argv[3])
+# FACTORS
+# One factor scales capacitance and resistance alike; a pair C,R scales
+# them apart.
+source, target, factors = sys.argv[1], sys.argv[2], sys.argv[3]
+capacitance, resistance = (float(f) for f in (factors.split(",") * 2)[:2])
 
 # SECTIONS
 # Every capacitance and resistance value in a net's sections is scaled,
@@ -16,18 +20,21 @@ with open(source) as reader, open(target + ".new", "w") as writer:
             writer.write(line)
             continue
         if words[0] == "*D_NET":
-            words[-1] = f"{float(words[-1]) * factor:.6g}"
+            words[-1] = f"{float(words[-1]) * capacitance:.6g}"
             line = " ".join(words) + "\n"
             scaled += 1
             section = None
         elif words[0] in ("*CONN", "*CAP", "*RES", "*END"):
             section = words[0]
         elif section in ("*CAP", "*RES") and not words[0].startswith("*") and len(words) >= 3:
-            words[-1] = f"{float(words[-1]) * factor:.6g}"
+            words[-1] = f"{float(words[-1]) * (capacitance if section == '*CAP' else resistance):.6g}"
             line = " ".join(words) + "\n"
         writer.write(line)
 
 if scaled == 0:
     sys.exit(f"{source}: no net found to scale")
 os.replace(target + ".new", target)
-print(f"{target}: {scaled} nets scaled by {factor}")
+if capacitance == resistance:
+    print(f"{target}: {scaled} nets scaled by {capacitance:g}")
+else:
+    print(f"{target}: {scaled} nets, capacitance scaled by {capacitance:g}, resistance by {resistance:g}")

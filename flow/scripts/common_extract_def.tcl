@@ -1,0 +1,11 @@
+# EXTRACTION FROM THE ROUTED DEF
+# The layout as the sign-off command reads it: the DEF over the LEFs, at
+# nominal RC with the kit's rule set and the technology LEF's cut
+# resistances.
+foreach lef $::env(EXTRACT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(EXTRACT_DEF)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+write_spef $::env(EXTRACT_SPEF)
