@@ -143,11 +143,39 @@ $(CHAN_RESULTS)/5_route.odb: $(CHAN_RESULTS)/5_1_grt.odb flow/scripts/common_rou
 # the top's routed clock stage reads.
 chan-final: $(CHAN_BUILD)/final.def $(CHAN_BUILD)/final.v $(CHAN_BUILD)/final.png
 
+# TIMING ECO
+# A configuration that sets CHAN_TIMING_ECO = 1 puts the routed and filled
+# partition through the timing ECO ahead of the final report, which then
+# writes the DEF, netlist and parasitics that the other rules read from the
+# ECO's database. The database before the ECO is kept as
+# 6_1_fill_before_eco.odb.
+CHAN_TIMING_ECO := $(shell sed -n 's/^export CHAN_TIMING_ECO *= *//p' $(CHAN_CONFIG))
+CHAN_ECO_LOG    := $(CHAN_BUILD)/logs/timing_eco.log
+
+ifeq ($(CHAN_TIMING_ECO),1)
+$(CHAN_BUILD)/final.def: $(CHAN_RESULTS)/5_route.odb flow/scripts/common_route_report.tcl \
+		flow/scripts/chan_eco_timing.tcl scripts/spef_scale.py $(CHAN_CONFIG)
+	rm -f $(CHAN_LATENCY)
+	mkdir -p $(dir $(CHAN_ECO_LOG))
+	$(CHAN_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	mv $(CHAN_RESULTS)/6_1_fill.odb $(CHAN_RESULTS)/6_1_fill_before_eco.odb
+	$(CHAN_ORFS) run RUN_SCRIPT=$(CHAN_ROOT)/flow/scripts/chan_eco_timing.tcl RUN_LOG_NAME_STEM=6_1_timing_eco \
+		TIMING_ECO_SOURCE=$(abspath $(CHAN_RESULTS)/6_1_fill_before_eco.odb) \
+		TIMING_ECO_RESULT=$(abspath $(CHAN_RESULTS)/6_1_fill.odb) \
+		SPEF_SCALE_SCRIPT=$(CHAN_ROOT)/scripts/spef_scale.py \
+		EXTRACT_SCALE_max=$(EXTRACT_SCALE_max) EXTRACT_SCALE_min=$(EXTRACT_SCALE_min) \
+		> $(CHAN_ECO_LOG) 2>&1 || { tail -20 $(CHAN_ECO_LOG); exit 1; }
+	grep "^Timing ECO: " $(CHAN_ECO_LOG) | grep -v "^Timing ECO: cell "
+	$(CHAN_ORFS) do-6_report elapsed
+	test -s $(CHAN_LATENCY)
+	cp $(CHAN_RESULTS)/6_final.def $@
+else
 $(CHAN_BUILD)/final.def: $(CHAN_RESULTS)/5_route.odb flow/scripts/common_route_report.tcl
 	rm -f $(CHAN_LATENCY)
 	$(CHAN_ORFS) do-finish
 	test -s $(CHAN_LATENCY)
 	cp $(CHAN_RESULTS)/6_final.def $@
+endif
 
 $(CHAN_LATENCY): $(CHAN_BUILD)/final.def
 

@@ -27,3 +27,20 @@ export GATED_BRANCH_OFFSETS = u_dechirp.u_product_gate* 0.25 u_dechirp.u_sum_gat
 # (trial route of 17ee5fe's partition). The routed repair aims setup
 # 0.05 ns above zero on that extraction.
 export ROUTED_SETUP_MARGIN = 0.05
+
+# TIMING ECO
+# The routed repair times nominal RC, where the timing views and sign-off
+# read the slow corner at max RC, so a replica port lane that it had met
+# missed setup at sign-off by 0.012 ns (run 64), behind two hold delay
+# cells. A last stage after routing times both modes at slow on max RC and
+# at fast on min RC, trims such delay cells, sizes and buffers. Flat timing
+# across the chip read a CORDIC path 0.020 ns short that the partition met
+# alone (run 64), so the stage aims setup 0.05 ns above zero. No trimmed or
+# resized cell may take a hold path below 0.03 ns at fast, above the
+# +0.019 ns with which release 1.2's partition signed off.
+export CHAN_TIMING_ECO = 1
+export TIMING_ECO_SETUP_MARGIN = 0.05
+export TIMING_ECO_HOLD_MARGIN = 0.03
+export TIMING_ECO_ROUNDS = 3
+# Delay cells, slowest first, and the buffer that may take their place.
+export TIMING_ECO_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
