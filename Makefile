@@ -24,6 +24,7 @@ include flow/eco.mk
 include flow/power.mk
 include flow/current.mk
 include flow/gate_reset.mk
+include flow/gate_check.mk
 
 SIGNOFF ?= signoff
 LEVELS  := garfish_chan garfish_top
@@ -135,7 +136,7 @@ doc-pictures: $(CHAN_BUILD)/final.png $(TOP_BUILD)/final.png
 OWN_CHECKS = power-route-check power-floorplan-check power-scan-shift power-equivalence power-flat-timing \
 	power-clock-budget power-lanes power-tm2-check power-density-check power-density-check-bad \
 	power-window power-window-bad gating-proof gating-proof-bad power-gate-reset-check \
-	power-gate-reset-check-bad
+	power-gate-reset-check-bad gate-clock-check gate-clock-check-bad
 SIGNOFF_ARGS ?=
 SIGNOFF_LOG = build/signoff/levels.log
 

@@ -360,3 +360,82 @@ closed spatial transform gate leaves every valid bit low; a copy of the
 RTL without ``done`` in the peak search's enable fails it at that gate
 (``make gating-proof-bad``). The read word and twiddle gates are not proved
 by it, and are left to the testbench's transform results.
+
+The testbench also checks the gated clocks themselves, which no port value
+shows. ``tb/gate_clock_check.sv`` is bound into every module that holds a
+gate of the specification's table, and at every core clock edge it holds the
+gate's output clock to the table's open condition, written on the RTL signals
+that the table names. The read word gate may pulse with a read request in
+that cycle or in the three before, and every other gate only with its
+condition in that cycle. A pulse at any other edge is an error of the run,
+reported through the testbench's own error count. No edge is judged while
+the module's reset is asserted or in the cycles that its condition looks
+back over after it, or while ``test_mode`` is 1, which opens every gate.
+
+A flat netlist keeps the names of its kit cells and macros alone, so the
+check also holds the bank port gate and the read word gate of each partition
+to the pins of their four bank macros. An access reaches a macro's memory
+enable one cycle after it is issued, and a read request its read enable, so
+a read at the macros from the third falling edge before a pulse to the first
+after it allows the read word gate's pulse. The chip reset pin stands in for
+the banks' reset there. Each run prints a ``NOTE clock gate check`` line for
+every level with the number of its gates checked, and ``not applied`` for a
+level whose gates it cannot see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - gates checked
+     - not applied
+   * - RTL: ``make gate-clock-check``, and the sign-off command's extra bench
+     - all 54
+     - none
+   * - top's mutant runs, the chip flattened with only its cell and macro
+       names
+     - the port and read word gates of each partition (8), at the macro pins
+     - the other 46
+   * - partition's mutant runs, the partitions flattened and the top as RTL
+     - the top's 6, and the partitions' 8 at the macro pins
+     - the other 40
+   * - top netlist with the partitions as RTL, as in the top's gate-level
+       runs
+     - the partitions' 48
+     - the top's 6, whose hierarchy the netlist does not keep
+   * - partition netlist with the top as RTL, as in the partition's
+       gate-level runs
+     - the top's 6
+     - the partitions' 48
+
+``make gate-clock-check`` runs every run of the design file in four states
+on release 1.3's sources with the check added, and fails unless each run
+passes with all 54 gates checked. ``make gate-clock-check-bad`` holds the
+read word gate's enable at 1 in a copy of the sources and must see the
+workload run fail on that gate in all four partitions, and on no other.
+
+The sign-off command's bench may not reach inside the design, so the check
+is not in the design files' bench. Each level's configuration runs it as an
+extra bench of three runs (``+test=workload``, ``+test=resets`` from the
+random start and ``+test=disabled``, which enters test mode), which the
+mutant and coverage runs take. The gate-level rows of the table above come
+from the netlists of run 64, built by hand as the command builds its
+gate-level runs, with the check added.
+
+A gate whose registers have an asynchronous reset must be open while that
+reset is active, or a register behind it keeps its start value through a
+reset that was low from time zero (design review DR-45).
+``make gate-reset-check`` (``make power-gate-reset-check`` for release 1.3,
+``scripts/gate_reset_check.py``) reads the synthesized and routed netlists
+of both levels and finds, for every kit clock gate, the registers clocked
+from its output through clock buffers and inverters. Each register's reset
+or set pin that is not tied is traced back through buffers and inverters to
+its first other driver, and a SAT proof on the logic between register
+outputs, macro outputs and ports shows that GATE or SCE is 1 whenever that
+net holds the reset active; test mode is free, so in functional mode the
+enable itself must be 1. Gates with no live reset behind them pass as such;
+a gate fails when its clock reaches other logic or its proof does not
+finish. On run 64's netlists the check failed at the nine such gates of the
+partition and at the angle fit's gate of the top; on run 68's it passes at
+all 18 and 6. ``make gate-reset-check-bad`` ties GATE of the held results'
+gate low in a copy of the partition's synthesized netlist, and passes only
+when the check fails there and nowhere else.

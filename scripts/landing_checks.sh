@@ -51,6 +51,8 @@ function_checks() {
   step power_window_bad make power-window-bad
   step gating_proof make gating-proof
   step gating_proof_bad make gating-proof-bad
+  step gate_clock make gate-clock-check
+  step gate_clock_bad make gate-clock-check-bad
 }
 
 # RELEASE 1.3 TO GDS AT BOTH LEVELS

@@ -97,6 +97,33 @@ load_ff = 20
 module = "edge_trim"
 reason = "a delay line, whose delays are its function: the lane report measures them at both corners, and the equivalence check compares its gates with the RTL"
 
+# CLOCK GATE CHECK
+# The chip bench again, with the check that each clock gate pulses only while
+# the specification's table lets it open. The check reaches inside the
+# design, which the design file's own bench may not, so it is a bench of its
+# own here, which the mutant and coverage runs take. Three runs cover full
+# traffic, resets in mid-traffic from a random start, and test mode.
+[[extra_bench]]
+top = "garfish_tb"
+files = [
+  "build/power/src/rtl/sram_256x32.sv",
+  "build/power/src/rtl/sram_2p_256x32.sv",
+  "build/power/src/rtl/pad_in.sv",
+  "build/power/src/rtl/pad_out.sv",
+  "build/power/src/rtl/replica_bcast.sv",
+  "build/power/src/rtl/transpose_buf.sv",
+  "build/power/src/rtl/spatial_fft.sv",
+  "build/power/src/rtl/angle_interp.sv",
+  "build/power/src/rtl/pulse_seq.sv",
+  "build/power/src/rtl/top_regs.sv",
+  "build/power/src/rtl/garfish_top.sv",
+  "build/power/src/model/garfish_model_pkg.sv",
+  "build/power/src/tb/next_chip_node.sv",
+  "build/power/src/tb/garfish_tb.sv",
+  "tb/gate_clock_check.sv"
+]
+plusargs = ["+test=workload", "+test=resets +verilator+rand+reset+2 +verilator+seed+2", "+test=disabled"]
+
 # SIMULATION
 # The partition is tested where it stands, in the chip bench, whose pads need
 # a two-state model.

@@ -77,6 +77,22 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 module = "edge_trim"
 reason = "a delay line, whose delays are its function: the lane report measures them at both corners, and the equivalence check compares its gates with the RTL"
 
+# CLOCK GATE CHECK
+# The chip bench again, with the check that each clock gate pulses only while
+# the specification's table lets it open. The check reaches inside the
+# design, which the design file's own bench may not, so it is a bench of its
+# own here, which the mutant and coverage runs take. Three runs cover full
+# traffic, resets in mid-traffic from a random start, and test mode.
+[[extra_bench]]
+top = "garfish_tb"
+files = [
+  "build/power/src/model/garfish_model_pkg.sv",
+  "build/power/src/tb/next_chip_node.sv",
+  "build/power/src/tb/garfish_tb.sv",
+  "tb/gate_clock_check.sv"
+]
+plusargs = ["+test=workload", "+test=resets +verilator+rand+reset+2 +verilator+seed+2", "+test=disabled"]
+
 # SIMULATION
 # The kit's pad model has an inout pad, which two-state simulation rejects
 # where a chip input drives it.
