@@ -101,8 +101,12 @@ reason = "a delay line, whose delays are its function: the lane report measures 
 # The chip bench again, with the check that each clock gate pulses only while
 # the specification's table lets it open. The check reaches inside the
 # design, which the design file's own bench may not, so it is a bench of its
-# own here, which the mutant and coverage runs take. Three runs cover full
-# traffic, resets in mid-traffic from a random start, and test mode.
+# own here, which the mutant and coverage runs take. Its runs cover full
+# traffic, resets in mid-traffic from four random starts, and test mode. A
+# register whose reset is taken away keeps its start value through the
+# chip reset, and from some starts that value is wrong; the starts beyond
+# the bench's own one are there for such registers (the partition's mutant
+# 92 of release 1.3's draw, phase_ready).
 [[extra_bench]]
 top = "garfish_tb"
 files = [
@@ -122,7 +126,9 @@ files = [
   "build/power/src/tb/garfish_tb.sv",
   "tb/gate_clock_check.sv"
 ]
-plusargs = ["+test=workload", "+test=resets +verilator+rand+reset+2 +verilator+seed+2", "+test=disabled"]
+plusargs = ["+test=workload", "+test=resets +verilator+rand+reset+2 +verilator+seed+2", "+test=disabled",
+  "+test=resets +verilator+rand+reset+2 +verilator+seed+3", "+test=resets +verilator+rand+reset+2 +verilator+seed+4",
+  "+test=resets +verilator+rand+reset+2 +verilator+seed+5"]
 
 # SIMULATION
 # The partition is tested where it stands, in the chip bench, whose pads need
