@@ -429,3 +429,30 @@ the row. A row whose cover is not yet run says so.
      - None needed: on release 1.2's layout that path had +3.54 ns at the
        slow corner, about +2.5 ns once the gate's early clock is taken off.
      - sign-off setup and clock gating checks at the top (run 63)
+   * - DR-45
+     - The top's gate-level runs from the simulator's second random start
+       failed: partition 1's held result toggle, behind the held results'
+       gate, kept its start value of 1 through the whole core reset, because
+       that reset was low from time zero (no edge) and the gate was closed
+       (no clock). Ten of release 1.3's gates hold registers with an
+       asynchronous reset.
+     - high
+     - Each of those gates is open while its registers' reset is active
+       (*Garfish-PPC specification*, Clock gates). A netlist check proves
+       that for every gate of both levels, and fails at the ten gates on
+       run 64's netlists.
+     - ``make power-gate-reset-check`` and its bad copy; the top's
+       gate-level runs from all four starts (run 68); the workload from ten
+       random starts on the synthesized top (run 66, diagnostic)
+   * - DR-46
+     - From a sixth random start the partition FIFO's own checks fired in
+       the first clock edge, before the reset synchroniser's flops, which
+       start at 1 there, had been cleared by a clock edge, so the FIFO ran
+       one cycle on its start values.
+     - low
+     - The FIFO's checks (simulation only) wait until their domain's reset
+       has been seen. On silicon the synchroniser holds its output low from
+       power-up, and the first cycle's values are cleared by the reset that
+       follows.
+     - the workload from ten random starts on the synthesized top (run 66,
+       diagnostic)

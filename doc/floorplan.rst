@@ -420,6 +420,16 @@ pad ring's own supply rails and a core ring:
   rails.
 - Over each SRAM, Metal5 straps 2 um wide at a 20 um pitch cross the macro's
   Metal4 supply pins and meet the TopMetal1 straps.
+- Release 1.3: TopMetal2 feeds, 10 um wide, from the ring to the outermost
+  TopMetal1 straps at the band's east and west ends. In the band the
+  TopMetal2 straps stop at those straps, since the pad connections leave
+  them no room to meet the ring, so the band's ends had drawn their current
+  up the Metal1 rails; in run 64 the via stacks under the east strap beside
+  the east supply pad carried 1.26 times the technology LEF's cut limit.
+  The grid script measures, on a trial build of the grid, where a feed
+  keeps 5 um to every other TopMetal2 shape, and draws the feeds before the
+  grid is built (nine in run 67), so that the grid's TopVia2 cuts land on
+  them. Releases 1.1 and 1.2 have no feeds (``BAND_FEEDS``).
 
 The kit's rule TM2.bR asks for 5 um between TopMetal2 lines where one is wider
 than 5 um and they run side by side for over 50 um. The rings stand exactly

@@ -272,11 +272,21 @@ Release 1.2's top draws one survivor that release 1.1's draw did not:
        ``FRACTION``, after ``FORM``.
 
 Release 1.3's draws change with the clock gate patch. The partition's
-draw, 96.7% and 90% as in release 1.2, leaves 15 (the bank data gate's
-test enable inverted, release 1.1's 13), 97 and 110. The top's leaves 1,
-16, 24, 91 and 109, the same changes as release 1.2's 1, 18, 23, 92 and
-109, and two new ones, so its all-modules figure is 83.3% against 85%
-(``tb/pending``); its control figure is 90% as in release 1.2:
+first draw (run 64), 96.7% and 90% as in release 1.2, left 15 (the bank data
+gate's test enable inverted, release 1.1's 13), 97 and 110; its draw on
+run 68's sources, with the CORDIC's one-hot shift select, gives 93.3% and
+90% and leaves 6, 14, 92 and 98 (below). The top's all-modules
+draw leaves 1, 16, 19 and 24: the same changes as release 1.2's 1, 18 and
+23, and 19, which is new. Its other new mutant, 3, holds a clock gate open
+and changes no port value. The clock gate check catches it (*Garfish-PPC
+reset test plan*, Clock gates), and each level's configuration runs that check
+as an extra bench, which the command counts only outside a release. With it
+the top's figures are 86.7% (26 of 30) and 95% (19 of 20; 91 survives, and
+the control draw's 109 is now a state bit of the transform's control, which
+``+test=lanes`` catches), from ``signoff run
+signoff/garfish_top_power.toml --only mutants -j 4`` on the patched sources
+of run 68 (15 minutes). By the design file's own bench alone, which is what
+a release counts, the all-modules figure stays 83.3% against 85%. The top's two new mutants:
 
 .. list-table::
    :header-rows: 1
@@ -287,17 +297,61 @@ test enable inverted, release 1.1's 13), 97 and 110. The top's leaves 1,
    * - top (release 1.3)
      - 3: ``rtl/fft_banks.sv:140``, ``|read_pipe`` stuck at 1 in the read
        path gate's enable, in ``u_chan3``
-     - Equivalent. The read path gate then stays open, so the read words and
-       bank selects take a clock in every cycle, as in release 1.2. A gate
-       changes no value that is read (*Garfish-PPC specification*, Clock
-       gates), and nothing else reads the enable. Every enable term of a
-       gate can be drawn so; this is the first draw that took one.
+     - Killed by the clock gate check in the extra bench's
+       ``+test=workload``. The read path gate then stays open, so the read
+       words and bank selects take a clock in every cycle, as in release
+       1.2. No port value changes (*Garfish-PPC specification*, Clock
+       gates), so the design file's own runs pass. The check at the bank
+       macros' pins sees ``u_chan3``'s read word gate pulse at 338.625 ns
+       with no read request in that cycle or the three before, and fails the
+       run there.
    * - top (release 1.3)
      - 19: ``rtl/chan_ctrl.sv:157``, ``u_chan3.u_ctrl.sample_index[6]`` stuck
        at 1 on the hold input of ``if (fifo_read)``
      - Equivalent. ``sample_index`` is read only with ``sample_valid``, which
        is high only in the cycle after the ``fifo_read`` that loads it, so
        the bit set in the cycles between is never read.
+
+The partition's survivors of run 68's draw, from ``signoff run
+signoff/garfish_chan_power.toml --only mutants -j 6`` with the extra bench
+and its four random starts (13 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - verdict
+   * - partition (release 1.3, run 68)
+     - 6: ``rtl/cordic_phase.sv:68``, ``u_cordic.x[19]`` stuck at 0 in
+       ``shifted_x | (x >>> i)``
+     - Equivalent. In vectoring mode ``x`` starts at the magnitude of the
+       real part (the left half-plane is turned over first) and only grows,
+       by at most 1.65 times, so it stays below 2^17 and bit 19, its sign,
+       is 0 in every state that the CORDIC reaches.
+   * - partition (release 1.3, run 68)
+     - 14: ``rtl/clock_gate.sv:9``, a bank data gate's ``test_enable``
+       inverted at pin ``SCE``
+     - Equivalent, as release 1.1's 13 and release 1.3's first draw's 15:
+       the gate then stays open in functional mode, and the bank's data
+       register is read only in the cycle after a read, which loads it.
+   * - partition (release 1.3, run 68)
+     - 98: ``rtl/bin_out.sv:59``, ``accept`` stuck at 1 as the condition of
+       ``if (accept)`` for ``bin_data``
+     - Equivalent at the chip. ``bin_data`` then takes the bank's read data
+       in every cycle of the read-out's clock, but ``bin_valid`` is
+       unchanged, and the top writes ``bin_data`` into the transpose banks
+       only with ``bin_valid``, in whose cycle the value is the accepted one.
+   * - partition (release 1.3, run 68)
+     - 92: ``rtl/chan_ctrl.sv:109``, ``u_ctrl.phase_ready`` never reset
+     - Not killed, and not shown equivalent. A flush or a completed result
+       clears the register, and it is set by the CORDIC's ``done``; a start
+       state with it at 1 and no flush before the first pulse would take
+       the first result before the phase is ready. Neither the bench's runs
+       nor the extra bench's four random starts (2 to 5) caught it, and why
+       was not traced: whether those starts leave it at 0, or a flush comes
+       first, was not looked at. The control figure, 90%, meets its limit
+       with it.
 
 Limits of the figures
 ---------------------
