@@ -450,9 +450,12 @@ the row. A row whose cover is not yet run says so.
        start at 1 there, had been cleared by a clock edge, so the FIFO ran
        one cycle on its start values.
      - low
-     - The FIFO's checks (simulation only) wait until their domain's reset
-       has been seen. On silicon the synchroniser holds its output low from
+     - Not changed. On silicon the synchroniser holds its output low from
        power-up, and the first cycle's values are cleared by the reset that
-       follows.
+       follows; only the checks, which simulation alone reads, see them. A
+       guard that made the checks wait for the reset was tried, and the
+       sign-off command's design check refuses such simulation-only code.
      - the workload from ten random starts on the synthesized top (run 66,
-       diagnostic)
+       diagnostic: start 6 fails so); the sign-off command's gate-level runs
+       of both netlists from all four starts (run 69) and the chip bench's
+       reset run from ten random starts pass

@@ -129,12 +129,22 @@ That is the first clock edge, before the FIFO's domain reset has acted:
 the reset synchroniser's own flops start at 1 from that start, and are
 cleared only at that edge, so the FIFO's registers run one cycle on their
 start values and the checks read them. On silicon the synchroniser holds
-its output low from power-up. The checks (simulation only) now wait until
-their domain's reset has been seen, a change in release 1.3's patch whose
-reason is this run. With it the fixed top passed the workload from all ten
-starts, and the sign-off command's gate-level runs of that synthesized top
-passed all 48 runs (twelve tests from three random starts and the all-ones
-start).
+its output low from power-up. A guard that made the checks wait for their
+domain's reset (simulation only, behind ``ifndef SYNTHESIS``) passed all
+ten starts, but the sign-off command's design check refused it:
+
+.. code-block:: text
+
+   fail rtl/tool_switches: 1 places where one tool reads other code than another, assertions aside: build/power/src/rtl/cdc_fifo.sv:92 `ifndef SYNTHESIS
+
+The guard was taken out again (the netlists do not change). With the
+checks as before, the top's gate-level runs of run 68's synthesized and
+routed netlists pass from all four of the command's starts (96 runs,
+rebuilt by hand from its command lines), and the chip bench's reset run
+passes from random starts 2 to 11. The first-edge case stays a listed
+weakness (DR-46). The sign-off command's gate-level runs of the fixed
+synthesized top passed all 48 runs (twelve tests from three random starts
+and the all-ones start).
 
 The partition's setup and flat timing
 -------------------------------------
