@@ -494,6 +494,12 @@ their result lines.
 The fill is drawn after extraction, so it is in the chip's GDS but in neither
 level's SPEF (*Garfish-PPC floorplan*, Seal ring and fill).
 
+Release 1.3's SPEFs are OpenROAD's extraction of each routed DEF at nominal
+RC with the kit's rule set, the extractor that the sign-off command runs;
+``_max`` takes capacitance 12% up and ``_min`` 12% down, with resistance
+unchanged, as the sign-off command's slow and fast corners do. The
+partition's timing views are written from them, one corner a session.
+
 Partition in another top
 ------------------------
 
