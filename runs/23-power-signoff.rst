@@ -231,3 +231,59 @@ grid). Run 68: current density passes at both levels, the top's worst 0.720
 of its limit (VSS Via1 at 1458.4, 1701.0 um; VDD 0.543), 28% margin; static
 IR drop at the top 0.263% (0.686% in run 64); the TopMetal2 spacing check
 holds over 1,646 shapes. The report no longer cites a per-via reading.
+
+Release 1.2 rebuilt
+-------------------
+
+The routed stage scripts changed for release 1.3 (the tree stage's early
+taps, the extraction rules, the partition's last stage, the grid's feeds),
+each switched on by release 1.3's settings alone. ``make eco`` at eight
+threads, each in its own empty build folder, rebuilt release 1.1's layouts
+and both ECOs from commit ``4949d33``, from ``f93dac2`` and, as run 71,
+from the release commit ``5d28c42`` (17 minutes 26 seconds). Each gave
+ECO DEFs and routed netlists at both levels equal byte for byte to those
+of run 61, the clean build of ``063a542`` from which release 1.2 was signed
+off (``cmp`` of ``build/eco/garfish_chan/final.def``, ``final.v`` and the
+top's two).
+
+Release runs
+------------
+
+Run 69 is ``make signoff SIGNOFF_ARGS="--record -j 4"`` at eight threads
+from a clean checkout of ``5d28c42``, with an empty build folder, the CI
+run sharing the machine for its first hour. Its layouts equal run 68's byte
+for byte (``cmp`` of both levels' routed DEFs). A first start of the same
+run on ``f93dac2`` was stopped when the design check refused the FIFO
+checks' simulation-only guard (above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - figures
+   * - ``garfish_chan_power``, ``--record -j 4`` (run 69)
+     - SIGNOFF PASS, 29 checks
+     - setup +0.068 / +0.811 / +1.200 ns (slow / typical / fast, func),
+       hold +0.284 / +0.155 / +0.062 ns, shift setup +6.039 ns; power
+       21.91 mW; IR 0.066%; outline 929,593 um2; coverage 99.79 / 99.75%,
+       mutants 93.3 / 90% (extra bench counted)
+   * - ``garfish_chan_power``, ``--release -j 4`` (run 70, a run of its
+       own after run 69's record)
+     - SIGNOFF PASS, 30 checks
+     - the same figures; coverage 99.58 / 99.00% and mutants 93.3 / 90% by
+       the design file's own bench; record within limits
+   * - ``garfish_top_power``, ``--record -j 4`` (run 69)
+     - SIGNOFF PASS (30 checks)
+     - chip power 105.74 mW on the window (28.2% below release 1.2's
+       147.28 mW), the top's own cells 18.11 mW; setup +0.271 / +2.375 / +2.329 ns, hold
+       +0.265 / +0.198 / +0.057 ns (func, slow / typical / fast); IR 0.529%; coverage
+       99.60 / 98.89%, mutants 86.7 / 95.0% (extra bench counted)
+
+The own checks of run 69: route check, floorplan and scan check, scan shift through the six chains, equivalence of both routed netlists, flat timing (setup +0.067 ns, hold +0.265 / +0.057 ns), core clock budget (insertion 3.746 / 1.600 ns, skew 0.577 / 0.257 ns over 13,024 sinks), lanes (insertion 3.06 to 3.08 ns slow, spread 0.58 to 0.69 ns), TopMetal2 spacing (1,646 shapes), the GDS density check, the power window, the gate proof, the gate reset check (18 of 18 and 6 of 6 gates, synthesized and routed netlists) and the clock gate bench check (12 runs, 54 of 54 gates) all pass, and each failing copy fails as it should; 145 minutes from start to end. The grid's current density: partition 0.557 of its limit (VSS Via1), top 0.778 (VSS Via1 at 1458.4, 1217.2 um), 22% margin, on the sign-off command's drop analysis of run 69 (the top's IR drop 0.529%, the partition's 0.066%); a copy with one Metal5 segment at 1 A fails.
+
+A first attempt at the partition's ``--release`` run started beside run
+69's partition run and read the figures recorded by run 64, and so failed
+its record check alone (``excepted_endpoints: 2904, recorded as 2858``);
+run 70 followed run 69's record.
+

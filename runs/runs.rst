@@ -561,3 +561,73 @@ last column.
      - 0
      - partition 927,953 um2, die 8.50 mm2
      - `release 1.3 <22-power-release.rst>`_
+   * - 65
+     - top
+     - diagnostic: run 64's synthesized top from random starts 1 and 2 with a probe on partition 1's result path; the held result toggle keeps its start value through the core reset behind its closed gate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release 1.3 closed <23-power-signoff.rst>`_
+   * - 66
+     - top
+     - diagnostic: the synthesized top with the gates open during reset, workload from ten random starts; nine pass, start 6 fires the FIFO's checks before the reset, all ten pass with the checks waiting for it (run 64's top failed starts 2, 4, 5, 9)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release 1.3 closed <23-power-signoff.rst>`_
+   * - 67
+     - both
+     - release 1.3 with the reset-open gates and the CORDIC's one-hot shifts, before the timing ECO; the router's extraction found 0.09 ns slower than sign-off's on the partition, views then taken from OpenROAD's; top grid with its band feeds
+     - +0.021 partition (sign-off); flat -0.067 on the router's extraction
+     - 0.00
+     - +0.062 partition (sign-off); top +0.091
+     - 
+     - 0
+     - partition 929,593 um2
+     - `release 1.3 closed <23-power-signoff.rst>`_
+   * - 68
+     - both
+     - run 67 with the partition's timing ECO (21 cells, 241 nets routed again) and the top rebuilt on its views; top gate-level runs pass from all four starts; current density 0.720, IR 0.263% at the top; skew 0.577 ns at slow
+     - +0.068 partition, +0.271 top (sign-off groups); flat +0.067
+     - 0.00
+     - +0.062 partition, +0.057 top (fast); flat +0.265 slow, +0.057 fast
+     - partition 53, top 74 tracks (global)
+     - 0
+     - partition 929,593 um2, die 8.50 mm2
+     - `release 1.3 closed <23-power-signoff.rst>`_
+   * - 69
+     - both
+     - release 1.3: clean-checkout ``make signoff --record`` at 5d28c42; partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); chip 105.74 mW on the window; every own check passes
+     - +0.068 partition, +0.271 top (sign-off); flat +0.067
+     - 0.00
+     - +0.062 partition, +0.057 top; flat +0.265 slow, +0.057 fast
+     - partition 53, top 74 tracks (global)
+     - 0
+     - partition 929,593 um2, die 8.50 mm2
+     - `release 1.3 closed <23-power-signoff.rst>`_
+   * - 70
+     - partition
+     - release 1.3: ``signoff run --release`` on run 69's partition, a run of its own after run 69's record: SIGNOFF PASS, 30 checks
+     - +0.068 (sign-off)
+     - 0.00
+     - +0.062
+     - 
+     - 0
+     - 929,593 um2
+     - `release 1.3 closed <23-power-signoff.rst>`_
+   * - 71
+     - both
+     - release 1.2: ``make eco`` from the release commit 5d28c42 in an empty build folder; ECO DEFs and netlists equal run 61's byte for byte
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release 1.3 closed <23-power-signoff.rst>`_

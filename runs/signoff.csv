@@ -34,19 +34,19 @@ garfish_chan_eco,wire_length_um,1.35198e+06
 garfish_chan_power,bench_capture_cycles,792
 garfish_chan_power,bench_pulse_interval_cycles,1959
 garfish_chan_power,bench_transform_cycles,584
-garfish_chan_power,cell_area_um2,429839
-garfish_chan_power,core_area_um2,927953
-garfish_chan_power,die_area_um2,927953
-garfish_chan_power,excepted_endpoints,2858
+garfish_chan_power,cell_area_um2,431842
+garfish_chan_power,core_area_um2,929593
+garfish_chan_power,die_area_um2,929593
+garfish_chan_power,excepted_endpoints,2904
 garfish_chan_power,exceptions,16
-garfish_chan_power,hold_slack_ns,0.06163
+garfish_chan_power,hold_slack_ns,0.061838
 garfish_chan_power,max_delays_ns,21.9
 garfish_chan_power,period_ns,6.45
-garfish_chan_power,power_mw,21.8103
-garfish_chan_power,setup_slack_ns,-0.011978
-garfish_chan_power,synth_cells,22257
-garfish_chan_power,timed_endpoints,18691
-garfish_chan_power,wire_length_um,1.45935e+06
+garfish_chan_power,power_mw,21.9065
+garfish_chan_power,setup_slack_ns,0.067517
+garfish_chan_power,synth_cells,22419
+garfish_chan_power,timed_endpoints,18789
+garfish_chan_power,wire_length_um,1.47889e+06
 garfish_top,bench_capture_cycles,792
 garfish_top,bench_pulse_interval_cycles,1958
 garfish_top,bench_transform_cycles,584
@@ -82,16 +82,16 @@ garfish_top_eco,wire_length_um,1.25416e+06
 garfish_top_power,bench_capture_cycles,792
 garfish_top_power,bench_pulse_interval_cycles,1959
 garfish_top_power,bench_transform_cycles,584
-garfish_top_power,cell_area_um2,358894
+garfish_top_power,cell_area_um2,356479
 garfish_top_power,core_area_um2,4.93652e+06
 garfish_top_power,die_area_um2,8.49722e+06
-garfish_top_power,excepted_endpoints,2698
+garfish_top_power,excepted_endpoints,2700
 garfish_top_power,exceptions,17
-garfish_top_power,hold_slack_ns,0.092231
+garfish_top_power,hold_slack_ns,0.057054
 garfish_top_power,max_delays_ns,66.45
 garfish_top_power,period_ns,6.45
-garfish_top_power,power_mw,105.408
-garfish_top_power,setup_slack_ns,0.23072
-garfish_top_power,synth_cells,15719
+garfish_top_power,power_mw,105.741
+garfish_top_power,setup_slack_ns,0.271372
+garfish_top_power,synth_cells,15725
 garfish_top_power,timed_endpoints,18049
-garfish_top_power,wire_length_um,1.27972e+06
+garfish_top_power,wire_length_um,1.28055e+06
