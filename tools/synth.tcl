@@ -7,7 +7,7 @@ set libs {}
 set lefs {}
 set sources {}
 foreach word $argv {
-  if {[regexp {^(top|sdc|netlist|reports|threads|lib|lef)=(.*)$} $word -> name value]} {
+  if {[regexp {^(top|sdc|netlist|reports|threads|lib|lef|only)=(.*)$} $word -> name value]} {
     if {$name in {lib lef}} {
       lappend ${name}s $value
     } else {
@@ -30,6 +30,13 @@ read_lef -library {*}[lrange $lefs 1 end]
 set_dont_use {sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
+# A spare cell patch may use only the kinds that the spare groups hold,
+# given as only=CELL,CELL,...
+if {[info exists only]} {
+  set allowed [split $only ,]
+  set_dont_use [lmap cell [get_lib_cells *] {expr {[get_property $cell name] in $allowed ? [continue] : $cell}}]
+}
+
 # REGISTERS
 # Every register of the source stays, under its own name and polarity, so
 # that sign-off can pair them with the RTL.
@@ -40,7 +47,9 @@ set_design_rules -same_polarity
 # CLOCK GATES
 # At most eight registers behind a gate, the kit's fanout limit, so that the
 # layout needs no tree behind it.
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
+if {![info exists only]} {
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
+}
 
 # DESIGN
 read_rtl -top $top {*}$sources
