@@ -58,3 +58,12 @@ outputs-four-state: $(POPPY_BUILD)/files.f
 power-window-run: $(POPPY_BUILD)/files.f scripts/power_window.sv
 	$(POPPY) sim -f $(POPPY_BUILD)/files.f scripts/power_window.sv $(POPPY_OPTIONS) --top power_window \
 	  +test=workload +period_ns=$(BENCH_PERIOD) > $(POPPY_BUILD)/window.log 2>&1
+
+# BENCHES WITH A TOP OF THEIR OWN
+# $(1) file list, $(2) bench top, $(3) log. The simulator's exit status is
+# the recipe's, and the caller reads the verdict from the log.
+SIM_THREADS ?= 4
+sim_bench_rtl     = $(POPPY) sim -f $(1) --top $(2) --timescale 1ns/1ps -DFUNCTIONAL --seed $(POPPY_SEED) \
+	--threads $(SIM_THREADS) +period_ns=$(BENCH_PERIOD) > $(3) 2>&1
+sim_bench_netlist = $(POPPY) sim -f $(1) --top $(2) --timescale 1ns/1ps -DFUNCTIONAL -nospecify --seed $(POPPY_SEED) \
+	--threads $(SIM_THREADS) +period_ns=$(BENCH_PERIOD) > $(3) 2>&1
