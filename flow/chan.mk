@@ -76,7 +76,7 @@ $(CHAN_RESULTS)/2_floorplan.odb: $(CHAN_RESULTS)/1_synth.odb flow/garfish_chan/c
 chan-place: $(CHAN_BUILD)/placed.def $(CHAN_BUILD)/placed.png
 
 $(CHAN_RESULTS)/3_place.odb: $(CHAN_RESULTS)/2_floorplan.odb flow/scripts/chan_scan_stitch.tcl \
-		flow/scripts/common_scan_order.tcl flow/scripts/chan_lane_place.tcl
+		flow/scripts/common_scan_order.tcl flow/scripts/chan_lane_place.tcl $(CHAN_EXTRA_HOOKS)
 	$(CHAN_ORFS) do-place
 
 $(CHAN_BUILD)/placed.def: $(CHAN_RESULTS)/3_place.odb

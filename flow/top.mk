@@ -56,7 +56,7 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(CHAN_SLOW_LIB) $(CHAN_LEF) $(SYNTH_SCRIP
 # these two files.
 TOP_HOOKS = $(addprefix flow/scripts/,top_floorplan.tcl top_pads.tcl top_macros.tcl top_pdn.tcl \
 	top_tm2_spacing.tcl top_scan_swap.tcl top_scan_stitch.tcl top_place_repair.tcl \
-	common_tracks.tcl common_layers.tcl common_rows.tcl common_scan_order.tcl)
+	common_tracks.tcl common_layers.tcl common_rows.tcl common_scan_order.tcl) $(TOP_EXTRA_HOOKS)
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_HOOKS)
 	rm -rf $(TOP_RESULTS)

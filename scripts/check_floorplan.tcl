@@ -48,6 +48,7 @@ set macros {}
 set partitions {}
 set pads {}
 set cells {}
+set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -57,6 +58,8 @@ foreach inst [$block getInsts] {
     lappend partitions $inst
   } elseif {[$master isBlock]} {
     lappend macros $inst
+  } elseif {[string match spare_g* [$inst getName]]} {
+    lappend spares $inst
   } elseif {![string match sg13g2_fill_* $name] && ![string match sg13g2_decap_* $name]} {
     lappend cells $inst
   }
@@ -138,8 +141,15 @@ if {$level eq "garfish_chan"} {
 }
 # A routed layout, such as an ECO's, also holds the clock tree and the
 # routed repair's cells, which the bound does not cover; its figure is
-# printed and not judged.
+# printed and not judged. Spare cells are no part of the function that
+# sized the outline, so the bound judges the function's cells, and the
+# figure with the spares is printed beside it.
 set figure [format "%.1f%% (62%% planned, 66%% allowed after repair), %.0f um2 of cells and macros" $utilization $used]
+if {[llength $spares]} {
+  set spare_area [area_of $spares]
+  append figure [format "; with %d spare cells (%.0f um2) %.1f%%" [llength $spares] $spare_area \
+    [expr {$utilization * ($used + $spare_area) / $used}]]
+}
 if {[info exists ::env(FLOORPLAN_ROUTED)] && $::env(FLOORPLAN_ROUTED)} {
   puts "note  utilization: $figure, routed, not judged"
 } else {

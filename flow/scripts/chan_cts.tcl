@@ -53,14 +53,15 @@ proc tap_clock {loads taps pins clock scene target} {
   return $best
 }
 
-# Buffers and inverters left driving nothing go, with their nets.
+# Buffers and inverters left driving nothing go, with their nets. Spare
+# cells drive nothing and are dont_touch, and stay.
 proc remove_idle_clock_cells {} {
   set block [ord::get_db_block]
   set removed 1
   while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
       set output [$inst findITerm [expr {[string match "*inv*" [[$inst getMaster] getName]] ? "Y" : "X"}]]
       set net [$output getNet]
       if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
@@ -128,7 +129,7 @@ source [file join [file dirname [info script]] chan_lane_clock.tcl]
 set block [ord::get_db_block]
 set ties 0
 foreach inst [$block getInsts] {
-  if {![string match "sg13g2_tie*" [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
+  if {![string match "sg13g2_tie*" [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL" || [$inst isDoNotTouch]} continue
   set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
   set loads [lmap iterm [[$output getNet] getITerms] {expr {$iterm eq $output ? [continue] : $iterm}}]
   if {[llength $loads] != 1 || ![[[lindex $loads 0] getInst] isBlock]} continue

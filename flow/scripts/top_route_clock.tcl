@@ -82,8 +82,31 @@ proc delay_name {pin_name} {
   return "[regsub -all {[^A-Za-z0-9]+} $pin_name _]_delay"
 }
 
+# The four partitions are copies of one layout, so their pins should see
+# one latency. The branches to the pair nearer the root came 0.05 ns early
+# (core clock budget of run 69), which added that much to the skew over
+# all sinks. With PARTITION_BRANCH_BALANCE set, each branch buffer's input
+# is delayed towards the latest pin.
+set branch_balance [expr {[info exists ::env(PARTITION_BRANCH_BALANCE)] && $::env(PARTITION_BRANCH_BALANCE)}]
+
 for {set round 0} {$round < 3} {incr round} {
   read_routed_parasitics
+  set changed {}
+  if {$branch_balance} {
+    set latest 0.0
+    foreach pin $partition_pins {
+      set latest [expr {max($latest, [clock_latency [list $pin] core_clk $scene])}]
+    }
+    foreach pin $partition_pins {
+      set partition [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set branch [$block findInst core_clock_branch_[$partition getName]]
+      set was [clock_latency [list $pin] core_clk $scene]
+      lappend changed {*}[tune_clock_delay [$branch findITerm A] [list $pin] core_clk $scene $latest \
+        core_clock_branch_delay_[$partition getName]]
+      puts [format "Partition branch: %s %.3f ns, was %.3f, latest pin %.3f" [$partition getName] \
+        [clock_latency [list $pin] core_clk $scene] $was $latest]
+    }
+  }
   set target [expr {[clock_latency $partition_pins core_clk $scene] + $partition_middle}]
   lassign [top_sinks] flops banks
   set sample {}
@@ -95,7 +118,7 @@ for {set round 0} {$round < 3} {incr round} {
   # TOP TREE
   set tree_input [[$block findInst core_clock_top] findITerm A]
   set was [clock_latency $sample core_clk $scene]
-  set changed [tune_clock_delay $tree_input $sample core_clk $scene $target top_clock_delay]
+  lappend changed {*}[tune_clock_delay $tree_input $sample core_clk $scene $target top_clock_delay]
   puts [format "Routed clock round %d: top flops %.3f ns, was %.3f, partition sinks' middle %.3f" \
     $round [clock_latency $sample core_clk $scene] $was $target]
 

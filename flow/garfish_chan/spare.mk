@@ -1,0 +1,29 @@
+# RELEASE 1.4 BASE
+# Release 1.3's settings, with spare cells and the core clock's skew margin.
+include $(dir $(lastword $(MAKEFILE_LIST)))power.mk
+
+# SPARE CELLS
+# Groups are placed after global placement, behind the scan stitch. The
+# mix, pitches and reach are derived in the floorplan notes.
+export POST_GLOBAL_PLACE_TCL = $(CHAN_ROOT)/flow/scripts/common_spares.tcl
+export SPARE_STITCH_TCL = $(CHAN_ROOT)/flow/scripts/chan_scan_stitch.tcl
+export SPARE_GROUP = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1 \
+	sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 1 sg13g2_dfrbpq_1 2 \
+	sg13g2_tiehi 1 sg13g2_tielo 1
+export SPARE_TIE = sg13g2_tielo
+export SPARE_GROUP_ROWS = 2
+export SPARE_MACRO_HALO = $(MACRO_PLACE_HALO)
+export SPARE_PITCH = 180 150
+export SPARE_DENSE_PITCH = 90 75
+export SPARE_DENSE_MODULES = u_regs u_ctrl u_ring_node
+
+# ROUTED CLOCK
+# The dechirp's product stage held the latest core sinks of the chip, 0.05
+# to 0.07 ns behind the next (core clock budget of run 69), and its paths
+# kept slack for it. It is aimed 0.05 ns earlier than in release 1.3.
+export GATED_BRANCH_OFFSETS = u_dechirp.u_product_gate* 0.20 u_dechirp.u_sum_gate* 0.15
+
+# TIMING ECO
+# As in release 1.3. The make file reads this switch from the level's own
+# settings file alone, so it is repeated here.
+export CHAN_TIMING_ECO = 1

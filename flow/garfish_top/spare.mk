@@ -1,0 +1,24 @@
+# RELEASE 1.4 BASE
+# Release 1.3's settings, with spare cells and the core clock's skew margin.
+include $(dir $(lastword $(MAKEFILE_LIST)))power.mk
+
+# SPARE CELLS
+# Groups are placed after global placement, behind the scan stitch. The
+# mix, pitches and reach are derived in the floorplan notes.
+export POST_GLOBAL_PLACE_TCL = flow/scripts/common_spares.tcl
+export SPARE_STITCH_TCL = flow/scripts/top_scan_stitch.tcl
+export SPARE_GROUP = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1 \
+	sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 1 sg13g2_dfrbpq_1 2 \
+	sg13g2_tiehi 1 sg13g2_tielo 1
+export SPARE_TIE = sg13g2_tielo
+export SPARE_GROUP_ROWS = 4
+export SPARE_MACRO_HALO = $(MACRO_PLACE_HALO)
+export SPARE_PITCH = 240 180
+export SPARE_DENSE_PITCH = 90 75
+export SPARE_DENSE_MODULES = u_top_regs u_pulse_seq u_ring_node
+
+# ROUTED CLOCK
+# The branches to the partitions nearer the core clock's root came 0.05 ns
+# early (core clock budget of run 69). The routed stage delays them to the
+# latest partition pin.
+export PARTITION_BRANCH_BALANCE = 1
