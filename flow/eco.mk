@@ -5,7 +5,9 @@
 ECO_BUILD     := build/eco
 ECO_SRC       := $(ECO_BUILD)/src
 ECO_PATCHFILE := eco/release_1_2.patch
-ECO_SOURCES   := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.v))
+# The copies take the whole bench folder, but only the locked bench's files
+# are inputs, so that a bench file of the project's own clears no build.
+ECO_SOURCES   := $(sort $(wildcard rtl/*.sv model/*.sv tb/models/*.v) tb/garfish_tb.sv tb/next_chip_node.sv)
 
 .PHONY: eco-source eco-chan eco-top eco
 
