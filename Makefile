@@ -22,14 +22,18 @@ include flow/finish.mk
 include flow/fill.mk
 include flow/eco.mk
 include flow/power.mk
+include flow/spare.mk
+include flow/writes.mk
+include flow/spare_report.mk
 include flow/current.mk
 include flow/gate_reset.mk
 include flow/gate_check.mk
+include flow/reset_write.mk
 
 SIGNOFF ?= signoff
 LEVELS  := garfish_chan garfish_top
 
-.PHONY: test unit bench lock function function-eco function-power early floorplan-check place route route-check gds doc-pictures tm2-check tm2-check-bad signoff signoff-eco clean
+.PHONY: test unit bench lock function function-eco function-power function-release early floorplan-check place route route-check gds doc-pictures tm2-check tm2-check-bad signoff signoff-power signoff-eco clean
 
 # UNIT BENCHES
 unit:
@@ -64,6 +68,13 @@ function-eco: eco-source
 function-power: power-source
 	status=0; $(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level)_power.toml --only lock,design,bench,coverage,mutants \
 		-j $(FUNCTION_JOBS) --out build/signoff/$(level)_power.function || status=1;) exit $$status
+
+# The same groups for release 1.4, on the newest sources of each level: the
+# partition's are release 1.3's, and the top's are patched by release 1.4.
+function-release: power-source writes-source
+	status=0; $(foreach config,garfish_chan_spare garfish_top_writes,$(SIGNOFF) run signoff/$(config).toml \
+		--only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/$(config).function \
+		|| status=1;) exit $$status
 
 # PLACEMENT AT FULL SIZE
 place: chan-place chan-abstract top-placed
@@ -125,22 +136,45 @@ doc-pictures: $(CHAN_BUILD)/final.png $(TOP_BUILD)/final.png
 	convert $(CHAN_BUILD)/final.png -resize 900x900 -colors 128 doc/images/garfish_chan_routed.png
 
 # SIGN-OFF
-# Release 1.3 built to GDS at both levels with its hand-off, then the
-# sign-off command on each level's configuration, the partition first,
-# beside the project's own checks on the same layouts. The grid's current
-# density is checked on the sign-off command's own drop analysis once both
-# levels have run; its failure passes only while tb/pending lists it. All of them run before the target fails. The density
-# checks take about half an hour each, so they run here and not in the
-# landing checks. SIGNOFF_ARGS takes, for instance, --record after a change
-# that moves the recorded figures.
+# Release 1.4: the base built to GDS at both levels, the ECO on its top, and
+# the hand-off from the ECO's layout; then the sign-off command on the base's
+# two configurations and on the ECO's, side by side, beside the project's
+# own checks on the same layouts. The grid's current density is checked on
+# each run's own drop analysis once all three have ended. All of them run
+# before the target fails. SIGNOFF_ARGS takes, for instance, --record after
+# a change that moves the recorded figures.
+RELEASE_CHECKS = spare-route-check spare-floorplan-check spare-scan-shift spare-equivalence \
+	spare-flat-timing spare-clock-budget spare-lanes spare-tm2-check spare-density-check spare-density-check-bad \
+	spare-gate-reset-check spare-gate-reset-check-bad spare-report spare-report-bad \
+	writes-route-check writes-floorplan-check writes-scan-shift writes-equivalence writes-flat-timing \
+	writes-clock-budget writes-lanes writes-tm2-check writes-density-check \
+	reset-write-check reset-write-check-base reset-write-gates reset-write-gates-base \
+	power-window power-window-bad gating-proof gating-proof-bad gate-clock-check gate-clock-check-bad
+RELEASE_CONFIGS = garfish_chan_spare garfish_top_spare garfish_top_writes
+SIGNOFF_JOBS ?= 3
+SIGNOFF_ARGS ?=
+SIGNOFF_LOGS  = build/signoff/levels
+
+signoff: handoff
+	@mkdir -p $(SIGNOFF_LOGS); status=0; pids=""; \
+	for config in $(RELEASE_CONFIGS); do \
+		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	for check in $(RELEASE_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(RELEASE_CONFIGS); do grep -H "^SIGNOFF\|^FAIL" $(SIGNOFF_LOGS)/$$config.log; done; \
+	$(MAKE) --no-print-directory release-current-density || status=1; \
+	exit $$status
+
+# Release 1.3, as it was signed off, on its own build.
 OWN_CHECKS = power-route-check power-floorplan-check power-scan-shift power-equivalence power-flat-timing \
 	power-clock-budget power-lanes power-tm2-check power-density-check power-density-check-bad \
 	power-window power-window-bad gating-proof gating-proof-bad power-gate-reset-check \
 	power-gate-reset-check-bad gate-clock-check gate-clock-check-bad
-SIGNOFF_ARGS ?=
 SIGNOFF_LOG = build/signoff/levels.log
 
-signoff: handoff
+signoff-power: power power-handoff-views
 	@mkdir -p $(dir $(SIGNOFF_LOG)); status=0; \
 	( levels=0; \
 	  $(SIGNOFF) run signoff/garfish_chan_power.toml $(SIGNOFF_ARGS) || levels=1; \

@@ -212,6 +212,11 @@ done
 endef
 
 # VIEWS
+# The commands that the manifest names for each level's layout.
+HANDOFF_TOP_MAKE   ?= make power-top
+HANDOFF_CHAN_MAKE  ?= make power-chan
+HANDOFF_LANES_MAKE ?= make power-lanes
+
 # $(1) level, $(2) its build folder, $(3) its name in the manifest
 handoff_spefs = $(foreach rc,$(HANDOFF_RC),--item $(1)/$(1)_$(rc).spef $(2)/spef/$(1)_$(rc).spef \
 	"$(3) parasitics, $(rc) RC, for the $(HANDOFF_RC_$(rc)) corner" "make $(2)/spef/$(1)_$(rc).spef")
@@ -235,26 +240,26 @@ handoff-views: $(HANDOFF_TOP) $(HANDOFF_CHAN) $(LANE_REPORTS) $(CHAN_HANDOFF_SDC
 	rm -rf $(HANDOFF)
 	python3 scripts/handoff_manifest.py $(HANDOFF) \
 		--item garfish_top/final.gds $(HANDOFF_TOP_VIEWS)/final.gds \
-			"chip layout, partitions merged, with seal ring and fill" "make power-top" \
-		--item garfish_top/final.def $(HANDOFF_TOP_VIEWS)/final.def "routed chip, partitions as macros" "make power-top" \
-		--item garfish_top/final.v $(HANDOFF_TOP_VIEWS)/final.v "routed chip netlist, partitions as macros" "make power-top" \
+			"chip layout, partitions merged, with seal ring and fill" "$(HANDOFF_TOP_MAKE)" \
+		--item garfish_top/final.def $(HANDOFF_TOP_VIEWS)/final.def "routed chip, partitions as macros" "$(HANDOFF_TOP_MAKE)" \
+		--item garfish_top/final.v $(HANDOFF_TOP_VIEWS)/final.v "routed chip netlist, partitions as macros" "$(HANDOFF_TOP_MAKE)" \
 		$(call handoff_spefs,garfish_top,$(HANDOFF_TOP_VIEWS),chip) \
 		$(TOP_SDC_ITEMS) \
 		--item garfish_top/pad_order.rst $(HANDOFF_TOP_VIEWS)/pad_order.rst \
 			"pad order from the routed chip, checked against the documents" "make $(HANDOFF_TOP_VIEWS)/pad_order.rst" \
 		--item lanes/lane_report_slow.txt $(HANDOFF_LANES)/lane_report_slow.txt \
-			"lane skew, slow corner: $$(sed -n 's/^result slow: //p' $(HANDOFF_LANES)/lane_report_slow.txt)" "make power-lanes" \
+			"lane skew, slow corner: $$(sed -n 's/^result slow: //p' $(HANDOFF_LANES)/lane_report_slow.txt)" "$(HANDOFF_LANES_MAKE)" \
 		--item lanes/lane_report_fast.txt $(HANDOFF_LANES)/lane_report_fast.txt \
-			"lane skew, fast corner: $$(sed -n 's/^result fast: //p' $(HANDOFF_LANES)/lane_report_fast.txt)" "make power-lanes" \
-		--item garfish_chan/final.gds $(HANDOFF_CHAN_VIEWS)/final.gds "partition layout" "make power-chan" \
-		--item garfish_chan/garfish_chan.lef $(HANDOFF_CHAN_VIEWS)/garfish_chan.lef "partition abstract" "make power-chan" \
+			"lane skew, fast corner: $$(sed -n 's/^result fast: //p' $(HANDOFF_LANES)/lane_report_fast.txt)" "$(HANDOFF_LANES_MAKE)" \
+		--item garfish_chan/final.gds $(HANDOFF_CHAN_VIEWS)/final.gds "partition layout" "$(HANDOFF_CHAN_MAKE)" \
+		--item garfish_chan/garfish_chan.lef $(HANDOFF_CHAN_VIEWS)/garfish_chan.lef "partition abstract" "$(HANDOFF_CHAN_MAKE)" \
 		--item garfish_chan/garfish_chan_slow.lib $(HANDOFF_CHAN_VIEWS)/garfish_chan_slow.lib \
-			"partition timing, slow corner, from its extracted wires" "make power-chan" \
+			"partition timing, slow corner, from its extracted wires" "$(HANDOFF_CHAN_MAKE)" \
 		--item garfish_chan/garfish_chan_typ.lib $(HANDOFF_CHAN_VIEWS)/garfish_chan_typ.lib \
-			"partition timing, typical corner, from its extracted wires" "make power-chan" \
+			"partition timing, typical corner, from its extracted wires" "$(HANDOFF_CHAN_MAKE)" \
 		--item garfish_chan/garfish_chan_fast.lib $(HANDOFF_CHAN_VIEWS)/garfish_chan_fast.lib \
-			"partition timing, fast corner, from its extracted wires" "make power-chan" \
-		--item garfish_chan/final.v $(HANDOFF_CHAN_VIEWS)/final.v "routed partition netlist" "make power-chan" \
+			"partition timing, fast corner, from its extracted wires" "$(HANDOFF_CHAN_MAKE)" \
+		--item garfish_chan/final.v $(HANDOFF_CHAN_VIEWS)/final.v "routed partition netlist" "$(HANDOFF_CHAN_MAKE)" \
 		$(call handoff_spefs,garfish_chan,$(HANDOFF_CHAN_VIEWS),partition) \
 		$(CHAN_SDC_ITEMS)
 	sed -n 's/^result/lanes: result/p' $(LANE_REPORTS)

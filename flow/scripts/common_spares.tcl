@@ -222,7 +222,7 @@ foreach place $places {
   set tie_index 0
   for {set first 0} {$first < [llength $inputs]} {incr first $tie_fanout} {
     set tie [odb::dbInst_create $block $tie_master "${group}_tie_$tie_index"]
-    set net [odb::dbNet_create $block "${group}_tie_$tie_index"]
+    set net [odb::dbNet_create $block "${group}_tie_${tie_index}_net"]
     foreach iterm [$tie getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm connect $net
