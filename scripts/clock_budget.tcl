@@ -37,6 +37,7 @@ proc core_arrival {pin transition} {
 set sinks {}
 set unclocked {}
 set unknown_pins {}
+set tied 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set pin_name [get_property $pin lib_pin_name]
@@ -46,8 +47,14 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
 
+  # A spare flop's clock pin is held by a tie cell until a fix uses it.
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] == 1 && [string match sg13g2_tie* [get_property [[lindex $drivers 0] instance] ref_name]]} {
+      incr tied
+      continue
+    }
     lappend unclocked "$name ($cell_name)"
     continue
   }
@@ -92,6 +99,7 @@ puts $report "Constraints: $sdc, clocks propagated, derates as the constraints s
 puts $report [format "Budgets: insertion at most %.2f ns from the %s pad to any sink, skew at most %.2f ns over all sinks of all levels." \
   $insertion_limit_ns $clock_name $skew_limit_ns]
 puts $report "Sinks: register and bank clock pins. Arrival: the late rising edge at the pin, from the pad edge that causes it."
+puts $report "Register clock pins held by a tie cell (spare flops), not sinks: $tied"
 puts $report ""
 
 if {[llength $sinks] == 0} {

@@ -9,12 +9,17 @@ gds = "build/writes/garfish_top/final.gds"
 
 # RELEASE 1.4 BASE LAYOUT
 # The ECO changes the base's routed top with its spare cells and metal
-# alone. The partition stays the base's.
+# alone. The partition stays the base's. It uses ten spares (run 73): the
+# flops spare_g038_dfrbpq_1_0 and _1_1 as the synchroniser of the core's
+# reset, and spare_g011_and2_1_0, _nor2_1_0, _nor2_1_1, _or2_1_0,
+# _nand2_1_0, _a21oi_1_0, spare_g038_o21ai_1_0 and _inv_1_1 as the gate on
+# the write strobe. A used spare keeps its cell and place, so the command
+# counts no change for it, and an except entry that names it fails as one
+# that matches no change; they are listed here instead.
 [frozen]
 start = "build/spare/garfish_top/final.def"
 keep = ["base_layers", "ports", "pins", "outline"]
 layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = []
 reason = "release 1.4 refuses writes while the core is in reset, as a metal-only ECO on the base's spare cells"
 
 # ECO GOALS
@@ -194,7 +199,7 @@ reason = "two-flop synchronisers between the ring and core domains: the soft res
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset_sync.*"]
-to = ["u_top_regs.u_core_running_sync.first_stage"]
+to = ["spare_g*_dfrbpq_1_*"]
 reason = "the ring side takes the core's reset through a two-flop synchroniser on ring_clk, and refuses TIMEOUT and replica word writes while it is low"
 
 [[crossing]]

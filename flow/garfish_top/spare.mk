@@ -22,3 +22,10 @@ export SPARE_DENSE_MODULES = u_top_regs u_pulse_seq u_ring_node
 # early (core clock budget of run 69). The routed stage delays them to the
 # latest partition pin.
 export PARTITION_BRANCH_BALANCE = 1
+
+# ROUTED REPAIR
+# The routed repair times the nominal wires, and read the spatial FFT's
+# beam adders at +0.159 ns where flat timing on the extraction scaled to
+# max RC read -0.060 ns (first build of the base). Its aim for setup is
+# raised to cover the gap.
+export ROUTED_SETUP_MARGIN = 0.3
