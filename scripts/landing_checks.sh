@@ -39,14 +39,17 @@ listed() {
 # SOURCES AND BENCHES
 # These need no layout, so they run beside the layout steps, in a process of
 # its own with its own log, on four jobs, which with the layout's eight
-# threads fills the machine. The sign-off groups run on release 1.3's
-# patched copy of the sources; the unit benches and the four-state run on
-# the sources in rtl/, which release 1.3 changes only by the patch.
+# threads fills the machine. The sign-off groups run on the newest sources
+# of each level: release 1.3's patched copy for the partition, which
+# release 1.4 leaves as it is, and release 1.4's for the top. The unit
+# benches and the four-state run take the sources in rtl/.
 function_checks() {
   step lock make lock
   step unit make unit
   step outputs make outputs-four-state
-  step function_power make function-power FUNCTION_JOBS=4
+  step function_release make function-release FUNCTION_JOBS=4
+  step reset_write make reset-write-check
+  step reset_write_base make reset-write-check-base
   step power_window make power-window
   step power_window_bad make power-window-bad
   step gating_proof make gating-proof
@@ -55,35 +58,47 @@ function_checks() {
   step gate_clock_bad make gate-clock-check-bad
 }
 
-# RELEASE 1.3 TO GDS AT BOTH LEVELS
+# RELEASE 1.4 TO GDS AT BOTH LEVELS, AND ITS ECO
 layout_checks() {
-  step place make power-place
-  step early make power-early
-  step floorplan make power-floorplan-check
-  step route make power-route-check
-  step tm2 make power-tm2-check
-  step tm2_bad make power-tm2-check-bad
-  step gds make power-gds
+  step place make spare-place
+  step early make spare-early
+  step floorplan make spare-floorplan-check
+  step route make spare-route-check
+  step tm2 make spare-tm2-check
+  step tm2_bad make spare-tm2-check-bad
+  step gds make spare-gds
+  step spare_report make spare-report
+  step spare_report_bad make spare-report-bad
 
   # NETLISTS
-  step equivalence make power-equivalence
-  step equivalence_bad make power-equivalence-bad
-  step scan_shift make power-scan-shift
-  step scan_shift_bad make power-scan-shift-bad
-  step gate_reset make power-gate-reset-check
-  step gate_reset_bad make power-gate-reset-check-bad
+  step equivalence make spare-equivalence
+  step equivalence_bad make spare-equivalence-bad
+  step scan_shift make spare-scan-shift
+  step scan_shift_bad make spare-scan-shift-bad
+  step gate_reset make spare-gate-reset-check
+  step gate_reset_bad make spare-gate-reset-check-bad
 
   # FLAT TIMING, CORE CLOCK AND LANES
-  step flat_timing_bad make power-flat-timing-bad
-  step flat_timing listed flat_timing make power-flat-timing
-  step clock_budget_bad make power-clock-budget-bad
-  step clock_budget listed clock_budget make power-clock-budget
-  step lane_report_bad make power-lanes-bad
-  step lane_report listed lane_report make power-lanes
+  step flat_timing_bad make spare-flat-timing-bad
+  step flat_timing listed flat_timing make spare-flat-timing
+  step clock_budget_bad make spare-clock-budget-bad
+  step clock_budget listed clock_budget make spare-clock-budget
+  step lane_report_bad make spare-lanes-bad
+  step lane_report listed lane_report make spare-lanes
+
+  # THE ECO
+  step eco make writes-route-check
+  step eco_equivalence make writes-equivalence
+  step eco_scan_shift make writes-scan-shift
+  step eco_gates make reset-write-gates
+  step eco_gates_base make reset-write-gates-base
+  step eco_flat_timing make writes-flat-timing
+  step eco_clock_budget make writes-clock-budget
+  step eco_lanes make writes-lanes
 
   # HAND-OFF
-  step pad_order make power-pad-order
-  step pad_order_bad make power-pad-order-bad
+  step pad_order make spare-pad-order
+  step pad_order_bad make spare-pad-order-bad
   step handoff_bad make handoff-bad
 }
 
@@ -100,7 +115,7 @@ case "${1:-all}" in
     # are made here too, before both processes read them.
     mkdir -p build/landing
     python3 scripts/content_times.py build/content_times.json || exit 1
-    make --no-print-directory power-source > build/landing/power_source.log 2>&1 || { cat build/landing/power_source.log; exit 1; }
+    make --no-print-directory power-source writes-source > build/landing/power_source.log 2>&1 || { cat build/landing/power_source.log; exit 1; }
     pids=()
     for group in function; do
       "$0" "$group" > "build/landing/$group.log" 2>&1 &
