@@ -244,9 +244,7 @@ proc run_spare_eco {binding prefix} {
 
   # ROUTING
   # Only the nets whose pins changed are routed again. None of them may
-  # have had wire on a held layer, nor may have it once routed. Lowering the
-  # router's top layer instead made it take the held layers' wires of other
-  # nets for violations (about 3,000 in its second pass).
+  # have had wire on a held layer, nor may have it once routed.
   foreach name [dict keys $eco_touched] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
@@ -258,11 +256,7 @@ proc run_spare_eco {binding prefix} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  # The global router took a clock leaf up to Metal5, so clock nets are
-  # kept below the held layers; no signal net went there.
   puts "Spare ECO: [dict size $eco_touched] nets to route"
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(ECO_CLOCK_TOP_LAYER)
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)

@@ -64,9 +64,12 @@ $(WRITES_TOP)/patch.v: eco/garfish_top_writes.sv eco/garfish_top_writes.sdc rtl/
 		|| { tail -20 $(WRITES_TOP)/patch.log; exit 1; }
 
 # The ECO stage starts from the base's routed and filled top and writes the
-# database that the flow's final stage reads. The layers above Metal4 must
-# stay as the base made them.
-WRITES_HELD_LAYERS := Metal5 TopMetal1 TopMetal2
+# database that the flow's final stage reads. The grid's layers, which no
+# signal takes, must stay as the base made them. Metal5 was held too at
+# first, but the router took a clock leaf there on one base and a patch net
+# on the next, also with its guides kept below it, and with its own top
+# layer lowered it took the Metal5 wires of other nets for violations.
+WRITES_HELD_LAYERS := TopMetal1 TopMetal2
 $(WRITES_TOP_RESULTS)/6_1_fill.odb: $(SPARE_TOP)/final.def $(WRITES_TOP)/patch.v $(WRITES_TOP)/synth.v \
 		eco/top_writes_eco.tcl eco/spare_eco.tcl eco/common_eco.tcl
 	rm -rf $(WRITES_TOP_RESULTS)
@@ -74,7 +77,7 @@ $(WRITES_TOP_RESULTS)/6_1_fill.odb: $(SPARE_TOP)/final.def $(WRITES_TOP)/patch.v
 	cp $(SPARE_TOP_RESULTS)/6_final.odb $(WRITES_TOP_RESULTS)/eco_start.odb
 	cp $(SPARE_TOP_RESULTS)/6_final.sdc $(WRITES_TOP_RESULTS)/eco_start.sdc
 	$(WRITES_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/top_writes_eco.tcl RUN_LOG_NAME_STEM=eco \
-		ECO_PATCH=$(abspath $(WRITES_TOP)/patch.v) ECO_HELD_LAYERS="$(WRITES_HELD_LAYERS)" ECO_CLOCK_TOP_LAYER=Metal4 \
+		ECO_PATCH=$(abspath $(WRITES_TOP)/patch.v) ECO_HELD_LAYERS="$(WRITES_HELD_LAYERS)" \
 		> $(WRITES_TOP)/eco.log 2>&1 \
 		|| { tail -20 $(WRITES_TOP)/eco.log; exit 1; }
 	cp $(WRITES_TOP_RESULTS)/eco_start.sdc $(WRITES_TOP_RESULTS)/6_1_fill.sdc

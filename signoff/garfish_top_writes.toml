@@ -19,7 +19,7 @@ gds = "build/writes/garfish_top/final.gds"
 [frozen]
 start = "build/spare/garfish_top/final.def"
 keep = ["base_layers", "ports", "pins", "outline"]
-layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.4 refuses writes while the core is in reset, as a metal-only ECO on the base's spare cells"
 
 # ECO GOALS
