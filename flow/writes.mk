@@ -33,7 +33,14 @@ WRITES_TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/garfish_top/spare.mk WORK
 	CHAN_TYP_LIB=$(abspath $(SPARE_CHAN)/garfish_chan_typ.lib) \
 	PARTITION_LATENCY_FILE=$(abspath $(SPARE_CHAN_LATENCY))
 
-writes-top: $(WRITES_TOP)/final.def $(WRITES_TOP)/final.v $(WRITES_TOP)/final.gds $(WRITES_TOP)/final.png \
+# The base's files have their rules in the base's own make, so the base is
+# brought up to date first.
+writes-top:
+	$(MAKE) --no-print-directory spare-top
+	$(MAKE) --no-print-directory writes-top-files
+
+.PHONY: writes-top-files
+writes-top-files: $(WRITES_TOP)/final.def $(WRITES_TOP)/final.v $(WRITES_TOP)/final.gds $(WRITES_TOP)/final.png \
 	$(WRITES_TOP_SPEFS)
 
 writes: writes-top
@@ -127,7 +134,7 @@ $(WRITES_TOP)/final.gds: $(WRITES_TOP_RESULTS)/6_final.gds scripts/chip_fill.py 
 .PHONY: writes-equivalence writes-route-check writes-floorplan-check writes-flat-timing writes-clock-budget \
 	writes-lanes writes-scan-shift writes-tm2-check writes-density-check
 
-writes-equivalence: $(WRITES_TOP)/final.v $(WRITES_SRC)/patched
+writes-equivalence: writes-top $(WRITES_SRC)/patched
 	$(MAKE) --no-print-directory equivalence EQUIV_BUILD=$(WRITES_BUILD)/equiv \
 		EQUIV_CHAN_RTL="$(POWER_CHAN_RTL)" EQUIV_CHAN_NETLIST=$(SPARE_CHAN)/final.v \
 		EQUIV_TOP_RTL="$(WRITES_TOP_RTL) $(WRITES_SRC)/rtl/garfish_chan.sv" EQUIV_TOP_NETLIST=$(WRITES_TOP)/final.v
@@ -209,7 +216,7 @@ release-current-density:
 # in blue.
 .PHONY: writes-picture
 
-writes-picture: $(WRITES_TOP)/final.def scripts/eco_picture.py
+writes-picture: writes-top scripts/eco_picture.py
 	$(ECO_PICTURE) $(addprefix --lef ,$(TOP_VIEW_LEFS:$(CHAN_LEF)=$(SPARE_CHAN)/garfish_chan.lef)) \
 		--start $(SPARE_TOP)/final.def --eco $(WRITES_TOP)/final.def --spares spare_g \
 		--changes $(WRITES_TOP_REPORTS)/eco_changes.txt --out doc/images/garfish_top_writes.png
