@@ -27,3 +27,7 @@ export GATED_BRANCH_OFFSETS = u_dechirp.u_product_gate* 0.20 u_dechirp.u_sum_gat
 # As in release 1.3. The make file reads this switch from the level's own
 # settings file alone, so it is repeated here.
 export CHAN_TIMING_ECO = 1
+
+# The timing ECO also sizes up the weak drivers of the clock gates' test
+# enables, whose slew no repair sees under the constraints' case analysis.
+export TIMING_ECO_TEST_DRIVERS = 1
