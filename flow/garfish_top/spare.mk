@@ -29,3 +29,6 @@ export PARTITION_BRANCH_BALANCE = 1
 # max RC read -0.060 ns (first build of the base). Its aim for setup is
 # raised to cover the gap.
 export ROUTED_SETUP_MARGIN = 0.3
+# The nets into the partitions' inputs, which carry the edge diodes, are
+# held for that repair.
+export PARTITION_INPUTS_HELD = 1

@@ -66,8 +66,29 @@ if {[info exists ::env(ROUTED_LIMIT_MARGIN)] && $::env(ROUTED_LIMIT_MARGIN) ne "
 
 # ROUTED REPAIR
 # Setup, hold and limits on extracted wires, in both modes at both corners,
-# by the router's own repair (see tools/).
+# by the router's own repair (see tools/). With PARTITION_INPUTS_HELD set,
+# the nets into the partitions' inputs are held for it: the edge diodes of
+# the global route stage stand on those nets, and a buffer that the repair
+# put in front of a partition input left the diode behind it, and the wire
+# from the buffer to the pin over the antenna ratio (326.9 against 200,
+# first sign-off of release 1.4's base).
+set held_inputs {}
+if {[info exists ::env(PARTITION_INPUTS_HELD)] && $::env(PARTITION_INPUTS_HELD)} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "garfish_chan"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_inputs $net
+      }
+    }
+  }
+}
 source $::env(ROUTED_REPAIR_TCL)
+foreach net $held_inputs {
+  $net setDoNotTouch 0
+}
 
 # ANTENNAS
 # The repair's new routes can break the antenna rule again, so diodes are
