@@ -28,6 +28,8 @@ export GATED_BRANCH_OFFSETS = u_dechirp.u_product_gate* 0.20 u_dechirp.u_sum_gat
 # settings file alone, so it is repeated here.
 export CHAN_TIMING_ECO = 1
 
-# The timing ECO also sizes up the weak drivers of the clock gates' test
-# enables, whose slew no repair sees under the constraints' case analysis.
-export TIMING_ECO_TEST_DRIVERS = 1
+# CLOCK TREE
+# A buffer or inverter of the test_mode net that drives more than four pins
+# gets at least drive 4, since no later repair sees that net's slew under
+# the constraints' case analysis.
+export TEST_MODE_DRIVE = 4

@@ -357,16 +357,31 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Sizing for area before detailed routing sees no timing on the held net
 # and took its driver down to an inv_1 again, so the net's buffers and
-# inverters are kept as repaired.
+# inverters are kept as repaired. With TEST_MODE_DRIVE set, a buffer or
+# inverter of the net that drives more than four pins is first given at
+# least that drive: the repair judged an inv_1 with eight clock gate test
+# enables by the placement's wires, and routed it read 3.7 ns of slew
+# against 2.5 (first sign-off of release 1.4's base).
+set test_drive [expr {[info exists ::env(TEST_MODE_DRIVE)] ? $::env(TEST_MODE_DRIVE) : 0}]
 set nets [list [[$block findBTerm test_mode] getNet]]
+set resized 0
 while {[llength $nets]} {
   set nets [lassign $nets net]
   foreach iterm [$net getITerms] {
     set cell [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} continue
+    if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$cell getMaster] getName] -> kind drive]} continue
+    set output [$cell findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+    if {$test_drive && $drive < $test_drive && [llength [[$output getNet] getITerms]] > 5} {
+      replace_cell [$cell getName] sg13g2_${kind}_$test_drive
+      incr resized
+    }
     $cell setDoNotTouch 1
-    lappend nets [[$cell findITerm [expr {[string match "*inv*" [[$cell getMaster] getName]] ? "Y" : "X"}]] getNet]
+    lappend nets [$output getNet]
   }
+}
+if {$resized} {
+  detailed_placement
+  puts "Test mode drivers: $resized given drive $test_drive"
 }
 
 # AFTER THE TREE

@@ -432,55 +432,6 @@ proc size_in_place {} {
   }
 }
 
-# TEST ENABLE DRIVERS
-# The constraints hold test_mode constant in both modes, so no repair sees
-# the slew of the nets that take it to the clock gates' test enables. A
-# weak driver of many of them left 3.7 ns at the slow corner where the
-# limit is 2.5 (first sign-off of release 1.4's base). With
-# TIMING_ECO_TEST_DRIVERS set, each such net of more than four loads gets a
-# driver of its kind at drive 4 or more, sized in place.
-proc weak_test_drivers {} {
-  set block [ord::get_db_block]
-  set weak {}
-  foreach inst [$block getInsts] {
-    set enable [$inst findITerm SCE]
-    if {$enable eq "NULL" || [$inst findITerm GCLK] eq "NULL"} continue
-    set net [$enable getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] <= 5} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set cell [$driver getInst]
-    if {[regexp {^sg13g2_(inv|buf)_([12])$} [[$cell getMaster] getName]]} {
-      dict set weak [$cell getName] 1
-    }
-  }
-  return [dict keys $weak]
-}
-
-proc size_test_drivers {} {
-  global sizes
-  set block [ord::get_db_block]
-  foreach name [weak_test_drivers] {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    regexp {^(.*)_(\d+)$} $master -> kind drive
-    set done 0
-    foreach option [lsort -index 1 -integer [dict get $sizes $kind]] {
-      lassign $option other width
-      if {![regexp {_(\d+)$} $other -> other_drive] || $other_drive < 4} continue
-      set x [place_in_row $inst $width]
-      if {$x eq ""} continue
-      resize_in_place $name $other $x
-      puts "Timing ECO: size $name $master -> $other, test enable driver"
-      set done 1
-      break
-    }
-    if {!$done} {
-      utl::error FLW 992 "Timing ECO: no room to size the test enable driver $name"
-    }
-  }
-}
-
 # REPAIR
 # What still misses goes to the repair, with every placed cell locked where
 # it stands. Left free on run 64's partition, the repair legalized the cells
@@ -615,9 +566,7 @@ for {set round 1} {$round <= $::env(TIMING_ECO_ROUNDS)} {incr round} {
   set worst_hold [worst_slack $hold_scenes min]
   puts [format "Timing ECO: round %d, %d setup endpoints under %s ns, worst hold %.4f ns" \
     $round [dict size $misses] $setup_margin $worst_hold]
-  set test_drivers [expr {$round == 1 && [env_var_or_empty TIMING_ECO_TEST_DRIVERS] eq "1" \
-    ? [llength [weak_test_drivers]] : 0}]
-  if {[dict size $misses] == 0 && $worst_hold >= $hold_margin && $test_drivers == 0} break
+  if {[dict size $misses] == 0 && $worst_hold >= $hold_margin} break
 
   if {!$fill_removed} {
     remove_fillers
@@ -629,9 +578,6 @@ for {set round 1} {$round <= $::env(TIMING_ECO_ROUNDS)} {incr round} {
   global_route -start_incremental
 
   set held [hold_clock_network]
-  if {$test_drivers} {
-    size_test_drivers
-  }
   trim_delay_cells
   size_in_place
   repair_rest
