@@ -145,11 +145,12 @@ writes-equivalence: writes-top $(WRITES_SRC)/patched
 WRITES_TOP_REPORTS = $(WRITES_TOP_WORK)/reports/ihp-sg13g2/garfish_top/base
 WRITES_TOP_LOGS    = $(WRITES_TOP_WORK)/logs/ihp-sg13g2/garfish_top/base
 
-WRITES_FLAT = $(MAKE) --no-print-directory CHECKS_BUILD=$(WRITES_BUILD)/checks LANES_BUILD=$(WRITES_BUILD)/lanes \
+WRITES_FLAT_VARS = CHECKS_BUILD=$(WRITES_BUILD)/checks LANES_BUILD=$(WRITES_BUILD)/lanes \
 	FLAT_CHAN_SPEF=$(SPARE_CHAN)/spef/garfish_chan_%.spef FLAT_CHAN_DEF=$(SPARE_CHAN)/final.def \
 	FLAT_CHAN_NETLIST=$(SPARE_CHAN)/final.v FLAT_TOP_SPEF=$(WRITES_TOP)/spef/garfish_top_%.spef \
 	FLAT_TOP_DEF=$(WRITES_TOP)/final.def FLAT_TOP_NETLIST=$(WRITES_TOP)/final.v \
 	FLAT_TOP_LEFS="$(FLAT_KIT_LEFS) $(FLAT_PAD_LEFS) $(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lef/$(m).lef) $(SPARE_CHAN)/garfish_chan.lef"
+WRITES_FLAT = $(MAKE) --no-print-directory $(WRITES_FLAT_VARS)
 
 writes-route-check: writes-top
 	scripts/check_route.sh $(WRITES_TOP_REPORTS) $(WRITES_TOP_LOGS) $(WRITES_TOP_LOGS)/eco.log
@@ -182,10 +183,10 @@ writes-density-check: $(WRITES_TOP)/final.gds
 
 # HAND-OFF
 # The hand-off's views are release 1.4's: the ECO's top, with its lane
-# reports, and the base partition.
-WRITES_HANDOFF = $(WRITES_FLAT) CHAN_CONFIG=flow/garfish_chan/spare.mk CHAN_BUILD=$(SPARE_CHAN) \
-	TOP_BUILD=$(WRITES_TOP) TOP_WORK=$(WRITES_TOP_WORK) CHAN_VIEWS=$(SPARE_CHAN) \
-	FINISH_BUILD=$(WRITES_BUILD)/finish HANDOFF_LANES=$(WRITES_BUILD)/lanes \
+# reports, and the base partition. The make is the base's, so that the top's
+# flow rules point at the base's folders, and only the views are the ECO's.
+WRITES_HANDOFF = $(SPARE_MAKE) $(WRITES_FLAT_VARS) FINISH_BUILD=$(WRITES_BUILD)/finish \
+	HANDOFF_TOP_VIEWS=$(WRITES_TOP) HANDOFF_LANES=$(WRITES_BUILD)/lanes \
 	HANDOFF_TOP_MAKE="make writes-top" HANDOFF_CHAN_MAKE="make spare-chan" HANDOFF_LANES_MAKE="make writes-lanes"
 
 .PHONY: handoff handoff-bad

@@ -9,10 +9,10 @@ gds = "build/writes/garfish_top/final.gds"
 
 # RELEASE 1.4 BASE LAYOUT
 # The ECO changes the base's routed top with its spare cells and metal
-# alone. The partition stays the base's. It uses ten spares (run 73): the
-# flops spare_g038_dfrbpq_1_0 and _1_1 as the synchroniser of the core's
-# reset, and spare_g011_and2_1_0, _nor2_1_0, _nor2_1_1, _or2_1_0,
-# _nand2_1_0, _a21oi_1_0, spare_g038_o21ai_1_0 and _inv_1_1 as the gate on
+# alone. The partition stays the base's. It uses ten spares (run 74): the
+# flops spare_g035_dfrbpq_1_0 and _1_1 as the synchroniser of the core's
+# reset, and spare_g035_and2_1_0, _nor2_1_1, _or2_1_0, _nand2_1_1,
+# _o21ai_1_0, spare_g011_nor2_1_0, _a21oi_1_0 and _inv_1_0 as the gate on
 # the write strobe. A used spare keeps its cell and place, so the command
 # counts no change for it, and an except entry that names it fails as one
 # that matches no change; they are listed here instead.
