@@ -137,9 +137,10 @@ doc-pictures: $(CHAN_BUILD)/final.png $(TOP_BUILD)/final.png
 
 # SIGN-OFF
 # Release 1.4: the base built to GDS at both levels, the ECO on its top, and
-# the hand-off from the ECO's layout; then the sign-off command on the base's
-# two configurations and on the ECO's, side by side, beside the project's
-# own checks on the same layouts. The grid's current density is checked on
+# the hand-off from the ECO's layout; then the sign-off command on the base
+# partition's configuration, and after it, since the top's LVS takes the
+# partition as clean only once it is signed off, on the base top's and the
+# ECO's side by side, beside the project's own checks on the same layouts. The grid's current density is checked on
 # each run's own drop analysis once all three have ended. All of them run
 # before the target fails. SIGNOFF_ARGS takes, for instance, --record after
 # a change that moves the recorded figures.
@@ -156,13 +157,18 @@ SIGNOFF_ARGS ?=
 SIGNOFF_LOGS  = build/signoff/levels
 
 signoff: handoff
-	@mkdir -p $(SIGNOFF_LOGS); status=0; pids=""; \
-	for config in $(RELEASE_CONFIGS); do \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	( levels=0; \
+	  $(SIGNOFF) run signoff/garfish_chan_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+		> $(SIGNOFF_LOGS)/garfish_chan_spare.log 2>&1 || levels=1; \
+	  pids=""; \
+	  for config in garfish_top_spare garfish_top_writes; do \
 		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
 		pids="$$pids $$!"; \
-	done; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || levels=1; done; exit $$levels ) & levels=$$!; \
 	for check in $(RELEASE_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	wait $$levels || status=1; \
 	for config in $(RELEASE_CONFIGS); do grep -H "^SIGNOFF\|^FAIL" $(SIGNOFF_LOGS)/$$config.log; done; \
 	$(MAKE) --no-print-directory release-current-density || status=1; \
 	exit $$status
