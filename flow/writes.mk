@@ -141,7 +141,7 @@ writes-equivalence: writes-top $(WRITES_SRC)/patched
 
 # OWN CHECKS ON THE ECO'S LAYOUT
 # The base's checks, pointed at the ECO's top and the base partition. The
-# route check reads the ECO stage's router report.
+# route check reads the ECO stage's router report and antenna check.
 WRITES_TOP_REPORTS = $(WRITES_TOP_WORK)/reports/ihp-sg13g2/garfish_top/base
 WRITES_TOP_LOGS    = $(WRITES_TOP_WORK)/logs/ihp-sg13g2/garfish_top/base
 
@@ -152,8 +152,11 @@ WRITES_FLAT_VARS = CHECKS_BUILD=$(WRITES_BUILD)/checks LANES_BUILD=$(WRITES_BUIL
 	FLAT_TOP_LEFS="$(FLAT_KIT_LEFS) $(FLAT_PAD_LEFS) $(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lef/$(m).lef) $(SPARE_CHAN)/garfish_chan.lef"
 WRITES_FLAT = $(MAKE) --no-print-directory $(WRITES_FLAT_VARS)
 
+# The ECO's incremental global route prints no overflow, so the figure is
+# the base's global route, on which the ECO's routes are made.
 writes-route-check: writes-top
-	scripts/check_route.sh $(WRITES_TOP_REPORTS) $(WRITES_TOP_LOGS) $(WRITES_TOP_LOGS)/eco.log
+	scripts/check_route.sh $(WRITES_TOP_REPORTS) $(WRITES_TOP_LOGS) \
+		$(SPARE_TOP_WORK)/logs/ihp-sg13g2/garfish_top/base/5_1_grt.log
 
 writes-floorplan-check: writes-top
 	FLOORPLAN_ROUTED=1 LEVEL=garfish_top DEF=$(WRITES_TOP)/final.def CONFIG=flow/garfish_top/config.mk \
