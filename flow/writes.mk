@@ -150,7 +150,9 @@ WRITES_FLAT_VARS = CHECKS_BUILD=$(WRITES_BUILD)/checks LANES_BUILD=$(WRITES_BUIL
 	FLAT_CHAN_NETLIST=$(SPARE_CHAN)/final.v FLAT_TOP_SPEF=$(WRITES_TOP)/spef/garfish_top_%.spef \
 	FLAT_TOP_DEF=$(WRITES_TOP)/final.def FLAT_TOP_NETLIST=$(WRITES_TOP)/final.v \
 	FLAT_TOP_LEFS="$(FLAT_KIT_LEFS) $(FLAT_PAD_LEFS) $(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lef/$(m).lef) $(SPARE_CHAN)/garfish_chan.lef"
-WRITES_FLAT = $(MAKE) --no-print-directory $(WRITES_FLAT_VARS)
+# They run in the base's make, whose level folders are the base's, so that
+# no older release's layout is taken for a view.
+WRITES_FLAT = $(SPARE_MAKE) $(WRITES_FLAT_VARS)
 
 # The ECO's incremental global route prints no overflow, so the figure is
 # the base's global route, on which the ECO's routes are made.
