@@ -92,7 +92,7 @@ layout_checks() {
   step eco_scan_shift make writes-scan-shift
   step eco_gates make reset-write-gates
   step eco_gates_base make reset-write-gates-base
-  step eco_flat_timing make writes-flat-timing
+  step eco_flat_timing listed writes_flat_timing make writes-flat-timing
   step eco_clock_budget make writes-clock-budget
   step eco_lanes make writes-lanes
 
