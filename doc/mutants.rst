@@ -344,14 +344,34 @@ and its four random starts (13 minutes):
        only with ``bin_valid``, in whose cycle the value is the accepted one.
    * - partition (release 1.3, run 68)
      - 92: ``rtl/chan_ctrl.sv:109``, ``u_ctrl.phase_ready`` never reset
-     - Not killed, and not shown equivalent. A flush or a completed result
-       clears the register, and it is set by the CORDIC's ``done``; a start
-       state with it at 1 and no flush before the first pulse would take
-       the first result before the phase is ready. Neither the bench's runs
-       nor the extra bench's four random starts (2 to 5) caught it, and why
-       was not traced: whether those starts leave it at 0, or a flush comes
-       first, was not looked at. The control figure, 90%, meets its limit
-       with it.
+     - Killed by the extra bench's ``+test=workload`` from Verilator's
+       random start (``+verilator+rand+reset+2``, seed 3). A partition whose
+       ``phase_ready`` is 1 after the chip reset never reports ``smp_idle``,
+       so the sequencer ignores the first trigger and the run fails at its
+       first pulse (``STATUS.busy is 0 after the trigger``, partition
+       ``STATUS`` 0002 in partitions 0 and 3). The resets runs seldom show
+       this, because they leave the reset pad high for their first 100 ns.
+       In the mutant netlist the register was 0 in every partition when the
+       reset came: seed 2 starts it at 0, and seeds 3 to 5 clear it
+       within 23 ns. Traced in random starts of the four-state simulator,
+       such clears come from a flush (the partition's own flush register or
+       the top's ``smp_flush``, both random at the start) or from a result
+       completed on a random ``peak_ready``. The workload run holds the pad
+       low from time zero, so the start value is kept. We checked with a
+       probe in a hand-built copy of this draw's mutant bench that seed 3
+       leaves the register at 1 in two partitions. The start value depends
+       on the build (seed 2 starts it at 1 in the RTL with the reset taken
+       out by hand), so a new draw needs the seed checked again. From
+       ``signoff run
+       signoff/garfish_chan_power.toml --only bench,mutants -j 4`` (24
+       minutes) the partition's figures are 93.3% (28 of 30) and 95% (19 of
+       20), and 93.3% and 90% by the design file's own bench alone. The same
+       run passes on the design in the four-state simulator from its
+       two-state random start of ``garfish_top`` (seed 3), and fails there in
+       the same way on a copy of the sources with the reset taken out by
+       hand. Release 1.4's base configuration has the same sources and
+       draws the same mutants; the same run catches 92 there (runs 73 and
+       75), and the figures are the same.
 
 Limits of the figures
 ---------------------

@@ -102,11 +102,18 @@ reason = "a delay line, whose delays are its function: the lane report measures 
 # the specification's table lets it open. The check reaches inside the
 # design, which the design file's own bench may not, so it is a bench of its
 # own here, which the mutant and coverage runs take. Its runs cover full
-# traffic, resets in mid-traffic from four random starts, and test mode. A
-# register whose reset is taken away keeps its start value through the
-# chip reset, and from some starts that value is wrong; the starts beyond
-# the bench's own one are there for such registers (the partition's mutant
-# 92 of release 1.3's draw, phase_ready).
+# traffic, resets in mid-traffic from four random starts, test mode, and the
+# workload from a random power-up state.
+#
+# A register whose reset is taken away keeps its start value through the
+# chip reset. The resets runs hold the reset pad high for their first 100 ns,
+# and in that time a random core soft reset, abort or completed result
+# usually clears such a register before the reset comes. The last run
+# holds the pad low from time zero, so the start value is kept, and the
+# first trigger must still be accepted. Its seed was chosen to leave
+# phase_ready at 1 in the partition's mutant 92 of release 1.3's draw, which
+# takes that register's reset away: the partition then stays busy and the
+# trigger is ignored.
 [[extra_bench]]
 top = "garfish_tb"
 files = [
@@ -128,7 +135,7 @@ files = [
 ]
 plusargs = ["+test=workload", "+test=resets +verilator+rand+reset+2 +verilator+seed+2", "+test=disabled",
   "+test=resets +verilator+rand+reset+2 +verilator+seed+3", "+test=resets +verilator+rand+reset+2 +verilator+seed+4",
-  "+test=resets +verilator+rand+reset+2 +verilator+seed+5"]
+  "+test=resets +verilator+rand+reset+2 +verilator+seed+5", "+test=workload +verilator+rand+reset+2 +verilator+seed+3"]
 
 # SIMULATION
 # The partition is tested where it stands, in the chip bench, whose pads need
