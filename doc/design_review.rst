@@ -10,8 +10,11 @@ with only the requirements, the interface and the change's plan. Rows
 DR-40 to DR-44 come from a reading of release 1.3's clock gates and their
 enables against the requirements and the interface, by a reader who had no
 part in them; the reader also ran the chip bench on both releases and
-compared the changed units with release 1.2's in simulation. The
-last column names the bench run (``+test=NAME``), script or flow run that covers
+compared the changed units with release 1.2's in simulation. Rows DR-47 to
+DR-50 come from a reading of release 1.4's write refusal, its RTL patch and
+the logic that its ECO splices in, by a reader who had no part in them and
+who evaluated release 1.3's netlist gates and simulated the patched
+register block. The last column names the bench run (``+test=NAME``), script or flow run that covers
 the row. A row whose cover is not yet run says so.
 
 .. list-table::
@@ -358,11 +361,15 @@ the row. A row whose cover is not yet run says so.
        ``REP_DATA_LO`` or ``MEM_ADDR`` write crosses on a toggle that the core's
        reset holds still, and two such writes cancel.
      - medium
-     - Not changed (release 1.1 behaves alike). The interface states the
-       outcome and that these registers must be written after the core has
-       left reset.
-     - not run: ``+test=domains`` and ``+test=ring_restart`` hold the core in
-       reset but write none of these registers then
+     - Up to release 1.3 not changed, and the interface asked the host to
+       wait. Release 1.4 refuses ``TIMEOUT`` and ``REP_DATA_LO`` writes while
+       the ring sees the core in reset, and the host reads the refusal back
+       (*Garfish-PPC interface*, Resets and the handshake). ``MEM_ADDR`` had
+       no fault: its busy handshake toggles once for any number of writes,
+       and the read is made at the last address once the core runs.
+     - ``make reset-write-check`` (release 1.4's sources pass, the base's
+       fail), ``make reset-write-gates`` on the ECO's netlist and
+       ``reset-write-gates-base`` on the base's
    * - DR-38
      - A soft reset or flush in the cycle of a completion had no stated
        outcome.
@@ -459,3 +466,45 @@ the row. A row whose cover is not yet run says so.
        diagnostic: start 6 fails so); the sign-off command's gate-level runs
        of both netlists from all four starts (run 69) and the chip bench's
        reset run from ten random starts pass
+   * - DR-47
+     - Release 1.4's ECO first gated the decode of a ``REP_DATA_LO`` write
+       that feeds its toggle. Synthesis builds that decode twice: a second,
+       active-high copy advances ``REP_ADDR`` and loads two bits of
+       ``REP_DATA_LO``, so a refused write would still have moved
+       ``REP_ADDR`` and the host would have read it as taken.
+     - high
+     - The ECO gates the write strobe itself for the two addresses, where
+       every decode starts, and its netlist is proved equal to the patched
+       RTL.
+     - equivalence of the ECO's netlist with the patched RTL; the gate-level
+       run of ``tb/reset_write_tb.sv`` on it
+   * - DR-48
+     - A refused ``REP_DATA_LO`` write leaves ``REP_ADDR`` where it was, so the
+       words written next land one address low, and a read-back of
+       ``REP_DATA_LO`` alone cannot show a refusal when the new word equals
+       the last one. No register shows the core's reset.
+     - medium
+     - The interface tells the host to check ``REP_ADDR`` after each
+       ``REP_DATA_LO`` write and, if it has not advanced, to write
+       ``REP_ADDR``, ``REP_DATA_HI`` and ``REP_DATA_LO`` again.
+     - ``tb/reset_write_tb.sv`` checks ``REP_ADDR`` and the replica words
+       after one, two and three refused writes, and a write after the core
+       runs
+   * - DR-49
+     - With ``core_clk`` stopped after the core has left reset, the ring side
+       still takes ``TIMEOUT`` and ``REP_DATA_LO`` writes, and two of them
+       before the clock runs again cancel.
+     - medium
+     - Not changed: the refusal follows the core's reset, not its clock. The
+       interface states that these toggles need a running core clock.
+     - not run
+   * - DR-50
+     - A ``MEM_ADDR`` write with the core in reset changes ``memory_address``
+       after its toggle, and the core copies the address a few core cycles
+       after it leaves reset, at a time unrelated to the ring, so the first
+       read may take a mixed address.
+     - low
+     - Not changed: the busy handshake reads again at the last address
+       before ``STATUS.mem_busy`` falls, so ``MEM_DATA`` is right. A metastable
+       bank number could leave the read waiting, which ``mem_busy`` shows.
+     - ``tb/reset_write_tb.sv`` (one, two and three writes in reset)

@@ -444,6 +444,128 @@ again on the final GDS with the kit's deck, which adds the seal ring and fill.
 The static drop of the top's grid (1.5% of the supply, its share of the 3%)
 has not been computed yet.
 
+Spare cells
+-----------
+
+From release 1.4 each level holds groups of unused cells, so that a fault
+found after the base layers are made can be fixed with metal alone.
+
+Mix
+~~~
+
+A group holds what a small fix on control logic needs. We sized it on the
+fixes made so far: release 1.2's result handshake took gates, a few flops
+and one exclusive-or a bit, and a gated write enable or a new status bit
+takes an inverter, two or three two-input gates and a flop. A group has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - kind
+     - area (um2)
+   * - 2
+     - ``sg13g2_inv_1``
+     - 10.9
+   * - 2 and 2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 29.0
+   * - 1 each
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 36.3
+   * - 1
+     - ``sg13g2_mux2_1``
+     - 18.1
+   * - 1
+     - ``sg13g2_xor2_1``
+     - 14.5
+   * - 1
+     - ``sg13g2_buf_2``, for a long new wire
+     - 9.1
+   * - 2
+     - ``sg13g2_dfrbpq_1``, flops with an asynchronous reset, as every
+       register of the design has
+     - 98.0
+   * - 1 and 1
+     - ``sg13g2_tiehi``, ``sg13g2_tielo`` for a new constant
+     - 14.5
+   * - 4
+     - ``sg13g2_tielo`` holding the group's 31 inputs, at most eight each,
+       the kit's fanout limit
+     - 29.0
+
+That is 21 cells and 259 um2 a group. The inputs are tied low and the
+outputs left open. The gates and ties are set dont_touch, so that no repair
+resizes or removes them. The flops are left free, because the tree builder
+stops on a dont_touch flop.
+
+Spread
+~~~~~~
+
+The groups stand on a regular grid over the core rows, placed after global
+placement, each at the free place nearest its grid point that clears the
+macros' halos and the placement regions. A finer grid at half the pitch is
+laid over the flops of each level's register and control modules, and a
+point of it is kept where one of the module's flops lies within half the
+fine pitch and no group stands there already. The detailed placer then
+legalizes the groups with the other cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - regular pitch (um)
+     - 180 x 150
+     - 240 x 180
+   * - fine pitch (um) and modules
+     - 90 x 75 over ``u_regs``, ``u_ctrl``, ``u_ring_node``
+     - 90 x 75 over ``u_top_regs``, ``u_pulse_seq``, ``u_ring_node``
+   * - rows a group stands in
+     - 2
+     - 4, to fit the 47.5 um channels between partitions
+   * - groups (run 75)
+     - 41 (29 on the regular grid)
+     - 52
+   * - spare area, share of the level's other cells
+     - 10,638 um2, 2.5%
+     - 13,492 um2, 3.8%
+   * - largest distance from a register to a group's centre, limit
+     - 257.7 um (a bank read flop), 270 um
+     - 195.8 um (a spatial FFT flop), 220 um
+   * - the same over the control modules' registers, limit
+     - 98.0 um, 100 um
+     - 84.2 um, 100 um
+
+The regular grid alone leaves every register within half a pitch in each
+direction of a grid point, plus the distance to the free place found. Near
+the banks of the partition the nearest free place lies beyond the banks'
+pin strips, which are placement regions, so the reach there is longer.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+A spare flop's clock pin is tied low in the base, so the tree builder gives
+it no tree. A fix connects it to the nearest leaf net of its domain's tree
+that drives fewer than eight sinks, which puts it at the depth of its
+neighbours with no new buffer, and the core clock budget and the timing of
+the fix then count it. Spare flops join no scan chain, because a chain
+through unclocked flops would not shift, and a re-stitched chain would be a
+change to the base layers. A flop that a fix uses is therefore outside the
+chains, and its faults are not covered by the scan test.
+
+Utilization
+~~~~~~~~~~~
+
+The partition's outline is sized at 62% of its cells with scan, without the
+spares, which fill part of the free area left after placement. The
+floorplan check judges the function's cells against its bound and prints
+the figure with the spares beside it. After placement (run 75) the
+partition is at 64.0% with its function's cells and 65.2% with the spares,
+and the top at 62.5% and 63.6%; the partition's outline is release 1.3's,
+929,593 um2.
+
 Area and utilization
 --------------------
 

@@ -260,6 +260,14 @@ A node starts a frame only on a rising strobe that it saw out of reset. A
 strobe that is high when reset ends starts no frame. Between frames the
 strobe must be low for at least two cycles.
 
+From release 1.4 the top refuses ``TIMEOUT`` and ``REP_DATA_LO`` writes while
+it sees the core in reset, which happens when ``core_clk`` is stopped as
+``rst_n`` rises. A refused write changes nothing, and its returned frame looks
+like any other. A host that configures the chip before the core clock runs
+therefore reads ``TIMEOUT`` back, and ``REP_ADDR`` after each replica word,
+and writes again what was refused (*Garfish-PPC interface*, Resets and the
+handshake). ``MEM_ADDR`` reads requested then are made once the core runs.
+
 ``ring_clk`` may stop while pulses complete (release 1.2). Each level then
 keeps the first pulse that the ring has not taken and counts the later ones
 in ``STATUS.missed``, at bits [7:4] of each partition and [15:12] of the top.
@@ -313,11 +321,13 @@ asynchronous in test mode.
 Scan chains
 ~~~~~~~~~~~
 
-Six chains thread the chip, 14,909 scan flops in all in release 1.3 (14,827
-in release 1.1). The lengths below are traced through release 1.3's routed
-netlists by the scan shift check (``make
-scan-shift``), which then shifts a random sequence through every chain in
-simulation. A bit driven on ``scan_in[n]`` after a rising edge of ``core_clk``
+Six chains thread the chip, 14,965 scan flops in all in releases 1.3 and
+1.4 (14,827 in release 1.1). The lengths below are traced through
+release 1.4's routed netlists, the base's and the ECO's, by the scan shift
+check (``make spare-scan-shift``, ``make writes-scan-shift``), which then
+shifts a random sequence through every chain in simulation. The spare
+flops, and the two that release 1.4's ECO takes from them for its
+synchroniser, are on no chain. A bit driven on ``scan_in[n]`` after a rising edge of ``core_clk``
 appears on ``scan_out[n]``, not inverted, before the rising edge that many
 cycles later.
 
@@ -331,9 +341,9 @@ cycles later.
      - shift cycles
    * - 0 to 3
      - partition ``u_chan0`` to ``u_chan3``, one each
-     - 2,981 each
+     - 2,995 each
      - 2 each
-     - 2,980
+     - 2,994
    * - 4
      - top
      - 1,493
@@ -519,6 +529,23 @@ Partition in another top
 - ``core_clk`` enters at the east end of the south edge, which faces the
   band's centre in all four placements.
 - The supply pins are TopMetal1 straps, and the top joins them from TopMetal2.
+
+Spare cells
+-----------
+
+Release 1.4's base holds groups of spare cells for metal-only fixes: 41 in
+each partition and 52 at the top, each of two inverters, two NAND2, two
+NOR2, an AND2, an OR2, an AOI21, an OAI21, a MUX2, an XOR2, a buffer, two
+flops with an asynchronous reset and a high and a low tie, with four low
+ties holding the group's inputs. Their places, reach and share of the
+area are in *Garfish-PPC floorplan*, Spare cells, and ``make spare-report``
+lists them for each level. Instances are named ``spare_gNNN_KIND_I``, and a
+fix leaves the names as they are. Release 1.4's ECO uses ten of the top's
+spares (runs 74 and 75), named in its configuration's frozen section.
+
+A partition's spares lie inside its hardened layout, so a fix there changes
+the partition's own layout and views, while a fix at the top keeps the
+partitions as they are.
 
 Not signed off
 --------------

@@ -392,11 +392,28 @@ it:
   three edges later.
 - If ``core_clk`` is stopped when ``rst_n`` rises, the core stays in reset and no
   result is held. The ring reads the reset values. A ``CONTROL`` write is seen
-  by the core once it runs. A ``TIMEOUT``, ``REP_DATA_LO`` or ``MEM_ADDR`` write in
-  that time crosses on a toggle that the core's reset holds still, so it is
-  taken when the core leaves reset only if an odd number of writes of that
-  register came since ``rst_n``, and is lost otherwise. Write them after the
-  core has left reset.
+  by the core once it runs. The ring side sees the core's reset through a
+  two-flop synchroniser on ``ring_clk``, and while it sees the core in reset
+  it refuses ``TIMEOUT`` and ``REP_DATA_LO`` writes (release 1.4). A refused
+  write changes nothing: ``TIMEOUT`` and ``REP_DATA_LO`` keep their values,
+  ``REP_ADDR`` does not advance and nothing reaches the core. The write's
+  returned frame does not show the refusal. A write is refused up to three
+  ring edges after the core's reset has ended, and every write is taken from
+  then on.
+- The host sees a refusal by reading back. ``TIMEOUT`` then holds the value
+  that the core uses, so a refused write of the value it already holds makes
+  no difference. After each ``REP_DATA_LO`` write the host reads ``REP_ADDR``,
+  and if it has not advanced, writes ``REP_ADDR``, ``REP_DATA_HI`` and
+  ``REP_DATA_LO`` again, since the words that follow would otherwise land one
+  address low. No register shows the core's reset itself, so the host
+  repeats a refused write until it is taken.
+- The toggles need a running core clock. If ``core_clk`` stops after the core
+  has left reset, a ``TIMEOUT`` or ``REP_DATA_LO`` write is taken by the ring
+  side, and two such writes before the clock runs again cancel as in
+  release 1.3.
+- A ``MEM_ADDR`` write while the core is in reset is kept, as during a read.
+  ``STATUS.mem_busy`` stays 1, and once the core runs it reads the word at the
+  last address written, which ``MEM_DATA`` then holds.
 - The soft resets (the top's ``CONTROL.core_reset``, a partition's
   ``CONTROL.lane_reset`` and the flush) do not touch the handshake or
   ``missed``. A result held when one starts still reaches the ring. A soft
@@ -408,8 +425,14 @@ head, sampled with the node out of reset. A frame whose head comes at the first
 ring edge after the node's reset ends is therefore ignored and not forwarded,
 and a frame whose head comes one edge later is served.
 
-Release 1.1
-^^^^^^^^^^^
+Releases 1.1 to 1.3
+^^^^^^^^^^^^^^^^^^^
+
+Up to release 1.3 the ring took a ``TIMEOUT`` or ``REP_DATA_LO`` write while the
+core was in reset, and the write crossed on a toggle that the core's reset
+held still. The core took the last value when it left reset only if an odd
+number of writes of that register had come since ``rst_n``, and lost it
+otherwise, while the ring side read back what was written.
 
 In release 1.1 the core held each result whenever it completed and changed the
 toggle, with no acknowledge. If two pulses completed while ``ring_clk`` was

@@ -202,6 +202,18 @@ Domain resets
    * - minimum length, together, random start, each cycle of a transfer
      - as the chip reset
      - a domain reset is the chip reset seen in one domain
+   * - writes with the core in reset (release 1.4)
+     - ``tb/reset_write_tb.sv``, a bench of its own
+     - core clock stopped as the chip reset ends, then one, two and three
+       writes of ``TIMEOUT``, ``REP_DATA_LO`` and ``MEM_ADDR``, each count in a
+       reset of its own; once the core runs, ``TIMEOUT`` reads 850 and a pulse
+       shows that the core kept it, ``REP_ADDR`` has not advanced and no
+       replica word changed, and ``MEM_DATA`` holds the word at the last
+       address with ``mem_busy`` low; a write after the core runs is taken.
+       Writes at 13 points around the end of the core's reset are refused
+       up to the ring edge at which it ends, taken from the fourth edge after
+       it, and either way in between, whole. It fails on the base's sources
+       and netlists and passes on release 1.4's
 
 Core soft reset
 ---------------
@@ -338,7 +350,11 @@ Not covered
 - The end of a core soft reset is met at four points, not in each core cycle.
 - Soft resets at their minimum length are driven only in the unit testbench,
   which the sign-off command does not run.
-- A random start is taken in the ``resets`` run alone. ``make
+- The core clock stopped after the core has left reset is not driven with
+  writes; two ``TIMEOUT`` or ``REP_DATA_LO`` writes then cancel (DR-49).
+- A random start is taken in the ``resets`` run alone, and in the
+  partition configuration's extra bench, which also runs the workload from
+  a random power-up state with the reset pad low from time zero. ``make
   bench-four-state-random`` runs every run from the simulator's two-state
   random start of ``garfish_top`` as a further check outside the landing
   checks.
