@@ -631,3 +631,73 @@ last column.
      - 
      - 
      - `release 1.3 closed <23-power-signoff.rst>`_
+   * - 72
+     - both
+     - release 1.4 base, first build: spare groups (41 and 54); ECO trial on it
+     - -0.060 flat (top's spatial FFT)
+     - 
+     - 
+     - 
+     - 0
+     - partition 929,593 um2
+     - `spare cells and a metal-only ECO <24-spare-eco.rst>`_
+   * - 73
+     - both
+     - release 1.4 base with tie nets renamed and the top's routed repair aimed 0.3 ns up; sign-off of the partition: every check but electrical (a test enable's slew); top: antenna at a partition input
+     - +0.139 flat
+     - 
+     - +0.041 flat fast
+     - 
+     - 0
+     - 
+     - `spare cells and a metal-only ECO <24-spare-eco.rst>`_
+   * - 74
+     - both
+     - release 1.4 base with the test_mode drivers sized and the partition inputs held in the top's routed repair, and the ECO on it: 10 spares, 27 nets routed again, TopMetal1 and TopMetal2 unchanged
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `spare cells and a metal-only ECO <24-spare-eco.rst>`_
+   * - 75
+     - both
+     - release 1.4: clean-checkout ``make signoff --record`` of ``660da95``, continued at ``2f4622f`` after the hand-off's fault, and the top configurations run again after the partition: partition SIGNOFF PASS (29 checks); the base top and the ECO run again after the partition, not ended at this commit (ECO: electrical failed, a fanout); layouts equal run 74's byte for byte
+     - +0.055 partition; flat +0.040
+     - 0.00
+     - +0.051 partition; flat +0.207 slow, +0.052 fast
+     - partition 52, top 61 tracks (global)
+     - 0
+     - partition 929,593 um2, die 8.50 mm2
+     - `spare cells and a metal-only ECO <24-spare-eco.rst>`_
+   * - 76
+     - partition
+     - release 1.4: ``signoff run --release`` on run 75's base partition, a run of its own after its record: SIGNOFF PASS, 30 checks
+     - +0.055 (sign-off)
+     - 0.00
+     - +0.051
+     - 
+     - 0
+     - 929,593 um2
+     - `spare cells and a metal-only ECO <24-spare-eco.rst>`_
+   * - 77
+     - both
+     - release 1.3: ``make power`` from ``2f4622f`` in an empty build folder; both routed DEFs equal run 69's byte for byte
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `spare cells and a metal-only ECO <24-spare-eco.rst>`_
+   * - 78
+     - both
+     - CI dry run on a clean clone of ``3dc8355`` with an empty HOME: 42 passed, 2 failed (the ECO's route check and flat timing, mended after), 52 min 26 s beside run 75
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `spare cells and a metal-only ECO <24-spare-eco.rst>`_

@@ -47,6 +47,22 @@ garfish_chan_power,setup_slack_ns,0.067517
 garfish_chan_power,synth_cells,22419
 garfish_chan_power,timed_endpoints,18789
 garfish_chan_power,wire_length_um,1.47889e+06
+garfish_chan_spare,bench_capture_cycles,792
+garfish_chan_spare,bench_pulse_interval_cycles,1959
+garfish_chan_spare,bench_transform_cycles,584
+garfish_chan_spare,cell_area_um2,436811
+garfish_chan_spare,core_area_um2,929593
+garfish_chan_spare,die_area_um2,929593
+garfish_chan_spare,excepted_endpoints,2904
+garfish_chan_spare,exceptions,16
+garfish_chan_spare,hold_slack_ns,0.051308
+garfish_chan_spare,max_delays_ns,21.9
+garfish_chan_spare,period_ns,6.45
+garfish_chan_spare,power_mw,21.9656
+garfish_chan_spare,setup_slack_ns,0.054569
+garfish_chan_spare,synth_cells,22419
+garfish_chan_spare,timed_endpoints,18789
+garfish_chan_spare,wire_length_um,1.45879e+06
 garfish_top,bench_capture_cycles,792
 garfish_top,bench_pulse_interval_cycles,1958
 garfish_top,bench_transform_cycles,584
