@@ -44,8 +44,8 @@ equals the working build's byte for byte. The base partition is SIGNOFF
 PASS with 29 checks, and with `--release` SIGNOFF PASS with 30 checks (run 76). The two top
 configurations were run again after the partition, since the top's LVS
 takes the partition as clean only once it is signed off, and had not ended
-at this commit: the base top had passed 22 groups and failed none, the ECO
-had passed 21 and failed electrical (a fanout, below). The first run of
+at this commit: the base top had passed 25 groups and failed none, the ECO
+had passed 26 and failed electrical (a fanout, below). The first run of
 the base top failed, among the groups it finished, only LVS, for the
 order, and the minimum period that the base partition's timing view gives its
 clock pin (6.462 ns against 6.45 at the slow corner, `tb/pending`), which
