@@ -24,6 +24,7 @@ include flow/eco.mk
 include flow/power.mk
 include flow/spare.mk
 include flow/writes.mk
+include flow/release.mk
 include flow/spare_report.mk
 include flow/current.mk
 include flow/gate_reset.mk
