@@ -55,7 +55,9 @@ set_false_path -hold -from [get_ports trigger]
 # RESET
 # rst_n is asserted asynchronously and released through a reset synchroniser
 # in each domain of each level, so only its spread is bounded: half a ring
-# period, well inside the 160 ns that the reset lasts at least.
+# period, well inside the 160 ns that the reset lasts at least. The delay is
+# counted from the pad, so that the bound is a timed path.
+set_input_delay 0.0 -clock core_clk [get_ports rst_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
 # Removal is met by the synchronisers, which release on their own clock.
 set_false_path -hold -from [get_ports rst_n]
@@ -70,6 +72,11 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 # synchronised toggle. One core period keeps each word settled before the
 # toggle is seen.
 set_max_delay 6.45 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# The core takes a lane enable set once two successive samples agree, which
+# holds only while the four bits reach their first stages within one core
+# edge of each other: their wires are bounded to under half a core period.
+set_max_delay 3.0 -ignore_clock_latency -from [get_cells u_top_regs.control_lane_enable*] \
+  -to [get_cells u_top_regs.u_lane_enable_sync.first_stage*]
 # Synchronised, so no hold relation exists between the clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 

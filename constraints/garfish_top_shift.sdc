@@ -52,7 +52,9 @@ set_false_path -hold -from [get_ports trigger]
 
 # RESET
 # rst_n reaches every flop directly in test mode and is static while the
-# chains shift, so only its wire delay is bounded.
+# chains shift, so only its wire delay is bounded. The delay is counted from
+# the pad, so that the bound is a timed path.
+set_input_delay 0.0 -clock core_clk [get_ports rst_n]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
 # It is held during shift and capture, so removal is no hazard.
 set_false_path -hold -from [get_ports rst_n]
