@@ -1,5 +1,6 @@
-# RELEASE 1.4 BASE
-# Release 1.3's settings, with spare cells and the core clock's skew margin.
+# RELEASE 1.4
+# Release 1.3's settings, with spare cells, the core clock's skew margin and
+# the banks' clock lead.
 include $(dir $(lastword $(MAKEFILE_LIST)))power.mk
 
 # SPARE CELLS
@@ -22,6 +23,13 @@ export SPARE_DENSE_MODULES = u_regs u_ctrl u_ring_node
 # to 0.07 ns behind the next (core clock budget of run 69), and its paths
 # kept slack for it. It is aimed 0.05 ns earlier than in release 1.3.
 export GATED_BRANCH_OFFSETS = u_dechirp.u_product_gate* 0.20 u_dechirp.u_sum_gate* 0.15
+
+# BANK CLOCKS
+# Each bank's read data goes straight into a read flop, and the timing
+# view's least period for core_clk follows that path alone: with the banks
+# 0.1 ns ahead of the core flops' mean, the routed banks came 0.29 ns behind
+# their read flops at sign-off, and the view asked for 6.462 ns (run 75).
+export BANK_CLOCK_ADVANCE = 0.4
 
 # TIMING ECO
 # As in release 1.3. The make file reads this switch from the level's own
