@@ -33,8 +33,12 @@ export BANK_CLOCK_ADVANCE = 0.4
 
 # TIMING ECO
 # As in release 1.3. The make file reads this switch from the level's own
-# settings file alone, so it is repeated here.
+# settings file alone, so it is repeated here. It also takes clock pins over
+# 0.25 ns of slew at the slow corner, where the leaves sit at 0.18 at most:
+# with the banks' new clocks a lockup latch's leaf buffer drove 490 um of
+# wire and its pin missed the typical corner's 150 ps limit by 111 ps.
 export CHAN_TIMING_ECO = 1
+export TIMING_ECO_CLOCK_SLEW = 0.25
 
 # CLOCK TREE
 # A buffer or inverter of the test_mode net that drives more than four pins

@@ -432,6 +432,84 @@ proc size_in_place {} {
   }
 }
 
+# CLOCK SLEW
+# A clock buffer whose load stands across a detour can leave that pin over
+# the kit's slew limit, as a lockup latch's leaf buffer did with 490 um of
+# wire once the banks moved. Where TIMING_ECO_CLOCK_SLEW is set (ns, at the
+# first setup scene), the driver of each clock net with a pin over it takes
+# the least stronger drive of its kind that fits in its row and brings the
+# pins under it, or the strongest that fits.
+proc net_clock_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+proc clock_slew_misses {} {
+  if {![env_var_exists_and_non_empty TIMING_ECO_CLOCK_SLEW]} {
+    return {}
+  }
+  set misses {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] isBlock]} continue
+    set worst [net_clock_slew $net]
+    if {$worst > $::env(TIMING_ECO_CLOCK_SLEW)} {
+      dict set misses [$net getName] $worst
+    }
+  }
+  return $misses
+}
+
+proc repair_clock_slew {} {
+  global sizes
+  set block [ord::get_db_block]
+  dict for {name slew} [clock_slew_misses] {
+    set net [$block findNet $name]
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_(\d+)$} $master -> kind drive] || ![dict exists $sizes $kind]} {
+      puts [format "Timing ECO: clock slew %.4f ns on %s, driver %s has no other size" $slew $name $master]
+      continue
+    }
+    set x_now [[$inst getBBox] xMin]
+    set y [[$inst getBBox] yMin]
+    set options {}
+    foreach option [dict get $sizes $kind] {
+      regexp {_(\d+)$} [lindex $option 0] -> other_drive
+      if {$other_drive > $drive} {
+        lappend options [list {*}$option $other_drive]
+      }
+    }
+    set best ""
+    foreach option [lsort -integer -index 2 $options] {
+      lassign $option other width
+      set x [place_in_row $inst $width]
+      if {$x eq ""} continue
+      replace_cell [$inst getName] $other
+      $inst setLocation $x $y
+      set after [net_clock_slew $net]
+      replace_cell [$inst getName] $master
+      $inst setLocation $x_now $y
+      set best [list $other $x $after]
+      if {$after <= $::env(TIMING_ECO_CLOCK_SLEW)} break
+    }
+    if {$best eq ""} {
+      puts [format "Timing ECO: clock slew %.4f ns on %s, no larger %s fits beside %s" $slew $name $kind [$inst getName]]
+      continue
+    }
+    lassign $best other x after
+    resize_in_place [$inst getName] $other $x
+    puts [format "Timing ECO: clock slew %s %s -> %s on %s, %.4f -> %.4f ns" \
+      [$inst getName] $master $other $name $slew $after]
+  }
+}
+
 # REPAIR
 # What still misses goes to the repair, with every placed cell locked where
 # it stands. Left free on run 64's partition, the repair legalized the cells
@@ -566,7 +644,8 @@ for {set round 1} {$round <= $::env(TIMING_ECO_ROUNDS)} {incr round} {
   set worst_hold [worst_slack $hold_scenes min]
   puts [format "Timing ECO: round %d, %d setup endpoints under %s ns, worst hold %.4f ns" \
     $round [dict size $misses] $setup_margin $worst_hold]
-  if {[dict size $misses] == 0 && $worst_hold >= $hold_margin} break
+  set slew_misses [clock_slew_misses]
+  if {[dict size $misses] == 0 && $worst_hold >= $hold_margin && [dict size $slew_misses] == 0} break
 
   if {!$fill_removed} {
     remove_fillers
@@ -577,6 +656,7 @@ for {set round 1} {$round <= $::env(TIMING_ECO_ROUNDS)} {incr round} {
   update_free_sites
   global_route -start_incremental
 
+  repair_clock_slew
   set held [hold_clock_network]
   trim_delay_cells
   size_in_place
