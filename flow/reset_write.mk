@@ -1,10 +1,11 @@
 # REGISTER WRITES WITH THE CORE IN RESET
-# tb/reset_write_tb.sv must pass on release 1.4's sources and ECO netlist,
-# and fail on the base's, which are release 1.3's sources, where the ring
-# side takes TIMEOUT and REP_DATA_LO writes that the core takes or loses by
-# the parity of their count.
+# tb/reset_write_tb.sv must pass on release 1.3's sources with the write
+# refusal and on release 1.4's routed top, and fail on release 1.3's sources
+# and on its top synthesized whole, where the ring side takes TIMEOUT and
+# REP_DATA_LO writes that the core takes or loses by the parity of their
+# count.
 RESET_WRITE_BUILD  := build/reset_write
-RESET_WRITE_SRC    := $(WRITES_SRC)
+RESET_WRITE_SRC    := $(RELEASE_SRC)
 RESET_WRITE_DESIGN := designs/garfish_top_power.json
 RESET_WRITE_BENCH  := tb/reset_write_tb.sv
 RESET_WRITE_TOP    := reset_write_tb
@@ -64,12 +65,39 @@ reset-write-check-base: power-source
 	@$(call reset_write_base,$(RESET_WRITE_BUILD)/base/run.log)
 	@echo "reset-write-check-base: PASS, the bench fails on $(POWER_SRC) as it should"
 
+# NETLIST WITHOUT THE WRITE REFUSAL
+# Release 1.3's top synthesized whole with the spare partition's views, as
+# for the ECO's reference netlist. The views are only looked for, so that no
+# layout is started from here, and their checksums are rewritten only when
+# they change, so that a new partition layout redoes the netlist.
+RESET_WRITE_CHAN_LEF   ?= $(SPARE_CHAN)/garfish_chan.lef
+RESET_WRITE_CHAN_LIB   ?= $(SPARE_CHAN)/garfish_chan_slow.lib
+RESET_WRITE_VIEWS      := $(RESET_WRITE_BUILD)/base_top/views.md5
+RESET_WRITE_BASE_SYNTH := $(RESET_WRITE_BUILD)/base_top/synth.v
+
+.PHONY: reset-write-views
+reset-write-views: ;
+
+$(RESET_WRITE_VIEWS): reset-write-views
+	@test -f $(RESET_WRITE_CHAN_LEF) && test -f $(RESET_WRITE_CHAN_LIB) || \
+		{ echo "missing partition view $(RESET_WRITE_CHAN_LEF) or $(RESET_WRITE_CHAN_LIB)"; exit 1; }
+	@mkdir -p $(@D) && md5sum $(abspath $(RESET_WRITE_CHAN_LEF) $(RESET_WRITE_CHAN_LIB)) > $@.new && \
+		if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RESET_WRITE_BASE_SYNTH): $(POWER_SRC)/patched $(TOP_SDC) $(SYNTH_SCRIPT) $(RESET_WRITE_VIEWS)
+	$(SYNTH) $(SYNTH_SCRIPT) top=garfish_top sdc=constraints/garfish_top_func.sdc \
+		netlist=$@ reports=$(@D)/synth_reports threads=$(FLOW_THREADS) \
+		$(addprefix lib=,$(filter-out $(CHAN_SLOW_LIB),$(TOP_LIBS)) $(RESET_WRITE_CHAN_LIB)) \
+		$(addprefix lef=,$(filter-out $(CHAN_LEF),$(TOP_LEFS)) $(RESET_WRITE_CHAN_LEF)) $(POWER_TOP_RTL) \
+		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
 # RUNS ON NETLISTS
-# The pair that must pass is the ECO's top with the base partition, and the
-# pair that must fail is the base's.
-RESET_WRITE_TOP_NETLIST       ?= $(WRITES_TOP)/final.v
+# The pair that must pass is release 1.4's routed top, which holds the write
+# refusal, with the spare partition. The pair that must fail is release
+# 1.3's top synthesized above with the same partition.
+RESET_WRITE_TOP_NETLIST       ?= $(SPARE_TOP)/final.v
 RESET_WRITE_CHAN_NETLIST      ?= $(SPARE_CHAN)/final.v
-RESET_WRITE_BASE_TOP_NETLIST  ?= $(SPARE_TOP)/final.v
+RESET_WRITE_BASE_TOP_NETLIST  ?= $(RESET_WRITE_BASE_SYNTH)
 RESET_WRITE_BASE_CHAN_NETLIST ?= $(SPARE_CHAN)/final.v
 
 reset-write-gates:
@@ -81,7 +109,7 @@ reset-write-gates:
 		{ echo "reset-write-gates: FAIL on $(RESET_WRITE_TOP_NETLIST), see $(RESET_WRITE_BUILD)/gates/run.log"; exit 1; }
 	@echo "reset-write-gates: PASS on $(RESET_WRITE_TOP_NETLIST) and $(RESET_WRITE_CHAN_NETLIST)"
 
-reset-write-gates-base:
+reset-write-gates-base: $(RESET_WRITE_BASE_TOP_NETLIST)
 	@$(call reset_write_netlist_list,$(RESET_WRITE_BUILD)/gates_base,$(RESET_WRITE_BASE_TOP_NETLIST),$(RESET_WRITE_BASE_CHAN_NETLIST))
 	@if $(call sim_bench_netlist,$(RESET_WRITE_BUILD)/gates_base/files.f,$(RESET_WRITE_TOP),$(RESET_WRITE_BUILD)/gates_base/run.log); then \
 		echo "reset-write-gates-base: FAIL, the bench passed on $(RESET_WRITE_BASE_TOP_NETLIST)"; exit 1; fi
