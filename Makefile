@@ -30,6 +30,7 @@ include flow/current.mk
 include flow/gate_reset.mk
 include flow/gate_check.mk
 include flow/reset_write.mk
+include flow/trigger_lane.mk
 
 SIGNOFF ?= signoff
 LEVELS  := garfish_chan garfish_top
@@ -71,9 +72,9 @@ function-power: power-source
 		-j $(FUNCTION_JOBS) --out build/signoff/$(level)_power.function || status=1;) exit $$status
 
 # The same groups for release 1.4, on the newest sources of each level: the
-# partition's are release 1.3's, and the top's are patched by release 1.4.
-function-release: power-source writes-source
-	status=0; $(foreach config,garfish_chan_spare garfish_top_writes,$(SIGNOFF) run signoff/$(config).toml \
+# partition's are release 1.3's, and the top's release 1.4's.
+function-release: power-source release-source
+	status=0; $(foreach config,garfish_chan_spare garfish_top_spare,$(SIGNOFF) run signoff/$(config).toml \
 		--only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/$(config).function \
 		|| status=1;) exit $$status
 
@@ -137,40 +138,32 @@ doc-pictures: $(CHAN_BUILD)/final.png $(TOP_BUILD)/final.png
 	convert $(CHAN_BUILD)/final.png -resize 900x900 -colors 128 doc/images/garfish_chan_routed.png
 
 # SIGN-OFF
-# Release 1.4: the base built to GDS at both levels, the ECO on its top, and
-# the hand-off from the ECO's layout; then the sign-off command on the base
-# partition's configuration, and after it, since the top's LVS takes the
-# partition as clean only once it is signed off, on the base top's and the
-# ECO's side by side, beside the project's own checks on the same layouts. The grid's current density is checked on
-# each run's own drop analysis once all three have ended. All of them run
-# before the target fails. SIGNOFF_ARGS takes, for instance, --record after
-# a change that moves the recorded figures. An own check that fails passes
-# only while tb/pending lists it under its name with underscores.
+# Release 1.4: both levels built to GDS and the hand-off written; then the
+# sign-off command on the partition's configuration, and after it, since
+# the top's LVS takes the partition as clean only once it is signed off, on
+# the top's, beside the project's own checks on the same layouts. The grid's
+# current density is checked on each run's own drop analysis once both have
+# ended. All of them run before the target fails. SIGNOFF_ARGS takes, for
+# instance, --record after a change that moves the recorded figures.
 RELEASE_CHECKS = spare-route-check spare-floorplan-check spare-scan-shift spare-equivalence \
 	spare-flat-timing spare-clock-budget spare-lanes spare-tm2-check spare-density-check spare-density-check-bad \
 	spare-gate-reset-check spare-gate-reset-check-bad spare-report spare-report-bad \
-	writes-route-check writes-floorplan-check writes-scan-shift writes-equivalence writes-flat-timing \
-	writes-clock-budget writes-lanes writes-tm2-check writes-density-check \
 	reset-write-check reset-write-check-base reset-write-gates reset-write-gates-base \
+	trigger-lane-check trigger-lane-check-base trigger-lane-gates trigger-lane-gates-base \
 	power-window power-window-bad gating-proof gating-proof-bad gate-clock-check gate-clock-check-bad
-RELEASE_CONFIGS = garfish_chan_spare garfish_top_spare garfish_top_writes
-SIGNOFF_JOBS ?= 3
+RELEASE_CONFIGS = garfish_chan_spare garfish_top_spare
+SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS  = build/signoff/levels
 
 signoff: handoff
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	( levels=0; \
-	  $(SIGNOFF) run signoff/garfish_chan_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-		> $(SIGNOFF_LOGS)/garfish_chan_spare.log 2>&1 || levels=1; \
-	  pids=""; \
-	  for config in garfish_top_spare garfish_top_writes; do \
-		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
-		pids="$$pids $$!"; \
-	  done; \
-	  for pid in $$pids; do wait $$pid || levels=1; done; exit $$levels ) & levels=$$!; \
-	for check in $(RELEASE_CHECKS); do $(MAKE) --no-print-directory $$check \
-		|| grep "^$$(echo $$check | tr - _) " tb/pending || status=1; done; \
+	  for config in $(RELEASE_CONFIGS); do \
+		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+			> $(SIGNOFF_LOGS)/$$config.log 2>&1 || levels=1; \
+	  done; exit $$levels ) & levels=$$!; \
+	for check in $(RELEASE_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	wait $$levels || status=1; \
 	for config in $(RELEASE_CONFIGS); do grep -H "^SIGNOFF\|^FAIL" $(SIGNOFF_LOGS)/$$config.log; done; \
 	$(MAKE) --no-print-directory release-current-density || status=1; \

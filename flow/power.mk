@@ -64,7 +64,7 @@ power: power-chan power-top
 
 # HAND-OFF
 # Release 1.3's hand-off is make power-handoff-views; make handoff builds
-# release 1.4's (flow/writes.mk).
+# release 1.4's (flow/release.mk).
 
 # POWER WINDOW
 # Each window configuration's times against the workload run of its own
@@ -77,7 +77,7 @@ BENCH_FILES        := model/garfish_model_pkg.sv tb/next_chip_node.sv tb/garfish
 
 .PHONY: power-window power-window-bad
 
-power-window: eco-source power-source writes-source scripts/power_window.py
+power-window: eco-source power-source release-source scripts/power_window.py
 	$(POWER_WINDOW_RUN) SIM_BUILD=$(POWER_WINDOW)/eco BENCH_DESIGN=designs/garfish_top_eco.json \
 		BENCH_SOURCES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))"
 	$(POWER_WINDOW_RUN) SIM_BUILD=$(POWER_WINDOW)/power BENCH_DESIGN=designs/garfish_top_power.json \
@@ -85,10 +85,10 @@ power-window: eco-source power-source writes-source scripts/power_window.py
 	$(POWER_WINDOW_CHECK) --log $(POWER_WINDOW)/eco/window.log signoff/garfish_chan_eco_window.toml \
 		signoff/garfish_top_eco_window.toml
 	$(POWER_WINDOW_CHECK) --log $(POWER_WINDOW)/power/window.log signoff/garfish_chan_power.toml \
-		signoff/garfish_top_power.toml signoff/garfish_chan_spare.toml signoff/garfish_top_spare.toml
-	$(POWER_WINDOW_RUN) SIM_BUILD=$(POWER_WINDOW)/writes BENCH_DESIGN=designs/garfish_top_writes.json \
-		BENCH_SOURCES="$(addprefix $(WRITES_SRC)/,$(BENCH_FILES))"
-	$(POWER_WINDOW_CHECK) --log $(POWER_WINDOW)/writes/window.log signoff/garfish_top_writes.toml
+		signoff/garfish_top_power.toml signoff/garfish_chan_spare.toml
+	$(POWER_WINDOW_RUN) SIM_BUILD=$(POWER_WINDOW)/release BENCH_DESIGN=designs/garfish_top_release.json \
+		BENCH_SOURCES="$(addprefix $(RELEASE_SRC)/,$(BENCH_FILES))"
+	$(POWER_WINDOW_CHECK) --log $(POWER_WINDOW)/release/window.log signoff/garfish_top_spare.toml
 
 power-window-bad: power-window
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \

@@ -1,7 +1,11 @@
-# RELEASE 1.4
-# The release 1.4 base builds as in flow/spare.mk. The write refusal is a
-# patch to a copy of its sources, and a metal-only ECO on the base's routed
-# top with its spare cells alone. The partition stays the base's.
+# RELEASE 1.4 WRITE REFUSAL AS AN ECO
+# The write refusal is a patch to a copy of release 1.3's sources, which
+# release 1.4's own sources build on (flow/release.mk). Its metal-only ECO
+# on a routed top with release 1.3's sources and spare cells ran at commit
+# 98f9769, where that top was the spare build's; release 1.4 lays out its top
+# from its own sources instead, so neither make signoff nor the landing
+# checks run the rules below past writes-source, and the ECO's rules would
+# now start from a top that already holds the change.
 WRITES_BUILD     := build/writes
 WRITES_SRC       := $(WRITES_BUILD)/src
 WRITES_PATCHFILE := eco/release_1_4.patch
@@ -185,37 +189,6 @@ writes-tm2-check: writes-top
 writes-density-check: $(WRITES_TOP)/final.gds
 	$(call run_density,$<,$(WRITES_BUILD)/finish/density)
 	test "$$(cat $(WRITES_BUILD)/finish/density.status)" -eq 0
-
-# HAND-OFF
-# The hand-off's views are release 1.4's: the ECO's top, with its lane
-# reports, and the base partition. The make is the base's, so that the top's
-# flow rules point at the base's folders, and only the views are the ECO's.
-WRITES_HANDOFF = $(SPARE_MAKE) $(WRITES_FLAT_VARS) FINISH_BUILD=$(WRITES_BUILD)/finish \
-	HANDOFF_TOP_VIEWS=$(WRITES_TOP) HANDOFF_LANES=$(WRITES_BUILD)/lanes \
-	HANDOFF_TOP_MAKE="make writes-top" HANDOFF_CHAN_MAKE="make spare-chan" HANDOFF_LANES_MAKE="make writes-lanes"
-
-.PHONY: handoff handoff-bad
-
-handoff: writes-top
-	$(WRITES_HANDOFF) handoff-views
-
-handoff-bad: writes-top
-	$(WRITES_HANDOFF) handoff-views-bad
-
-# GRID CURRENT DENSITY
-# Each of release 1.4's sign-off runs against the technology LEF's limits,
-# and the failing copy on the base partition's.
-RELEASE_CURRENT = $(MAKE) --no-print-directory CURRENT_CHAN_LEF=$(SPARE_CHAN)/garfish_chan.lef
-
-.PHONY: release-current-density
-
-release-current-density:
-	status=0; \
-	for run in garfish_chan_spare garfish_top_spare garfish_top_writes; do \
-		$(RELEASE_CURRENT) current-density CURRENT_RUN=build/signoff/$$run || status=1; \
-	done; \
-	$(RELEASE_CURRENT) current-density-bad CURRENT_RUN=build/signoff/garfish_chan_spare || status=1; \
-	exit $$status
 
 # PICTURE
 # The ECO's top with the spares that it used marked in red, and the others

@@ -21,21 +21,6 @@ step() {
   fi
 }
 
-# An own check that fails passes here only while tb/pending lists it
-# under its key, as a known miss with its figure.
-listed() {
-  local key=$1
-  shift
-  if "$@"; then
-    return 0
-  fi
-  if grep -q "^$key " tb/pending 2>/dev/null; then
-    echo "listed miss: $(grep "^$key " tb/pending)"
-    return 0
-  fi
-  return 1
-}
-
 # SOURCES AND BENCHES
 # These need no layout, so they run beside the layout steps, in a process of
 # its own with its own log, on four jobs, which with the layout's eight
@@ -50,6 +35,8 @@ function_checks() {
   step function_release make function-release FUNCTION_JOBS=4
   step reset_write make reset-write-check
   step reset_write_base make reset-write-check-base
+  step trigger_lane make trigger-lane-check
+  step trigger_lane_base make trigger-lane-check-base
   step power_window make power-window
   step power_window_bad make power-window-bad
   step gating_proof make gating-proof
@@ -58,7 +45,7 @@ function_checks() {
   step gate_clock_bad make gate-clock-check-bad
 }
 
-# RELEASE 1.4 TO GDS AT BOTH LEVELS, AND ITS ECO
+# RELEASE 1.4 TO GDS AT BOTH LEVELS
 layout_checks() {
   step place make spare-place
   step early make spare-early
@@ -77,24 +64,18 @@ layout_checks() {
   step scan_shift_bad make spare-scan-shift-bad
   step gate_reset make spare-gate-reset-check
   step gate_reset_bad make spare-gate-reset-check-bad
+  step reset_write_gates make reset-write-gates
+  step reset_write_gates_base make reset-write-gates-base
+  step trigger_lane_gates make trigger-lane-gates
+  step trigger_lane_gates_base make trigger-lane-gates-base
 
   # FLAT TIMING, CORE CLOCK AND LANES
   step flat_timing_bad make spare-flat-timing-bad
-  step flat_timing listed flat_timing make spare-flat-timing
+  step flat_timing make spare-flat-timing
   step clock_budget_bad make spare-clock-budget-bad
-  step clock_budget listed clock_budget make spare-clock-budget
+  step clock_budget make spare-clock-budget
   step lane_report_bad make spare-lanes-bad
-  step lane_report listed lane_report make spare-lanes
-
-  # THE ECO
-  step eco make writes-route-check
-  step eco_equivalence make writes-equivalence
-  step eco_scan_shift make writes-scan-shift
-  step eco_gates make reset-write-gates
-  step eco_gates_base make reset-write-gates-base
-  step eco_flat_timing listed writes_flat_timing make writes-flat-timing
-  step eco_clock_budget make writes-clock-budget
-  step eco_lanes make writes-lanes
+  step lane_report make spare-lanes
 
   # HAND-OFF
   step pad_order make spare-pad-order
@@ -115,7 +96,7 @@ case "${1:-all}" in
     # are made here too, before both processes read them.
     mkdir -p build/landing
     python3 scripts/content_times.py build/content_times.json || exit 1
-    make --no-print-directory power-source writes-source > build/landing/power_source.log 2>&1 || { cat build/landing/power_source.log; exit 1; }
+    make --no-print-directory power-source writes-source release-source > build/landing/power_source.log 2>&1 || { cat build/landing/power_source.log; exit 1; }
     pids=()
     for group in function; do
       "$0" "$group" > "build/landing/$group.log" 2>&1 &

@@ -1,5 +1,5 @@
 include = "signoff/garfish_top.limits.toml"
-design = "designs/garfish_top_power.json"
+design = "designs/garfish_top_release.json"
 
 [files]
 synth = "build/spare/garfish_top/synth.v"
@@ -86,12 +86,26 @@ reason = "a delay line, whose delays are its function: the lane report measures 
 [[extra_bench]]
 top = "garfish_tb"
 files = [
-  "build/power/src/model/garfish_model_pkg.sv",
-  "build/power/src/tb/next_chip_node.sv",
-  "build/power/src/tb/garfish_tb.sv",
+  "build/release/src/model/garfish_model_pkg.sv",
+  "build/release/src/tb/next_chip_node.sv",
+  "build/release/src/tb/garfish_tb.sv",
   "tb/gate_clock_check.sv"
 ]
 plusargs = ["+test=workload", "+test=resets +verilator+rand+reset+2 +verilator+seed+2", "+test=disabled"]
+
+# RELEASE 1.4 CASES
+# Writes with the core held in reset, a trigger held high through a reset,
+# and a lane enable set that resolves a bit at a time, each in a bench of
+# its own beside the locked one.
+[[extra_bench]]
+top = "reset_write_tb"
+files = ["tb/reset_write_tb.sv"]
+plusargs = ["+period_ns=6.45"]
+
+[[extra_bench]]
+top = "trigger_lane_tb"
+files = ["tb/trigger_lane_tb.sv"]
+plusargs = ["+period_ns=6.45"]
 
 # SIMULATION
 # The kit's pad model has an inout pad, which two-state simulation rejects
@@ -144,13 +158,19 @@ load_ff = 15000
 [[crossing]]
 scheme = "synchroniser"
 from = ["trigger"]
-to = ["u_pulse_seq.u_trigger_sync.first_stage"]
-reason = "the asynchronous trigger pad enters the pulse sequencer through a two-flop synchroniser"
+to = ["u_pulse_seq.trigger_first"]
+reason = "the asynchronous trigger pad enters the pulse sequencer through a two-flop synchroniser without reset, which follows the pad while the core is held in reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_pulse_seq.busy", "u_top_regs.control_core_reset", "u_top_regs.control_lane_enable", "u_top_regs.event_acknowledge", "u_top_regs.event_request", "u_top_regs.memory_done_toggle", "u_top_regs.memory_toggle", "u_top_regs.replica_toggle", "u_top_regs.result_toggle", "u_top_regs.timeout_toggle", "u_top_regs.core_toggle_seen", "u_top_regs.missed_gray"]
 reason = "two-flop synchronisers between the ring and core domains: the soft reset, lane enables, busy, the event handshake, the toggles of the held words, the result acknowledge and the Gray-coded missed count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.*"]
+to = ["u_top_regs.u_core_running_sync.first_stage"]
+reason = "the ring side takes the core's reset through a two-flop synchroniser on ring_clk, and refuses TIMEOUT and replica word writes while it is low"
 
 [[crossing]]
 scheme = "reset"

@@ -199,7 +199,7 @@ reason = "two-flop synchronisers between the ring and core domains: the soft res
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset_sync.*"]
-to = ["spare_g*_dfrbpq_1_*"]
+to = ["spare_g035_dfrbpq_1_0", "spare_g035_dfrbpq_1_1"]
 reason = "the ring side takes the core's reset through a two-flop synchroniser on ring_clk, and refuses TIMEOUT and replica word writes while it is low"
 
 [[crossing]]
