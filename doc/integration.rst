@@ -184,19 +184,76 @@ them is needed.
 
    * - clock
      - operation (``test_mode`` = 0)
+     - allowed in operation
      - test (``test_mode`` = 1)
    * - ``core_clk``
      - 155 MHz (6.45 ns) from the board
+     - 81 to 155 MHz
      - 25 MHz (40 ns) from the tester, clocking every domain
    * - ``adcN_clk``
      - 50 MHz from converter N, both edges used
+     - 48.0 to 50 MHz, the four within 0.8% of one another
      - held low, replaced by ``core_clk`` at the lane's clock mux
    * - ``ring_clk``
      - 25 MHz (40 ns) from the board
+     - up to 25 MHz, and it may stop
      - held low, replaced by ``core_clk`` at the ring's clock muxes
 
 A clock mux sits at the root of every lane and ring domain, inside the level
 that owns the domain, and selects ``core_clk`` while ``test_mode`` is 1.
+
+Clock limits
+~~~~~~~~~~~~
+
+The upper limits are the frequencies at which the layout is signed off. The
+lower limits and the converters' mismatch come from the lane FIFOs and the
+capture timeout. Below, ``Tc`` is the core period, and ``Tf`` and ``Ts`` are
+the shortest and the longest converter period. The crossings between a lane
+and the core (the FIFO's pointers and the start) are taken at their bound of
+6.45 ns in the functional constraints, and the start path is assumed the same
+in the four partitions, which share one layout. The figures hold with
+``core_clk`` at 155 MHz, ``TIMEOUT`` at its reset value of 850 and, for the
+core clock, four equal converter clocks at 50 MHz.
+
+- FIFO. A lane's FIFO holds 8 words, and its write side frees a word only when
+  the pop of that word has come back. Pop ``k`` is decided in the cycle that
+  begins at the fourth core edge after the latest lane's write of sample ``k``
+  has crossed (two synchroniser stages, ``smp_count`` and the sequencer's
+  copy). The read pointer moves three core edges later (``smp_pop``, the
+  partition's port register and the read). The write side takes it at its
+  next lane edge and uses it two lane edges after that. A lane whose sample
+  ``k`` was written ``D`` earlier than the latest lane's therefore overflows
+  at sample ``k + 8`` unless ``D + 7 Tc + 12.9 ns <= 6 Tf``, the 12.9 ns
+  being the two pointer crossings. The lanes take the start at their
+  own first edge after it, so ``D`` is below one converter period at the start
+  and grows by ``Ts - Tf`` each lane cycle, for 252 cycles up to the write of
+  sample 247, the last pop that a write waits for::
+
+     253 (Ts - Tf) + 7 Tc + 12.9 ns <= 5 Tf
+
+  At 155 MHz and 50 MHz the converter periods may differ by 0.165 ns, so the
+  four converter clocks must agree within 0.8% of one another. With equal
+  converter clocks at 50 MHz the core period may be up to 12.4 ns (81 MHz).
+- Timeout. The start reaches the partition's register at the edge that begins
+  cycle 1, the latest lane's first edge after it follows within one converter
+  period and 6.45 ns, that lane writes sample 255 after another 260 lane
+  cycles, and the count reaches the sequencer at the fourth core edge after
+  the write has crossed. Pop 255 is therefore decided no later than cycle
+  ``5 + (261 Ts + 12.9 ns) / Tc``, and the pulse completes only if that comes
+  before cycle ``TIMEOUT``::
+
+     261 Ts + 12.9 ns < (TIMEOUT - 5) Tc
+
+  At 155 MHz and ``TIMEOUT`` 850 the converter period must stay under
+  20.83 ns, above 48.0 MHz. The host raises ``TIMEOUT`` for slower converters,
+  within the FIFO limit. A slower core clock only lowers the cycle count.
+- Ring. Nothing bounds the ring clock from below, and it may stop (see
+  Register ring below). A slower ring clock needs ``rst_n`` low for 4 of its
+  cycles.
+
+The chip testbench runs the converter clocks within 100 ppm of one another,
+and once at twice their rate and in phase, so these limits rest on the
+derivation above.
 
 Operation
 ---------
@@ -220,14 +277,16 @@ Pad budgets in operation, at the chip's own pads:
      - valid within 20 ns, not before 2 ns
    * - ``trigger``
      - asynchronous
-     - high for at least 30 ns
+     - high for at least 30 ns and low for at least 30 ns before it rises again
    * - ``rst_n``
      - asynchronous
      - low for at least 160 ns with every clock running
 
 ``rst_n`` resets every domain together. It is asserted asynchronously and
 released in each domain on that domain's clock, so every clock must run while
-it is low. The 160 ns are four ring cycles. The soft resets in the ring
+it is low. The 160 ns are four ring cycles. The trigger's synchroniser and edge
+history follow the pad through the reset, so a trigger held high through ``rst_n`` starts no
+pulse, and the next pulse needs a new rising edge. The soft resets in the ring
 registers need no pin (*Garfish-PPC specification*, Resets).
 
 A converter lane can be left out of pulses with ``CONTROL.lane_enable`` in the

@@ -19,7 +19,8 @@ Chip pads
    * - ``adcN_clk`` (N = 0 .. 3)
      - in
      - west (0, 1), east (2, 3)
-     - 50 MHz
+     - 50 MHz at most, 48.0 MHz at least with ``TIMEOUT`` at 850; the four
+       within 0.8% of one another
      - lane clock, forwarded by the converter
    * - ``adcN_data[9:0]``
      - in
@@ -29,7 +30,7 @@ Chip pads
    * - ``ring_clk``
      - in
      - south
-     - 25 MHz
+     - 25 MHz at most, and may stop
      - ring clock
    * - ``ring_in[3:0]``, ``ring_frame_in``
      - in
@@ -44,12 +45,13 @@ Chip pads
    * - ``trigger``
      - in
      - south
-     - asynchronous, high for at least 30 ns
+     - asynchronous, high for at least 30 ns and low for at least 30 ns
+       before it rises again
      - starts a pulse on its rising edge
    * - ``core_clk``
      - in
      - south, first pad from the south-west corner
-     - 155 MHz
+     - 81 to 155 MHz
      - core clock; the only clock in scan shift
    * - ``rst_n``
      - in
@@ -71,6 +73,11 @@ Chip pads
      - north
      - 25 MHz in scan
      - chain n: partition n for n < 4, the top for 4 and 5
+
+The converter clock limits hold with ``core_clk`` at 155 MHz, and the core
+clock's lower limit with equal converter clocks at 50 MHz. The integration
+notes derive them for other settings (*Garfish-PPC integration notes*,
+Clocks).
 
 In test mode the tester times every data pad against the rising edge of
 ``core_clk`` at its pad: ring and scan inputs valid 16 ns after the edge and
@@ -194,8 +201,10 @@ with bit 3 set, and for a read it replaces the data with the register's value.
 The outgoing check nibble is the incoming one XOR every change the node made, so
 a frame that arrived with a bad check leaves with a bad check.
 
-A write acts when the strobe falls, and only if the frame had exactly eight
-nibbles and a good check. A frame cut short, a longer frame, a bad check, an
+A write acts only if the frame had exactly eight nibbles and a good check.
+The register changes at the ring edge after the one that samples the strobe
+low, so ``ring_clk`` must give two more rising edges once the node has taken
+the frame's last nibble. A frame cut short, a longer frame, a bad check, an
 unknown command or a frame whose head the node did not see changes no register.
 A node forwards no nibble of a frame whose head it did not see. Reads have no
 side effects.
@@ -300,16 +309,18 @@ Unused bits read 0. Writes to read-only registers are ignored.
      - bits [15:0] of the word read
 
 ``STATUS.busy`` is 1 from acceptance until the results are written or the abort
-has ended. ``STATUS.rep_dropped`` and ``late_lanes`` hold until the next accepted
-trigger. Result registers change only when the ring takes a pulse's results, all in
-the same ring cycle (see Result handshake).
+has ended. ``STATUS.aborted``, ``rep_dropped`` and ``late_lanes`` hold until the
+next accepted trigger. Result registers change only when the ring takes a
+pulse's results, all in the same ring cycle (see Result handshake).
 
 Results reach the ring as described in Result handshake below.
 
 ``REP_ADDR`` increments after every ``REP_DATA_LO`` write, also when the word is
-dropped. A ``MEM_ADDR`` write while ``STATUS.mem_busy`` is 1 is kept, so
-``MEM_DATA`` holds the word of the last address written once ``mem_busy`` falls.
-Banks 5 to 7 read 0.
+dropped. A ``MEM_ADDR`` write while ``STATUS.mem_busy`` is 1 is kept, and read
+once the word of the read in progress has reached the ring. Like every read it
+then waits while a pulse is in progress, so its word can come from a later
+pulse than the one during which it was written. ``MEM_DATA`` holds the word of
+the last address written once ``mem_busy`` falls. Banks 5 to 7 read 0.
 
 Result handshake
 ~~~~~~~~~~~~~~~~
@@ -408,9 +419,10 @@ it:
   address low. No register shows the core's reset itself, so the host
   repeats a refused write until it is taken.
 - The toggles need a running core clock. If ``core_clk`` stops after the core
-  has left reset, a ``TIMEOUT`` or ``REP_DATA_LO`` write is taken by the ring
-  side, and two such writes before the clock runs again cancel as in
-  release 1.3.
+  has left reset, the ring side takes every ``TIMEOUT`` and ``REP_DATA_LO``
+  write, but once the clock runs the core takes only the last value of each
+  register, and none if an even number of its writes came. The host therefore
+  writes each at most once while ``core_clk`` is stopped.
 - A ``MEM_ADDR`` write while the core is in reset is kept, as during a read.
   ``STATUS.mem_busy`` stays 1, and once the core runs it reads the word at the
   last address written, which ``MEM_DATA`` then holds.
@@ -450,8 +462,10 @@ edges at the pins. A core cycle begins at a rising edge of ``core_clk``, and the
 cycles of a pulse are numbered from cycle 0, the first in which the start pulse
 is high at the partition pins. Cycle 0 begins at the second core edge after
 the first one that takes the trigger. That is the first core edge after the
-trigger pad rises, and after a chip reset no earlier than the third core edge
-after ``rst_n`` rises.
+trigger pad rises. After a chip reset that can be the first core edge after
+``rst_n`` rises, so cycle 0 begins no earlier than the third; a trigger that is
+high at the last core edge before ``rst_n`` rises is held through the reset and
+is no edge.
 
 The pops follow the samples. Sample 0 of a lane is the one whose I is on the
 lane's pins at its fourth rising clock edge after the core edge that begins
@@ -479,6 +493,10 @@ its decision.
      - ``8 * (256 / (2 * BUTTERFLIES) + 9)``, the cycles from the first read
        of stage 0 to the last write of stage 7, both included (584 with two
        units, 1,096 with one)
+
+After a completed pulse, the next pulse's cycle 0 can begin at the edge that
+ends cycle ``PULSE_CYCLES``, for a trigger taken at the edge that begins cycle
+``PULSE_CYCLES - 1``. A trigger taken at an earlier edge is ignored.
 
 The sequencer compares the cycle number with ``TIMEOUT``, as taken at
 acceptance, in every cycle of the capture. The pulse completes when
@@ -529,8 +547,10 @@ Partition node registers (hops 1 to 4)
      - ``STATUS``
      - R
      - 0
-     - [0] ``in_reset``; [1] ``busy``; [2] ``overflow``; [3] ``first_error``; [7:4] ``missed``,
-       results that the ring did not take (release 1.2); [15:8] results taken modulo 256
+     - [0] ``in_reset``; [1] ``busy``, 1 while ``smp_idle`` is 0 (a pulse in
+       progress, or the lane side in reset or being cleared); [2] ``overflow``;
+       [3] ``first_error``; [7:4] ``missed``, results that the ring did not
+       take (release 1.2); [15:8] results taken modulo 256
    * - 0x3
      - ``PEAK_BIN``
      - R
@@ -589,8 +609,12 @@ Where requests meet
 
    * - case
      - outcome
-   * - replica write over the ring during capture
-     - dropped; ``STATUS.rep_dropped`` is set. Outside capture it is written at once.
+   * - replica write over the ring that the core takes during capture, from
+       cycle 0 to the cycle in which the 256th pop or the abort is decided,
+       both included
+     - dropped; ``STATUS.rep_dropped`` is set. A write that the core takes in
+       the first cycle of a core soft reset during capture is dropped without
+       the flag. Outside capture it is written at once.
    * - ``MEM_ADDR`` written while a pulse is in progress
      - the read waits until ``STATUS.busy`` falls; ``STATUS.mem_busy`` is 1 meanwhile
    * - transpose bank port A (bin writes) and port B (spatial reads) on one address
@@ -605,3 +629,6 @@ Where requests meet
      - the pulse is aborted; see the specification's pulse sequencing
    * - two ring writes to one register
      - applied in frame order, the last one holds
+   * - a replica write and a ``MEM_ADDR`` read of that word, both sent while
+       ``core_clk`` is stopped
+     - the read returns the old or the new word

@@ -309,7 +309,7 @@ Pulse sequencing
 
 The pulse sequencer alone accepts the ``trigger`` pad. The pad is synchronised
 into the core clock and a rising edge is a trigger. It must be high for at least
-30 ns.
+30 ns and low for at least 30 ns before it rises again.
 
 A lane is *included* in a pulse when it is enabled in ``CONTROL.lane_enable`` and
 its partition does not report reset on ``smp_in_reset``. A trigger is accepted
@@ -332,7 +332,11 @@ counts seen then may still be those of the last pulse. The partition clears
 ``smp_count`` at the start pulse, at a flush and when its results are taken, so
 the count reads 0 whenever ``smp_idle`` is 1. A pop beyond the 256th or from an
 empty FIFO is ignored. The lane takes its first I at the fourth rising edge of
-its clock after the partition has registered the start pulse.
+its clock after the partition has registered the start pulse. Its start
+synchroniser and edge history reset to 1, which loses no start, because the
+sequencer raises a lane's start only once the lane's FIFO write side is active,
+at least three lane edges after the lane's reset ends, when both stages
+already hold the start's own level.
 
 A pulse is aborted when an included lane reports reset at any point before the
 results, or in cycle ``TIMEOUT`` (850 after reset) when its 256th pop has not
@@ -345,10 +349,12 @@ FIFO, dechirp, transform, read-out and results in progress. It records in
 abort. A lane is late if it reported reset, or if the abort came during capture
 and its count was not ahead of the pops issued (a pop issued in the abort cycle
 counts). After the 256th pop only a lane in reset is named, since no lane can
-then be ahead. No result register changes. The sequencer stays busy for 32
-cycles after the flush, because a flushed FIFO takes up to 13 cycles to report
-both sides active again. A trigger right after an abort therefore never leaves a
-lane out.
+then be ahead. After an abort by a lane soft reset during capture,
+``late_lanes`` holds the reset lane and may hold any other included lane,
+because a lane in step reads as not ahead just after its sample is popped. No
+result register changes. The sequencer stays busy for 32 cycles after the
+flush, because a flushed FIFO takes up to 13 cycles to report both sides active
+again. A trigger right after an abort therefore never leaves a lane out.
 
 The partition clears its lane side with a request that it holds until the lane
 side acknowledges it. A lane whose clock has stopped cannot acknowledge. After a
@@ -359,8 +365,15 @@ reset reaches the lane side through the same request.
 The core soft reset drives ``smp_flush`` for as long as it is held and ends a
 pulse in progress without counting an abort. A trigger during it is neither
 accepted nor counted. Status fields, counters and results keep their values,
-and replica writes and memory reads still work. The trigger's edge detector
-resets to 1, so a trigger held high through a reset is not an edge.
+and replica writes and memory reads still work.
+
+The trigger synchroniser's two flops (``trigger_first``, ``trigger_level``)
+and the edge history behind them (``trigger_history``) have no reset and follow
+the pad while the core is held in reset, with ``core_clk`` running. A trigger
+held high through a chip reset or a core soft reset is therefore no edge. One
+that rises after the last core edge before ``rst_n`` rises is an edge, however
+soon after the reset, and it is accepted with the enabled lanes that no longer
+report ``smp_in_reset``, or ignored and counted if none does yet.
 
 ``CAPTURE_CYCLES`` counts from the cycle in which the first pop is decided, the
 first in which every included lane holds a sample, to the cycle of the 256th,
@@ -509,8 +522,16 @@ Crossings
      - held data, read behind the synchronised pointer
    * - ring
      - core
-     - soft resets, lane enables
+     - soft resets
      - two-flop synchroniser per bit
+   * - ring
+     - core
+     - lane enables
+     - two-flop synchroniser per bit, and a new set is taken only when two
+       successive samples agree, at the fourth core edge after the ring edge
+       that writes ``CONTROL`` (one later if a bit resolves late). The bits'
+       wires to the first stages are bounded to 3 ns (under half a core
+       period), so a mixed set lasts one sample at most and is never taken.
    * - ring
      - core
      - ``TIMEOUT``, replica word, memory address
@@ -535,7 +556,7 @@ Crossings
    * - pad
      - core
      - ``trigger``
-     - two-flop synchroniser
+     - two-flop synchroniser and edge history, without reset
 
 Each level holds a completed pulse's results in the core until the ring side
 has taken them, and drops and counts a pulse that completes before then
@@ -562,7 +583,11 @@ flop.
      - minimum length
      - seen across the crossings
    * - ``rst_n`` (pad)
-     - every flop of the chip, ring registers included
+     - every control flop of the chip, ring registers included, except the
+       trigger synchroniser's two flops and its edge history, which follow the
+       pad. Data registers
+       that are read only behind a valid flag have no reset, and the SRAMs
+       keep their contents.
      - 4 ring cycles (160 ns), with every clock running
      - every domain is in reset together
    * - core soft reset, top ``CONTROL.core_reset``
