@@ -319,21 +319,20 @@ A node starts a frame only on a rising strobe that it saw out of reset. A
 strobe that is high when reset ends starts no frame. Between frames the
 strobe must be low for at least two cycles.
 
-From release 1.4 the top refuses ``TIMEOUT`` and ``REP_DATA_LO`` writes while
-it sees the core in reset, which happens when ``core_clk`` is stopped as
+The top refuses ``TIMEOUT`` and ``REP_DATA_LO`` writes while it sees the
+core in reset, which happens when ``core_clk`` is stopped as
 ``rst_n`` rises. A refused write changes nothing, and its returned frame looks
 like any other. A host that configures the chip before the core clock runs
 therefore reads ``TIMEOUT`` back, and ``REP_ADDR`` after each replica word,
 and writes again what was refused (*Garfish-PPC interface*, Resets and the
 handshake). ``MEM_ADDR`` reads requested then are made once the core runs.
 
-``ring_clk`` may stop while pulses complete (release 1.2). Each level then
-keeps the first pulse that the ring has not taken and counts the later ones
-in ``STATUS.missed``, at bits [7:4] of each partition and [15:12] of the top.
+``ring_clk`` may stop while pulses complete. Each level then keeps the first
+pulse that the ring has not taken and counts the later ones in
+``STATUS.missed``, at bits [7:4] of each partition and [15:12] of the top.
 After a stop the levels may hold different pulses, so a host that combines
 their results checks the counts as *Garfish-PPC interface*, Result
-handshake, describes. Release 1.1 lost both results of two pulses that
-completed while the clock was stopped, with nothing to show it.
+handshake, describes.
 
 Test mode
 ---------
@@ -380,15 +379,16 @@ asynchronous in test mode.
 Scan chains
 ~~~~~~~~~~~
 
-Six chains thread the chip, 14,965 scan flops in all in releases 1.3 and
-1.4 (14,827 in release 1.1). The lengths below are traced through
-release 1.4's routed netlists, the base's and the ECO's, by the scan shift
-check (``make spare-scan-shift``, ``make writes-scan-shift``), which then
-shifts a random sequence through every chain in simulation. The spare
-flops, and the two that release 1.4's ECO takes from them for its
-synchroniser, are on no chain. A bit driven on ``scan_in[n]`` after a rising edge of ``core_clk``
-appears on ``scan_out[n]``, not inverted, before the rising edge that many
-cycles later.
+Six chains thread the chip. The scan shift check (``make
+spare-scan-shift``) traces them through the routed netlists and then shifts
+a random sequence through every chain in simulation. The lengths below,
+14,965 scan flops in all, are those that it traced in run 75. The top's
+present RTL holds ten flops more (the ring side's two-flop copy of the core
+reset and the lane enables' eight agreement flops), which no traced run
+includes yet, so chains 4 and 5 will hold ten more between them. The spare
+flops are on no chain. A bit driven on ``scan_in[n]`` after a rising edge of
+``core_clk`` appears on ``scan_out[n]``, not inverted, before the rising edge
+that many cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -478,8 +478,8 @@ timing session. The hand-off's files carry it as numbers, measured on the
 routed partition with the hand-off's SPEF at each corner. The delays count
 from the register nearest the mean, which each file names. Inputs take its
 late arrival for ``-max`` and its early one for ``-min``, and outputs the
-other way round. ``make handoff`` measured these arrivals on the release 1.2
-layout, in ns:
+other way round. The arrivals below, in ns, are those that ``make handoff``
+measured on release 1.2's partition layout, and show their size:
 
 .. list-table::
    :header-rows: 1
@@ -563,7 +563,7 @@ their result lines.
 The fill is drawn after extraction, so it is in the chip's GDS but in neither
 level's SPEF (*Garfish-PPC floorplan*, Seal ring and fill).
 
-Release 1.3's SPEFs are OpenROAD's extraction of each routed DEF at nominal
+The hand-off's SPEFs are OpenROAD's extraction of each routed DEF at nominal
 RC with the kit's rule set, the extractor that the sign-off command runs;
 ``_max`` takes capacitance 12% up and ``_min`` 12% down, with resistance
 unchanged, as the sign-off command's slow and fast corners do. The
@@ -592,15 +592,14 @@ Partition in another top
 Spare cells
 -----------
 
-Release 1.4's base holds groups of spare cells for metal-only fixes: 41 in
-each partition and 52 at the top, each of two inverters, two NAND2, two
-NOR2, an AND2, an OR2, an AOI21, an OAI21, a MUX2, an XOR2, a buffer, two
-flops with an asynchronous reset and a high and a low tie, with four low
-ties holding the group's inputs. Their places, reach and share of the
-area are in *Garfish-PPC floorplan*, Spare cells, and ``make spare-report``
-lists them for each level. Instances are named ``spare_gNNN_KIND_I``, and a
-fix leaves the names as they are. Release 1.4's ECO uses ten of the top's
-spares (runs 74 and 75), named in its configuration's frozen section.
+Both levels hold groups of spare cells for metal-only fixes (41 in each
+partition and 52 at the top in run 75). A group holds two inverters, two
+NAND2, two NOR2, an AND2, an OR2, an AOI21, an OAI21, a MUX2, an XOR2, a
+buffer, two flops with an asynchronous reset and a high and a low tie, with
+four low ties holding the group's inputs. Their places, reach and share of
+the area are in *Garfish-PPC floorplan*, Spare cells, and ``make
+spare-report`` lists them for each level. Instances are named ``spare_gNNN_KIND_I``, and a
+fix leaves the names as they are.
 
 A partition's spares lie inside its hardened layout, so a fix there changes
 the partition's own layout and views, while a fix at the top keeps the
@@ -610,14 +609,5 @@ Not signed off
 --------------
 
 The README states the sign-off runs of the released layout and their
-results. Release 1.2 passes sign-off at both levels on the ECO's
-configurations, the partition also with the release bars. The chip was not
-run with the release bars, since its die target stays open. The die is 8.50
-mm2 against 7 mm2, because the kit's SRAMs are larger than the requirements
-assumed. The top's control mutant figure is 90% in release 1.2's draw,
-against 95% in release 1.1's, for an equivalent survivor. Every lane meets
-its budget at both corners (spread, insertion, setup and hold), the core
-clock's skew over both levels is 0.350 ns at slow against 0.6 ns, and the
-top's utilization is 62.7% after placement. The partition's hold slack in
-sign-off is small (+0.019 ns at the bank data inputs, fast corner, shift
-mode).
+results. The die is 8.50 mm2 against 7 mm2, because the kit's SRAMs are
+larger than the requirements assumed, so the chip's die target stays open.

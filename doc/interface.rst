@@ -239,7 +239,7 @@ Unused bits read 0. Writes to read-only registers are ignored.
      - [0] ``busy``; [1] ``aborted`` (last pulse); [2] ``rep_dropped``; [3] ``mem_busy``;
        [7:4] ``late_lanes`` (the lanes that held the last aborted pulse back);
        [11:8] ``included`` (last accepted pulse); [15:12] ``missed``, results
-       that the ring did not take (release 1.2)
+       that the ring did not take
    * - 0x3
      - ``TIMEOUT``
      - RW
@@ -312,8 +312,6 @@ Unused bits read 0. Writes to read-only registers are ignored.
 has ended. ``STATUS.aborted``, ``rep_dropped`` and ``late_lanes`` hold until the
 next accepted trigger. Result registers change only when the ring takes a
 pulse's results, all in the same ring cycle (see Result handshake).
-
-Results reach the ring as described in Result handshake below.
 
 ``REP_ADDR`` increments after every ``REP_DATA_LO`` write, also when the word is
 dropped. A ``MEM_ADDR`` write while ``STATUS.mem_busy`` is 1 is kept, and read
@@ -405,7 +403,7 @@ it:
   result is held. The ring reads the reset values. A ``CONTROL`` write is seen
   by the core once it runs. The ring side sees the core's reset through a
   two-flop synchroniser on ``ring_clk``, and while it sees the core in reset
-  it refuses ``TIMEOUT`` and ``REP_DATA_LO`` writes (release 1.4). A refused
+  it refuses ``TIMEOUT`` and ``REP_DATA_LO`` writes. A refused
   write changes nothing: ``TIMEOUT`` and ``REP_DATA_LO`` keep their values,
   ``REP_ADDR`` does not advance and nothing reaches the core. The write's
   returned frame does not show the refusal. A write is refused up to three
@@ -436,23 +434,6 @@ A ring node sees a frame only if the strobe was low in the cycle before its
 head, sampled with the node out of reset. A frame whose head comes at the first
 ring edge after the node's reset ends is therefore ignored and not forwarded,
 and a frame whose head comes one edge later is served.
-
-Releases 1.1 to 1.3
-^^^^^^^^^^^^^^^^^^^
-
-Up to release 1.3 the ring took a ``TIMEOUT`` or ``REP_DATA_LO`` write while the
-core was in reset, and the write crossed on a toggle that the core's reset
-held still. The core took the last value when it left reset only if an odd
-number of writes of that register had come since ``rst_n``, and lost it
-otherwise, while the ring side read back what was written.
-
-In release 1.1 the core held each result whenever it completed and changed the
-toggle, with no acknowledge. If two pulses completed while ``ring_clk`` was
-stopped, the toggle returned to the level that the ring last saw and the ring
-took neither, with nothing to show it. With three, the ring took only the last.
-The held registers could also change while the ring was copying them, if a
-pulse completed as the ring clock restarted. ``STATUS`` bits [7:4] of the
-partitions and [15:12] of the top read 0.
 
 Cycle counts
 ~~~~~~~~~~~~
@@ -550,7 +531,7 @@ Partition node registers (hops 1 to 4)
      - [0] ``in_reset``; [1] ``busy``, 1 while ``smp_idle`` is 0 (a pulse in
        progress, or the lane side in reset or being cleared); [2] ``overflow``;
        [3] ``first_error``; [7:4] ``missed``, results that the ring did not
-       take (release 1.2); [15:8] results taken modulo 256
+       take; [15:8] results taken modulo 256
    * - 0x3
      - ``PEAK_BIN``
      - R
@@ -623,10 +604,17 @@ Where requests meet
        results
    * - trigger during a pulse
      - ignored and counted in ``EVENT_COUNT.ignored``; no lane starts
-   * - lane enable changed during a pulse
-     - takes effect at the next acceptance
-   * - lane soft reset or chip reset during a pulse
-     - the pulse is aborted; see the specification's pulse sequencing
+   * - ``CONTROL.lane_enable`` written during a pulse or just before an
+       acceptance
+     - an acceptance takes the old set or the new one whole, never a mix. A
+       pulse whose cycle 0 begins at the fifth core edge after the ring edge
+       that writes ``CONTROL``, or later, takes the new set (the sixth if a
+       synchroniser bit resolves late). An earlier one takes the old set
+   * - lane soft reset during a pulse
+     - the pulse is aborted (*Garfish-PPC specification*, Pulse sequencing)
+   * - chip reset during a pulse
+     - the pulse ends without a result and without an abort; every register
+       reads its reset value
    * - two ring writes to one register
      - applied in frame order, the last one holds
    * - a replica write and a ``MEM_ADDR`` read of that word, both sent while

@@ -419,12 +419,12 @@ uncertainty is 3% of the period (0.194, 0.6 and 1.2 ns), and 50 ps for hold.
 Clock gates
 ~~~~~~~~~~~
 
-Release 1.3 gates the core clock of each unit that is idle for most of a
-pulse, so that its registers take no clock while they would hold their
-value or while nothing reads them. Every gate is a ``clock_gate`` on
-``core_clk``, with ``test_mode`` as its test enable, so that the shift mode
-clocks every register from the core clock pad as before. No gate changes a
-value at a port or a register of the interface, or any cycle count.
+The core clock of each unit that is idle for most of a pulse is gated, so
+that its registers take no clock while they would hold their value or while
+nothing reads them. Every gate is a ``clock_gate`` on ``core_clk``, with
+``test_mode`` as its test enable, so that the shift mode clocks every
+register from the core clock pad. No gate changes a value at a port or a
+register of the interface, or any cycle count.
 
 .. list-table::
    :header-rows: 1
@@ -473,11 +473,10 @@ value at a port or a register of the interface, or any cycle count.
      - ``bin_valid[k]``
 
 The stage gates of the dechirp and the peak search are their registers'
-only load enable: release 1.2 wrote these registers with an ``if`` on the
-same valid flag, and release 1.3 takes the ``if`` away, which saves its
-multiplexer in each bit. The peak search's own gate and the gates of the
-CORDIC, the read-out, the held results and the angle fit are exact: in a cycle in which the gate is
-closed, no register behind it would change, from any state. Their enables
+only load enable, so these registers have no hold multiplexer. The peak
+search's own gate and the gates of the CORDIC, the read-out, the held results
+and the angle fit are exact: in a cycle in which the gate is closed, no
+register behind it would change, from any state. Their enables
 therefore also carry terms that the reachable states do not need (the
 read-out's ``read_valid``, the peak search's ``located``, the angle fit's
 clear). The others hold registers that would otherwise load
@@ -540,31 +539,33 @@ Crossings
      - ring
      - results
      - held data, taken on a synchronised toggle that the ring side returns as
-       the acknowledge (release 1.2)
+       the acknowledge
    * - ring
      - core
      - result acknowledge
-     - two-flop synchroniser (release 1.2)
+     - two-flop synchroniser
    * - core
      - ring
      - missed count (Gray)
-     - two-flop synchroniser per bit (release 1.2)
+     - two-flop synchroniser per bit
    * - core
      - ring
-     - status, memory data
+     - the top's status fields other than ``busy``, event counts, memory data
      - held data, taken on a synchronised toggle
+   * - core
+     - ring
+     - the top's ``STATUS.busy`` and core reset, the partition's ``STATUS``
+       bits [3:0]
+     - two-flop synchroniser per bit
    * - pad
      - core
      - ``trigger``
      - two-flop synchroniser and edge history, without reset
 
 Each level holds a completed pulse's results in the core until the ring side
-has taken them, and drops and counts a pulse that completes before then
-(release 1.2). The interface gives the handshake, the count, the cycles and
-what the resets do (*Garfish-PPC interface*, Result handshake). In release
-1.1 the core replaced its held results at every completion, so two pulses
-that completed while the ring clock was stopped were both lost without a
-trace.
+has taken them, and drops and counts a pulse that completes before then.
+The interface gives the handshake, the count, the cycles and what the resets
+do (*Garfish-PPC interface*, Result handshake).
 
 Resets
 ------

@@ -21,7 +21,9 @@ Resets
      - minimum length
      - applied by the testbench
    * - ``rst_n``
-     - every flop of the chip
+     - every control flop of the chip except the trigger synchroniser's two
+       flops and its edge history, which follow the pad. Data registers read
+       only behind a valid flag have no reset
      - 4 ring cycles (160 ns), every clock running
      - the pad, held for 160 ns or 200 ns
    * - domain reset (``reset_sync`` output)
@@ -202,7 +204,7 @@ Domain resets
    * - minimum length, together, random start, each cycle of a transfer
      - as the chip reset
      - a domain reset is the chip reset seen in one domain
-   * - writes with the core in reset (release 1.4)
+   * - writes with the core in reset
      - ``tb/reset_write_tb.sv``, a bench of its own
      - core clock stopped as the chip reset ends, then one, two and three
        writes of ``TIMEOUT``, ``REP_DATA_LO`` and ``MEM_ADDR``, each count in a
@@ -212,8 +214,9 @@ Domain resets
        address with ``mem_busy`` low; a write after the core runs is taken.
        Writes at 13 points around the end of the core's reset are refused
        up to the ring edge at which it ends, taken from the fourth edge after
-       it, and either way in between, whole. It fails on the base's sources
-       and netlists and passes on release 1.4's
+       it, and either way in between, whole. It fails on release 1.3's
+       sources and on that release's top synthesized whole, and passes on
+       release 1.4's sources and routed top
 
 Core soft reset
 ---------------
@@ -362,8 +365,8 @@ Not covered
 Clock gates
 -----------
 
-Release 1.3's clock gates (*Garfish-PPC specification*, Clock gates) leave
-every reset as it was: ``rst_n`` and the domain resets clear the registers
+The clock gates (*Garfish-PPC specification*, Clock gates) change no
+reset's effect. ``rst_n`` and the domain resets clear the registers
 behind a gate asynchronously, whatever the gate's state, and each
 synchronous clear (the datapath clear, ``smp_flush`` and the soft resets)
 either opens the gate or reaches only registers that already hold their
