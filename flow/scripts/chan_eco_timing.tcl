@@ -437,8 +437,9 @@ proc size_in_place {} {
 # the kit's slew limit, as a lockup latch's leaf buffer did with 490 um of
 # wire once the banks moved. Where TIMING_ECO_CLOCK_SLEW is set (ns, at the
 # first setup scene), the driver of each clock net with a pin over it takes
-# the least stronger drive of its kind that fits in its row and brings the
-# pins under it, or the strongest that fits.
+# the least stronger drive of its kind that brings the pins under it, in its
+# row where it fits, else where the legalisation of the changed cells puts
+# it.
 proc net_clock_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -477,8 +478,6 @@ proc repair_clock_slew {} {
       puts [format "Timing ECO: clock slew %.4f ns on %s, driver %s has no other size" $slew $name $master]
       continue
     }
-    set x_now [[$inst getBBox] xMin]
-    set y [[$inst getBBox] yMin]
     set options {}
     foreach option [dict get $sizes $kind] {
       regexp {_(\d+)$} [lindex $option 0] -> other_drive
@@ -490,23 +489,24 @@ proc repair_clock_slew {} {
     foreach option [lsort -integer -index 2 $options] {
       lassign $option other width
       set x [place_in_row $inst $width]
-      if {$x eq ""} continue
       replace_cell [$inst getName] $other
-      $inst setLocation $x $y
       set after [net_clock_slew $net]
       replace_cell [$inst getName] $master
-      $inst setLocation $x_now $y
       set best [list $other $x $after]
       if {$after <= $::env(TIMING_ECO_CLOCK_SLEW)} break
     }
     if {$best eq ""} {
-      puts [format "Timing ECO: clock slew %.4f ns on %s, no larger %s fits beside %s" $slew $name $kind [$inst getName]]
+      puts [format "Timing ECO: clock slew %.4f ns on %s, driver %s has no stronger size" $slew $name $master]
       continue
     }
     lassign $best other x after
-    resize_in_place [$inst getName] $other $x
-    puts [format "Timing ECO: clock slew %s %s -> %s on %s, %.4f -> %.4f ns" \
-      [$inst getName] $master $other $name $slew $after]
+    if {$x ne ""} {
+      resize_in_place [$inst getName] $other $x
+    } else {
+      replace_cell [$inst getName] $other
+    }
+    puts [format "Timing ECO: clock slew %s %s -> %s on %s, %.4f -> %.4f ns%s" \
+      [$inst getName] $master $other $name $slew $after [expr {$x eq "" ? ", to be legalised" : ""}]]
   }
 }
 
