@@ -32,10 +32,12 @@ trigger_lane_netlist_list = test -f $(2) && test -f $(3) || { echo "missing netl
 		$(TRIGGER_LANE_BENCH) > $(1)/files.f
 
 # VERDICTS
-# A run that must fail has to reach the end of the bench, fail in both the
+# A passing run must also have reached the lane enable synchroniser, so
+# that its late-bit cases ran. A run that must fail has to reach the end of the bench, fail in both the
 # reset cases and the lane enable sweep, and nowhere else.
 trigger_lane_pass = grep -v -e warning -e '^[[:space:]]*$$' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && \
-	! grep -q -e '^ERROR' -e 'BENCH FAIL' $(1)
+	! grep -q -e '^ERROR' -e 'BENCH FAIL' $(1) && \
+	{ grep -q '^NOTE lane enable synchroniser reached' $(1) || { echo "$(1): the late-bit cases did not run"; false; }; }
 
 TRIGGER_LANE_FAULTS := trigger+held+high+through+rst_n,+.*:+EVENT_COUNT+after+the+trigger+fell+is+1+ \
 	lane+enables+0x3+to+0xc,+.*:+\(pulse+taken+with+lanes+0x[^3c]\|trigger+not+accepted\)

@@ -75,16 +75,25 @@ module trigger_lane_tb;
   // LANE ENABLE SYNCHRONISER
   // The netlists keep one flop per bit of the first stage, named after the
   // RTL register, and the bench holds that flop's Q net; make passes
-  // +define+TRIGGER_LANE_GATES for them. The RTL register is held whole,
-  // since a bit of a variable cannot be forced.
+  // +define+TRIGGER_LANE_GATES for them. In the RTL the first stage is
+  // reached through lane_stage_probe, bound into top_regs at the end of this
+  // file, which copies it here and holds it whole on request, since a bit of
+  // a variable cannot be forced. A copy of the design without top_regs, such
+  // as a flattened one, binds no probe: the late-bit cases are then left out,
+  // and the bench says so.
+  logic       lane_probe_bound = 1'b0;
+  logic [3:0] lane_probe_stage = 4'hx;
+  logic       lane_probe_force = 1'b0;
+  logic [3:0] lane_probe_value = 4'h0;
 `ifdef TRIGGER_LANE_GATES
   `define LANE_STAGE_0 dut.\u_top_regs.u_lane_enable_sync.first_stage[0]$_DFF_PN1_ .Q
   `define LANE_STAGE_1 dut.\u_top_regs.u_lane_enable_sync.first_stage[1]$_DFF_PN1_ .Q
   `define LANE_STAGE_2 dut.\u_top_regs.u_lane_enable_sync.first_stage[2]$_DFF_PN1_ .Q
   `define LANE_STAGE_3 dut.\u_top_regs.u_lane_enable_sync.first_stage[3]$_DFF_PN1_ .Q
   `define LANE_FIRST_STAGE {`LANE_STAGE_3, `LANE_STAGE_2, `LANE_STAGE_1, `LANE_STAGE_0}
+  initial lane_probe_bound = 1'b1;
 `else
-  `define LANE_FIRST_STAGE dut.u_top_regs.u_lane_enable_sync.first_stage
+  `define LANE_FIRST_STAGE lane_probe_stage
 `endif
 
   // Synthesis may keep a register's complement in a flop that resets to 0
@@ -515,9 +524,10 @@ module trigger_lane_tb;
       default: release `LANE_STAGE_3;
     endcase
 `else
-    force `LANE_FIRST_STAGE = held_set;
+    lane_probe_value = held_set;
+    lane_probe_force = 1'b1;
     #(period_ns - 2.0 * SAMPLE_NS);
-    release `LANE_FIRST_STAGE;
+    lane_probe_force = 1'b0;
 `endif
   endtask
 
@@ -646,11 +656,34 @@ module trigger_lane_tb;
       held_through_core_reset(HOLD_CYCLES[index]);
     for (int cycles = 0; cycles <= RISE_CYCLES; cycles++)
       rising_after_chip_reset(cycles);
-    for (int bit_index = 0; bit_index < 4; bit_index++)
-      for (int cycle = SWEEP_FROM; cycle <= SWEEP_TO; cycle++)
-        lane_switch(bit_index, cycle);
+    if (lane_probe_bound) begin
+      $display("NOTE lane enable synchroniser reached: the late-bit cases run");
+      for (int bit_index = 0; bit_index < 4; bit_index++)
+        for (int cycle = SWEEP_FROM; cycle <= SWEEP_TO; cycle++)
+          lane_switch(bit_index, cycle);
+    end else begin
+      $display("NOTE lane enable synchroniser not reached in this copy of the design: the late-bit cases are left out");
+    end
 
     finish_bench();
   end
 
 endmodule
+
+// LANE ENABLE PROBE
+// Bound into top_regs: copies the lane enable synchroniser's first stage to
+// the bench and holds it at the bench's value while asked to.
+module lane_stage_probe;
+  initial trigger_lane_tb.lane_probe_bound = 1'b1;
+
+  always @(top_regs.u_lane_enable_sync.first_stage)
+    trigger_lane_tb.lane_probe_stage = top_regs.u_lane_enable_sync.first_stage;
+
+  always @(trigger_lane_tb.lane_probe_force)
+    if (trigger_lane_tb.lane_probe_force)
+      force top_regs.u_lane_enable_sync.first_stage = trigger_lane_tb.lane_probe_value;
+    else
+      release top_regs.u_lane_enable_sync.first_stage;
+endmodule
+
+bind top_regs lane_stage_probe u_lane_stage_probe ();
