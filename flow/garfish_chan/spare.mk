@@ -1,6 +1,5 @@
 # RELEASE 1.4
-# Release 1.3's settings, with spare cells, the core clock's skew margin and
-# the banks' clock lead.
+# Release 1.3's settings, with spare cells and the core clock's skew margin.
 include $(dir $(lastword $(MAKEFILE_LIST)))power.mk
 
 # SPARE CELLS
@@ -19,17 +18,19 @@ export SPARE_DENSE_PITCH = 90 75
 export SPARE_DENSE_MODULES = u_regs u_ctrl u_ring_node
 
 # ROUTED CLOCK
-# The dechirp's product stage held the latest core sinks of the chip, 0.05
-# to 0.07 ns behind the next (core clock budget of run 69), and its paths
-# kept slack for it. It is aimed 0.05 ns earlier than in release 1.3.
-export GATED_BRANCH_OFFSETS = u_dechirp.u_product_gate* 0.20 u_dechirp.u_sum_gate* 0.15
-
-# BANK CLOCKS
-# Each bank's read data goes straight into a read flop, and the timing
-# view's least period for core_clk follows that path alone: with the banks
-# 0.1 ns ahead of the core flops' mean, the routed banks came 0.29 ns behind
-# their read flops at sign-off, and the view asked for 6.462 ns (run 75).
-export BANK_CLOCK_ADVANCE = 0.4
+# The gated branches that hold the latest core sinks of the chip are aimed
+# 0.10 ns after the ungated flops' mean: the dechirp's product and sum
+# stages (at 0.20 and 0.15 ns the product stage came 0.707 ns after the
+# earliest sink, with +0.34 and +0.18 ns on its paths in and out, run 80)
+# and the banks' read flops, whose data comes straight from the bank. The
+# timing view's least period for core_clk follows that bank-to-read-flop
+# path alone, where the banks came 0.29 ns behind their read flops at
+# sign-off and the view asked for 6.462 ns (run 79); the read flops' own
+# paths had 2.97 ns to spare. A bank clock lead of 0.4 ns in place of the
+# read flops' delay gave 6.285 ns, but the banks then came first of all
+# the sinks (run 80).
+export GATED_BRANCH_OFFSETS = u_dechirp.u_product_gate* 0.10 u_dechirp.u_sum_gate* 0.10 \
+	u_engine.u_banks.g_set*.g_bank*.u_sram.u_data_gate* 0.10
 
 # TIMING ECO
 # As in release 1.3. The make file reads this switch from the level's own
