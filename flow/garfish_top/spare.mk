@@ -32,3 +32,9 @@ export ROUTED_SETUP_MARGIN = 0.3
 # The nets into the partitions' inputs, which carry the edge diodes, are
 # held for that repair.
 export PARTITION_INPUTS_HELD = 1
+
+# ROUTED AGAIN
+# The repair hook routes these nets again alone once the rest is routed
+# (flow/scripts/top_route_finish.tcl).
+export POST_DETAIL_ROUTE_TCL = flow/scripts/top_route_finish.tcl
+export ROUTED_AGAIN_NETS = spare_g042_tie_2_net
