@@ -22,7 +22,7 @@ SPARE_MAKE = $(MAKE) --no-print-directory CHAN_CONFIG=flow/garfish_chan/spare.mk
 	EQUIV_TOP_RTL="$(RELEASE_TOP_RTL) $(POWER_SRC)/rtl/garfish_chan.sv" \
 	EARLY_CHAN_CONFIG=signoff/garfish_chan_spare.toml EARLY_TOP_CONFIG=signoff/garfish_top_spare.toml \
 	EXTRACT_OPEN=1 EXTRACT_SCALE_max=1.12,1.0 EXTRACT_SCALE_min=0.88,1.0 \
-	CHAN_EXTRA_HOOKS=flow/scripts/common_spares.tcl TOP_EXTRA_HOOKS="flow/scripts/common_spares.tcl flow/scripts/top_route_finish.tcl"
+	CHAN_EXTRA_HOOKS=flow/scripts/common_spares.tcl TOP_EXTRA_HOOKS=flow/scripts/common_spares.tcl
 
 SPARE_CHAN_SPEFS := $(foreach rc,min nom max,$(SPARE_CHAN)/spef/garfish_chan_$(rc).spef)
 SPARE_TOP_SPEFS  := $(foreach rc,min nom max,$(SPARE_TOP)/spef/garfish_top_$(rc).spef)

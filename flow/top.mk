@@ -130,9 +130,15 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/common_route
 # The routed DEF and netlist are copied beside the placed ones.
 top-final: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.png
 
-$(TOP_BUILD)/final.def: $(TOP_RESULTS)/5_route.odb flow/scripts/common_route_report.tcl
+# The nets that the level's settings name in DEF_PATH_ORDER_NETS have their
+# wire paths written in an order that a DEF reader joins; every other net
+# is copied as the flow wrote it.
+TOP_PATH_ORDER_NETS = $(shell sed -n 's/^export DEF_PATH_ORDER_NETS *= *//p' $(TOP_CONFIG))
+
+$(TOP_BUILD)/final.def: $(TOP_RESULTS)/5_route.odb flow/scripts/common_route_report.tcl scripts/def_path_order.py
 	$(TOP_FLOW) do-finish
-	cp $(TOP_RESULTS)/6_final.def $@
+	python3 scripts/def_path_order.py $(TOP_RESULTS)/6_final.def $@.part $(TOP_PATH_ORDER_NETS)
+	mv $@.part $@
 
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/scripts/common_picture.tcl
 	PLATFORM_DIR=$(TOP_PLATFORM) LAYOUT_LEFS="$(TOP_VIEW_LEFS)" LAYOUT_DEF=$< \

@@ -33,8 +33,12 @@ export ROUTED_SETUP_MARGIN = 0.3
 # held for that repair.
 export PARTITION_INPUTS_HELD = 1
 
-# ROUTED AGAIN
-# The repair hook routes these nets again alone once the rest is routed
-# (flow/scripts/top_route_finish.tcl).
-export POST_DETAIL_ROUTE_TCL = flow/scripts/top_route_finish.tcl
-export ROUTED_AGAIN_NETS = spare_g042_tie_2_net
+# DEF PATH ORDER
+# These nets' wire paths are written to the routed DEF in an order that a
+# DEF reader joins (scripts/def_path_order.py). Two paths of
+# spare_g042_tie_2_net met at a point where one ends and others start, and
+# the extraction from the DEF read the net in two pieces, while the router's
+# database, the sign-off command's routing check and LVS found it whole
+# (sign-off of run 86's top, parasitics). Routed again alone, it took the
+# same wires.
+export DEF_PATH_ORDER_NETS = spare_g042_tie_2_net
