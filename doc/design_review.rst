@@ -14,7 +14,9 @@ compared the changed units with release 1.2's in simulation. Rows DR-47 to
 DR-50 come from a reading of release 1.4's write refusal, its RTL patch and
 the logic that its ECO splices in, by a reader who had no part in them and
 who evaluated release 1.3's netlist gates and simulated the patched
-register block. The last column names the bench run (``+test=NAME``), script or flow run that covers
+register block. Rows DR-51 to DR-54 come from a reading of release 1.4's
+top, its constraints and its list of open items against the specification
+and the interface. The last column names the bench run (``+test=NAME``), script or flow run that covers
 the row. A row whose cover is not yet run says so.
 
 .. list-table::
@@ -508,3 +510,49 @@ the row. A row whose cover is not yet run says so.
        before ``STATUS.mem_busy`` falls, so ``MEM_DATA`` is right. A metastable
        bank number could leave the read waiting, which ``mem_busy`` shows.
      - ``tb/reset_write_tb.sv`` (one, two and three writes in reset)
+   * - DR-51
+     - The trigger's synchroniser reset to 0 and its edge history to 1. With
+       the pad held high through ``rst_n``, the history took the
+       synchroniser's 0 at the first core edge after the core's reset, the
+       synchroniser then showed the pad's 1, and the sequencer counted an
+       ignored trigger, while the partitions still reported reset. Both
+       stages at 1 lose instead a trigger that rises in the first core
+       cycles after the reset.
+     - high
+     - The synchroniser and the history have no reset and follow the pad
+       while the core is held in reset, with its clock running.
+     - ``tb/trigger_lane_tb.sv``: a trigger held high through ``rst_n`` and
+       through the core soft reset for 50 to 400 cycles, and triggers rising
+       0 to 12 cycles after ``rst_n``, on the sources and the netlists
+   * - DR-52
+     - The four lane enables crossed to the core on a two-flop synchroniser
+       a bit and were used at once, so a pulse accepted in the core cycle in
+       which the bits resolve could take a mixed set: no lane (ignored), or
+       lanes that the host had just switched off.
+     - high
+     - A new set is taken only when two successive synchronised samples
+       agree, and the bits' wires to their first stages are bounded to 3 ns,
+       under half a core period, so a mixed set lasts one sample at most.
+     - ``tb/trigger_lane_tb.sv``: the switch from lanes 0 and 1 to 2 and 3
+       with each bit held one cycle late, the trigger swept over 13 core
+       edges around the change
+   * - DR-53
+     - The top's ``rst_n`` had a maximum delay and no input delay in both
+       modes, so its bound was not timed, and in shift mode the first stage
+       that takes the core's reset on the ring clock was an unconstrained
+       endpoint. The pending row that listed it passed every failure of the
+       whole flat timing check.
+     - medium
+     - ``rst_n`` has an input delay at the pad in both modes. A pending row
+       no longer passes an own check: each must pass.
+     - flat timing of both levels, no unconstrained endpoint in either mode
+       (run 86); the sign-off command's constrained check
+   * - DR-54
+     - Two exceptions of the metal-only ECO's configuration were wider than
+       what they named: a pending row for the fanout of one pin listed every
+       fanout failure, and a crossing entry took every spare flop of 52
+       groups where two were used.
+     - low
+     - The crossing entry names the two flops. The ECO is no longer built,
+       and its rows left the pending list.
+     - not run: the ECO's configuration runs at commit ``98f9769`` only

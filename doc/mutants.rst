@@ -409,3 +409,12 @@ converter data pad stuck at 0, and in the partition mutant 32, the read-out
 condition ``state == IDLE`` stuck at 0. The rest of each draw is the same,
 renumbered, so the top's survivors 1, 14, 17 and 24 of release 1.0 are 1, 15,
 18 and 23 above.
+
+Release 1.4's top draw (run 93, the sign-off of ``signoff/garfish_top_spare.toml``
+on release 1.4's sources) is release 1.3's: it leaves 1, 16, 19 and 24 of the
+all-modules draw and 91 of the control draw, the rows above, and the command
+set aside 28 by its own rule (a bank's address pin inverted, which changes
+only the order of words in the replica bank) and drew again. With the write
+bench and the trigger and lane bench among the extra benches the figures
+stay 86.7% (26 of 30) and 95% (19 of 20); by the design file's own bench
+alone the all-modules figure is 83.3%, as in release 1.3.
