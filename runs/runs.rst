@@ -701,3 +701,163 @@ last column.
      - 
      - 
      - `spare cells and a metal-only ECO <24-spare-eco.rst>`_
+   * - 79
+     - partition
+     - release 1.4 sources, run 75's settings, in an empty build folder: the same timing view, minimum period 6.462 ns at slow; the figure traced to the banks' read paths (bank 0.292 ns behind its read flops)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 929,593 um2
+     - `one layout with the crossing mends <25-release-layout.rst>`_
+   * - 80
+     - partition
+     - banks' clock lead 0.4 ns: view 6.285 ns; sign-off FAIL on clock slew alone (a lockup latch's leaf buf_1 on 490 um, 261 ps at typical against 150); with run 84's top the core clock skew 0.707 ns
+     - +0.057 (sign-off)
+     - 0.00
+     - +0.048
+     - 
+     - 0
+     - 929,593 um2
+     - `one layout with the crossing mends <25-release-layout.rst>`_
+   * - 81
+     - top
+     - release 1.4's first trigger mend (synchroniser without reset, history reset to 1) on run 80's partition: the new bench loses a trigger rising before the first core edge after rst_n, on RTL and routed netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `one layout with the crossing mends <25-release-layout.rst>`_
+   * - 82
+     - top
+     - the mended sources on run 80's partition: timing groups of sign-off pass but for the pending minimum period row, which nothing fails under
+     - +0.229 (sign-off)
+     - 0.00
+     - +0.051
+     - 
+     - 0
+     - die 8.50 mm2
+     - `one layout with the crossing mends <25-release-layout.rst>`_
+   * - 83
+     - partition
+     - run 80 with the timing ECO sizing clock drivers over 0.25 ns of slew: the latch's leaf to buf_2, 0.447 to 0.230 ns at slow
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 929,593 um2
+     - `one layout with the crossing mends <25-release-layout.rst>`_
+   * - 84
+     - top
+     - on run 83's partition: every own check passes but the core clock budget, 0.707 ns of skew at slow (banks 3.098 ns, product stage 3.805 ns); flat +0.165 / +0.270 / +0.048
+     - +0.165 (flat)
+     - 0.00
+     - +0.048 fast (flat)
+     - 
+     - 0
+     - die 8.50 mm2
+     - `one layout with the crossing mends <25-release-layout.rst>`_
+   * - 85
+     - partition
+     - banks' lead back to 0.1 ns, read flops and the dechirp's product and sum stages aimed 0.10 ns after the mean: view 6.361 ns; timing ECO -0.050 to +0.056 ns
+     - +0.056 (flow)
+     - 0.00
+     - +0.076 (flow)
+     - 
+     - 0
+     - 929,593 um2
+     - `one layout with the crossing mends <25-release-layout.rst>`_
+   * - 86
+     - top
+     - on run 85's partition: core clock skew 0.559 / 0.326 ns, insertion 3.855 / 1.707 ns; flat +0.137, hold +0.175 / +0.048
+     - +0.137 (flat)
+     - 0.00
+     - +0.048 fast (flat)
+     - 
+     - 0
+     - die 8.50 mm2
+     - `one layout with the crossing mends <25-release-layout.rst>`_
+   * - 87
+     - partition
+     - sign-off of run 85's partition, --record: SIGNOFF PASS, 29 checks; 21.97 mW, IR 0.046%
+     - +0.051 (sign-off)
+     - 0.00
+     - +0.048
+     - 
+     - 0
+     - 929,593 um2
+     - `one layout with the crossing mends <25-release-layout.rst>`_
+   * - 88
+     - top
+     - sign-off of run 86's top: 20 groups passed, LVS and routing among them; parasitics failed on spare_g042_tie_2_net alone, read in two pieces from the DEF (stopped after ir, layout replaced)
+     - +0.229 (sign-off, run 82's partition view)
+     - 0.00
+     - 
+     - 
+     - 0
+     - die 8.50 mm2
+     - `one layout with the crossing mends <25-release-layout.rst>`_
+   * - 89
+     - both
+     - CI dry run on a clean clone of ``a11e4cb`` with an empty HOME: 42 passed, 0 failed, 37 min 56 s beside run 87
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `one layout with the crossing mends <25-release-layout.rst>`_
+   * - 90
+     - top
+     - spare_g042_tie_2_net routed again alone after the routed repair: the same wires
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - die 8.50 mm2
+     - `one layout with the crossing mends <25-release-layout.rst>`_
+   * - 91
+     - top
+     - the DEF with that net's paths in an order the reader joins: no net in pieces in the flow's extraction
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - die 8.50 mm2
+     - `one layout with the crossing mends <25-release-layout.rst>`_
+   * - 92
+     - partition
+     - ``signoff run --release`` on run 85's partition, a run of its own after run 87: SIGNOFF PASS, 30 checks
+     - +0.051 (sign-off)
+     - 0.00
+     - +0.048
+     - 
+     - 0
+     - 929,593 um2
+     - `one layout with the crossing mends <25-release-layout.rst>`_
+   * - 93
+     - top
+     - sign-off of run 91's top, --record, after run 87: SIGNOFF PASS, 30 checks; 105.98 mW on the window, IR 0.530%, skew (own budget) 0.559 ns
+     - +0.313 (sign-off)
+     - 0.00
+     - +0.070
+     - 
+     - 0
+     - die 8.50 mm2
+     - `one layout with the crossing mends <25-release-layout.rst>`_
+   * - 94
+     - both
+     - CI dry run on a clean clone of ``96e1950`` with an empty HOME: 42 passed, 0 failed, 33 min 14 s beside run 93; both routed DEFs equal runs 85 and 91's byte for byte
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `one layout with the crossing mends <25-release-layout.rst>`_

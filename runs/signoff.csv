@@ -50,19 +50,19 @@ garfish_chan_power,wire_length_um,1.47889e+06
 garfish_chan_spare,bench_capture_cycles,792
 garfish_chan_spare,bench_pulse_interval_cycles,1959
 garfish_chan_spare,bench_transform_cycles,584
-garfish_chan_spare,cell_area_um2,436811
+garfish_chan_spare,cell_area_um2,436427
 garfish_chan_spare,core_area_um2,929593
 garfish_chan_spare,die_area_um2,929593
 garfish_chan_spare,excepted_endpoints,2904
 garfish_chan_spare,exceptions,16
-garfish_chan_spare,hold_slack_ns,0.051308
+garfish_chan_spare,hold_slack_ns,0.048164
 garfish_chan_spare,max_delays_ns,21.9
 garfish_chan_spare,period_ns,6.45
-garfish_chan_spare,power_mw,21.9656
-garfish_chan_spare,setup_slack_ns,0.054569
+garfish_chan_spare,power_mw,21.9669
+garfish_chan_spare,setup_slack_ns,0.051095
 garfish_chan_spare,synth_cells,22419
 garfish_chan_spare,timed_endpoints,18789
-garfish_chan_spare,wire_length_um,1.45879e+06
+garfish_chan_spare,wire_length_um,1.45733e+06
 garfish_top,bench_capture_cycles,792
 garfish_top,bench_pulse_interval_cycles,1958
 garfish_top,bench_transform_cycles,584
@@ -111,3 +111,19 @@ garfish_top_power,setup_slack_ns,0.271372
 garfish_top_power,synth_cells,15725
 garfish_top_power,timed_endpoints,18049
 garfish_top_power,wire_length_um,1.28055e+06
+garfish_top_spare,bench_capture_cycles,792
+garfish_top_spare,bench_pulse_interval_cycles,1959
+garfish_top_spare,bench_transform_cycles,584
+garfish_top_spare,cell_area_um2,375000
+garfish_top_spare,core_area_um2,4.93652e+06
+garfish_top_spare,die_area_um2,8.49722e+06
+garfish_top_spare,excepted_endpoints,2734
+garfish_top_spare,exceptions,18
+garfish_top_spare,hold_slack_ns,0.070437
+garfish_top_spare,max_delays_ns,69.45
+garfish_top_spare,period_ns,6.45
+garfish_top_spare,power_mw,105.978
+garfish_top_spare,setup_slack_ns,0.312913
+garfish_top_spare,synth_cells,15687
+garfish_top_spare,timed_endpoints,18113
+garfish_top_spare,wire_length_um,1.28861e+06
