@@ -9,134 +9,144 @@ transform it with a 256-point block-floating-point FFT. The padded top
 and the angle of arrival. A 4-bit register ring carries configuration and
 results from chip to chip.
 
-<img src="doc/images/garfish_top_writes.png" width="320" alt="release 1.4: the chip with its spare cell groups, the ECO's in red">
+<img src="doc/images/garfish_top_release.png" width="320" alt="release 1.4: the routed chip, four partitions around the top's core">
 
 ## Release 1.4
 
-Release 1.4 makes one functional fix after the base layers, with metal
-alone. Its base is release 1.3's sources and flow, implemented afresh at
-both levels with groups of spare cells (`flow/spare.mk`, `build/spare`):
-41 groups in each partition and 52 at the top (54 in the first build),
-each of 21 cells and 259
-um2, placed after global placement on a regular grid over the core rows
-and on a finer grid over the register and control modules (*Garfish-PPC
-floorplan*, Spare cells). The fix is `eco/release_1_4.patch`: the top
-refuses `TIMEOUT` and `REP_DATA_LO` writes while the ring sees the core in
-reset, where release 1.3 took them on a toggle that the core's reset held
-still, and lost it when an even number came (DR-37; *Garfish-PPC interface*, Resets
-and the handshake). `MEM_ADDR` needed no fix. The ECO (`flow/writes.mk`,
-`eco/spare_eco.tcl`, `build/writes`) splices the change into the base's
-routed and filled top on ten spares, with no cell added, removed or moved,
-27 nets routed again and TopMetal1, TopMetal2 and their vias unchanged,
-which the ECO configuration's frozen section proves against the base's
-layout (runs record, `runs/24-spare-eco.rst`). `make handoff` builds the
-hand-off from the ECO's layout. Releases 1.2 and 1.3 stay buildable: `make
-eco` and `make power` rebuild their layouts, `make signoff-eco` and `make
-signoff-power` their sign-offs.
+Release 1.4 is one new layout of both levels from its own sources (runs
+79 to 93, `runs/25-release-layout.rst`): release 1.3's with three mends at
+the top, and with groups of spare cells at both levels for later
+metal-only changes (41 a partition, 59 at the top in run 91; *Garfish-PPC
+floorplan*, Spare cells). The partition's sources are release 1.3's. The
+mends:
 
-Release 1.4 is not signed off. From a clean checkout of commit `660da95`,
-`make signoff SIGNOFF_ARGS=--record` at eight threads built both base
-levels and the ECO (run 75); a fault of the hand-off's make stopped it and
-rebuilt the top flow over the ECO's folder, and after its fix (`2f4622f`,
-which changes `flow/writes.mk` alone) the same clone went on from its base
-layouts, which it left as they were, and remade the ECO, whose layout
-equals the working build's byte for byte. The base partition is SIGNOFF
-PASS with 29 checks, and with `--release` SIGNOFF PASS with 30 checks (run 76). The two top
-configurations were run again after the partition, since the top's LVS
-takes the partition as clean only once it is signed off, and had not ended
-at this commit: the base top had passed 25 groups and failed none, the ECO
-had passed 26 and failed electrical (a fanout, below). The first run of
-the base top failed, among the groups it finished, only LVS, for the
-order, and the minimum period that the base partition's timing view gives its
-clock pin (6.462 ns against 6.45 at the slow corner, `tb/pending`), which
-the ECO's configuration shares; and the core
-clock's skew gives back 0.012 ns, not the 0.05 ns asked. Release 1.3's
-layouts rebuilt from `2f4622f` equal run 69's byte for byte (run 77).
+- The top refuses `TIMEOUT` and `REP_DATA_LO` writes while the ring sees
+  the core in reset, where release 1.3 took them on a toggle that the
+  core's reset held still and lost them when an even number came
+  (`eco/release_1_4.patch`; *Garfish-PPC interface*, Resets and the
+  handshake).
+- The trigger's synchroniser and edge history have no reset and follow the
+  pad while the core is held in reset, so a trigger held high through
+  `rst_n` is no edge and is no longer counted in `EVENT_COUNT.ignored`,
+  and one that rises just after `rst_n` rises is seen
+  (`release/release_1_4_crossings.patch`; *Garfish-PPC specification*,
+  Pulse sequencing and Resets).
+- The four lane enables still cross on a two-flop synchroniser a bit, and
+  the core takes a new set only when two successive samples agree, with the
+  bits' wires bounded to 3 ns, so that no acceptance takes a mixed set
+  (same patch; *Garfish-PPC specification*, Crossings).
 
-| figure | release 1.3 (run 69) | release 1.4 base (run 75) | release 1.4 ECO (run 75) |
-|---|---|---|---|
-| chip power on the sustained-pulse window | 105.74 mW | not ended at this commit | not ended at this commit |
-| partition power | 21.91 mW | 21.97 mW | 21.97 mW (the base partition) |
-| static IR drop, partition / top | 0.066% / 0.529% | 0.046% / not ended at this commit | 0.046% / not ended at this commit |
-| core clock skew, every sink of both levels, slow / fast | 0.577 / 0.257 ns | 0.565 / 0.306 ns | 0.565 / 0.306 ns (the new flops are on the ring clock) |
-| core clock insertion, slow / fast | 3.75 / 1.60 ns | 3.93 / 1.73 ns | 3.93 / 1.73 ns |
-| lanes, both corners | every lane within budget | every lane within budget | every lane within budget |
-| partition setup / hold, func, slow | +0.068 / +0.284 ns | +0.055 / +0.268 ns | the base's |
-| partition hold, func, fast | +0.062 ns | +0.051 ns | the base's |
-| top setup / hold, func, slow | +0.271 / +0.265 ns | not ended at this commit | not ended at this commit |
-| flat timing, func: setup slow; hold slow / fast | +0.067; +0.265 / +0.057 ns | +0.040; +0.207 / +0.052 ns | +0.040; +0.207 / +0.052 ns (one unconstrained endpoint in shift, listed) |
-| spare groups, partition / top | none | 41 / 52 (2.5% / 3.8% of the cells' area) | 10 spares used at the top |
-| partition outline | 929,593 um2 | 929,593 um2 | 929,593 um2 |
-| coverage, partition (lines / branches) | 99.79 / 99.75% | 99.79 / 99.75% | the base's |
-| mutants, partition (all / control) | 93.3 / 90% | 93.3 / 95% | the base's |
+`make` applies the patches to a copy of the sources under `build/release/src`
+(`flow/release.mk`) and builds both levels with spares in `build/spare`
+(`flow/spare.mk`). The same write refusal was first made as a metal-only
+ECO on a top with release 1.3's sources and spare cells; its rules
+(`flow/writes.mk`, `eco/spare_eco.tcl`, `eco/top_writes_eco.tcl`,
+`signoff/garfish_top_writes.toml`) stay in the tree, run at commit
+`98f9769`, and are no longer built (runs record, `runs/24-spare-eco.rst`).
+Releases 1.2 and 1.3 stay buildable: `make eco` and `make power` rebuild
+their layouts, `make signoff-eco` and `make signoff-power` their sign-offs.
+
+Release 1.4 is signed off at both levels, on the layouts of commit
+`96e1950`, built at eight threads in one build folder from committed
+files; later commits change documents and records alone. The sign-off
+command ran by hand as `make signoff` runs it, each level after the layout
+it judges and the top after the partition: the partition SIGNOFF PASS with
+29 checks (run 87, `--record`) and with `--release` SIGNOFF PASS with 30
+(run 92, a run of its own), and the top SIGNOFF PASS with 30 checks (run
+93, `--record`). Every own check that `make signoff` runs passed on the
+same layouts, one after another, the grid's current density on both
+sign-off runs among them (partition 0.425, top 0.794 of the limit). The
+top was not run with `--release`, as the die stays open.
+`runs/signoff.csv` holds runs 87 and 93's figures.
+
+| figure | release 1.3 (run 69) | release 1.4 (runs 85 to 93) |
+|---|---|---|
+| chip power on the sustained-pulse window | 105.74 mW | 105.98 mW (goal at most 125.19) |
+| partition power | 21.91 mW | 21.97 mW |
+| static IR drop, partition / top | 0.066% / 0.529% | 0.046% / 0.530% |
+| core clock skew, every sink of both levels, slow / fast | 0.577 / 0.257 ns | 0.559 / 0.326 ns |
+| core clock insertion, slow / fast | 3.75 / 1.60 ns | 3.855 / 1.707 ns |
+| lanes, both corners | every lane within budget | every lane within budget |
+| partition setup / hold, func, slow | +0.068 / +0.284 ns | +0.051 / +0.265 ns |
+| partition hold, func, fast | +0.062 ns | +0.048 ns |
+| partition view's least period for `core_clk`, slow | 6.383 ns | 6.361 ns |
+| top setup / hold, func, slow | +0.271 / +0.265 ns | +0.313 / +0.175 ns (hold at fast +0.070 ns) |
+| flat timing, func: setup slow; hold slow / fast | +0.067; +0.265 / +0.057 ns | +0.137; +0.175 / +0.048 ns |
+| spare groups, partition / top | none | 41 / 59 (2.5% / 4.3% of the cells' area) |
+| partition outline | 929,593 um2 | 929,593 um2 |
+| coverage, partition / top (lines / branches) | 99.79 / 99.75%, 99.60 / 98.89% | 99.79 / 99.75%, 99.61 / 98.89% |
+| mutants, partition / top (all / control) | 93.3 / 90%, 86.7 / 95% | 93.3 / 95%, 86.7 / 95% |
 
 Closed in this release:
 
-- Spare cells at both levels, placed by a flow script after global
-  placement, gates and ties dont_touch and flops free, with a report of
-  each level's spares and their reach from every register that fails on a
-  copy without one group (`make spare-report`, `spare-report-bad`).
-- The writes lost with the core in reset (DR-37): refused and read back
-  for `TIMEOUT` and `REP_DATA_LO`, taken once the core runs for
-  `MEM_ADDR`; a bench of its own (`tb/reset_write_tb.sv`) fails on the
-  base's sources and netlists and passes on release 1.4's; a reading of
-  the fix by a reader who had no part in it found that synthesis builds the
-  replica word's decode twice, so the ECO gates the write strobe (DR-47 to
-  DR-50).
-- The metal-only ECO on the base's routed, filled top, with its frozen
-  base layers, ports, pins, outline and grid layers, equivalence with the
-  patched RTL, the scan shift run, flat timing, the core clock budget and
-  the lane report on its layout.
-- The partition's mutant 92 (`phase_ready` never reset): a workload run
-  from a random power-up state in the partition's extra bench kills it.
-- Release 1.3's layouts rebuilt from this release's commit `2f4622f`:
-  both levels' routed DEFs equal run 69's byte for byte (run 77).
+- The partition view's minimum period: 6.361 ns at the slow corner (run
+  85; 6.462 in run 75). It follows the banks' read paths alone, where the
+  banks came 0.29 ns behind their read flops; the read flops, the
+  dechirp's product and sum stages are now aimed 0.10 ns after the
+  ungated flops' mean, and the banks keep their 0.1 ns lead (runs record).
+- A trigger held high through `rst_n` no longer counts as ignored, and a
+  trigger that rises just after `rst_n` rises is seen (DR-51).
+- The lane enables are taken as a set (DR-52).
+- `rst_n` has an input delay at the top in both modes, so its bounds are
+  timed; flat timing has no unconstrained endpoint in any mode (DR-53).
+- An own check that fails now fails `make signoff` and the landing checks:
+  no row of `tb/pending` passes a check.
+- The bench `tb/trigger_lane_tb.sv` (`make trigger-lane-check`,
+  `trigger-lane-gates`): a trigger held high through `rst_n` and through
+  the core soft reset for 50 to 400 cycles, triggers rising 0 to 12 cycles
+  after `rst_n`, and the switch from lanes 0 and 1 to 2 and 3 with each
+  lane enable bit held one cycle late, the trigger swept over 13 core
+  edges. It fails on the sources and on a netlist before the mends on
+  exactly the two faults (9 errors) and passes on release 1.4's sources and
+  routed top; the write bench likewise fails on release 1.3's sources and
+  top and passes on release 1.4's.
+  Both are the top configuration's extra benches.
+- The partition's timing ECO sizes a clock driver whose pin is over
+  0.25 ns of slew at the slow corner (a lockup latch's leaf in run 80).
+- The interface, specification and integration notes give the outcomes
+  that a reader could not work out: partition `STATUS.busy`, the first
+  trigger after a pulse, `late_lanes` after a lane reset abort, the ring
+  edge at which a write acts, the trigger's low time, each clock's allowed
+  range and the converter clocks' 0.8% mismatch with its derivation,
+  when capture drops a replica write, when `aborted` clears, a replica
+  write meeting a read while `core_clk` is stopped, when a kept `MEM_ADDR`
+  is read, and writes while `core_clk` is stopped; the documents state
+  the present design alone.
 
 Open, with its figure and cause:
 
-- The minimum period of the base partition's timing view at its clock
-  pin, 6.462 ns against 6.45 at the slow corner (-0.012 ns at the four
-  partition pins in both top configurations), where release 1.3's view gave
-  6.383 and the partition's own sign-off reads +0.055 ns of setup. A timing
-  ECO aimed 0.15 ns up did not move it, and the path that sets it was not
-  found (`tb/pending`, runs record).
-- The core clock's skew margin is 0.035 ns (0.565 of 0.6 at slow), 0.012 ns
-  more than release 1.3's, against the 0.05 ns asked. Run 73 had given back
-  0.053 ns before the test_mode drivers were sized; the partitions nearer
-  the core clock's root are 0.07 ns early, and the top's bank clock pins
-  are now the earliest sinks (runs record).
-- The ECO's flat timing has one unconstrained endpoint in shift mode, the
-  new synchroniser's first stage, whose core reset test mode bypasses to
-  the static `rst_n` pad (`tb/pending`).
-- The ECO taps the ring node's address flops directly for its address
-  compare, and `u_ring_node.reg_raddr[2]` now drives 10 pins against the
-  kit's fanout limit of 8 (ECO sign-off, electrical; `tb/pending`). The
-  compare should take the bit behind one of the groups' spare buffers.
-- Neither top configuration is signed off, for the items above; the
-  partition's `--release` run is SIGNOFF PASS (run 76).
 - The die is 8.50 mm2 against 7 mm2 (`tb/pending`), as in release 1.3.
+- By the design file's own bench alone, which is what a `--release` run
+  counts, the top's all-modules mutant figure is 83.3% against 85%, as in
+  release 1.3; the extra benches, which reach inside the design, bring it to
+  86.7% (*Garfish-PPC mutant survivors*). The top was not run with
+  `--release`, which the die alone would fail.
 
 Weaknesses that pass but are thin or untested:
 
-- The ECO's flops are spares, which join no scan chain, so the scan test
-  does not cover the synchroniser and its gate (floorplan notes, Spare
-  cells).
-- With `core_clk` stopped after the core has left reset, two `TIMEOUT` or
-  `REP_DATA_LO` writes still cancel (DR-49); the interface states it.
-- The router's wires of the ECO reach Metal5 on this base, so the ECO
-  changes the masks of Metal1 to Metal5 and their vias; holding Metal5 too
-  was tried and given up (runs record).
-- The partitions nearer the core clock's root see their sinks 0.071 ns
-  earlier than the other two; the top's branch balance, on the flow's own
-  extraction, read them 0.029 ns apart and added no buffer.
-- The ECO configuration's frozen section cannot list the used spares
-  under `except`: the sign-off command counts no change for a spare that
-  keeps its cell and place, and fails an entry that matches none. They are
-  named in the section's comment and in the runs record.
-- The weaknesses of release 1.3 listed below that this release does not
-  change stand: the gates' test enables (DR-40), the gates not proved by
-  the gate proof, the FIFO checks' first cycle from one random start
-  (DR-46), and no derating of the current limits to 125 C.
+- The late-bit cases of the trigger and lane bench reach the RTL's
+  synchroniser through a probe bound into `top_regs`, and the netlists'
+  flops by name; the flattened copy that the mutant runs simulate has
+  neither, so there the bench runs its trigger cases alone and says so.
+  The sweep covers one direction of change (lanes 0x3 to 0xC) and one bit
+  late by one cycle; two late bits and a change during a pulse are not run.
+- The converter clocks' allowed mismatch and the clocks' lower limits are
+  derived, not simulated at the bounds' edges with delays (integration
+  notes, Clock limits).
+- The lane start detector in the partition keeps its synchroniser and
+  history reset to 1: the sequencer raises a lane's start only once the
+  lane's FIFO write side is active, after the synchroniser holds the
+  start's own level (specification, Pulse sequencing); no bench drives a
+  start in the lane's first cycles after its reset, which the design
+  cannot do.
+- If `core_clk` is stopped while `rst_n` is low, the trigger's flops keep
+  the pad's level from before the stop, and a change of the pad meanwhile
+  can count as one edge when the clock runs; the reset asks for every
+  clock running.
+- The weaknesses of release 1.3 that this release does not change stand:
+  the gates' test enables (DR-40), the gates not proved by the gate proof,
+  the FIFO checks' first cycle from one random start (DR-46), and no
+  derating of the current limits to 125 C.
 
 ## Release 1.3 (signed off at `5d28c42`)
 
@@ -289,31 +299,32 @@ levels, SIGNOFF PASS, the partition also with `--release`
 ## Targets
 
 The figures below come from the runs named beside them (records in `runs/`),
-for release 1.4's base and ECO unless the row says otherwise.
+for release 1.4's layout unless the row says otherwise.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV | 6.45 ns (155 MHz) | flat setup +0.040 ns, hold +0.207 ns slow, +0.052 ns fast; partition sign-off +0.055 / +0.051 ns; top: sign-off not ended at this commit | run 75, own flat timing and sign-off |
-| transform, two butterfly units | at most 600 cycles | 584 | bench, `+test=workload` (run 75) |
-| pulse interval | at most 2,000 cycles | 1,959 | bench, `+test=workload` (run 75) |
-| capture, first to 256th pop | at most 800 cycles | 792 | bench, `+test=lanes` (run 75) |
-| instances | about 120,000 (25,000 a partition, 17,000 the top) | the partition 21,657 as sign-off counts them, spares not counted; the top's, not ended at this commit | run 75, sign-off |
+| core clock, slow corner with 5% OCV | 6.45 ns (155 MHz) | flat setup +0.137 ns, hold +0.175 ns slow, +0.048 ns fast; partition sign-off +0.051 / +0.048 ns, its view's least period 6.361 ns; top sign-off +0.313 / +0.070 ns | runs 87, 91 and 93, own flat timing and sign-off |
+| transform, two butterfly units | at most 600 cycles | 584 | bench, `+test=workload` (run 87) |
+| pulse interval | at most 2,000 cycles | 1,959 | bench, `+test=workload` (run 87) |
+| capture, first to 256th pop | at most 800 cycles | 792 | bench, `+test=lanes` (run 87) |
+| instances | about 120,000 (25,000 a partition, 17,000 the top) | the partition 21,657 as sign-off counts them, spares not counted; the top 15,171, and 101,799 for both levels | runs 87 and 93, sign-off |
 | die with pad ring | at most 7 mm2 | 8.50 mm2 (missed, listed) | die area record |
-| utilization | 62% | partition 62% at the synthesized netlist with scan, the measure that sizes the outline (929,593 um2); 64.0% placed, 65.2% with the spares | run 75, outline stage and floorplan check |
-| lane clock insertion | at most 3.5 ns | 3.06 to 3.09 ns slow, 1.45 to 1.46 ns fast | run 75, lane report (base and ECO alike) |
-| lane data-to-clock spread | at most 1.0 ns | 0.62 to 0.78 ns slow, 0.44 to 0.45 ns fast | run 75, lane report |
-| lane setup and hold slack | at least 0.5 ns | setup 2.68 ns, hold 2.28 ns | run 75, lane report |
-| core clock insertion | at most 5.9 ns | 3.93 ns slow, 1.73 ns fast | run 75, core clock budget |
-| core clock skew, every sink of both levels | at most 0.6 ns | 0.565 ns slow, 0.306 ns fast, over 13,024 sinks | run 75, core clock budget |
-| static IR drop, on the sustained-pulse window | 1.5% a level | partition 0.046%, top not ended at this commit | run 75, sign-off |
-| power on the sustained-pulse window | release 1.3's goal, at most 125.19 mW, and within 2% of its 105.74 mW | the chip's figure: sign-off not ended at this commit; the partitions draw 21.97 mW each (21.91 in release 1.3) | run 75, sign-off |
-| equivalence of the routed netlists | equal to the RTL | the base's netlists equivalent to release 1.3's patched RTL, the ECO's top to release 1.4's, `scan_en` and `test_mode` at 0; the scan shift run covers the chains | run 75 |
-| sign-off | SIGNOFF PASS | partition SIGNOFF PASS (29 checks) and with `--release` (30 checks); base top and ECO not ended at this commit (see Release 1.4) | run 75 and 76, `runs/signoff.csv` |
+| utilization | 62% | partition 62% at the synthesized netlist with scan, the measure that sizes the outline (929,593 um2); 68.7% placed with spares, fill aside, as sign-off counts it | run 87, outline stage and sign-off |
+| lane clock insertion | at most 3.5 ns | 3.06 to 3.10 ns slow, 1.45 to 1.46 ns fast | run 91, lane report |
+| lane data-to-clock spread | at most 1.0 ns | 0.73 to 0.79 ns slow, 0.45 to 0.46 ns fast | run 91, lane report |
+| lane setup and hold slack | at least 0.5 ns | setup 2.69 ns, hold 2.26 ns | run 91, lane report |
+| core clock insertion | at most 5.9 ns | 3.855 ns slow, 1.707 ns fast | run 91, core clock budget |
+| core clock skew, every sink of both levels | at most 0.6 ns | 0.559 ns slow, 0.326 ns fast, over 13,032 sinks | run 91, core clock budget |
+| static IR drop, on the sustained-pulse window | 1.5% a level | partition 0.046%, top 0.530% | runs 87 and 93, sign-off |
+| power on the sustained-pulse window | release 1.3's goal, at most 125.19 mW, and within 2% of its 105.74 mW | the chip 105.98 mW, 0.2% over release 1.3; the partitions draw 21.97 mW each (21.91 in release 1.3) | runs 87 and 93, sign-off |
+| equivalence of the routed netlists | equal to the RTL | both levels' netlists equivalent to their RTL (release 1.3's partition sources, release 1.4's top), `scan_en` and `test_mode` at 0; the scan shift run covers the chains | run 91 |
+| sign-off | SIGNOFF PASS | partition SIGNOFF PASS (29 checks) and with `--release` (30 checks); top SIGNOFF PASS (30 checks) | runs 87, 92 and 93, `runs/signoff.csv` |
 
 RTL freeze was declared at commit `096faff`. Release 1.1's one RTL change
 since, the lane inputs' edge trim, names the failing lane report of run 40
 in its commit; release 1.2's change is the ECO patch, release 1.3's the
-clock gate patch and release 1.4's the write refusal patch.
+clock gate patch and release 1.4's the write refusal patch and the
+crossing patch.
 
 ## What is here
 
@@ -321,13 +332,14 @@ clock gate patch and release 1.4's the write refusal patch.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | the bit-accurate reference model |
-| `tb/` | the chip testbench, its models of kit cells (`tb/models/`), the scan shift bench, the clock gate check, the bench of writes with the core in reset and the list of open items (`tb/pending`) |
+| `tb/` | the chip testbench, its models of kit cells (`tb/models/`), the scan shift bench, the clock gate check, the bench of writes with the core in reset, the bench of the trigger after a reset and the lane enable crossing, and the list of open items (`tb/pending`) |
 | `tests/` | unit benches |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | flow settings and the floorplan, pin, macro, grid, scan, clock and extraction scripts |
 | `signoff/` | sign-off configurations and the locked limits |
 | `power/` | release 1.3's clock gate patch |
-| `eco/` | release 1.2's ECO patch and scripts, and release 1.4's patch, spare cell ECO scripts and the logic it splices in |
+| `eco/` | release 1.2's ECO patch and scripts; release 1.4's write refusal patch, and the spare cell ECO scripts and logic that made it as a metal-only change at commit `98f9769` |
+| `release/` | release 1.4's trigger and lane enable patch |
 | `doc/` | specification, interface, floorplan notes, design review, integration notes, test plan, mutant survivors |
 | `runs/` | the table of layout runs and a record of each that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -344,39 +356,32 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs `scripts/landing_checks.sh` on release 1.4. The base is built at
-both levels at full size through detailed routing to GDS (`make
-spare-place`, `spare-route-check`, `spare-gds` and so on: `make
-spare-TARGET` runs any flow target or own check on the base), with the
-early sign-off run on each placed level, the floorplan and scan check, the
-route check of both levels, the TopMetal2 spacing check, the spare report,
-equivalence of each routed netlist with its RTL, the scan shift run
-through all six chains, the clock gate reset check, flat timing across
-both levels, the core clock budget and the per-lane report. The ECO is then
-made on the base's top (`make writes-top`), with its route check,
-equivalence with the patched RTL, scan shift run, the write bench on its
-netlist and on the base's, flat timing, the core clock budget and the lane
-report, and the pad order and the hand-off's negative test follow. Each own
-check has its failing copy. Beside them, in a process of its own whose log
-is `build/landing/function.log`, run the lock comparison, the unit benches,
-the four-state unknown-output run, the sign-off groups lock, design,
-bench, coverage and mutants on the newest sources of each level (`make
-function-release`: release 1.3's patched sources for the partition, which
-release 1.4 leaves as they are, and release 1.4's for the top), the write
-bench on both releases' sources, the power window check and the clock gate
-proof and bench check, each with its failing copy. A failing own check
-passes only while `tb/pending` lists it. On a clean clone of commit `3dc8355`,
-with an empty HOME, the whole run took 52 minutes 26 seconds at eight
-threads (run 78), with the release's sign-off runs sharing the machine:
-42 steps passed and 2 failed, the ECO's route check, which read an
-overflow figure that the ECO's incremental global route does not print,
-and the ECO's flat timing, whose views pulled in release 1.1's layouts and
-which has one unconstrained endpoint in shift mode. Both are mended
-(`f74c972`, `bacb14a`, `7a507e6`), and the two steps then passed on the
-same clone (the flat timing as a listed miss). Release 1.3's CI took 52
-minutes 50 seconds; the aim is 30 minutes, and the sign-off groups with
-mutants at both levels, which run beside the layout steps, take most of
-it.
+It runs `scripts/landing_checks.sh` on release 1.4. Both levels are built
+at full size through detailed routing to GDS (`make spare-place`,
+`spare-route-check`, `spare-gds` and so on: `make spare-TARGET` runs any
+flow target or own check on release 1.4), with the early sign-off run on
+each placed level, the floorplan and scan check, the route check of both
+levels, the TopMetal2 spacing check, the spare report, equivalence of each
+routed netlist with its RTL, the scan shift run through all six chains,
+the clock gate reset check, the write bench and the trigger and lane bench
+on the routed netlists and on tops synthesized before each mend, flat
+timing across both levels, the core clock budget and the per-lane report,
+and the pad order and the hand-off's negative test follow. Each own check
+has its failing copy, and each must pass. Beside them, in a process of its
+own whose log is `build/landing/function.log`, run the lock comparison,
+the unit benches, the four-state unknown-output run, the sign-off groups
+lock, design, bench, coverage and mutants on the newest sources of each
+level (`make function-release`: release 1.3's patched sources for the
+partition, which release 1.4 leaves as they are, and release 1.4's for the
+top), the write bench and the trigger and lane bench on the sources before
+and after the mends, the power window check and the clock gate proof and
+bench check, each with its failing copy. On a clean clone of commit
+`96e1950`, with an empty HOME, the whole run took 33 minutes 14 seconds at
+eight threads, 42 steps passed and none failed, and its routed DEFs equal
+those that were signed off byte for byte (run 94), with the top's sign-off
+sharing the machine. The aim is 30 minutes; the
+sign-off groups with mutants at both levels, which run beside the layout
+steps, take most of it.
 
 Of releases 1.1 to 1.3, CI still runs the unit benches and the four-state
 run, which test the modules in `rtl/` as release 1.1 has them, and the power
@@ -387,28 +392,28 @@ those groups, `make route`, `make eco` and `make power` build their
 layouts, and `make signoff-eco` and `make signoff-power` repeat their
 sign-offs.
 
-`make signoff` builds release 1.4's base at both levels and its ECO, with
-the hand-off from the ECO's layout, runs the sign-off command on
-`signoff/garfish_chan_spare.toml`, `signoff/garfish_top_spare.toml` and
-`signoff/garfish_top_writes.toml` side by side, and every own check on the
-same layouts, the density checks of both chip layouts and the failing copy
+`make signoff` builds release 1.4 at both levels with the hand-off, runs
+the sign-off command on `signoff/garfish_chan_spare.toml` and then, since
+the top's LVS takes the partition as clean only once it is signed off, on
+`signoff/garfish_top_spare.toml`, and every own check on the same layouts
+beside them, the density checks of both chip layouts and the failing copy
 among them (about half an hour each), and then the grid's current density
-on each sign-off run's own drop analysis (`make release-current-density`).
-`make signoff SIGNOFF_ARGS=--record` records the figures after a change
-that moves them. Other targets: `make bench` (the chip bench in
-Verilator), `make bench-four-state` and `make outputs-four-state`
-(four-state runs, `tools/`), `make spare-chan`, `make spare-top` and `make
-writes-top` (release 1.4's levels and ECO), `make spare-report`, `make
-reset-write-check` (the write bench on release 1.4's sources), `make
-handoff` (the hand-off views and their manifest under `build/handoff/`),
-`make writes-picture`, `make power-window`, `make gating-proof`, `make
-gate-clock-check` and `make fill-timing` (flat timing with and without the
-metal fill's coupling, on release 1.1's layout).
+on each sign-off run's own drop analysis (`make
+release-current-density`). `make signoff SIGNOFF_ARGS=--record` records
+the figures after a change that moves them. Other targets: `make bench`
+(the chip bench in Verilator), `make bench-four-state` and `make
+outputs-four-state` (four-state runs, `tools/`), `make spare-chan` and
+`make spare-top` (release 1.4's levels), `make spare-report`, `make
+reset-write-check` and `make trigger-lane-check` (the two benches on
+release 1.4's sources), `make handoff` (the hand-off views and their
+manifest under `build/handoff/`), `make power-window`, `make
+gating-proof`, `make gate-clock-check` and `make fill-timing` (flat timing
+with and without the metal fill's coupling, on release 1.1's layout).
 
-Equivalence (`make spare-equivalence`, `make writes-equivalence`) compares
+Equivalence (`make spare-equivalence`) compares
 each routed netlist with its RTL with `scan_en` and `test_mode` held at 0,
 their functional values, so the test logic is not proved by it. The scan
-shift run (`make spare-scan-shift`, `make writes-scan-shift`) covers the
+shift run (`make spare-scan-shift`) covers the
 six chains through the routed netlists instead.
 
 `build/` is where every result goes; a checkout may make it a link to a
@@ -424,12 +429,12 @@ cache. A stage is redone when an input's content changes, not its date.
   read. `make fill-timing` extracts both levels with the fill as grounded
   metal and compares the flat timing (fill coupling record).
 - Mutants that survive are listed with a test that kills them or the reason
-  they are equivalent (*Garfish-PPC mutant survivors*); one of release
-  1.3's partition draw, 92, has neither (Weaknesses, above). The
-  top's release 1.2 draw has one equivalent survivor more than release
-  1.1's, which lowers its control figure (Open, above). The
-  lane inputs' edge trim is kept out of the draw as a delay line, and the
-  lane report measures it.
+  they are equivalent (*Garfish-PPC mutant survivors*). Release 1.3's
+  partition mutant 92 is killed by the partition's extra bench from a random
+  power-up state. The top's all-modules figure is 83.3% by the design
+  file's own bench alone, which is what a release run counts, and 86.7%
+  with the extra benches. The lane inputs' edge trim is kept out of the
+  draw as a delay line, and the lane report measures it.
 - The hand-off's constraints are generated with the partition's port delays
   as numbers, since the flow's constraints call a procedure of the sign-off
   command for them; `make handoff` reads each generated file alone.
