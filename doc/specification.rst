@@ -367,13 +367,14 @@ pulse in progress without counting an abort. A trigger during it is neither
 accepted nor counted. Status fields, counters and results keep their values,
 and replica writes and memory reads still work.
 
-The trigger synchroniser's two flops (``trigger_first``, ``trigger_level``)
-and the edge history behind them (``trigger_history``) have no reset and follow
-the pad while the core is held in reset, with ``core_clk`` running. A trigger
-held high through a chip reset or a core soft reset is therefore no edge. One
-that rises after the last core edge before ``rst_n`` rises is an edge, however
-soon after the reset, and it is accepted with the enabled lanes that no longer
-report ``smp_in_reset``, or ignored and counted if none does yet.
+The trigger synchroniser (``u_trigger_sync``, a ``sync_2ff`` whose reset input
+is held inactive) and the edge history behind it (``trigger_history``, a flop
+without reset) follow the pad while the core is held in reset, with ``core_clk``
+running. A trigger held high through a chip reset or a core soft reset is
+therefore no edge. One that rises after the last core edge before ``rst_n``
+rises is an edge, however soon after the reset, and it is accepted with the
+enabled lanes that no longer report ``smp_in_reset``, or ignored and counted if
+none does yet.
 
 ``CAPTURE_CYCLES`` counts from the cycle in which the first pop is decided, the
 first in which every included lane holds a sample, to the cycle of the 256th,

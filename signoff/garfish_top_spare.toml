@@ -158,8 +158,8 @@ load_ff = 15000
 [[crossing]]
 scheme = "synchroniser"
 from = ["trigger"]
-to = ["u_pulse_seq.trigger_first"]
-reason = "the asynchronous trigger pad enters the pulse sequencer through a two-flop synchroniser without reset, which follows the pad while the core is held in reset"
+to = ["u_pulse_seq.u_trigger_sync.first_stage"]
+reason = "the asynchronous trigger pad enters the pulse sequencer through a two-flop synchroniser whose reset is held inactive, so that it follows the pad while the core is held in reset"
 
 [[crossing]]
 scheme = "synchroniser"
