@@ -302,77 +302,6 @@ proc chain_sink {net {depth 0} {limit 3} {inverted 0}} {
   return ""
 }
 
-# The chain passes the lane domain's reset synchroniser, whose output repair
-# buffers over up to five levels, so the partition's chain may pass up to
-# ten buffers between two elements.
-if {$level eq "garfish_chan"} {
-  set net [[$block findBTerm scan_in] getNet]
-  set visited 0
-  set flops {}
-  set ended 0
-  while {$visited < 100000} {
-    incr visited
-    set next [chain_sink $net 0 10]
-    if {$next eq ""} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_out"} {
-          set ended 1
-        }
-      }
-      if {!$ended} {
-        foreach buffer [chain_buffers $net] {
-          foreach bterm [[[$buffer findITerm X] getNet] getBTerms] {
-            if {[$bterm getName] eq "scan_out"} {
-              set ended 1
-            }
-          }
-        }
-      }
-      break
-    }
-    if {[string match *sdf* [[$next getMaster] getName]]} {
-      lappend flops [$next getName]
-    }
-    set out ""
-    foreach iterm [$next getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set out [$iterm getNet]
-        break
-      }
-    }
-    if {$out eq ""} break
-    set net $out
-  }
-  set all_scan 0
-  foreach inst [$block getInsts] {
-    if {[string match *sdf* [[$inst getMaster] getName]]} {
-      incr all_scan
-    }
-  }
-  check chain/complete [expr {$ended && [llength $flops] == $all_scan}] \
-    "[llength $flops] of $all_scan scan flops from scan_in to scan_out"
-  set leading [lrange $flops 0 9]
-  set falling [llength [lsearch -all $leading *capture_q*]]
-  check chain/falling_first [expr {$falling == 10}] "$falling of the first 10 flops are falling-edge capture flops"
-  check chain/last [expr {[llength $flops] > 0 && ![string match *first_stage* [lindex $flops end]]}] \
-    "chain ends on [lindex $flops end]"
-}
-
-# TOP CHAINS
-# Chains 0 to 3 run from their pads through one partition each. Chains 4 and
-# 5 run from scan_in[4] and [5] through the top's own scan flops and lockup
-# latches to scan_out[4] and [5], each end through an AND with scan_en. At
-# the top repair buffers long scan nets, so a chain may pass up to 20
-# buffers between two elements.
-proc pad_of_port {name} {
-  foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
-    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 # The cell that an input pin's net starts from, through buffers, inverters
 # and clock gates, and whether it arrives inverted.
 proc source_of {iterm} {
@@ -401,6 +330,108 @@ proc source_of {iterm} {
     }
   }
   return [list "" $inverted]
+}
+
+# A synchroniser's first stage sits directly ahead of its second stage, the
+# scan flop whose D it drives (through buffers at most), so that its output
+# reaches no other chain flop. Returns the number of first stages in a
+# chain's elements and the names of those that are not so placed.
+proc first_stage_order {elements} {
+  set stages 0
+  set misplaced {}
+  set count [llength $elements]
+  for {set i 0} {$i < $count} {incr i} {
+    set element [lindex $elements $i]
+    if {![string match *first_stage* [$element getName]]} continue
+    incr stages
+    set ok 0
+    if {$i + 1 < $count} {
+      set next [lindex $elements [expr {$i + 1}]]
+      if {[string match *sdf* [[$next getMaster] getName]]} {
+        set ok [expr {[source_of [$next findITerm D]] eq [list [$element getName] 0]}]
+      }
+    }
+    if {!$ok} {
+      lappend misplaced [$element getName]
+    }
+  }
+  return [list $stages $misplaced]
+}
+
+# The chain passes the lane domain's reset synchroniser, whose output repair
+# buffers over up to five levels, so the partition's chain may pass up to
+# ten buffers between two elements.
+if {$level eq "garfish_chan"} {
+  set net [[$block findBTerm scan_in] getNet]
+  set visited 0
+  set flops {}
+  set elements {}
+  set ended 0
+  while {$visited < 100000} {
+    incr visited
+    set next [chain_sink $net 0 10]
+    if {$next eq ""} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out"} {
+          set ended 1
+        }
+      }
+      if {!$ended} {
+        foreach buffer [chain_buffers $net] {
+          foreach bterm [[[$buffer findITerm X] getNet] getBTerms] {
+            if {[$bterm getName] eq "scan_out"} {
+              set ended 1
+            }
+          }
+        }
+      }
+      break
+    }
+    lappend elements $next
+    if {[string match *sdf* [[$next getMaster] getName]]} {
+      lappend flops [$next getName]
+    }
+    set out ""
+    foreach iterm [$next getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set out [$iterm getNet]
+        break
+      }
+    }
+    if {$out eq ""} break
+    set net $out
+  }
+  set all_scan 0
+  foreach inst [$block getInsts] {
+    if {[string match *sdf* [[$inst getMaster] getName]]} {
+      incr all_scan
+    }
+  }
+  check chain/complete [expr {$ended && [llength $flops] == $all_scan}] \
+    "[llength $flops] of $all_scan scan flops from scan_in to scan_out"
+  set leading [lrange $flops 0 9]
+  set falling [llength [lsearch -all $leading *capture_q*]]
+  check chain/falling_first [expr {$falling == 10}] "$falling of the first 10 flops are falling-edge capture flops"
+  check chain/last [expr {[llength $flops] > 0 && ![string match *first_stage* [lindex $flops end]]}] \
+    "chain ends on [lindex $flops end]"
+  lassign [first_stage_order $elements] stages misplaced
+  check chain/first_stages [expr {$stages > 0 && [llength $misplaced] == 0}] \
+    "$stages synchroniser first stages, [llength $misplaced] not directly ahead of their second stage[expr {[llength $misplaced] ? ": [lrange $misplaced 0 9]" : ""}]"
+}
+
+# TOP CHAINS
+# Chains 0 to 3 run from their pads through one partition each. Chains 4 and
+# 5 run from scan_in[4] and [5] through the top's own scan flops and lockup
+# latches to scan_out[4] and [5], each end through an AND with scan_en. At
+# the top repair buffers long scan nets, so a chain may pass up to 20
+# buffers between two elements.
+proc pad_of_port {name} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 # Whether a net reaches a pad's c2p pin through buffers, pairs of inverters
@@ -436,6 +467,22 @@ proc reaches_pad {net pad depth {inverted 0}} {
     }
   }
   return 0
+}
+
+# The input pins that a net reaches, through buffers and delay cells, up to
+# ten levels deep; the buffers themselves are not counted.
+proc input_loads {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set cell [$iterm getInst]
+    if {$depth < 10 && [regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} {
+      lappend found {*}[input_loads [[$cell findITerm X] getNet] [expr {$depth + 1}]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
 }
 
 # The elements of one chain in order, and whether it reached its scan_out pad.
@@ -528,7 +575,27 @@ if {$level eq "garfish_top"} {
       "$changes changes of clock, $unlatched of them without a lockup latch on the clock before"
     check chain$chain/last [expr {[llength $flops] > 0 && ![string match *first_stage* [lindex $flops end]]}] \
       "chain ends on [lindex $flops end]"
+    lassign [first_stage_order $elements] stages misplaced
+    check chain$chain/first_stages [expr {$stages > 0 && [llength $misplaced] == 0}] \
+      "$stages synchroniser first stages, [llength $misplaced] not directly ahead of their second stage[expr {[llength $misplaced] ? ": [lrange $misplaced 0 9]" : ""}]"
   }
+  # The trigger pad is asynchronous to every clock: the one flop that takes
+  # it is a synchroniser's first stage, at its D, through buffers at most.
+  set trigger_pad [pad_of_port trigger]
+  set takers {}
+  if {$trigger_pad ne ""} {
+    set takers [input_loads [[$trigger_pad findITerm p2c] getNet] 0]
+  }
+  set names [lmap taker $takers {string cat [[$taker getInst] getName] / [[$taker getMTerm] getName]}]
+  set taker_ok 0
+  if {[llength $takers] == 1} {
+    set taker [lindex $takers 0]
+    set taker_ok [expr {[string match *first_stage* [[$taker getInst] getName]] &&
+      [[$taker getMTerm] getName] eq "D" && [string match sg13g2_*df* [[[$taker getInst] getMaster] getName]]}]
+  }
+  check sync/trigger [expr {$trigger_pad ne "" && $taker_ok}] \
+    "the trigger pad's input reaches [expr {[llength $names] ? $names : {nothing}}]"
+
   set missing 0
   set repeated 0
   foreach times [dict values $top_scan] {
