@@ -29,6 +29,12 @@ export PARTITION_BRANCH_BALANCE = 1
 # max RC read -0.060 ns (first build of the base). Its aim for setup is
 # raised to cover the gap.
 export ROUTED_SETUP_MARGIN = 0.3
+# Its hold aim is raised likewise: at 0.05 ns it left a replica bank data
+# pin at +0.067 ns on the nominal wires, which flat timing on the extraction
+# scaled to min RC read at -0.002 ns at the fast corner (first build with
+# the trigger synchroniser in its wrapper); at 0.1 ns flat timing reads
+# +0.048 ns, inside the partitions.
+export ROUTED_HOLD_MARGIN = 0.1
 # The nets into the partitions' inputs, which carry the edge diodes, are
 # held for that repair.
 export PARTITION_INPUTS_HELD = 1
