@@ -16,7 +16,8 @@ the logic that its ECO splices in, by a reader who had no part in them and
 who evaluated release 1.3's netlist gates and simulated the patched
 register block. Rows DR-51 to DR-54 come from a reading of release 1.4's
 top, its constraints and its list of open items against the specification
-and the interface. The last column names the bench run (``+test=NAME``), script or flow run that covers
+and the interface, and DR-55 from a reading of the trigger's mend against the
+wrapper rule and the scan rules. The last column names the bench run (``+test=NAME``), script or flow run that covers
 the row. A row whose cover is not yet run says so.
 
 .. list-table::
@@ -519,8 +520,9 @@ the row. A row whose cover is not yet run says so.
        stages at 1 lose instead a trigger that rises in the first core
        cycles after the reset.
      - high
-     - The synchroniser and the history have no reset and follow the pad
-       while the core is held in reset, with its clock running.
+     - The synchroniser, a ``sync_2ff`` with its reset input held inactive,
+       and the history, a flop without reset, follow the pad while the core
+       is held in reset, with its clock running.
      - ``tb/trigger_lane_tb.sv``: a trigger held high through ``rst_n`` and
        through the core soft reset for 50 to 400 cycles, and triggers rising
        0 to 12 cycles after ``rst_n``, on the sources and the netlists
@@ -556,3 +558,19 @@ the row. A row whose cover is not yet run says so.
      - The crossing entry names the two flops. The ECO is no longer built,
        and its rows left the pending list.
      - not run: the ECO's configuration runs at commit ``98f9769`` only
+   * - DR-55
+     - The trigger's mend of DR-51 took its synchroniser out of ``sync_2ff``
+       into two plain flops. The scan order, the top's chain split and the
+       floorplan and scan check find a first stage by the wrapper's flop
+       name, so the trigger's first stage was ordered like any other flop,
+       its output could reach another chain flop's scan input, and no check
+       held it to the scan rules.
+     - low
+     - The synchroniser is a ``sync_2ff`` again, its reset input held
+       inactive; only the edge history is a plain flop. The floorplan and
+       scan check requires the flop that takes the ``trigger`` pad to be a
+       first stage, and each first stage to sit directly ahead of its
+       second stage in its chain.
+     - the floorplan and scan check fails release 1.4's first placed top and
+       passes the new one; two broken copies of the placed top fail it;
+       ``tb/trigger_lane_tb.sv`` passes on the sources and the routed top

@@ -525,18 +525,18 @@ legalizes the groups with the other cells.
    * - rows a group stands in
      - 2
      - 4, to fit the 47.5 um channels between partitions
-   * - groups (runs 85 and 91)
+   * - groups (runs 85 and 96)
      - 41 (29 on the regular grid)
      - 59
    * - spare area, share of the level's other cells
      - 10,638 um2, 2.5%
-     - 15,308 um2, 4.3%
+     - 15,308 um2, 4.2%
    * - largest distance from a register to a group's centre, limit
      - 257.7 um (a bank read flop), 270 um
-     - 201.7 um (a spatial FFT flop), 220 um
+     - 203.0 um (a spatial FFT flop), 220 um
    * - the same over the control modules' registers, limit
      - 98.0 um, 100 um
-     - 83.3 um, 100 um
+     - 81.7 um, 100 um
 
 The regular grid alone leaves every register within half a pitch in each
 direction of a grid point, plus the distance to the free place found. Near
@@ -561,7 +561,7 @@ Utilization
 The partition's outline is sized at 62% of its cells with scan, without the
 spares, which fill part of the free area left after placement. The
 floorplan check judges the function's cells against its bound and prints
-the figure with the spares beside it. After placement (runs 85 and 91) the
+the figure with the spares beside it. After placement (runs 85 and 96) the
 partition is at 64.0% with its function's cells and 65.2% with the spares,
 and the top at 62.5% and 63.8%; the partition's outline is release 1.3's,
 929,593 um2.

@@ -382,7 +382,7 @@ Scan chains
 Six chains thread the chip. The scan shift check (``make
 spare-scan-shift``) traces them through the routed netlists and then shifts
 a random sequence through every chain in simulation. The lengths below,
-14,975 scan flops in all, are those that it traced in run 91. The spare
+14,975 scan flops in all, are those that it traced in run 98. The spare
 flops are on no chain. A bit driven on ``scan_in[n]`` after a rising edge of
 ``core_clk`` appears on ``scan_out[n]``, not inverted, before the rising edge
 that many cycles later.
@@ -412,9 +412,9 @@ that many cycles later.
      - 1,497
 
 Each partition's falling-edge capture flops lead its chain and shift on the
-falling edge, so those chains take one cycle less than they have flops. A lockup latch
-separates clock domains within a chain. No chain ends on a synchroniser's
-first stage.
+falling edge, so those chains take one cycle less than they have flops. A lockup
+latch separates clock domains within a chain. No chain ends on a synchroniser's
+first stage, and each first stage sits directly ahead of its second stage.
 
 Constraints
 -----------
@@ -590,7 +590,7 @@ Spare cells
 -----------
 
 Both levels hold groups of spare cells for metal-only fixes (41 in each
-partition and 59 at the top in run 91). A group holds two inverters, two
+partition and 59 at the top in run 96). A group holds two inverters, two
 NAND2, two NOR2, an AND2, an OR2, an AOI21, an OAI21, a MUX2, an XOR2, a
 buffer, two flops with an asynchronous reset and a high and a low tie, with
 four low ties holding the group's inputs. Their places, reach and share of

@@ -410,7 +410,7 @@ condition ``state == IDLE`` stuck at 0. The rest of each draw is the same,
 renumbered, so the top's survivors 1, 14, 17 and 24 of release 1.0 are 1, 15,
 18 and 23 above.
 
-Release 1.4's top draw (run 93, the sign-off of ``signoff/garfish_top_spare.toml``
+Release 1.4's top draw (run 98, the sign-off of ``signoff/garfish_top_spare.toml``
 on release 1.4's sources) is release 1.3's: it leaves 1, 16, 19 and 24 of the
 all-modules draw and 91 of the control draw, the rows above, and the command
 set aside 28 by its own rule (a bank's address pin inverted, which changes

@@ -620,11 +620,12 @@ lane cycles covers the lane side's synchroniser with a cycle to spare.
 Scan
 ----
 
-Six chains: chain ``n`` (0 to 3) threads partition ``n``, chains 4 and 5 thread the
-top. Falling-edge capture flops lead their chain, and a lockup latch separates
-clock domains in a chain. No chain ends on a synchroniser's first stage. The
-scan ports are declared in the RTL, with the outputs tied low until the flow
-stitches the chains.
+Six chains: chain ``n`` (0 to 3) threads partition ``n``, chains 4 and 5 thread
+the top. Falling-edge capture flops lead their chain, and a lockup latch
+separates clock domains in a chain. No chain ends on a synchroniser's first
+stage, and each first stage sits directly ahead of its second stage in its
+chain, so that its output reaches no other flop. The scan ports are declared in
+the RTL, with the outputs tied low until the flow stitches the chains.
 
 Floorplan
 ---------

@@ -861,3 +861,53 @@ last column.
      - 
      - 
      - `one layout with the crossing mends <25-release-layout.rst>`_
+   * - 95
+     - top
+     - trigger synchroniser a ``sync_2ff`` again; routed, hold aim 0.05 ns: 250 hold buffers; flat hold at fast on min RC -0.002 ns at a replica bank data pin
+     - +0.137 (flat)
+     - 0.00
+     - -0.002 (flat, fast)
+     - 
+     - 0
+     - die 8.50 mm2
+     - `trigger synchroniser in its wrapper <26-trigger-wrapper-signoff.rst>`_
+   * - 96
+     - top
+     - routed repair's hold aim 0.1 ns: 576 hold buffers; every own check passes; skew 0.534 / 0.321 ns
+     - +0.137 (flat)
+     - 0.00
+     - +0.048 (flat, fast)
+     - 
+     - 0
+     - die 8.50 mm2
+     - `trigger synchroniser in its wrapper <26-trigger-wrapper-signoff.rst>`_
+   * - 97
+     - top
+     - sign-off of run 96's top in the working build, after run 87: SIGNOFF PASS, 31 checks, record within 2%
+     - +0.314 (sign-off)
+     - 0.00
+     - +0.049
+     - 
+     - 0
+     - die 8.50 mm2
+     - `trigger synchroniser in its wrapper <26-trigger-wrapper-signoff.rst>`_
+   * - 98
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=8`` on a clean clone of ``09531b4``: partition SIGNOFF PASS (29), top SIGNOFF PASS (30), every own check passing, status 0, 94 min; 106.13 mW, IR 0.531%
+     - +0.051 / +0.314 (sign-off)
+     - 0.00
+     - +0.048 / +0.049
+     - 
+     - 0
+     - 929,593 um2; die 8.50 mm2
+     - `trigger synchroniser in its wrapper <26-trigger-wrapper-signoff.rst>`_
+   * - 99
+     - top
+     - sign-off of run 98's top layout, --record, in the working build: SIGNOFF PASS, 30 checks; every figure equal to run 98's
+     - +0.314 (sign-off)
+     - 0.00
+     - +0.049
+     - 
+     - 0
+     - die 8.50 mm2
+     - `trigger synchroniser in its wrapper <26-trigger-wrapper-signoff.rst>`_

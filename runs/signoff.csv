@@ -114,16 +114,16 @@ garfish_top_power,wire_length_um,1.28055e+06
 garfish_top_spare,bench_capture_cycles,792
 garfish_top_spare,bench_pulse_interval_cycles,1959
 garfish_top_spare,bench_transform_cycles,584
-garfish_top_spare,cell_area_um2,375000
+garfish_top_spare,cell_area_um2,378377
 garfish_top_spare,core_area_um2,4.93652e+06
 garfish_top_spare,die_area_um2,8.49722e+06
 garfish_top_spare,excepted_endpoints,2734
 garfish_top_spare,exceptions,18
-garfish_top_spare,hold_slack_ns,0.070437
+garfish_top_spare,hold_slack_ns,0.049226
 garfish_top_spare,max_delays_ns,69.45
 garfish_top_spare,period_ns,6.45
-garfish_top_spare,power_mw,105.978
-garfish_top_spare,setup_slack_ns,0.312913
+garfish_top_spare,power_mw,106.131
+garfish_top_spare,setup_slack_ns,0.313645
 garfish_top_spare,synth_cells,15687
 garfish_top_spare,timed_endpoints,18113
-garfish_top_spare,wire_length_um,1.28861e+06
+garfish_top_spare,wire_length_um,1.30731e+06

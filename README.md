@@ -14,9 +14,10 @@ results from chip to chip.
 ## Release 1.4
 
 Release 1.4 is one new layout of both levels from its own sources (runs
-79 to 93, `runs/25-release-layout.rst`): release 1.3's with three mends at
+79 to 99, `runs/25-release-layout.rst` and
+`runs/26-trigger-wrapper-signoff.rst`): release 1.3's with three mends at
 the top, and with groups of spare cells at both levels for later
-metal-only changes (41 a partition, 59 at the top in run 91; *Garfish-PPC
+metal-only changes (41 a partition, 59 at the top in run 96; *Garfish-PPC
 floorplan*, Spare cells). The partition's sources are release 1.3's. The
 mends:
 
@@ -25,8 +26,9 @@ mends:
   core's reset held still and lost them when an even number came
   (`eco/release_1_4.patch`; *Garfish-PPC interface*, Resets and the
   handshake).
-- The trigger's synchroniser and edge history have no reset and follow the
-  pad while the core is held in reset, so a trigger held high through
+- The trigger's synchroniser (a `sync_2ff` whose reset input is held
+  inactive) and the edge history behind it (a flop without reset) follow
+  the pad while the core is held in reset, so a trigger held high through
   `rst_n` is no edge and is no longer counted in `EVENT_COUNT.ignored`,
   and one that rises just after `rst_n` rises is seen
   (`release/release_1_4_crossings.patch`; *Garfish-PPC specification*,
@@ -46,33 +48,38 @@ ECO on a top with release 1.3's sources and spare cells; its rules
 Releases 1.2 and 1.3 stay buildable: `make eco` and `make power` rebuild
 their layouts, `make signoff-eco` and `make signoff-power` their sign-offs.
 
-Release 1.4 is signed off at both levels, on the layouts of commit
-`96e1950`, built at eight threads in one build folder from committed
-files; later commits change documents and records alone. The sign-off
-command ran by hand as `make signoff` runs it, each level after the layout
-it judges and the top after the partition: the partition SIGNOFF PASS with
-29 checks (run 87, `--record`) and with `--release` SIGNOFF PASS with 30
-(run 92, a run of its own), and the top SIGNOFF PASS with 30 checks (run
-93, `--record`). Every own check that `make signoff` runs passed on the
-same layouts, one after another, the grid's current density on both
-sign-off runs among them (partition 0.425, top 0.794 of the limit). The
-top was not run with `--release`, as the die stays open.
-`runs/signoff.csv` holds runs 87 and 93's figures.
+Release 1.4 is signed off at both levels by one run: from a clean checkout
+of commit `09531b4`, `make signoff SIGNOFF_ARGS=--record FLOW_THREADS=8`
+(run 98) built both levels to GDS and the hand-off, ran the sign-off
+command on the partition and then on the top, and ran every own check on
+the same layouts. The partition gave SIGNOFF PASS with 29 checks and the
+top SIGNOFF PASS with 30 (the record check is not applicable in a
+`--record` run), every own check passed, the grid's current density on
+both sign-off runs among them (partition 0.425, top 0.844 of the limit),
+and the run ended with status 0 after
+94 minutes. Later commits change documents and records alone.
+The partition's `--release` run, SIGNOFF PASS with 30 checks (run 92), was
+made on a partition layout that equals run 98's byte for byte (DEF and
+netlist). The top was not run with `--release`, as the die stays open.
+`runs/signoff.csv` holds run 98's figures: run 98 recorded them in its
+clone, and the file in the tree was written by a `--record` sign-off of
+the same top layout (run 99), whose figures equal run 98's, beside the
+partition's figures of run 87, which equal them too.
 
-| figure | release 1.3 (run 69) | release 1.4 (runs 85 to 93) |
+| figure | release 1.3 (run 69) | release 1.4 (runs 96 and 98) |
 |---|---|---|
-| chip power on the sustained-pulse window | 105.74 mW | 105.98 mW (goal at most 125.19) |
+| chip power on the sustained-pulse window | 105.74 mW | 106.13 mW (goal at most 125.19) |
 | partition power | 21.91 mW | 21.97 mW |
-| static IR drop, partition / top | 0.066% / 0.529% | 0.046% / 0.530% |
-| core clock skew, every sink of both levels, slow / fast | 0.577 / 0.257 ns | 0.559 / 0.326 ns |
-| core clock insertion, slow / fast | 3.75 / 1.60 ns | 3.855 / 1.707 ns |
+| static IR drop, partition / top | 0.066% / 0.529% | 0.046% / 0.531% |
+| core clock skew, every sink of both levels, slow / fast | 0.577 / 0.257 ns | 0.534 / 0.321 ns |
+| core clock insertion, slow / fast | 3.75 / 1.60 ns | 3.819 / 1.679 ns |
 | lanes, both corners | every lane within budget | every lane within budget |
 | partition setup / hold, func, slow | +0.068 / +0.284 ns | +0.051 / +0.265 ns |
 | partition hold, func, fast | +0.062 ns | +0.048 ns |
 | partition view's least period for `core_clk`, slow | 6.383 ns | 6.361 ns |
-| top setup / hold, func, slow | +0.271 / +0.265 ns | +0.313 / +0.175 ns (hold at fast +0.070 ns) |
-| flat timing, func: setup slow; hold slow / fast | +0.067; +0.265 / +0.057 ns | +0.137; +0.175 / +0.048 ns |
-| spare groups, partition / top | none | 41 / 59 (2.5% / 4.3% of the cells' area) |
+| top setup / hold, func, slow | +0.271 / +0.265 ns | +0.314 / +0.310 ns (hold at fast +0.049 ns) |
+| flat timing, func: setup slow; hold slow / fast | +0.067; +0.265 / +0.057 ns | +0.137; +0.265 / +0.048 ns |
+| spare groups, partition / top | none | 41 / 59 (2.5% / 4.2% of the cells' area) |
 | partition outline | 929,593 um2 | 929,593 um2 |
 | coverage, partition / top (lines / branches) | 99.79 / 99.75%, 99.60 / 98.89% | 99.79 / 99.75%, 99.61 / 98.89% |
 | mutants, partition / top (all / control) | 93.3 / 90%, 86.7 / 95% | 93.3 / 95%, 86.7 / 95% |
@@ -87,6 +94,16 @@ Closed in this release:
 - A trigger held high through `rst_n` no longer counts as ignored, and a
   trigger that rises just after `rst_n` rises is seen (DR-51).
 - The lane enables are taken as a set (DR-52).
+- The trigger's synchroniser is a `sync_2ff` again, so the flow's scan
+  order, chain split and checks take its first stage as they take every
+  other (DR-55). The floorplan and scan check holds the flop that takes
+  the `trigger` pad to be a synchroniser's first stage, and each first
+  stage on a chain to sit directly ahead of the scan flop that it feeds;
+  it fails release 1.4's earlier placed top on the first of these, and
+  two broken copies of the new one each on its own item (runs record,
+  `runs/26-trigger-wrapper-signoff.rst`). The top's routed repair aims
+  hold at 0.1 ns, which the extraction's min-RC scaling needs at the fast
+  corner (run 96).
 - `rst_n` has an input delay at the top in both modes, so its bounds are
   timed; flat timing has no unconstrained endpoint in any mode (DR-53).
 - An own check that fails now fails `make signoff` and the landing checks:
@@ -303,22 +320,22 @@ for release 1.4's layout unless the row says otherwise.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV | 6.45 ns (155 MHz) | flat setup +0.137 ns, hold +0.175 ns slow, +0.048 ns fast; partition sign-off +0.051 / +0.048 ns, its view's least period 6.361 ns; top sign-off +0.313 / +0.070 ns | runs 87, 91 and 93, own flat timing and sign-off |
-| transform, two butterfly units | at most 600 cycles | 584 | bench, `+test=workload` (run 87) |
-| pulse interval | at most 2,000 cycles | 1,959 | bench, `+test=workload` (run 87) |
-| capture, first to 256th pop | at most 800 cycles | 792 | bench, `+test=lanes` (run 87) |
-| instances | about 120,000 (25,000 a partition, 17,000 the top) | the partition 21,657 as sign-off counts them, spares not counted; the top 15,171, and 101,799 for both levels | runs 87 and 93, sign-off |
+| core clock, slow corner with 5% OCV | 6.45 ns (155 MHz) | flat setup +0.137 ns, hold +0.265 ns slow, +0.048 ns fast; partition sign-off +0.051 / +0.048 ns, its view's least period 6.361 ns (run 85); top sign-off +0.314 / +0.049 ns | run 98, own flat timing and sign-off |
+| transform, two butterfly units | at most 600 cycles | 584 | bench, `+test=workload` (run 98) |
+| pulse interval | at most 2,000 cycles | 1,959 | bench, `+test=workload` (run 98) |
+| capture, first to 256th pop | at most 800 cycles | 792 | bench, `+test=lanes` (run 98) |
+| instances | about 120,000 (25,000 a partition, 17,000 the top) | the partition 21,657 as sign-off counts them, spares not counted; the top 15,171, and 101,799 for both levels | run 98, sign-off |
 | die with pad ring | at most 7 mm2 | 8.50 mm2 (missed, listed) | die area record |
-| utilization | 62% | partition 62% at the synthesized netlist with scan, the measure that sizes the outline (929,593 um2); 68.7% placed with spares, fill aside, as sign-off counts it | run 87, outline stage and sign-off |
-| lane clock insertion | at most 3.5 ns | 3.06 to 3.10 ns slow, 1.45 to 1.46 ns fast | run 91, lane report |
-| lane data-to-clock spread | at most 1.0 ns | 0.73 to 0.79 ns slow, 0.45 to 0.46 ns fast | run 91, lane report |
-| lane setup and hold slack | at least 0.5 ns | setup 2.69 ns, hold 2.26 ns | run 91, lane report |
-| core clock insertion | at most 5.9 ns | 3.855 ns slow, 1.707 ns fast | run 91, core clock budget |
-| core clock skew, every sink of both levels | at most 0.6 ns | 0.559 ns slow, 0.326 ns fast, over 13,032 sinks | run 91, core clock budget |
-| static IR drop, on the sustained-pulse window | 1.5% a level | partition 0.046%, top 0.530% | runs 87 and 93, sign-off |
-| power on the sustained-pulse window | release 1.3's goal, at most 125.19 mW, and within 2% of its 105.74 mW | the chip 105.98 mW, 0.2% over release 1.3; the partitions draw 21.97 mW each (21.91 in release 1.3) | runs 87 and 93, sign-off |
-| equivalence of the routed netlists | equal to the RTL | both levels' netlists equivalent to their RTL (release 1.3's partition sources, release 1.4's top), `scan_en` and `test_mode` at 0; the scan shift run covers the chains | run 91 |
-| sign-off | SIGNOFF PASS | partition SIGNOFF PASS (29 checks) and with `--release` (30 checks); top SIGNOFF PASS (30 checks) | runs 87, 92 and 93, `runs/signoff.csv` |
+| utilization | 62% | partition 62% at the synthesized netlist with scan, the measure that sizes the outline (929,593 um2); 68.7% placed with spares, fill aside, as sign-off counts it | run 98, outline stage and sign-off |
+| lane clock insertion | at most 3.5 ns | 3.06 to 3.09 ns slow, 1.45 to 1.46 ns fast | run 98, lane report |
+| lane data-to-clock spread | at most 1.0 ns | 0.66 to 0.76 ns slow, 0.44 to 0.46 ns fast | run 98, lane report |
+| lane setup and hold slack | at least 0.5 ns | setup 2.68 ns, hold 2.31 ns | run 98, lane report |
+| core clock insertion | at most 5.9 ns | 3.819 ns slow, 1.679 ns fast | run 98, core clock budget |
+| core clock skew, every sink of both levels | at most 0.6 ns | 0.534 ns slow, 0.321 ns fast, over 13,032 sinks | run 98, core clock budget |
+| static IR drop, on the sustained-pulse window | 1.5% a level | partition 0.046%, top 0.531% | run 98, sign-off |
+| power on the sustained-pulse window | release 1.3's goal, at most 125.19 mW, and within 2% of its 105.74 mW | the chip 106.13 mW, 0.4% over release 1.3; the partitions draw 21.97 mW each (21.91 in release 1.3) | run 98, sign-off |
+| equivalence of the routed netlists | equal to the RTL | both levels' netlists equivalent to their RTL (release 1.3's partition sources, release 1.4's top), `scan_en` and `test_mode` at 0; the scan shift run covers the chains | run 98 |
+| sign-off | SIGNOFF PASS | one `make signoff` run: partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks), every own check passing; the partition with `--release` (30 checks, run 92, the same partition layout) | run 98, `runs/signoff.csv` |
 
 RTL freeze was declared at commit `096faff`. Release 1.1's one RTL change
 since, the lane inputs' edge trim, names the failing lane report of run 40
