@@ -1,7 +1,7 @@
 The trigger synchroniser in its wrapper, and one sign-off run
 =============================================================
 
-Runs 95 to 99. Release 1.4's top, laid out again with the trigger's
+Runs 95 to 100. Release 1.4's top, laid out again with the trigger's
 synchroniser behind ``sync_2ff``, and both levels signed off by one
 ``make signoff`` run from a clean checkout. The partition's sources and
 layout are unchanged: every build below gave its routed DEF and netlist
@@ -203,3 +203,9 @@ equal to run 98's::
 
     SIGNOFF PASS garfish_top_spare: 30 passed; not applicable: frozen, rebuilt, faults, record
     figures: ... cell_area_um2=3.7838e+05 wire_length_um=1.3073e+06 power_mw=106.13 period_ns=6.45 setup_slack_ns=0.31365 hold_slack_ns=0.049226 ...
+
+Run 100 is the CI dry run of commit ``4a8a904``, which changes documents
+and records alone after ``09531b4``: a clean clone, an empty HOME and
+``.ci/run`` at eight threads. 42 steps passed and none failed in 27
+minutes 30 seconds (1,650 s), and both levels' routed DEFs and netlists
+equal run 98's byte for byte.

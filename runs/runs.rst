@@ -911,3 +911,13 @@ last column.
      - 0
      - die 8.50 mm2
      - `trigger synchroniser in its wrapper <26-trigger-wrapper-signoff.rst>`_
+   * - 100
+     - both
+     - CI dry run on a clean clone of ``4a8a904`` with an empty HOME: 42 passed, 0 failed, 27 min 30 s; both routed DEFs and netlists equal run 98's byte for byte
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `trigger synchroniser in its wrapper <26-trigger-wrapper-signoff.rst>`_

@@ -14,7 +14,7 @@ results from chip to chip.
 ## Release 1.4
 
 Release 1.4 is one new layout of both levels from its own sources (runs
-79 to 99, `runs/25-release-layout.rst` and
+79 to 100, `runs/25-release-layout.rst` and
 `runs/26-trigger-wrapper-signoff.rst`): release 1.3's with three mends at
 the top, and with groups of spare cells at both levels for later
 metal-only changes (41 a partition, 59 at the top in run 96; *Garfish-PPC
@@ -393,10 +393,10 @@ partition, which release 1.4 leaves as they are, and release 1.4's for the
 top), the write bench and the trigger and lane bench on the sources before
 and after the mends, the power window check and the clock gate proof and
 bench check, each with its failing copy. On a clean clone of commit
-`96e1950`, with an empty HOME, the whole run took 33 minutes 14 seconds at
-eight threads, 42 steps passed and none failed, and its routed DEFs equal
-those that were signed off byte for byte (run 94), with the top's sign-off
-sharing the machine. The aim is 30 minutes; the
+`4a8a904`, with an empty HOME, the whole run took 27 minutes 30 seconds at
+eight threads, 42 steps passed and none failed, and its routed DEFs and
+netlists equal those that were signed off byte for byte (run 100). The aim
+is 30 minutes; the
 sign-off groups with mutants at both levels, which run beside the layout
 steps, take most of it.
 
